@@ -1,0 +1,379 @@
+Capua-MC specification
+======================
+
+Capua-MC turns a fused signed-distance field into an indexed triangle mesh
+by marching cubes. It is one flat block, ``capua_mc``, in IHP SG13G2 with a
+core clock of 160 MHz, about 100,000 cell instances and 24 SRAM macros. This
+plan is the specification of the block. Port-level behaviour, the register
+map and the protocols are in doc/interface.rst, and doc/design_review.rst
+records the faults found in the plan and what covers them.
+
+Block format
+------------
+
+A block is 32 x 32 x 32 signed 16-bit distances plus the lower neighbours'
+face layers, so the stream carries 33 x 33 x 33 = 35,937 distances. A voxel
+is indexed by (x, y, z), each 0 to 32. A coordinate of 0 lies in a
+neighbour's face layer.
+
+- A block starts with one header beat (``voxel_first`` high). Its data holds
+  the block tag in bits 27:0 and the new-frame flag in bit 28. Bits 127:29
+  are ignored.
+- The distances follow in x, then y, then z order, eight to a beat and with
+  no padding. Voxel n = x + 33 y + 1089 z is in beat n div 8 and lane
+  n mod 8, at ``voxel_data[16*lane +: 16]``. There are 4,493 distance beats,
+  and the last one holds voxel 35,936 in lane 0. Its lanes 1 to 7 are
+  ignored.
+- ``voxel_first`` is low on every distance beat. A header beat arriving
+  where a distance beat is expected, or the reverse, is a protocol error and
+  its behaviour is not specified.
+
+A voxel is inside when its distance is negative (bit 15 set). Its sign bit is
+therefore ``d[15]``.
+
+Lane mapping
+~~~~~~~~~~~~
+
+Because 33 and 1,089 are both 1 mod 8, voxel (x, y, z) lands in lane
+(x + y + z) mod 8. Its neighbour at x - 1 is in the lane below in the same
+beat, or in lane 7 of the previous beat for lane 0. Its neighbours at y - 1
+(33 voxels back) and z - 1 (1,089 back) sit one lane lower, 4 and 136 beats
+earlier, except that lane 0 finds them in lane 7 one beat further back (5 and
+137 beats). The voxel at (y - 1, z - 1) is 1,122 voxels back, which is two
+lanes lower and 140 beats earlier, or 141 for lanes 0 and 1.
+
+Edges and cubes
+~~~~~~~~~~~~~~~
+
+Voxel (x, y, z) owns three edges, toward (x-1, y, z) on axis x (0), toward
+(x, y-1, z) on axis y (1) and toward (x, y, z-1) on axis z (2). An edge is
+local when all three coordinates of its owner are at least 1. Every other
+edge lies inside a face layer, belongs to a neighbour block, and its global
+index comes from the lookup port. Only local edges are numbered by the block.
+
+An edge crosses the surface when the sign bits of its two voxels differ. The
+crossing's interpolation fraction is
+
+    t = min(floor(4096 * |d0| / (|d0| + |d1|)), 4095)
+
+where d0 is the owner's distance and d1 the neighbour's. The vertex lies at
+the owner's position minus t / 4096 along the edge's axis.
+
+Cube (x, y, z), for x, y and z from 1 to 32, has its corners at
+(x-1+dx, y-1+dy, z-1+dz) for dx, dy, dz in {0, 1}. Corner k is
+k = dx + 2 dy + 4 dz, and bit k of the cube's case code is that corner's sign
+bit. A cube whose code is neither 0 nor 255 is a surface cube. Its edges are
+numbered as follows.
+
+======  ========================  =========================
+edge    between corners           owner voxel, axis
+======  ========================  =========================
+0 - 3   x-edges, (dy, dz) =       (x, y-1+dy, z-1+dz), x
+        (0,0), (1,0), (0,1),
+        (1,1)
+4 - 7   y-edges, (dx, dz) as      (x-1+dx, y, z-1+dz), y
+        above
+8 - 11  z-edges, (dx, dy) as      (x-1+dx, y-1+dy, z), z
+        above
+======  ========================  =========================
+
+A cube edge is a face edge when its owner has a coordinate of 0. Only cubes
+with x, y or z equal to 1 have face edges (2,977 cubes a block).
+
+Case table
+~~~~~~~~~~
+
+The case table has 256 entries of 64 bits, indexed by the case code. Bits 3:0
+hold the triangle count (0 to 5), and the triangle t, vertex j edge number is
+in bits ``4 + 12 t + 4 j +: 4``. Unused slots are 0. Each listed edge crosses,
+every crossing edge of the cube is used, and the triangles of one code are
+oriented with their normal pointing from the inside corners to the outside
+ones. model/case_table.py derives the table from the cube's geometry and
+writes tests/cases/case_table.hex, which the testbench loads through the
+register port. The block never reads a table it was not given.
+
+Vertex numbering and output
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Local crossings are numbered in voxel order, and within a voxel in the order
+x, y, z. The local index runs from 0 within each block and fits in 17 bits
+(at most 98,304 local vertices). The global index of a local vertex is the
+block base plus its local index. The block base is the vertex base from the
+configuration at a block whose header has the new-frame flag, and otherwise
+the previous block's base plus the previous block's vertex count. The first
+block after a core reset must carry the new-frame flag; a block without it
+then starts at the configured vertex base.
+
+Vertices leave in global index order, up to eight a beat, in slots 0 to k-1
+of ``vertex_data`` with ``vertex_keep`` = 2^k - 1. A vertex word is 64 bits:
+
+==========  ==========================================
+bits        field
+==========  ==========================================
+11:0        fraction t
+13:12       axis (0 x, 1 y, 2 z)
+19:14       owner x
+25:20       owner y
+31:26       owner z
+59:32       block tag from the header
+63:60       zero
+==========  ==========================================
+
+Triangles and order
+~~~~~~~~~~~~~~~~~~~
+
+A triangle is three 32-bit global indices in the case table's vertex order.
+Slot s of a triangle beat is ``triangle_data[96*s +: 96]``, with vertex j at
+``triangle_data[96*s + 32*j +: 32]``, and ``triangle_keep[s]`` marks a valid
+slot. Any pattern of keep bits other than zero may appear. The order of
+triangles is free, within a block and across blocks, because they carry
+global indices. A checker compares them as a multiset.
+
+Face-edge lookups
+~~~~~~~~~~~~~~~~~
+
+A face edge that a surface cube uses is resolved through the lookup port. The
+request names the edge by the block tag and the owner:
+
+==========  ==========================================
+bits        field
+==========  ==========================================
+5:0         owner x
+11:6        owner y
+17:12       owner z
+19:18       axis
+47:20       block tag
+==========  ==========================================
+
+The reply is the edge's 32-bit global index. Replies return in request order
+and carry no tag. Up to 16 requests are outstanding. A face edge is requested
+at most once a slice: the x-edges of row y = 0 and the y-edges of column
+x = 0 also serve the next slice and are requested again there. The order in
+which the block issues requests is cube order among the cubes that need them.
+
+Rates
+~~~~~
+
+One beat a cycle gives a block in 4,494 cycles (header included), which the
+goal ``bench_block_cycles`` of at most 4,545 holds. The rate holds while the
+crossings fit the eight divider lanes (eight a beat), the triangles fit the
+four emit lanes (four a beat, counting the case-table read), and the new face
+edges fit the lookup port (about one a beat over any slice). A block whose z=0
+face carries many crossings is slower in its z=1 slice.
+
+Units and pipeline
+------------------
+
+The sizing parameter is ``LANES`` (voxel lanes). The RTL is written and
+verified at ``LANES`` = 8, with eight divider lanes and four emit lanes.
+
+===================  ==========================  ==========================================
+unit                 module                      job
+===================  ==========================  ==========================================
+Voxel input          ``voxel_input``             port skid register, header decode, lane
+                                                 positions, block and beat counters
+Slice store          ``slice_store``             P0-P3 as a 128-bit circular delay line,
+                                                 row delay lines, one-lane rotation
+Voxel lanes          ``voxel_lane`` x8           case code, crossing flags on the owned
+                                                 edges, crossing records
+Vertex counter       ``vertex_counter``          local index of each crossing, block base
+Crossing compaction  ``crossing_compactor``      up to 24 crossings a beat into 8 divider
+                                                 slots in index order
+Divider lanes        ``divider_lane`` x8         fraction to 12 bits, two bits a stage
+Vertex output        ``vertex_output``           vertex FIFO and the 512-bit port
+Edge-index caches    ``edge_index_cache``        lane banks E0a-E7b, three indices a voxel,
+                                                 read 136 beats later
+Cube assembly        ``cube_assembler``          case code and 12 edge references a cube
+Cube compaction      ``cube_compactor``          surface cubes into the emit queue
+Emit lanes           ``emit_lane`` x4            case-table read (C0-C3), edge resolution
+Lookup unit          ``lookup_unit``             requests, reply cache, waiting-cube buffer
+Triangle output      ``triangle_output``         triangle FIFO, waiting-cube priority,
+                                                 384-bit port
+Register block       ``reg_block``               register port on ``clk_reg``, configuration
+                                                 handshake, table-write FIFO
+Memory BIST          ``mbist_controller``        March C- on all 24 macros
+===================  ==========================  ==========================================
+
+Wrappers stand between the units and kit cells: ``sram_2p_256x32`` and
+``sram_1p_256x64`` (``A_DLY`` and ``B_DLY`` tied to 1, bit masks all ones, BIST
+pins brought out), ``clock_gate`` (sg13g2_slgcp_1, test enable from
+``test_mode`` or ``scan_en``), ``sync_cell`` (two flops), ``reset_sync``
+(asynchronous assert, synchronous release) and ``async_fifo``. Each divider
+lane, each emit lane, both compactors and the BIST controller have their own
+clock gate.
+
+Beat pipeline
+~~~~~~~~~~~~~
+
+From the voxel input to the compactors' input FIFOs the block is one
+pipeline of beats. Every stage holds a valid bit, and the whole pipeline moves
+one stage on each cycle in which ``advance`` is high. ``advance`` is a
+register, set when both compactor input FIFOs have room for every beat that
+can still arrive (their fill levels are compared against a threshold equal
+to the pipeline depth plus one). A bubble (valid low) moves like a beat but
+writes nothing, advances no counter and reads no macro. The circular delay
+lines are addressed by the beat number within the block, not by time, so
+bubbles and stalls do not disturb them.
+
+Slice store
+~~~~~~~~~~~
+
+Distance beat b of a block is written to P0-P3 at address b mod 256, and the
+beat b - 136 is read in the same cycle, so each lane sees the distance at
+z - 1 after the one-lane rotation. Lane 0 takes lane 7 of the previous read
+word, which is kept in a register. The row delay lines give the distance at
+y - 1 (4 beats and 5 beats for lane 0), and a row delay of the read sign bits
+gives the sign at (y - 1, z - 1). Beats of the z = 0 slice read nothing
+meaningful and their results are marked invalid by position.
+
+Voxel lanes and numbering
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane receives, for its voxel v, d(v), d(v - 33), d(v - 1089) and the
+sign at v - 1122, and from the lane below the same four values for v - 1. It
+forms the case code of the cube whose corner 7 is v, and the crossing flags
+of v's three edges, valid only when all coordinates of v are at least 1.
+
+The vertex counter gives each flagged crossing of the beat its local index,
+which is the block count plus the number of flagged crossings ahead of it in
+the beat. The count advances by all of the beat's crossings in that cycle.
+The 24-input prefix count is computed one stage earlier.
+
+Crossing compaction and dividers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The compactor takes the beats' crossing records from its input FIFO and
+packs them into eight divider slots in index order. A beat with more than
+eight crossings takes two or three cycles. The divider lanes compute the
+fraction by restoring division of |d0| by |d0| + |d1|, two quotient bits a
+stage, with the clamp to 4,095. The vertex output keeps index order, packs
+the slots of one cycle into one beat, and holds a FIFO in front of the port.
+The divider pipeline stalls as a whole when the vertex FIFO cannot take its
+output.
+
+Edge-index caches
+~~~~~~~~~~~~~~~~~
+
+Each lane bank holds, for every voxel of the last 256 beats in that lane, a
+64-bit word of two 2P macros: the x, y and z edge indices (17 bits each) in
+bits 16:0, 33:17 and 50:34, and their crossing flags in bits 53:51. Bank l,
+macro a holds bits 31:0 and macro b bits 63:32. Beat b is written at address
+b mod 256 and beat b - 136 is read, rotated by one lane as for the slice
+store, with the previous read word kept for lane 0. The x-edge owned by
+(x, y-1, z-1) is 140 or 141 beats back, so that field of the rotated read
+also passes a delay line of 4 and 5 beats.
+
+Cube assembly
+~~~~~~~~~~~~~
+
+The cube assembler gives each voxel v with all coordinates at least 1 its
+cube's record: the case code, the position, the block parity, and the local
+index of each of the 12 edges. The indices come from the current beat, the
+current-slice row delay lines (4 and 5 beats, in flops) and the cache reads.
+An index is meaningful only on a local edge that crosses. A cube record is
+valid when the cube is a surface cube.
+
+Cube compaction and emit lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cube compactor takes beats of eight cube records from its input FIFO and
+hands surface cubes to the four emit lanes in cube order. Each emit lane reads
+its case-table copy at the cube's code, then resolves the cube's crossing
+edges. A local edge becomes the block base for the cube's parity plus its
+local index. The block base of the current and the previous block are kept,
+selected by the parity bit that each cube carries, so cubes still queued at
+the next header keep their own base. A header is held at the voxel input
+while any cube of the parity that it would reuse is still ahead of the emit
+lanes.
+
+A cube with no face edge sends its triangles, one a cycle, to the triangle
+FIFO. A cube with a face edge takes the next entry of the waiting-cube buffer,
+in cube order, when it is dispatched to an emit lane, and the lane fills that
+entry with the case entry and the global indices of its local edges.
+
+Lookup unit and waiting cubes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The waiting-cube buffer has 8 entries. Entries are taken and filled in cube
+order. The lookup unit walks the filled entries in that order and, for each
+crossing face edge, either finds the edge in its reply cache or sends a new
+request and enters it there. The cache holds the face edges of the current
+and the previous cube rows of the slice, counted in the order in which the
+cubes are filled, so a row is dropped only after every cube that can share
+its edges has looked it up. A cache entry holds the request's sequence number
+until its reply arrives and the reply after that. Each face edge of an entry
+holds either its value or the pending sequence number.
+
+A reply is matched by sequence number to every waiting entry and cache entry
+that holds it. The path from the ``lookup_rsp`` port register to the triangle
+output register has no other register. An entry that has every index sends
+its triangles as a beat of up to four and a beat of the rest, ahead of the
+triangle FIFO. The block takes the next reply (``lookup_rsp_ready``) only
+when the beats that it would complete, added to the beats already complete
+and not yet sent, come to at most four. So, with ``triangle_ready`` high, the
+last triangle of a cube that a reply completes leaves no later than the fifth
+cycle after the reply's transfer.
+
+Memories
+--------
+
+============  ===============================  =====  ==================  ==============================
+group         macro                            count  instances           use
+============  ===============================  =====  ==================  ==============================
+Slice store   RM_IHPSG13_2P_256x32_c2_bm_bist  4      P0-P3               lanes 2i and 2i+1 in Pi,
+                                                                          written on port A, read on B
+Edge caches   RM_IHPSG13_2P_256x32_c2_bm_bist  16     E0a, E0b - E7a,     lane bank l, word bits 31:0
+                                                      E7b                 in Ela and 63:32 in Elb
+Case tables   RM_IHPSG13_1P_256x64_c2_bm_bist  4      C0-C3               one per emit lane, address is
+                                                                          the case code
+============  ===============================  =====  ==================  ==============================
+
+Each wrapper instance carries the name in the instances column, and the macro
+inside it is ``u_macro``. Every read data pin goes straight to a register
+placed at the macro, with no logic in between. A case-table write from the
+register port is broadcast to all four copies. It takes a case-table cycle
+from every emit lane, and the lanes do not read in that cycle.
+
+Clocks, resets and modes
+------------------------
+
+=============  =========  ============  ==========================================
+clock          port       period        notes
+=============  =========  ============  ==========================================
+``clk``        ``clk``    6.25 ns       core, pin at the southwest corner
+``clk_reg``    ``clk_reg``  40 ns       register port, asynchronous to ``clk``
+=============  =========  ============  ==========================================
+
+Resets are ``rst_n`` for the core and ``rst_reg_n`` for the register domain,
+each asserted asynchronously and released through its own ``reset_sync``.
+
+- ``rst_n`` alone empties the core: the beat pipeline, the FIFOs, the waiting
+  cubes, the outstanding-request count and the core's configuration copy.
+  The stream ports, ``lookup_req_valid`` and ``lookup_rsp_ready`` are low
+  while it is asserted and until the core's reset has been released. The core
+  then waits for its configuration, which the register side sends again on
+  seeing the core leave reset. Lookup replies carry no tag, so the lookup
+  responder must be reset with ``rst_n``.
+- ``rst_reg_n`` alone resets the register side: its registers, its half of
+  the configuration handshake and the write side of the table FIFO. The core
+  keeps its configuration copy and goes on streaming.
+- Either reset flushes both sides of the table-write FIFO. A posted table
+  write that a reset drops sets the sticky status bit ``DROPPED``.
+- ``reg_ack`` is withheld while the core is in reset, as seen through a
+  synchronized flag, for every access except reads of ``ID`` and ``STATUS``.
+
+The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 40 ns,
+and ``scan_en`` and ``test_mode`` are 1. In ``func`` both are 0.
+
+Scan, clock gating and BIST
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Full scan uses 16 chains (``scan_in[15:0]`` to ``scan_out[15:0]``). The RTL
+declares the scan ports with the outputs tied low, and the flow replaces the
+flops and stitches the chains by placement. The ``clk_reg`` flops form their
+own chain, and no chain ends on a synchronizer's first stage.
+
+Memory BIST runs March C- on all 24 macros through their BIST pins. It is
+started and read through the register port, and the macros are taken from
+the data path while it runs. Streaming during BIST is not allowed, and the
+block holds ``voxel_ready`` low until BIST is done.
