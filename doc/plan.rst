@@ -87,10 +87,20 @@ The case table has 256 entries of 64 bits, indexed by the case code. Bits 3:0
 hold the triangle count (0 to 5), and the triangle t, vertex j edge number is
 in bits ``4 + 12 t + 4 j +: 4``. Unused slots are 0. Each listed edge crosses,
 every crossing edge of the cube is used, and the triangles of one code are
-oriented with their normal pointing from the inside corners to the outside
-ones. model/case_table.py derives the table from the cube's geometry and
-writes tests/cases/case_table.hex, which the testbench loads through the
-register port. The block never reads a table it was not given.
+oriented with their normal, (v1 - v0) x (v2 - v0) in right-handed x, y, z,
+pointing from the inside corners to the outside ones. model/case_table.py
+derives the table from the cube's geometry and writes
+tests/cases/case_table.hex, which the testbench loads through the register
+port. The block never reads a table it was not given.
+
+The generator traces the surface's loops on the cube's faces. On a face with
+two inside corners on a diagonal, each inside corner is cut off on its own
+and the two outside corners stay joined. The rule depends only on the face's
+four signs, so two cubes that share a face agree on it. Each loop is split
+into triangles with the smallest total diagonal length between edge
+midpoints, never along a diagonal that lies in a cube face. Each triangle
+starts at its lowest edge number, and an entry's triangles are sorted. With
+this rule 32 codes have five triangles and none has more.
 
 Vertex numbering and output
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -101,8 +111,8 @@ x, y, z. The local index runs from 0 within each block and fits in 17 bits
 block base plus its local index. The block base is the vertex base from the
 configuration at a block whose header has the new-frame flag, and otherwise
 the previous block's base plus the previous block's vertex count. The first
-block after a core reset must carry the new-frame flag; a block without it
-then starts at the configured vertex base.
+block after a core reset must carry the new-frame flag. A block without it
+then starts at the configured vertex base. Global indices wrap modulo 2^32.
 
 Vertices leave in global index order, up to eight a beat, in slots 0 to k-1
 of ``vertex_data`` with ``vertex_keep`` = 2^k - 1. A vertex word is 64 bits:
@@ -149,7 +159,8 @@ The reply is the edge's 32-bit global index. Replies return in request order
 and carry no tag. Up to 16 requests are outstanding. A face edge is requested
 at most once a slice: the x-edges of row y = 0 and the y-edges of column
 x = 0 also serve the next slice and are requested again there. The order in
-which the block issues requests is cube order among the cubes that need them.
+which the block issues requests is cube order among the cubes that need
+them, and within one cube ascending edge number.
 
 Rates
 ~~~~~
@@ -157,7 +168,7 @@ Rates
 One beat a cycle gives a block in 4,494 cycles (header included), which the
 goal ``bench_block_cycles`` of at most 4,545 holds. The rate holds while the
 crossings fit the eight divider lanes (eight a beat), the triangles fit the
-four emit lanes (four a beat, counting the case-table read), and the new face
+four emit lanes (four a beat), and the new face
 edges fit the lookup port (about one a beat over any slice). A block whose z=0
 face carries many crossings is slower in its z=1 slice.
 
@@ -279,7 +290,10 @@ Cube compaction and emit lanes
 The cube compactor takes beats of eight cube records from its input FIFO and
 hands surface cubes to the four emit lanes in cube order. Each emit lane reads
 its case-table copy at the cube's code, then resolves the cube's crossing
-edges. A local edge becomes the block base for the cube's parity plus its
+edges. The table read of a lane's next cube overlaps the triangles of its
+current one, so a lane sends one triangle every cycle while it has cubes. The
+workload, with about two surface cubes and four triangles a beat, needs the
+four lanes' full rate. A local edge becomes the block base for the cube's parity plus its
 local index. The block base of the current and the previous block are kept,
 selected by the parity bit that each cube carries, so cubes still queued at
 the next header keep their own base. A header is held at the voxel input

@@ -1,0 +1,171 @@
+Capua-MC design review
+======================
+
+The plan was reviewed against the requirements before design work began, by
+working concrete cases through it. A second reading of the plan added R1 to
+R5. Each row gives the failing case, its severity, what changed and the test
+or run that covers it. Whether a covering run has passed is recorded under
+runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - D1
+     - A fold of eight sheets makes every surface cube of the z=1 slice ask
+       for its two z=0 face edges, 520 requests in 136 beats, so a block
+       takes at least 4,880 cycles against a goal of 4,545.
+     - serious
+     - Each face edge is requested at most once a slice, with a reply cache
+       for edges that two cubes of a slice share. Cubes with replies out wait
+       in a buffer so that the emit lanes keep working. The rate condition
+       (about one new face edge a beat) is stated in the plan.
+     - ``workload`` run (``bench_block_cycles`` goal), ``face_heavy`` run
+       (``face_block_cycles``)
+   * - D2
+     - With the reply taken at cycle 0, a 5-triangle cube that is emitted
+       only after its reply puts its last triangle out at cycle 8 or 9.
+     - serious
+     - Triangles are built while the cube waits. The reply reaches the
+       triangle output register through no other register, and a completed
+       cube goes ahead of the triangle FIFO.
+     - RTL assertion in the lookup unit, port check in the testbench, with
+       5-triangle face cubes in ``face_heavy``
+   * - D3
+     - Cube (6,1,1) in lane 0 at beat 141 needs voxel 39 (lane 7, 137 beats
+       back), but a read at b-136 rotated by one lane gives voxel 47. The
+       x-edge owned by (x, y-1, z-1) is 140 or 141 beats back.
+     - serious
+     - The slice store and each cache bank keep their previous read word for
+       lane 0, and the cache reads pass a 4 and 5 beat delay line for that
+       field.
+     - every run's scoreboard, which checks each triangle in every lane
+   * - D4
+     - At eight crossings a beat a surface gives about sixteen triangles a
+       beat, so a workload that saturates crossings takes about 18,000 cycles
+       a block.
+     - moderate
+     - The workload is triangle-bound (about four triangles and two
+       crossings a beat). The dense run exercises the divider lanes' peak.
+     - ``workload`` FIGURE lines for triangles and crossings a beat,
+       ``dense`` run
+   * - D5
+     - With 16 requests outstanding and a slow responder, a ``rst_n`` pulse
+       leaves stale replies that the first request after reset receives.
+     - serious
+     - The responder and the stream partners are reset with ``rst_n``, as
+       the plan and the interface notes state.
+     - ``reset_core`` run with 16 lookups outstanding
+   * - D6
+     - A ``rst_reg_n`` pulse in mid-block tears the vertex base that the
+       emit lanes add, and a posted table write acknowledged while the core
+       enters reset is lost.
+     - serious
+     - The core keeps its own configuration copy, taken through a handshake
+       and reset only by ``rst_n``. Table writes cross an asynchronous FIFO,
+       ``reg_ack`` is withheld while the core is in reset, and the sticky
+       ``DROPPED`` bit records a lost write.
+     - ``reset_reg`` and ``reset_core`` runs, each with an access in the
+       first cycle after release
+   * - D7
+     - Cube (1,32,32) waits 200 cycles on a held request ready while cubes of
+       the next block emit first, which breaks a block order of triangles.
+     - moderate
+     - No order is promised. Triangles carry global indices and are compared
+       as a multiset.
+     - ``face_heavy`` run with held request ready
+   * - D8
+     - A mostly idle table load ahead of the stream brings the average power
+       to about 0.85 of streaming power, so the drop would be judged low.
+     - serious
+     - The workload prints FIGURE lines at the end of the table load and of
+       the stream, and the sign-off power window lies between them. Table
+       writes are posted.
+     - sign-off ``power`` and ``ir`` on the windowed workload
+   * - D9
+     - The power estimate left out about 115 mW of clock network, and the
+       stock grid (2.2 um straps at 75.6 um) drops about 4%.
+     - serious
+     - The grid is sized for 0.43 W, starting from 10 um TopMetal straps at
+       75.6 um with full via arrays.
+     - sign-off ``ir`` per rail and the project's clock-cell drop script
+   * - D10
+     - SRAM write-data hold is 1.03 to 1.07 ns at slow and 0.40 ns at fast,
+       so about 1,250 macro input pins miss hold with an early macro clock.
+     - moderate
+     - One delay cell per macro address and data pin is budgeted in the
+       channels. The early macro clock stays for the read path.
+     - sign-off hold slack at slow and fast, skew script (macro offset)
+   * - D11
+     - The middle strip holds about 38k cells in 1.52 mm2, about 80% after
+       the tree and repair.
+     - moderate
+     - The register block and BIST controller move to the south band under
+       column A. No strip may pass about 60% placed density.
+     - floorplan check at placement (density of each strip)
+   * - D12
+     - ``cells = 200000`` lets up to 300,000 synthesized cells through the
+       size check, while sign-off fits about 150,000 on this machine.
+     - serious
+     - Not changed. The limit is a ceiling. ``LANES`` is set at the first
+       synthesis and taken below 4 only if synthesis passes 150,000.
+     - first synthesis cell count in the runs table
+   * - D13
+     - At ``LANES`` = 4 a block takes about 8,990 cycles, which the goal of
+       4,545 fails, and skew, insertion delay and utilization have no limit.
+     - moderate
+     - The goal is restated if ``LANES`` goes below 8. Skew, insertion and
+       utilization are measured by the project's own scripts.
+     - clock and utilization scripts in the sign-off run
+   * - R1
+     - A cube's reply returns while the cube is still in the queue behind a
+       low ``triangle_ready``. The reply cache drops the row before the cube
+       is emitted, so its reply is lost.
+     - serious
+     - Face edges are requested only after the cube's waiting entry is
+       filled, in cube order. The reply cache counts rows in that order and
+       drops a row only after every cube that can share it has looked it up.
+     - ``face_heavy`` and ``backpressure`` runs, scoreboard and port-level
+       5-cycle check
+   * - R2
+     - ``rst_reg_n`` clears the configuration source registers while their
+       transfer is in the core's synchronizer, so the core takes a zero
+       vertex base. A register-side reset that clears only the write pointer
+       of the table FIFO makes the core see words that nobody sent.
+     - serious
+     - The configuration payload registers have no reset and the handshake
+       is four-phase, so a reset can only abort a transfer. Either reset
+       flushes both sides of the table FIFO, and ``reg_ack`` waits until the
+       flush is done.
+     - ``reset_reg`` run in mid-load and mid-traffic
+   * - R3
+     - Sixteen 5-triangle cubes each wait on one reply and the responder
+       answers one a cycle, so the last cube's triangles leave 18 cycles
+       after its reply.
+     - serious
+     - ``lookup_rsp_ready`` is high only when the beats that the next reply
+       completes, added to the completed beats not yet sent, come to at most
+       four.
+     - RTL assertion, ``face_heavy`` run with replies back to back
+   * - R4
+     - Cubes of block N still queued when the header of block N+1 is taken
+       get block N+1's vertex base.
+     - serious
+     - Each cube carries its block's parity, and the emit lanes add the base
+       of that parity. A header waits while cubes of the parity that it
+       would reuse are still queued.
+     - ``backpressure`` run with ready low across block boundaries
+   * - R5
+     - Port budgets counted from the clock pin leave out the insertion
+       delay, so vertex outputs miss by the tree's latency.
+     - moderate
+     - Budgets count from the mean clock arrival at the registers, at each
+       corner. The integration notes require the neighbours' clocks to
+       arrive within that window, and the hand-off gives the latency per
+       corner.
+     - sign-off ``sdc`` and ``clocks`` checks, integration notes
