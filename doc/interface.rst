@@ -105,13 +105,31 @@ addr    name              type  contents
 
 Table word w holds bits 31:0 of entry w div 2 when w is even and bits 63:32
 when it is odd. An entry is written to all four copies when its odd word
-arrives, with the even word written last at that entry.
+arrives, paired with the most recent even word (the block keeps one holding
+register), so the even word of an entry must be written just before its odd
+word. ``TABLE_ADDR`` is 9 bits and wraps from 511 to 0.
 
 A write to ``CONTROL`` or ``VERTEX_BASE`` starts the configuration handshake,
-which copies both into the core. Bit 2 of ``STATUS`` is high until the core
-has taken them. The register side sends its configuration again each time
-the core leaves reset. ``rst_reg_n`` alone clears the register side's copies
-but not the core's, which keeps the last configuration it took.
+which copies both into the core together. Bit 2 of ``STATUS`` is high until
+the core has taken them, and also while the core lacks a configuration that
+the register side holds. The register side sends its configuration again
+each time the core leaves reset. ``rst_reg_n`` alone clears the register
+side's copies but not the core's, which keeps the last configuration it took.
+The host must then write both registers again before it changes either.
+
+``DROPPED`` is set when either reset flushes the table FIFO within four
+``clk_reg`` cycles of a posted odd-word write. It can therefore flag a write
+that had already been applied, but never misses one that was lost.
+``rst_reg_n`` clears it. The rule assumes that ``clk`` runs at least five
+times faster than ``clk_reg``.
+
+Memory BIST runs March C- (w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0,
+r0) on all 24 macros at once, in 2,560 operation cycles. The BIST result
+(fail and first failing macro) is valid only with done. First means first in
+time, and the lowest macro number on a tie. From the write to
+``BIST_CONTROL`` until done, ``TABLE_DATA`` writes are held without an
+acknowledge, and a second start is acknowledged and ignored. A core reset
+aborts BIST and clears its result. BIST leaves every macro at zero.
 
 The counters are core registers read through a handshake. Macro numbers in
 ``BIST_STATUS`` are 0 to 3 for P0-P3, 4 + 2l for Ela, 5 + 2l for Elb, and 20

@@ -1,0 +1,84 @@
+// Single-port 256x64 SRAM macro with read capture register and BIST compare.
+module sram_1p_256x64 (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        en,
+  input  logic        write,
+  input  logic [7:0]  addr,
+  input  logic [63:0] wdata,
+  output logic [63:0] rdata,
+  input  logic        bist_en,
+  input  logic        bist_wr,
+  input  logic        bist_rd,
+  input  logic [7:0]  bist_addr,
+  input  logic        bist_value,
+  input  logic        bist_clear,
+  output logic        bist_fail
+);
+
+  logic [63:0] macro_dout;
+  logic        read_taken;     // macro output valid this cycle
+  logic        check_taken;    // BIST read valid this cycle
+  logic        check_pending;  // capture holds a BIST read word
+  logic        value_taken;
+  logic        value_pending;
+  logic [63:0] capture;
+
+  // MACRO
+  RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (en),
+    .A_WEN       (en & write),
+    .A_REN       (en & ~write),
+    .A_ADDR      (addr),
+    .A_DIN       (wdata),
+    .A_DLY       (1'b1),
+    .A_DOUT      (macro_dout),
+    .A_BM        ({64{1'b1}}),
+    .A_BIST_CLK  (clk),
+    .A_BIST_EN   (bist_en),
+    .A_BIST_MEN  (bist_wr | bist_rd),
+    .A_BIST_WEN  (bist_wr),
+    .A_BIST_REN  (bist_rd),
+    .A_BIST_ADDR (bist_addr),
+    .A_BIST_DIN  ({64{bist_value}}),
+    .A_BIST_BM   ({64{1'b1}})
+  );
+
+  // READ CAPTURE
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_taken    <= 1'b0;
+      check_taken   <= 1'b0;
+      check_pending <= 1'b0;
+      value_taken   <= 1'b0;
+      value_pending <= 1'b0;
+    end else begin
+      read_taken    <= bist_en ? bist_rd : (en & ~write);
+      check_taken   <= bist_en & bist_rd;
+      check_pending <= check_taken;
+      value_taken   <= bist_value;
+      value_pending <= value_taken;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_taken) begin
+      capture <= macro_dout;
+    end
+  end
+
+  assign rdata = capture;
+
+  // BIST COMPARE
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_fail <= 1'b0;
+    end else if (bist_clear) begin
+      bist_fail <= 1'b0;
+    end else if (check_pending && capture != {64{value_pending}}) begin
+      bist_fail <= 1'b1;
+    end
+  end
+
+endmodule

@@ -1,0 +1,109 @@
+// Vertex words, the vertex FIFO and the 512-bit vertex port.
+module vertex_output (
+  input  logic               clk,
+  input  logic               rst_n,
+
+  // DIVIDER SLOTS
+  output logic               divider_advance,
+  input  logic [7:0]         slot_valid,
+  input  logic [7:0][11:0]   slot_fraction,
+  input  logic [7:0][20:0]   slot_payload,
+
+  // VERTEX PORT
+  output logic               vertex_valid,
+  input  logic               vertex_ready,
+  output logic [7:0]         vertex_keep,
+  output logic [511:0]       vertex_data
+);
+
+  localparam int DEPTH = 4;
+
+  // BLOCK TAG
+  // A marked group carries the tag of the block whose vertices follow it.
+  logic        marker;
+  logic [27:0] tag;
+
+  assign marker = slot_valid[0] & slot_payload[0][20];
+
+  always_ff @(posedge clk) begin
+    if (divider_advance && marker) begin
+      tag <= {slot_payload[1][7:0], slot_payload[0][19:0]};
+    end
+  end
+
+  // VERTEX FIFO
+  // An entry holds the low 32 bits of each vertex word and the block tag
+  // that all of them share.
+  logic                        push;
+  logic                        pop;
+  logic                        load;
+  logic [DEPTH-1:0][7:0]       entry_keep;
+  logic [DEPTH-1:0][7:0][31:0] entry_word;
+  logic [DEPTH-1:0][27:0]      entry_tag;
+  logic [1:0]                  write_pointer;
+  logic [1:0]                  read_pointer;
+  logic [2:0]                  fill;
+  logic [2:0]                  fill_pushed;
+
+  assign push        = divider_advance & (|slot_valid) & ~marker;
+  assign load        = ~vertex_valid | vertex_ready;
+  assign pop         = load & (fill != 3'd0);
+  assign fill_pushed = fill + 3'(push);
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      entry_keep[write_pointer] <= slot_valid;
+      entry_tag[write_pointer]  <= tag;
+      for (int s = 0; s < 8; s++) begin
+        entry_word[write_pointer][s] <= {slot_payload[s][19:0], slot_fraction[s]};
+      end
+    end
+  end
+
+  // The divider pipeline stalls a cycle after the FIFO could fill. Pops are
+  // left out of that decision so that vertex_ready reaches no more than the
+  // port register and the read pointer.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pointer   <= 2'd0;
+      read_pointer    <= 2'd0;
+      fill            <= 3'd0;
+      divider_advance <= 1'b0;
+    end else begin
+      if (push) begin
+        write_pointer <= write_pointer + 2'd1;
+      end
+      if (pop) begin
+        read_pointer <= read_pointer + 2'd1;
+      end
+      fill            <= fill_pushed - 3'(pop);
+      divider_advance <= fill_pushed <= 3'(DEPTH - 1);
+    end
+  end
+
+  // PORT REGISTERS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      vertex_valid <= 1'b0;
+      vertex_keep  <= 8'd0;
+    end else if (load) begin
+      vertex_valid <= fill != 3'd0;
+      vertex_keep  <= (fill != 3'd0) ? entry_keep[read_pointer] : 8'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      for (int s = 0; s < 8; s++) begin
+        vertex_data[64*s +: 64] <= {4'd0, entry_tag[read_pointer], entry_word[read_pointer][s]};
+      end
+    end
+  end
+
+  // CHECKS
+  fifo_bounded: assert property (@(posedge clk) disable iff (!rst_n) !(push && fill == 3'(DEPTH)));
+
+  keep_packed: assert property (@(posedge clk) disable iff (!rst_n)
+    !push || (slot_valid & (slot_valid + 8'd1)) == 8'd0);
+
+endmodule
