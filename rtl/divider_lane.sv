@@ -53,85 +53,86 @@ module divider_lane #(
 
   // MAGNITUDES
   // d0 and d1 have opposite signs on a crossing, so |d0| + |d1| is one
-  // subtraction in the right order. A zero d1 gives a quotient of exactly
-  // one, which is clamped to 4095.
-  logic [16:0]              numerator;
-  logic [16:0]              divisor;
-  logic                     clamp;
+  // subtraction in the right order.
+  logic [15:0]              numerator;
+  logic [15:0]              divisor;
   logic [PAYLOAD_WIDTH-1:0] magnitude_payload;
 
   always_ff @(posedge lane_clk) begin
-    numerator         <= input_d0[15] ? 17'd0 - 17'(signed'(input_d0)) : 17'(input_d0);
-    divisor           <= input_d0[15] ? 17'(signed'(input_d1)) - 17'(signed'(input_d0))
-                                      : 17'(signed'(input_d0)) - 17'(signed'(input_d1));
-    clamp             <= input_d1 == 16'd0;
+    numerator         <= input_d0[15] ? 16'd0 - input_d0 : input_d0;
+    divisor           <= input_d0[15] ? input_d1 - input_d0 : input_d0 - input_d1;
     magnitude_payload <= input_payload;
   end
 
   // TRIPLE DIVISOR
-  logic [16:0]              start_remainder;
-  logic [16:0]              start_divisor;
-  logic [18:0]              start_divisor_3;
-  logic                     start_clamp;
+  logic [15:0]              start_remainder;
+  logic [15:0]              start_divisor;
+  logic [17:0]              start_divisor_3;
   logic [PAYLOAD_WIDTH-1:0] start_payload;
 
   always_ff @(posedge lane_clk) begin
     start_remainder <= numerator;
     start_divisor   <= divisor;
-    start_divisor_3 <= 19'(divisor) + {1'b0, divisor, 1'b0};
-    start_clamp     <= clamp;
+    start_divisor_3 <= 18'(divisor) + {1'b0, divisor, 1'b0};
     start_payload   <= magnitude_payload;
   end
 
   // QUOTIENT STAGES
   // Radix-4 restoring division: the three trial subtractions run in
-  // parallel and the largest one that stays non-negative is kept.
-  logic [STEPS-1:0][16:0]            remainder;
-  logic [STEPS-1:0][16:0]            step_divisor;
-  logic [STEPS-1:0][18:0]            step_divisor_3;
-  logic [STEPS:0][11:0]              quotient;
-  logic [STEPS:0]                    step_clamp;
+  // parallel and the largest one that stays non-negative is kept. A zero
+  // d1 leaves the remainder equal to the divisor, so every digit is 3 and
+  // the quotient stops at 4095 without a separate clamp.
+  logic [STEPS-1:0][15:0]            remainder;
+  logic [STEPS-1:0][15:0]            step_divisor;
+  logic [STEPS-1:0][17:0]            step_divisor_3;
   logic [STEPS:0][PAYLOAD_WIDTH-1:0] step_payload;
 
   assign remainder[0]      = start_remainder;
   assign step_divisor[0]   = start_divisor;
   assign step_divisor_3[0] = start_divisor_3;
-  assign quotient[0]       = 12'd0;
-  assign step_clamp[0]     = start_clamp;
   assign step_payload[0]   = start_payload;
 
   for (genvar s = 0; s < STEPS; s++) begin : step
-    logic [19:0] shifted;
-    logic [19:0] trial_1;
-    logic [19:0] trial_2;
-    logic [19:0] trial_3;
-    logic [1:0]  digit;
-    logic [16:0] next_remainder;
+    logic [18:0]    shifted;
+    logic [18:0]    trial_1;
+    logic [18:0]    trial_2;
+    logic [18:0]    trial_3;
+    logic [1:0]     digit;
+    logic [15:0]    next_remainder;
+    logic [2*s+1:0] quotient;   // digits so far, most significant first
 
     assign shifted = {1'b0, remainder[s], 2'b00};
-    assign trial_1 = shifted - 20'(step_divisor[s]);
+    assign trial_1 = shifted - 19'(step_divisor[s]);
     assign trial_2 = shifted - {2'b0, step_divisor[s], 1'b0};
-    assign trial_3 = shifted - 20'(step_divisor_3[s]);
+    assign trial_3 = shifted - 19'(step_divisor_3[s]);
 
     always_comb begin
-      if (!trial_3[19]) begin
+      if (!trial_3[18]) begin
         digit          = 2'd3;
-        next_remainder = trial_3[16:0];
-      end else if (!trial_2[19]) begin
+        next_remainder = trial_3[15:0];
+      end else if (!trial_2[18]) begin
         digit          = 2'd2;
-        next_remainder = trial_2[16:0];
-      end else if (!trial_1[19]) begin
+        next_remainder = trial_2[15:0];
+      end else if (!trial_1[18]) begin
         digit          = 2'd1;
-        next_remainder = trial_1[16:0];
+        next_remainder = trial_1[15:0];
       end else begin
         digit          = 2'd0;
-        next_remainder = shifted[16:0];
+        next_remainder = shifted[15:0];
+      end
+    end
+
+    if (s == 0) begin : first
+      always_ff @(posedge lane_clk) begin
+        quotient <= digit;
+      end
+    end else begin : later
+      always_ff @(posedge lane_clk) begin
+        quotient <= {step[s-1].quotient, digit};
       end
     end
 
     always_ff @(posedge lane_clk) begin
-      quotient[s+1]     <= {quotient[s][9:0], digit};
-      step_clamp[s+1]   <= step_clamp[s];
       step_payload[s+1] <= step_payload[s];
     end
 
@@ -146,7 +147,7 @@ module divider_lane #(
 
   // OUTPUT
   assign out_valid    = stage_valid[8];
-  assign out_fraction = quotient[STEPS] | {12{step_clamp[STEPS]}};
+  assign out_fraction = step[STEPS-1].quotient;
   assign out_payload  = step_payload[STEPS];
 
 endmodule

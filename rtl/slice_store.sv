@@ -57,7 +57,7 @@ module slice_store (
 
   assign access     = advance & beat_valid & ~beat_header;
   assign write_addr = beat_num[7:0];
-  assign read_addr  = beat_num[7:0] + 8'd120;
+  assign read_addr  = beat_num[7:0] + 8'd120;  // b - 136, modulo 256
 
   sram_2p_256x32 P0 (
     .clk(clk), .rst_n(rst_n),
@@ -238,26 +238,26 @@ module slice_store (
       store_new_frame <= s2_new_frame;
     end
     if (advance && s2_distance) begin
-      store_x          <= s2_x;
-      store_y          <= s2_y;
-      store_z          <= s2_z;
-      d_cur            <= s2_data;
-      d_row            <= row_now;
-      d_slice          <= slice_now;
-      s_corner         <= corner_now;
-      lane_0_cur       <= d_cur[7];
-      lane_0_row       <= d_row[7];
-      lane_0_slice     <= d_slice[7];
-      lane_0_corner    <= s_corner[7];
-      word_lane_7      <= word[7];
-      row_line[2]      <= d_cur;
-      row_line[3]      <= row_line[2];
-      row_line[4]      <= row_line[3];
-      row_line_5       <= row_line[4][7];
-      corner_line[2]   <= slice_signs;
-      corner_line[3]   <= corner_line[2];
-      corner_line[4]   <= corner_line[3];
-      corner_line_5    <= corner_line[4][7];
+      store_x        <= s2_x;
+      store_y        <= s2_y;
+      store_z        <= s2_z;
+      d_cur          <= s2_data;
+      d_row          <= row_now;
+      d_slice        <= slice_now;
+      s_corner       <= corner_now;
+      lane_0_cur     <= d_cur[7];
+      lane_0_row     <= d_row[7];
+      lane_0_slice   <= d_slice[7];
+      lane_0_corner  <= s_corner[7];
+      word_lane_7    <= word[7];
+      row_line[2]    <= d_cur;
+      row_line[3]    <= row_line[2];
+      row_line[4]    <= row_line[3];
+      row_line_5     <= row_line[4][7];
+      corner_line[2] <= slice_signs;
+      corner_line[3] <= corner_line[2];
+      corner_line[4] <= corner_line[3];
+      corner_line_5  <= corner_line[4][7];
     end
   end
 

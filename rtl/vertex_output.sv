@@ -16,7 +16,7 @@ module vertex_output (
   output logic [511:0]       vertex_data
 );
 
-  localparam int DEPTH = 4;
+  localparam int DEPTH = 3;
 
   // BLOCK TAG
   // A marked group carries the tag of the block whose vertices follow it.
@@ -42,13 +42,13 @@ module vertex_output (
   logic [DEPTH-1:0][27:0]      entry_tag;
   logic [1:0]                  write_pointer;
   logic [1:0]                  read_pointer;
-  logic [2:0]                  fill;
-  logic [2:0]                  fill_pushed;
+  logic [1:0]                  fill;
+  logic [1:0]                  fill_pushed;
 
   assign push        = divider_advance & (|slot_valid) & ~marker;
   assign load        = ~vertex_valid | vertex_ready;
-  assign pop         = load & (fill != 3'd0);
-  assign fill_pushed = fill + 3'(push);
+  assign pop         = load & (fill != 2'd0);
+  assign fill_pushed = fill + 2'(push);
 
   always_ff @(posedge clk) begin
     if (push) begin
@@ -67,41 +67,49 @@ module vertex_output (
     if (!rst_n) begin
       write_pointer   <= 2'd0;
       read_pointer    <= 2'd0;
-      fill            <= 3'd0;
+      fill            <= 2'd0;
       divider_advance <= 1'b0;
     end else begin
       if (push) begin
-        write_pointer <= write_pointer + 2'd1;
+        write_pointer <= (write_pointer == 2'(DEPTH - 1)) ? 2'd0 : write_pointer + 2'd1;
       end
       if (pop) begin
-        read_pointer <= read_pointer + 2'd1;
+        read_pointer <= (read_pointer == 2'(DEPTH - 1)) ? 2'd0 : read_pointer + 2'd1;
       end
-      fill            <= fill_pushed - 3'(pop);
-      divider_advance <= fill_pushed <= 3'(DEPTH - 1);
+      fill            <= fill_pushed - 2'(pop);
+      divider_advance <= fill_pushed <= 2'(DEPTH - 1);
     end
   end
 
   // PORT REGISTERS
+  logic [7:0][59:0] port_words;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       vertex_valid <= 1'b0;
       vertex_keep  <= 8'd0;
     end else if (load) begin
-      vertex_valid <= fill != 3'd0;
-      vertex_keep  <= (fill != 3'd0) ? entry_keep[read_pointer] : 8'd0;
+      vertex_valid <= fill != 2'd0;
+      vertex_keep  <= (fill != 2'd0) ? entry_keep[read_pointer] : 8'd0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (pop) begin
       for (int s = 0; s < 8; s++) begin
-        vertex_data[64*s +: 64] <= {4'd0, entry_tag[read_pointer], entry_word[read_pointer][s]};
+        port_words[s] <= {entry_tag[read_pointer], entry_word[read_pointer][s]};
       end
     end
   end
 
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      vertex_data[64*s +: 64] = {4'd0, port_words[s]};
+    end
+  end
+
   // CHECKS
-  fifo_bounded: assert property (@(posedge clk) disable iff (!rst_n) !(push && fill == 3'(DEPTH)));
+  fifo_bounded: assert property (@(posedge clk) disable iff (!rst_n) !(push && fill == 2'(DEPTH)));
 
   keep_packed: assert property (@(posedge clk) disable iff (!rst_n)
     !push || (slot_valid & (slot_valid + 8'd1)) == 8'd0);

@@ -70,11 +70,7 @@ module voxel_input (
   always_comb begin
     port_left_next = port_left;
     if (port_valid) begin
-      if (port_first) begin
-        port_left_next = BLOCK_BEATS;
-      end else if (port_left != 13'd0) begin
-        port_left_next = port_left - 13'd1;
-      end
+      port_left_next = port_first ? BLOCK_BEATS : port_left - 13'(port_left != 13'd0);
     end
   end
 
@@ -119,10 +115,10 @@ module voxel_input (
       skid_count <= 2'd0;
     end else begin
       if (port_valid) begin
-        skid_write <= (skid_write == 2'd2) ? 2'd0 : skid_write + 2'd1;
+        skid_write <= (skid_write == 2'(SKID_DEPTH - 1)) ? 2'd0 : skid_write + 2'd1;
       end
       if (pop) begin
-        skid_read <= (skid_read == 2'd2) ? 2'd0 : skid_read + 2'd1;
+        skid_read <= (skid_read == 2'(SKID_DEPTH - 1)) ? 2'd0 : skid_read + 2'd1;
       end
       skid_count <= skid_after[1:0];
     end
@@ -143,12 +139,10 @@ module voxel_input (
   end
 
   // HEADER ACCEPTANCE
-  logic [12:0] next_num;
   logic in_block;
   logic header_ok;
   logic take_header;
   logic take_beat;
-  logic last_beat;
 
   assign header_ok   = cfg_valid & cfg_enable & ~bist_active & ~parity_busy[~beat_parity];
   assign take_header = advance & head_valid & head_first & header_ok;
@@ -156,6 +150,9 @@ module voxel_input (
   assign pop         = take_header | take_beat;
 
   // LANE POSITIONS
+  logic [12:0]     next_num;
+  logic            last_beat;
+  logic [7:1]      upper_lanes;  // lane 0 holds a voxel on every distance beat
   logic [7:0][5:0] next_x;
   logic [7:0][5:0] next_y;
   logic [7:0][5:0] next_z;
@@ -163,10 +160,11 @@ module voxel_input (
   logic [7:0][5:0] step_y;
   logic [7:0][5:0] step_z;
 
+  assign last_beat       = next_num == LAST_BEAT;
+  assign beat_lane_valid = {upper_lanes, 1'b1};
+
   // Each lane moves on by eight voxels. Eight is less than 33, so x wraps at
   // most once a beat.
-  assign last_beat = next_num == LAST_BEAT;
-
   always_comb begin
     for (int l = 0; l < 8; l++) begin
       logic [5:0] x_sum;
@@ -191,9 +189,9 @@ module voxel_input (
       end
     end else if (take_beat && in_block) begin
       next_num <= next_num + 13'd1;
-      next_x        <= step_x;
-      next_y        <= step_y;
-      next_z        <= step_z;
+      next_x   <= step_x;
+      next_y   <= step_y;
+      next_z   <= step_z;
     end
   end
 
@@ -231,12 +229,12 @@ module voxel_input (
       beat_new_frame <= head_data[28];
     end
     if (take_beat && in_block) begin
-      beat_data       <= head_data;
-      beat_num        <= next_num;
-      beat_lane_valid <= last_beat ? 8'h01 : 8'hff;
-      beat_x          <= next_x;
-      beat_y          <= next_y;
-      beat_z          <= next_z;
+      beat_data   <= head_data;
+      beat_num    <= next_num;
+      upper_lanes <= last_beat ? 7'h00 : 7'h7f;
+      beat_x      <= next_x;
+      beat_y      <= next_y;
+      beat_z      <= next_z;
     end
   end
 
