@@ -116,12 +116,17 @@ module mbist_controller (
           end
         end
 
-        // The macros take no access in the cycle after BIST_EN changes.
+        // The macros take no access in the cycle after BIST_EN changes, and
+        // the wrappers' sticky fail bits need two cycles to see bist_clear.
         ENTER: begin
-          state   <= RUN;
-          element <= '0;
-          phase   <= 1'b0;
-          address <= '0;
+          if (wait_count == 5'(DRAIN_BEATS + 1)) begin
+            state   <= RUN;
+            element <= '0;
+            phase   <= 1'b0;
+            address <= '0;
+          end else begin
+            wait_count <= wait_count + 5'd1;
+          end
         end
 
         RUN: begin

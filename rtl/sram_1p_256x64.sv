@@ -16,6 +16,35 @@ module sram_1p_256x64 (
   output logic        bist_fail
 );
 
+  // BIST INPUT REGISTERS
+  // The BIST bundle is broadcast to all 24 macros across the die, so each
+  // wrapper takes it through one register of its own at the macro.
+  logic       bist_en_local;
+  logic       bist_wr_local;
+  logic       bist_rd_local;
+  logic [7:0] bist_addr_local;
+  logic       bist_value_local;
+  logic       bist_clear_local;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_en_local    <= 1'b0;
+      bist_wr_local    <= 1'b0;
+      bist_rd_local    <= 1'b0;
+      bist_clear_local <= 1'b0;
+    end else begin
+      bist_en_local    <= bist_en;
+      bist_wr_local    <= bist_wr;
+      bist_rd_local    <= bist_rd;
+      bist_clear_local <= bist_clear;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bist_addr_local  <= bist_addr;
+    bist_value_local <= bist_value;
+  end
+
   logic [63:0] macro_dout;
   logic        read_taken;     // macro output valid this cycle
   logic        check_taken;    // BIST read valid this cycle
@@ -36,12 +65,12 @@ module sram_1p_256x64 (
     .A_DOUT      (macro_dout),
     .A_BM        ({64{1'b1}}),
     .A_BIST_CLK  (clk),
-    .A_BIST_EN   (bist_en),
-    .A_BIST_MEN  (bist_wr | bist_rd),
-    .A_BIST_WEN  (bist_wr),
-    .A_BIST_REN  (bist_rd),
-    .A_BIST_ADDR (bist_addr),
-    .A_BIST_DIN  ({64{bist_value}}),
+    .A_BIST_EN   (bist_en_local),
+    .A_BIST_MEN  (bist_wr_local | bist_rd_local),
+    .A_BIST_WEN  (bist_wr_local),
+    .A_BIST_REN  (bist_rd_local),
+    .A_BIST_ADDR (bist_addr_local),
+    .A_BIST_DIN  ({64{bist_value_local}}),
     .A_BIST_BM   ({64{1'b1}})
   );
 
@@ -54,10 +83,10 @@ module sram_1p_256x64 (
       value_taken   <= 1'b0;
       value_pending <= 1'b0;
     end else begin
-      read_taken    <= bist_en ? bist_rd : (en & ~write);
-      check_taken   <= bist_en & bist_rd;
+      read_taken    <= bist_en_local ? bist_rd_local : (en & ~write);
+      check_taken   <= bist_en_local & bist_rd_local;
       check_pending <= check_taken;
-      value_taken   <= bist_value;
+      value_taken   <= bist_value_local;
       value_pending <= value_taken;
     end
   end
@@ -74,7 +103,7 @@ module sram_1p_256x64 (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_fail <= 1'b0;
-    end else if (bist_clear) begin
+    end else if (bist_clear_local) begin
       bist_fail <= 1'b0;
     end else if (check_pending && capture != {64{value_pending}}) begin
       bist_fail <= 1'b1;

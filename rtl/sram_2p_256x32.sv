@@ -17,6 +17,35 @@ module sram_2p_256x32 (
   output logic        bist_fail
 );
 
+  // BIST INPUT REGISTERS
+  // The BIST bundle is broadcast to all 24 macros across the die, so each
+  // wrapper takes it through one register of its own at the macro.
+  logic       bist_en_local;
+  logic       bist_wr_local;
+  logic       bist_rd_local;
+  logic [7:0] bist_addr_local;
+  logic       bist_value_local;
+  logic       bist_clear_local;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_en_local    <= 1'b0;
+      bist_wr_local    <= 1'b0;
+      bist_rd_local    <= 1'b0;
+      bist_clear_local <= 1'b0;
+    end else begin
+      bist_en_local    <= bist_en;
+      bist_wr_local    <= bist_wr;
+      bist_rd_local    <= bist_rd;
+      bist_clear_local <= bist_clear;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bist_addr_local  <= bist_addr;
+    bist_value_local <= bist_value;
+  end
+
   logic [31:0] macro_dout;
   logic        read_taken;     // macro output valid this cycle
   logic        check_taken;    // BIST read valid this cycle
@@ -37,12 +66,12 @@ module sram_2p_256x32 (
     .A_DOUT      (),
     .A_BM        ({32{1'b1}}),
     .A_BIST_CLK  (clk),
-    .A_BIST_EN   (bist_en),
-    .A_BIST_MEN  (bist_wr),
-    .A_BIST_WEN  (bist_wr),
+    .A_BIST_EN   (bist_en_local),
+    .A_BIST_MEN  (bist_wr_local),
+    .A_BIST_WEN  (bist_wr_local),
     .A_BIST_REN  (1'b0),
-    .A_BIST_ADDR (bist_addr),
-    .A_BIST_DIN  ({32{bist_value}}),
+    .A_BIST_ADDR (bist_addr_local),
+    .A_BIST_DIN  ({32{bist_value_local}}),
     .A_BIST_BM   ({32{1'b1}}),
     .B_CLK       (clk),
     .B_MEN       (rd_en),
@@ -54,11 +83,11 @@ module sram_2p_256x32 (
     .B_DOUT      (macro_dout),
     .B_BM        ({32{1'b1}}),
     .B_BIST_CLK  (clk),
-    .B_BIST_EN   (bist_en),
-    .B_BIST_MEN  (bist_rd),
+    .B_BIST_EN   (bist_en_local),
+    .B_BIST_MEN  (bist_rd_local),
     .B_BIST_WEN  (1'b0),
-    .B_BIST_REN  (bist_rd),
-    .B_BIST_ADDR (bist_addr),
+    .B_BIST_REN  (bist_rd_local),
+    .B_BIST_ADDR (bist_addr_local),
     .B_BIST_DIN  ({32{1'b0}}),
     .B_BIST_BM   ({32{1'b1}})
   );
@@ -72,10 +101,10 @@ module sram_2p_256x32 (
       value_taken   <= 1'b0;
       value_pending <= 1'b0;
     end else begin
-      read_taken    <= bist_en ? bist_rd : rd_en;
-      check_taken   <= bist_en & bist_rd;
+      read_taken    <= bist_en_local ? bist_rd_local : rd_en;
+      check_taken   <= bist_en_local & bist_rd_local;
       check_pending <= check_taken;
-      value_taken   <= bist_value;
+      value_taken   <= bist_value_local;
       value_pending <= value_taken;
     end
   end
@@ -92,7 +121,7 @@ module sram_2p_256x32 (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_fail <= 1'b0;
-    end else if (bist_clear) begin
+    end else if (bist_clear_local) begin
       bist_fail <= 1'b0;
     end else if (check_pending && capture != {32{value_pending}}) begin
       bist_fail <= 1'b1;
