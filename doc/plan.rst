@@ -24,9 +24,10 @@ neighbour's face layer.
   n mod 8, at ``voxel_data[16*lane +: 16]``. There are 4,493 distance beats,
   and the last one holds voxel 35,936 in lane 0. Its lanes 1 to 7 are
   ignored.
-- ``voxel_first`` is low on every distance beat. A header beat arriving
-  where a distance beat is expected, or the reverse, is a protocol error and
-  its behaviour is not specified.
+- ``voxel_first`` is low on every distance beat. A distance beat outside a
+  block is dropped. A header in mid-block starts a new block, and the
+  abandoned block is not counted. Both are protocol errors, and nothing more
+  is promised about their outputs.
 
 A voxel is inside when its distance is negative (bit 15 set). Its sign bit is
 therefore ``d[15]``.
@@ -226,6 +227,18 @@ writes nothing, advances no counter and reads no macro. The circular delay
 lines are addressed by the beat number within the block, not by time, so
 bubbles and stalls do not disturb them.
 
+The first block after a core reset has parity 0, and each header toggles
+the parity. ``voxel_ready`` is low in reset, until the core holds a
+configuration, while BIST is active, and while ``ENABLE`` is 0 and the next
+beat at the port may be a header. A header already taken into the skid
+register waits there for ``ENABLE`` and for the parity rule of the emit
+lanes. ``BLOCKS`` counts a block when its last distance beat enters the
+pipeline, and ``VERTICES`` counts crossings as they are numbered.
+
+The compactor and vertex FIFOs hold three beats each. They signal room while
+they can take two more, because a frozen beat pipeline can still push only
+the beats behind the room register and the ``advance`` register.
+
 Slice store
 ~~~~~~~~~~~
 
@@ -257,7 +270,10 @@ The compactor takes the beats' crossing records from its input FIFO and
 packs them into eight divider slots in index order. A beat with more than
 eight crossings takes two or three cycles. The divider lanes compute the
 fraction by restoring division of |d0| by |d0| + |d1|, two quotient bits a
-stage, with the clamp to 4,095. The vertex output keeps index order, packs
+stage. With d1 = 0 the division gives 4,095 by itself, which is the clamp.
+Each header takes one compactor cycle and sends its block tag down the
+divider slots with a marker bit, so the tag stays in order with the vertices
+however long the vertex port stalls. The vertex output keeps index order, packs
 the slots of one cycle into one beat, and holds a FIFO in front of the port.
 The divider pipeline stalls as a whole when the vertex FIFO cannot take its
 output.
