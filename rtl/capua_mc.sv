@@ -59,9 +59,11 @@ module capua_mc #(
 
   logic core_rst_n;
   logic reg_rst_n;
-  logic test_enable;
+  logic gate_open;
 
-  assign test_enable = test_mode | scan_en;
+  // Clock gates are held open in test and through a core reset, so that every
+  // gated register sees clock edges while the reset is asserted.
+  assign gate_open = test_mode | scan_en | ~core_rst_n;
 
   reset_sync u_core_reset (
     .clk         (clk),
@@ -142,7 +144,7 @@ module capua_mc #(
   mbist_controller u_mbist_controller (
     .clk             (clk),
     .rst_n           (core_rst_n),
-    .test_enable     (test_enable),
+    .test_enable     (gate_open),
     .bist_start      (bist_start),
     .pipeline_idle   (input_idle && parity_busy == 2'b00),
     .advance         (advance),
@@ -368,7 +370,7 @@ module capua_mc #(
   crossing_compactor u_crossing_compactor (
     .clk             (clk),
     .rst_n           (core_rst_n),
-    .test_enable     (test_enable),
+    .test_enable     (gate_open),
     .advance         (advance),
     .crossing_room   (crossing_room),
     .store_valid     (store_valid),
@@ -391,7 +393,7 @@ module capua_mc #(
     divider_lane u_divider_lane (
       .clk          (clk),
       .rst_n        (core_rst_n),
-      .test_enable  (test_enable),
+      .test_enable  (gate_open),
       .advance      (divider_advance),
       .in_valid     (slot_valid[i]),
       .in_d0        (slot_d0[i]),
@@ -453,11 +455,17 @@ module capua_mc #(
   logic                         cube_beat_valid;
   logic                         cube_parity;
   logic [7:0]                   cube_valid;
+  logic [7:0]                   cube_face;
+  logic [7:0][2:0]              cube_rank;
+  logic [3:0]                   cube_count;
   logic [7:0][7:0]              cube_code;
   logic [7:0][5:0]              cube_x;
   logic [7:0][5:0]              cube_y;
   logic [7:0][5:0]              cube_z;
-  logic [7:0][11:0][16:0]       cube_edge_index;
+  logic [7:0][16:0]             cube_vertex;
+  logic [7:0][3:0][11:0]        cube_far;
+  logic [7:0][2:0][6:0]         cube_near;
+  logic [2:0][3:0]              cube_ahead;
 
   cube_assembler u_cube_assembler (
     .clk             (clk),
@@ -480,58 +488,72 @@ module capua_mc #(
     .cube_beat_valid (cube_beat_valid),
     .cube_parity     (cube_parity),
     .cube_valid      (cube_valid),
+    .cube_face       (cube_face),
+    .cube_rank       (cube_rank),
+    .cube_count      (cube_count),
     .cube_code       (cube_code),
     .cube_x          (cube_x),
     .cube_y          (cube_y),
     .cube_z          (cube_z),
-    .cube_edge_index (cube_edge_index)
+    .cube_vertex     (cube_vertex),
+    .cube_far        (cube_far),
+    .cube_near       (cube_near),
+    .cube_ahead      (cube_ahead)
   );
 
   // ======================================================================
   // BACK: CUBES TO TRIANGLES
   // ======================================================================
 
-  logic [EMIT_LANES-1:0]              fetch_valid;
-  logic [EMIT_LANES-1:0][7:0]         fetch_code;
-  logic [EMIT_LANES-1:0]              fetch_take;
-  logic [EMIT_LANES-1:0]              head_valid;
-  logic [EMIT_LANES-1:0][5:0]         head_x;
-  logic [EMIT_LANES-1:0][5:0]         head_y;
-  logic [EMIT_LANES-1:0][5:0]         head_z;
-  logic [EMIT_LANES-1:0]              head_parity;
-  logic [EMIT_LANES-1:0]              head_face;
-  logic [EMIT_LANES-1:0][7:0]         head_face_seq;
-  logic [EMIT_LANES-1:0][7:0]         head_code;
-  logic [EMIT_LANES-1:0][11:0][16:0]  head_edge_index;
-  logic [EMIT_LANES-1:0]              head_take;
+  logic [EMIT_LANES-1:0]              take;
+  logic [EMIT_LANES-1:0]              take_second;
+  logic [EMIT_LANES-1:0][1:0]         lane_load;
+  logic [1:0][7:0]                    head_code;
+  logic [1:0]                         head_parity;
+  logic [1:0]                         head_face;
+  logic [1:0][5:0]                    head_face_seq;
+  logic [1:0][5:0]                    head_x;
+  logic [1:0][5:0]                    head_y;
+  logic [1:0][5:0]                    head_z;
+  logic [1:0][16:0]                   head_vertex;
+  logic [1:0][3:0][11:0]              head_far;
+  logic [1:0][2:0][6:0]               head_near;
   logic [1:0]                         queue_busy;
 
   cube_compactor u_cube_compactor (
     .clk             (clk),
     .rst_n           (core_rst_n),
-    .test_enable     (test_enable),
+    .test_enable     (gate_open),
+    .advance         (advance),
     .cube_beat_valid (cube_beat_valid),
     .cube_parity     (cube_parity),
     .cube_valid      (cube_valid),
+    .cube_face       (cube_face),
+    .cube_rank       (cube_rank),
+    .cube_count      (cube_count),
     .cube_code       (cube_code),
     .cube_x          (cube_x),
     .cube_y          (cube_y),
     .cube_z          (cube_z),
-    .cube_edge_index (cube_edge_index),
+    .cube_vertex     (cube_vertex),
+    .cube_far        (cube_far),
+    .cube_near       (cube_near),
+    .cube_ahead      (cube_ahead),
     .cube_room       (cube_room),
-    .fetch_valid     (fetch_valid),
-    .fetch_code      (fetch_code),
-    .fetch_take      (fetch_take),
-    .head_valid      (head_valid),
-    .head_x          (head_x),
-    .head_y          (head_y),
-    .head_z          (head_z),
+    .table_busy      (table_wr_valid),
+    .lane_load       (lane_load),
+    .take            (take),
+    .take_second     (take_second),
+    .head_code       (head_code),
     .head_parity     (head_parity),
     .head_face       (head_face),
     .head_face_seq   (head_face_seq),
-    .head_code       (head_code),
-    .head_edge_index (head_edge_index),
-    .head_take       (head_take),
+    .head_x          (head_x),
+    .head_y          (head_y),
+    .head_z          (head_z),
+    .head_vertex     (head_vertex),
+    .head_far        (head_far),
+    .head_near       (head_near),
     .queue_busy      (queue_busy)
   );
 
@@ -542,7 +564,7 @@ module capua_mc #(
   logic [EMIT_LANES-1:0][63:0]        table_wdata;
   logic [EMIT_LANES-1:0][63:0]        table_rdata;
 
-  logic [7:0]                         alloc_seq;
+  logic [5:0]                         alloc_seq;
   logic                               alloc_free;
   logic [EMIT_LANES-1:0]              alloc_take;
 
@@ -568,20 +590,20 @@ module capua_mc #(
     emit_lane u_emit_lane (
       .clk             (clk),
       .rst_n           (core_rst_n),
-      .test_enable     (test_enable),
-      .fetch_valid     (fetch_valid[i]),
-      .fetch_code      (fetch_code[i]),
-      .fetch_take      (fetch_take[i]),
-      .head_valid      (head_valid[i]),
-      .head_x          (head_x[i]),
-      .head_y          (head_y[i]),
-      .head_z          (head_z[i]),
-      .head_parity     (head_parity[i]),
-      .head_face       (head_face[i]),
-      .head_face_seq   (head_face_seq[i]),
-      .head_code       (head_code[i]),
-      .head_edge_index (head_edge_index[i]),
-      .head_take       (head_take[i]),
+      .test_enable     (gate_open),
+      .take            (take[i]),
+      .take_second     (take_second[i]),
+      .head_code       (head_code),
+      .head_parity     (head_parity),
+      .head_face       (head_face),
+      .head_face_seq   (head_face_seq),
+      .head_x          (head_x),
+      .head_y          (head_y),
+      .head_z          (head_z),
+      .head_vertex     (head_vertex),
+      .head_far        (head_far),
+      .head_near       (head_near),
+      .load            (lane_load[i]),
       .block_base      (block_base),
       .table_en        (table_en[i]),
       .table_write     (table_write[i]),
