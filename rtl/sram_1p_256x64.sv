@@ -46,7 +46,6 @@ module sram_1p_256x64 (
   end
 
   logic [63:0] macro_dout;
-  logic        read_taken;     // macro output valid this cycle
   logic        check_taken;    // BIST read valid this cycle
   logic        check_pending;  // capture holds a BIST read word
   logic        value_taken;
@@ -77,13 +76,11 @@ module sram_1p_256x64 (
   // READ CAPTURE
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_taken    <= 1'b0;
       check_taken   <= 1'b0;
       check_pending <= 1'b0;
       value_taken   <= 1'b0;
       value_pending <= 1'b0;
     end else begin
-      read_taken    <= bist_en_local ? bist_rd_local : (en & ~write);
       check_taken   <= bist_en_local & bist_rd_local;
       check_pending <= check_taken;
       value_taken   <= bist_value_local;
@@ -91,10 +88,11 @@ module sram_1p_256x64 (
     end
   end
 
+  // The macro holds its output between reads, so the capture register loads
+  // every cycle. An enable here would put a select on the read path, which
+  // has only about 0.1 ns to spare at the slow corner.
   always_ff @(posedge clk) begin
-    if (read_taken) begin
-      capture <= macro_dout;
-    end
+    capture <= macro_dout;
   end
 
   assign rdata = capture;

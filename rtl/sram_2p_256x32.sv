@@ -47,7 +47,6 @@ module sram_2p_256x32 (
   end
 
   logic [31:0] macro_dout;
-  logic        read_taken;     // macro output valid this cycle
   logic        check_taken;    // BIST read valid this cycle
   logic        check_pending;  // capture holds a BIST read word
   logic        value_taken;
@@ -95,13 +94,11 @@ module sram_2p_256x32 (
   // READ CAPTURE
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_taken    <= 1'b0;
       check_taken   <= 1'b0;
       check_pending <= 1'b0;
       value_taken   <= 1'b0;
       value_pending <= 1'b0;
     end else begin
-      read_taken    <= bist_en_local ? bist_rd_local : rd_en;
       check_taken   <= bist_en_local & bist_rd_local;
       check_pending <= check_taken;
       value_taken   <= bist_value_local;
@@ -109,10 +106,11 @@ module sram_2p_256x32 (
     end
   end
 
+  // The macro holds its output between reads, so the capture register loads
+  // every cycle. An enable here would put a select on the read path, which
+  // has only about 0.1 ns to spare at the slow corner.
   always_ff @(posedge clk) begin
-    if (read_taken) begin
-      capture <= macro_dout;
-    end
+    capture <= macro_dout;
   end
 
   assign rd_data = capture;
