@@ -1,0 +1,62 @@
+# SYNTHESIS
+SYNTH_TOOL = gatesyn
+SYNTHESIZE = $(SYNTH_TOOL) --run-record $(1)/run.json tools/synth.tcl $(1)
+
+# LAYOUT
+LAYOUT_TOOL := $(shell command -v laypnr)
+# -latency_as_skew asks the tree builder to build the ideal latency that the layout
+# constraints put on the macro clock pins. These arguments replace the flow's, so the
+# cluster size of 8 (the library's fanout limit) and the buffer distance are repeated.
+CTS_ARGS := -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
+	-distance_between_buffers 100 -latency_as_skew
+
+# SIMULATION
+# Each run of the testbench's list passes when its last line is BENCH PASS.
+SIM_MODELS = $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+	$(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/verilog/$(macro).v) \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+BENCH_TOP := $(shell python3 -c "import json; print(json.load(open('design.json'))['bench']['top'])")
+BENCH_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+BENCH_RUNS := $(shell python3 -c "import json; print(' '.join(a.replace(' ', ',') for a in json.load(open('design.json'))['bench']['plusargs']))")
+
+bench: $(RTL_FILES) $(BENCH_FILES)
+	mkdir -p $(BUILD)/bench
+	failed=0; \
+	for run in $(BENCH_RUNS); do \
+	  log=$(BUILD)/bench/$$(echo $$run | tr -c 'a-zA-Z0-9_\n' _).log; \
+	  poppy sim --top $(BENCH_TOP) -nospecify $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES) \
+	    $$(echo $$run | tr , ' ') +period_ns=6.25 > $$log 2>&1; \
+	  if [ "$$(tail -1 $$log)" = "BENCH PASS" ]; then echo "pass  $$run"; else echo "FAIL  $$run ($$log)"; failed=1; fi; \
+	done; \
+	exit $$failed
+
+# EQUIVALENCE
+# The RTL is proved equal to the synthesized netlist with registers free, and that netlist
+# equal to the last netlist of the layout, routed where routing has finished, register by
+# register. The checker refuses paths through a symbolic link and inputs in its working
+# folder, so each job runs in the real build folder with its inputs one folder below.
+EQUIVALENCE_ODB = $(if $(wildcard $(BUILD)/route.done),$(RESULTS)/5_route.odb,$(RESULTS)/4_cts.odb)
+EQUIVALENCE_JOB = sed -e "s|@KIT_DIR@|$(KIT_DIR)|g" -e "s|@SRAM_DIR@|$(SRAM_DIR)|g"
+UNTIE_SCAN = sed -e 's/, scan_out);$$/);/' -e 's/^  output \[15:0\] scan_out;/  wire [15:0] scan_out;/'
+
+equivalence: $(BUILD)/cts.done
+	rm -rf $(BUILD)/equivalence
+	mkdir -p $(BUILD)/equivalence/rtl/inputs $(BUILD)/equivalence/layout/inputs
+	$(SYNTH_TOOL) ref --top capua_mc --remove-port scan_out \
+	  --lib $(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	  $(foreach macro,$(SRAM_MACROS),--lib $(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib) \
+	  --findings $(BUILD)/equivalence/rtl/inputs/ref.found -o $(BUILD)/equivalence/rtl/inputs/ref.v $(RTL_FILES)
+	cp -r $(SYNTH_DIR)/stages $(BUILD)/equivalence/rtl/inputs/stages
+	$(UNTIE_SCAN) $(SYNTH_NETLIST) > $(BUILD)/equivalence/rtl/inputs/synth.v
+	cp $(BUILD)/equivalence/rtl/inputs/synth.v $(BUILD)/equivalence/layout/inputs/synth.v
+	NETLIST_ODB=$(EQUIVALENCE_ODB) NETLIST_FILE=$(abspath $(BUILD))/equivalence/layout/inputs/layout.v \
+	  $(LAYOUT_TOOL) -exit -no_init flow/equivalence_netlist.tcl
+	$(EQUIVALENCE_JOB) tools/equivalence_rtl.yaml > $(BUILD)/equivalence/rtl/job.yaml
+	$(EQUIVALENCE_JOB) tools/equivalence_layout.yaml > $(BUILD)/equivalence/layout/job.yaml
+	for job in rtl layout; do \
+	  (cd $$(realpath $(BUILD)/equivalence/$$job) && eqcheck --config job.yaml > eqcheck.out 2>&1) \
+	    || { tail -3 $(BUILD)/equivalence/$$job/eqcheck.out; exit 1; }; \
+	  grep -m1 Verdict $(BUILD)/equivalence/$$job/eqcheck.out | cut -c1-160; \
+	done
