@@ -1,0 +1,188 @@
+# CORE OUTLINE
+# The flow sources this file inside a procedure, so the values that the procedures below
+# share are made global.
+global block dbu core_x core_y row_height channel_rows column_halo
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_x [expr {[$core xMin] / double($dbu)}]
+set core_y [expr {[$core yMin] / double($dbu)}]
+set core_width [expr {[$core dx] / double($dbu)}]
+set core_height [expr {[$core dy] / double($dbu)}]
+set site_width 0.48
+set row_height 3.78
+
+# STRIPS
+# The two macro columns keep their width. The three logic strips share the rest in the
+# proportions of the 2.95 mm outline (380, 820 and 310 um).
+set column_width 720.0
+set logic_width [expr {$core_width - 2 * $column_width}]
+set west_width [expr {$logic_width * 380.0 / 1510.0}]
+set middle_width [expr {$logic_width * 820.0 / 1510.0}]
+set column_a [expr {$core_x + $west_width}]
+set middle_x [expr {$column_a + $column_width}]
+set column_b [expr {$middle_x + $middle_width}]
+
+# MACROS BY NAME
+proc find_macros {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [regexp $pattern [$inst getName] -> key]} {
+      dict set found $key $inst
+    }
+  }
+  return $found
+}
+set slice_store [find_macros {(?:^|\.)(P[0-3])\.u_macro$}]
+set lane_banks [find_macros {(?:^|\.)(E[0-7][ab])\.u_macro$}]
+set case_tables [find_macros {(?:^|\.)(C[0-3])\.u_macro$}]
+if {[dict size $slice_store] != 4 || [dict size $lane_banks] != 16 || [dict size $case_tables] != 4} {
+  error "floorplan: expected 4 slice-store, 16 lane-bank and 4 case-table macros, found\
+    [dict size $slice_store], [dict size $lane_banks] and [dict size $case_tables]"
+}
+
+# FACING PAIRS
+# All signal pins of a master lie along one long edge, which its LEF gives. The lower macro
+# of a pair is turned so that its pins face up and the upper one so that they face down,
+# across a channel of 21 rows (79.4 um). Pairs repeat every 101 rows for the 2P macros and
+# every 92 for the 1P ones, which leaves about 30 um between backs and puts every pin edge
+# on a row boundary.
+set channel_rows 21
+set column_halo 10.0
+proc pins_at_bottom {master} {
+  set height [$master getHeight]
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} continue
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box yMax] > $height / 2} { return 0 }
+      }
+    }
+  }
+  return 1
+}
+proc place_pair {lower upper x pin_row} {
+  global block dbu core_x core_y row_height channel_rows
+  set facing_up [expr {[pins_at_bottom [$lower getMaster]] ? "MX" : "R0"}]
+  set facing_down [expr {[pins_at_bottom [$upper getMaster]] ? "R0" : "MX"}]
+  set pin_edge [expr {$core_y + $pin_row * $row_height}]
+  set lower_height [expr {[[$lower getMaster] getHeight] / double($dbu)}]
+  set upper_y [expr {$pin_edge + $channel_rows * $row_height}]
+  place_macro -macro_name [$lower getName] -location [list $x [expr {$pin_edge - $lower_height}]] \
+    -orientation $facing_up -exact
+  place_macro -macro_name [$upper getName] -location [list $x $upper_y] -orientation $facing_down -exact
+  $lower setPlacementStatus FIRM
+  $upper setPlacementStatus FIRM
+}
+
+# Keep-outs around a stack of pairs: the side strips, the gaps between backs and a halo
+# beyond the outer backs.
+proc block_stack {x0 x1 macros channel_density} {
+  global dbu column_halo
+  set boxes [lmap inst $macros { $inst getBBox }]
+  set boxes [lsort -command {apply {{a b} { expr {[$a yMin] - [$b yMin]} }}} $boxes]
+  set bottom [expr {[[lindex $boxes 0] yMin] / double($dbu) - $column_halo}]
+  set top [expr {[[lindex $boxes end] yMax] / double($dbu) + $column_halo}]
+  set left [expr {[[lindex $boxes 0] xMin] / double($dbu)}]
+  set right [expr {[[lindex $boxes 0] xMax] / double($dbu)}]
+  create_blockage -region [list $x0 $bottom $left $top]
+  create_blockage -region [list $right $bottom $x1 $top]
+  create_blockage -region [list $left $bottom $right [expr {[[lindex $boxes 0] yMin] / double($dbu)}]]
+  create_blockage -region [list $left [expr {[[lindex $boxes end] yMax] / double($dbu)}] $right $top]
+  for {set pair 1} {$pair < [llength $boxes] / 2} {incr pair} {
+    set back_low [expr {[[lindex $boxes [expr {2 * $pair - 1}]] yMax] / double($dbu)}]
+    set back_high [expr {[[lindex $boxes [expr {2 * $pair}]] yMin] / double($dbu)}]
+    create_blockage -region [list $left $back_low $right $back_high]
+  }
+  # Every wire into or out of a channel passes its two mouths. Global routing overflowed there
+  # once placement had filled the channels with other logic, so a channel takes cells up to
+  # the given density, which leaves room for the pair's own registers and hold cells, and the
+  # last 20 um at each end take buffers only.
+  for {set pair 0} {$pair < [llength $boxes] / 2} {incr pair} {
+    set channel_low [expr {[[lindex $boxes [expr {2 * $pair}]] yMax] / double($dbu)}]
+    set channel_high [expr {[[lindex $boxes [expr {2 * $pair + 1}]] yMin] / double($dbu)}]
+    create_blockage -region [list [expr {$left + 20.0}] $channel_low [expr {$right - 20.0}] $channel_high] \
+      -max_density $channel_density
+    create_blockage -soft -region [list $left $channel_low [expr {$left + 20.0}] $channel_high]
+    create_blockage -soft -region [list [expr {$right - 20.0}] $channel_low $right $channel_high]
+  }
+}
+
+# COLUMNS A AND B
+# Five pairs of 2P macros in each column, centred north to south.
+set macro_width [expr {[[[dict get $slice_store P0] getMaster] getWidth] / double($dbu)}]
+set macro_height [expr {[[[dict get $slice_store P0] getMaster] getHeight] / double($dbu)}]
+set pair_rows 101
+set stack_height [expr {4 * $pair_rows * $row_height + 2 * $macro_height + $channel_rows * $row_height}]
+set first_pin_row [expr {int(round((($core_height - $stack_height) / 2.0 + $macro_height) / $row_height))}]
+set inset [expr {round(($column_width - $macro_width) / 2.0 / $site_width) * $site_width}]
+
+set column_a_pairs {{P0 P1} {P2 P3} {E0a E0b} {E1a E1b} {E2a E2b}}
+set column_b_pairs {{E3a E3b} {E4a E4b} {E5a E5b} {E6a E6b} {E7a E7b}}
+set all_2p [dict merge $slice_store $lane_banks]
+foreach {column pairs} [list $column_a $column_a_pairs $column_b $column_b_pairs] {
+  set x [expr {$core_x + round(($column - $core_x + $inset) / $site_width) * $site_width}]
+  set pin_row $first_pin_row
+  set placed {}
+  foreach pair $pairs {
+    lassign $pair lower upper
+    place_pair [dict get $all_2p $lower] [dict get $all_2p $upper] $x $pin_row
+    lappend placed [dict get $all_2p $lower] [dict get $all_2p $upper]
+    incr pin_row $pair_rows
+  }
+  block_stack $column [expr {$column + $column_width}] $placed 30
+}
+
+# CASE TABLES
+# Two pairs of 1P macros in the north half of the middle strip, where the emit lanes sit,
+# level at the top with the columns. The band above stays open, so the emit lanes' wires
+# leave the pairs both ways.
+set table_width [expr {[[[dict get $case_tables C0] getMaster] getWidth] / double($dbu)}]
+set table_height [expr {[[[dict get $case_tables C0] getMaster] getHeight] / double($dbu)}]
+set table_x [expr {$core_x + round(($middle_x - $core_x + ($middle_width - $table_width) / 2.0) / $site_width) * $site_width}]
+set column_top [expr {($first_pin_row + 4 * $pair_rows + $channel_rows) * $row_height + $macro_height}]
+set table_top_row [expr {int(($column_top - $table_height) / $row_height) - $channel_rows}]
+set table_pair_rows 92
+set table_pin_row [expr {$table_top_row - $table_pair_rows}]
+set placed {}
+foreach {lower upper} {C0 C1 C2 C3} {
+  place_pair [dict get $case_tables $lower] [dict get $case_tables $upper] $table_x $table_pin_row
+  lappend placed [dict get $case_tables $lower] [dict get $case_tables $upper]
+  incr table_pin_row $table_pair_rows
+}
+block_stack [expr {$table_x - $column_halo}] [expr {$table_x + $table_width + $column_halo}] $placed 40
+
+# SOUTH BAND UNITS
+# The register side of the register block and the memory BIST controller stay in the band
+# under column A, beside their pins, because the middle strip is the fullest. The core side
+# of the register block follows its readers. Placement keeps other cells out of a region,
+# so the region is only as tall as its registers need at half density.
+set region [odb::dbRegion_create $block south_band]
+$region setRegionType INCLUSIVE
+set group [odb::dbGroup_create $region south_band]
+set register_side [get_cells -quiet u_reg_block.*]
+set band_area 0.0
+foreach cell [concat [get_cells -quiet u_mbist_controller.*] \
+  [lmap cell [all_registers -clock clk_reg -cells] { expr {$cell in $register_side ? $cell : [continue]} }]] {
+  set inst [sta::sta_to_db_inst $cell]
+  $group addInst $inst
+  set band_area [expr {$band_area + [[$inst getMaster] getWidth] * [[$inst getMaster] getHeight] / double($dbu * $dbu)}]
+}
+set band_rows [expr {max(20, int(ceil(2.0 * $band_area / $column_width / $row_height)))}]
+odb::dbBox_create $region [expr {int($column_a * $dbu)}] [expr {int($core_y * $dbu)}] \
+  [expr {int(($column_a + $column_width) * $dbu)}] [expr {int(($core_y + $band_rows * $row_height) * $dbu)}]
+puts "floorplan: south band region of $band_rows rows for [format %.0f $band_area] um2 of registers"
+
+# CORE RESET
+# The core's reset synchronizer sits in the middle of the die, so that its release reaches
+# every register within a cycle.
+set centre_x [expr {$core_x + $core_width / 2.0}]
+set centre_y [expr {$core_y + $core_height / 2.0}]
+set region [odb::dbRegion_create $block core_reset]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [expr {int(($centre_x - 20.0) * $dbu)}] [expr {int(($centre_y - 20.0) * $dbu)}] \
+  [expr {int(($centre_x + 20.0) * $dbu)}] [expr {int(($centre_y + 20.0) * $dbu)}]
+set group [odb::dbGroup_create $region core_reset]
+foreach cell [get_cells -quiet u_core_reset.*] {
+  $group addInst [sta::sta_to_db_inst $cell]
+}
