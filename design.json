@@ -16,7 +16,6 @@
     "rtl/vertex_output.sv",
     "rtl/edge_index_cache.sv",
     "rtl/cube_assembler.sv",
-    "rtl/cube_queue.sv",
     "rtl/cube_compactor.sv",
     "rtl/emit_lane.sv",
     "rtl/waiting_buffer.sv",

@@ -456,6 +456,7 @@ module capua_mc #(
   logic                         cube_parity;
   logic [7:0]                   cube_valid;
   logic [7:0]                   cube_face;
+  logic [7:0][3:0]              cube_fresh;
   logic [7:0][2:0]              cube_rank;
   logic [3:0]                   cube_count;
   logic [7:0][7:0]              cube_code;
@@ -470,6 +471,7 @@ module capua_mc #(
   cube_assembler u_cube_assembler (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .test_enable     (gate_open),
     .advance         (advance),
     .beat_valid      (counted_valid),
     .beat_header     (counted_header),
@@ -489,6 +491,7 @@ module capua_mc #(
     .cube_parity     (cube_parity),
     .cube_valid      (cube_valid),
     .cube_face       (cube_face),
+    .cube_fresh      (cube_fresh),
     .cube_rank       (cube_rank),
     .cube_count      (cube_count),
     .cube_code       (cube_code),
@@ -508,16 +511,21 @@ module capua_mc #(
   logic [EMIT_LANES-1:0]              take;
   logic [EMIT_LANES-1:0]              take_second;
   logic [EMIT_LANES-1:0][1:0]         lane_load;
+  logic [1:0]                         head_taken;
   logic [1:0][7:0]                    head_code;
   logic [1:0]                         head_parity;
   logic [1:0]                         head_face;
-  logic [1:0][5:0]                    head_face_seq;
+  logic [1:0][2:0]                    head_on_face;
   logic [1:0][5:0]                    head_x;
   logic [1:0][5:0]                    head_y;
   logic [1:0][5:0]                    head_z;
   logic [1:0][16:0]                   head_vertex;
   logic [1:0][3:0][11:0]              head_far;
   logic [1:0][2:0][6:0]               head_near;
+  logic [1:0][31:0]                   base_copy;
+  logic [1:0][14:0]                   base_high_next;
+  logic [4:0]                         seq_budget;
+  logic [2:0]                         request_room;
   logic [1:0]                         queue_busy;
 
   cube_compactor u_cube_compactor (
@@ -529,6 +537,7 @@ module capua_mc #(
     .cube_parity     (cube_parity),
     .cube_valid      (cube_valid),
     .cube_face       (cube_face),
+    .cube_fresh      (cube_fresh),
     .cube_rank       (cube_rank),
     .cube_count      (cube_count),
     .cube_code       (cube_code),
@@ -540,50 +549,63 @@ module capua_mc #(
     .cube_near       (cube_near),
     .cube_ahead      (cube_ahead),
     .cube_room       (cube_room),
+    .block_base      (block_base),
+    .seq_budget      (seq_budget),
+    .request_room    (request_room),
+    .head_taken      (head_taken),
+    .head_parity     (head_parity),
+    .head_x          (head_x),
+    .head_y          (head_y),
+    .head_z          (head_z),
     .table_busy      (table_wr_valid),
     .lane_load       (lane_load),
     .take            (take),
     .take_second     (take_second),
     .head_code       (head_code),
-    .head_parity     (head_parity),
     .head_face       (head_face),
-    .head_face_seq   (head_face_seq),
-    .head_x          (head_x),
-    .head_y          (head_y),
-    .head_z          (head_z),
+    .head_on_face    (head_on_face),
     .head_vertex     (head_vertex),
+    .base_copy       (base_copy),
+    .base_high_next  (base_high_next),
     .head_far        (head_far),
     .head_near       (head_near),
     .queue_busy      (queue_busy)
   );
 
   // EMIT LANES
+  logic [1:0][8:0][3:0]               walk_seq;
+  logic [1:0][1:0]                    walk_known;
+  logic [1:0][1:0][31:0]              walk_value;
+  logic [1:0][5:0]                    walk_order;
+
+  logic [15:0]                        received;
+  logic [15:0][31:0]                  reply_value;
+  logic                               reply_valid;
+  logic [3:0]                         reply_seq;
+  logic [31:0]                        reply_data;
+
   logic [EMIT_LANES-1:0]              table_en;
   logic [EMIT_LANES-1:0]              table_write;
   logic [EMIT_LANES-1:0][7:0]         table_addr;
   logic [EMIT_LANES-1:0][63:0]        table_wdata;
   logic [EMIT_LANES-1:0][63:0]        table_rdata;
 
-  logic [5:0]                         alloc_seq;
-  logic                               alloc_free;
-  logic [EMIT_LANES-1:0]              alloc_take;
-
   logic [EMIT_LANES-1:0]              tri_valid;
   logic [EMIT_LANES-1:0][95:0]        tri_data;
-  logic                               tri_ready;
+  logic [EMIT_LANES-1:0]              tri_ready;
 
-  logic [EMIT_LANES-1:0]              fill_valid;
-  logic [EMIT_LANES-1:0][2:0]         fill_entry;
-  logic [EMIT_LANES-1:0][1:0]         fill_group;
-  logic [EMIT_LANES-1:0][2:0]         fill_used;
-  logic [EMIT_LANES-1:0][63:0]        fill_case;
-  logic [EMIT_LANES-1:0]              fill_last;
-  logic [EMIT_LANES-1:0][2:0]         fill_face;
-  logic [EMIT_LANES-1:0][5:0]         fill_x;
-  logic [EMIT_LANES-1:0][5:0]         fill_y;
-  logic [EMIT_LANES-1:0][5:0]         fill_z;
-  logic [EMIT_LANES-1:0]              fill_parity;
-  logic [EMIT_LANES-1:0]              fill_ready;
+  logic [EMIT_LANES-1:0]              park_valid;
+  logic [EMIT_LANES-1:0]              park_first;
+  logic [EMIT_LANES-1:0]              park_last;
+  logic [EMIT_LANES-1:0][5:0]         park_order;
+  logic [EMIT_LANES-1:0][2:0]         park_count;
+  logic [EMIT_LANES-1:0][2:0]         park_triangle;
+  logic [EMIT_LANES-1:0][3:0]         park_base;
+  logic [EMIT_LANES-1:0][2:0][32:0]   park_vertex;
+  logic [EMIT_LANES-1:0][15:0]        park_read;
+  logic [EMIT_LANES-1:0][15:0]        park_asked;
+  logic [EMIT_LANES-1:0]              park_grant;
+  logic [EMIT_LANES-1:0][3:0]         park_grant_base;
   logic [EMIT_LANES-1:0][1:0]         lane_busy;
 
   for (genvar i = 0; i < EMIT_LANES; i++) begin : g_emit_lane
@@ -594,17 +616,25 @@ module capua_mc #(
       .take            (take[i]),
       .take_second     (take_second[i]),
       .head_code       (head_code),
-      .head_parity     (head_parity),
       .head_face       (head_face),
-      .head_face_seq   (head_face_seq),
-      .head_x          (head_x),
-      .head_y          (head_y),
-      .head_z          (head_z),
+      .head_on_face    (head_on_face),
+      .head_parity     (head_parity),
       .head_vertex     (head_vertex),
+      .base_copy       (base_copy),
+      .base_high_next  (base_high_next),
       .head_far        (head_far),
       .head_near       (head_near),
+      .walk_seq        (walk_seq),
+      .walk_known      (walk_known),
+      .walk_value      (walk_value),
+      .walk_order      (walk_order),
       .load            (lane_load[i]),
-      .block_base      (block_base),
+      .lane_busy       (lane_busy[i]),
+      .received        (received),
+      .reply_value     (reply_value),
+      .reply_valid     (reply_valid),
+      .reply_seq       (reply_seq),
+      .reply_data      (reply_data),
       .table_en        (table_en[i]),
       .table_write     (table_write[i]),
       .table_addr      (table_addr[i]),
@@ -613,25 +643,21 @@ module capua_mc #(
       .table_wr_valid  (table_wr_valid),
       .table_wr_entry  (table_wr_entry),
       .table_wr_data   (table_wr_data),
-      .alloc_seq       (alloc_seq),
-      .alloc_free      (alloc_free),
-      .alloc_take      (alloc_take[i]),
       .tri_valid       (tri_valid[i]),
       .tri_data        (tri_data[i]),
-      .tri_ready       (tri_ready),
-      .fill_valid      (fill_valid[i]),
-      .fill_entry      (fill_entry[i]),
-      .fill_group      (fill_group[i]),
-      .fill_used       (fill_used[i]),
-      .fill_case       (fill_case[i]),
-      .fill_last       (fill_last[i]),
-      .fill_face       (fill_face[i]),
-      .fill_x          (fill_x[i]),
-      .fill_y          (fill_y[i]),
-      .fill_z          (fill_z[i]),
-      .fill_parity     (fill_parity[i]),
-      .fill_ready      (fill_ready[i]),
-      .lane_busy       (lane_busy[i])
+      .tri_ready       (tri_ready[i]),
+      .park_valid      (park_valid[i]),
+      .park_first      (park_first[i]),
+      .park_last       (park_last[i]),
+      .park_order      (park_order[i]),
+      .park_count      (park_count[i]),
+      .park_triangle   (park_triangle[i]),
+      .park_base       (park_base[i]),
+      .park_vertex     (park_vertex[i]),
+      .park_read       (park_read[i]),
+      .park_asked      (park_asked[i]),
+      .park_grant      (park_grant[i]),
+      .park_grant_base (park_grant_base[i])
     );
   end
 
@@ -706,14 +732,23 @@ module capua_mc #(
   );
 
   // LOOKUPS AND WAITING CUBES
+  logic [1:0]                         back_busy;
   logic                               wait_valid;
   logic [3:0]                         wait_keep;
   logic [383:0]                       wait_data;
   logic                               wait_ready;
 
+  always_comb begin
+    back_busy = queue_busy;
+    for (int i = 0; i < EMIT_LANES; i++) begin
+      back_busy = back_busy | lane_busy[i];
+    end
+  end
+
   lookup_unit u_lookup_unit (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .test_enable      (gate_open),
     .block_tag        (block_tag),
     .lookup_req_valid (lookup_req_valid),
     .lookup_req_ready (lookup_req_ready),
@@ -721,28 +756,41 @@ module capua_mc #(
     .lookup_rsp_valid (lookup_rsp_valid),
     .lookup_rsp_ready (lookup_rsp_ready),
     .lookup_rsp_data  (lookup_rsp_data),
-    .alloc_seq        (alloc_seq),
-    .alloc_free       (alloc_free),
-    .alloc_take       (alloc_take),
-    .fill_valid       (fill_valid),
-    .fill_ready       (fill_ready),
-    .fill_entry       (fill_entry),
-    .fill_group       (fill_group),
-    .fill_used        (fill_used),
-    .fill_case        (fill_case),
-    .fill_last        (fill_last),
-    .fill_face        (fill_face),
-    .fill_data        (tri_data),
-    .fill_x           (fill_x),
-    .fill_y           (fill_y),
-    .fill_z           (fill_z),
-    .fill_parity      (fill_parity),
+    .head_taken       (head_taken),
+    .head_code        (head_code),
+    .head_face        (head_face),
+    .head_parity      (head_parity),
+    .head_x           (head_x),
+    .head_y           (head_y),
+    .head_z           (head_z),
+    .seq_budget       (seq_budget),
+    .request_room     (request_room),
+    .walk_seq         (walk_seq),
+    .walk_known       (walk_known),
+    .walk_value       (walk_value),
+    .walk_order       (walk_order),
+    .received         (received),
+    .reply_value      (reply_value),
+    .reply_valid      (reply_valid),
+    .reply_seq        (reply_seq),
+    .reply_data       (reply_data),
+    .park_valid       (park_valid),
+    .park_first       (park_first),
+    .park_last        (park_last),
+    .park_order       (park_order),
+    .park_count       (park_count),
+    .park_triangle    (park_triangle),
+    .park_base        (park_base),
+    .park_vertex      (park_vertex),
+    .park_read        (park_read),
+    .park_asked       (park_asked),
+    .park_grant       (park_grant),
+    .park_grant_base  (park_grant_base),
     .wait_valid       (wait_valid),
     .wait_keep        (wait_keep),
     .wait_data        (wait_data),
     .wait_ready       (wait_ready),
-    .queue_busy       (queue_busy),
-    .lane_busy        (lane_busy),
+    .queue_busy       (back_busy),
     .parity_busy      (parity_busy),
     .lookups_sent     (lookups_sent)
   );
@@ -750,6 +798,7 @@ module capua_mc #(
   triangle_output u_triangle_output (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .test_enable    (gate_open),
     .tri_valid      (tri_valid),
     .tri_data       (tri_data),
     .tri_ready      (tri_ready),

@@ -1,80 +1,79 @@
-// Case-table read and edge resolution for one surface cube at a time.
+// Case-table read and edge resolution for the surface cubes given to one lane.
 module emit_lane (
-  input  logic              clk,
-  input  logic              rst_n,
-  input  logic              test_enable,
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  test_enable,
 
-  // CASE-TABLE FETCH
-  input  logic              fetch_valid,
-  input  logic [7:0]        fetch_code,
-  output logic              fetch_take,
+  // DISPATCH
+  input  logic                  take,
+  input  logic                  take_second,
+  input  logic [1:0][7:0]       head_code,
+  input  logic [1:0]            head_face,
+  input  logic [1:0][2:0]       head_on_face,    // x, y and z are 1
+  input  logic [1:0]            head_parity,
+  input  logic [1:0][16:0]      head_vertex,
+  input  logic [1:0][31:0]      base_copy,       // block bases by parity, and their upper bits plus one
+  input  logic [1:0][14:0]      base_high_next,
+  input  logic [1:0][3:0][11:0] head_far,
+  input  logic [1:0][2:0][6:0]  head_near,
+  input  logic [1:0][8:0][3:0]  walk_seq,        // face edges 0, 1, 2, 4, 5, 6, 8, 9, 10, a cycle after take
+  input  logic [1:0][1:0]       walk_known,      // edge 0 or edge 8 comes with its reply
+  input  logic [1:0][1:0][31:0] walk_value,
+  input  logic [1:0][5:0]       walk_order,
+  output logic [1:0]            load,            // cubes held
+  output logic [1:0]            lane_busy,       // parities of the cubes held
 
-  // HEAD CUBE
-  input  logic              head_valid,
-  input  logic [5:0]        head_x,
-  input  logic [5:0]        head_y,
-  input  logic [5:0]        head_z,
-  input  logic              head_parity,
-  input  logic              head_face,
-  input  logic [7:0]        head_face_seq,
-  input  logic [7:0]        head_code,
-  input  logic [11:0][16:0] head_edge_index,
-  output logic              head_take,
-
-  input  logic [1:0][31:0]  block_base,        // by parity
+  // REPLIES
+  input  logic [15:0]           received,
+  input  logic [15:0][31:0]     reply_value,     // by request number
+  input  logic                  reply_valid,
+  input  logic [3:0]            reply_seq,
+  input  logic [31:0]           reply_data,
 
   // CASE TABLE
-  output logic              table_en,
-  output logic              table_write,
-  output logic [7:0]        table_addr,
-  output logic [63:0]       table_wdata,
-  input  logic [63:0]       table_rdata,
-  input  logic              table_wr_valid,
-  input  logic [7:0]        table_wr_entry,
-  input  logic [63:0]       table_wr_data,
+  output logic                  table_en,
+  output logic                  table_write,
+  output logic [7:0]            table_addr,
+  output logic [63:0]           table_wdata,
+  input  logic [63:0]           table_rdata,
+  input  logic                  table_wr_valid,
+  input  logic [7:0]            table_wr_entry,
+  input  logic [63:0]           table_wr_data,
 
-  // WAITING ENTRY
-  input  logic [7:0]        alloc_seq,
-  input  logic              alloc_free,
-  output logic              alloc_take,
+  // TRIANGLES TO THE PORT
+  output logic                  tri_valid,
+  output logic [95:0]           tri_data,
+  input  logic                  tri_ready,
 
-  // TRIANGLE TO THE FIFO, OR EDGE VALUES INTO A WAITING ENTRY
-  output logic              tri_valid,
-  output logic [95:0]       tri_data,          // three indices, also the fill values
-  input  logic              tri_ready,
-  output logic              fill_valid,
-  output logic [2:0]        fill_entry,
-  output logic [1:0]        fill_group,        // edges g, g + 4 and g + 8
-  output logic [2:0]        fill_used,
-  output logic [2:0]        fill_face,         // edge to be looked up
-  output logic [63:0]       fill_case,
-  output logic              fill_last,
-  output logic [5:0]        fill_x,
-  output logic [5:0]        fill_y,
-  output logic [5:0]        fill_z,
-  output logic              fill_parity,
-  input  logic              fill_ready,
-
-  output logic [1:0]        lane_busy          // by parity
+  // FACE CUBES, PARKED ONE TRIANGLE A STEP
+  output logic                  park_valid,
+  output logic                  park_first,
+  output logic                  park_last,
+  output logic [5:0]            park_order,
+  output logic [2:0]            park_count,
+  output logic [2:0]            park_triangle,
+  output logic [3:0]            park_base,
+  output logic [2:0][32:0]      park_vertex,     // {waits, request number} or {0, index}
+  output logic [15:0]           park_read,       // request numbers read, given back with the last step
+  output logic [15:0]           park_asked,      // request numbers asked for
+  input  logic                  park_grant,
+  input  logic [3:0]            park_grant_base
 );
 
-  // Reads in flight plus entries not yet used. Three keep one cube a cycle
-  // going through the two-cycle table read.
-  localparam int READS = 3;
+  localparam int SLOTS = 3;
 
-  logic       s1_valid;
-  logic       s2_valid;
-  logic       s1_face_cube;
-  logic       s2_face_cube;
-  logic       s1_move;
-  logic       s2_move;
-  logic [1:0] outstanding;
+  logic s1_valid;
+  logic s2_valid;
+  logic s1_move;
+  logic s2_move;
 
   // CLOCK GATE
-  logic lane_clk;
-  logic lane_enable;
+  logic       lane_clk;
+  logic       lane_enable;
+  logic [1:0] read_stage;   // macro access, capture holds the entry
+  logic       walk_pending; // the cube taken last cycle is walked now
 
-  assign lane_enable = fetch_valid | head_valid | (outstanding != 2'd0) | s1_valid | s2_valid;
+  assign lane_enable = take | walk_pending | (load != 2'd0) | (read_stage != 2'd0) | s1_valid | s2_valid;
 
   clock_gate gate (
     .clk         (clk),
@@ -84,211 +83,420 @@ module emit_lane (
   );
 
   // CASE-TABLE PORT
-  // A table write from the register port takes the cycle, and the fetch waits.
-  assign fetch_take  = fetch_valid & ~table_wr_valid & (outstanding != 2'(READS));
-  assign table_en    = table_wr_valid | fetch_take;
+  // The compactor gives no cube in a cycle with a table write, so the read
+  // for a new cube always goes out in the cycle it is taken.
+  assign table_en    = table_wr_valid | take;
   assign table_write = table_wr_valid;
-  assign table_addr  = table_wr_valid ? table_wr_entry : fetch_code;
+  assign table_addr  = table_wr_valid ? table_wr_entry : head_code[take_second];
   assign table_wdata = table_wr_data;
-
-  // READ RETURN
-  logic [1:0] read_stage;   // macro access, capture holds the entry
 
   always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_stage <= '0;
     end else begin
-      read_stage <= {read_stage[0], fetch_take};
+      read_stage <= {read_stage[0], take & ~table_wr_valid};
     end
   end
 
-  // ENTRY QUEUE
-  // The capture register changes with every later read, so each entry is
-  // copied here unless it is used in the cycle it lands.
-  logic [READS-1:0][63:0] entry_queue;
-  logic [1:0]             entry_count;
-  logic                   entry_valid;
-  logic [63:0]            entry;
-  logic                   consume;
-  logic                   landing;
-  logic                   push;
+  // CUBE SLOTS
+  // A face edge carries its request number in the low bits of the field that
+  // holds the index difference of a local edge.
+  typedef struct packed {
+    logic [7:0]      code;
+    logic            face;
+    logic [2:0]      on_face;
+    logic            parity;
+    logic [16:0]     vertex;
+    logic [3:0][7:0] far_high;
+    logic [2:0][2:0] near_high;
+  } taken_record;
 
-  assign landing     = read_stage[1];
-  assign entry_valid = (entry_count != 2'd0) | landing;
-  assign entry       = (entry_count != 2'd0) ? entry_queue[0] : table_rdata;
-  assign push        = landing & ~(entry_count == 2'd0 & consume);
+  typedef struct packed {
+    logic [1:0][3:0]  side;                    // edges 6 and 10
+    logic [1:0]       known;
+    logic [1:0][31:0] value;
+    logic [5:0]       order;
+  } walked_record;
+
+  taken_record  [SLOTS-1:0]    slot_taken;
+  walked_record [SLOTS-1:0]    slot_walked;
+  logic [SLOTS-1:0]            slot_held;
+  logic [SLOTS-1:0][3:0][3:0]  slot_far_low;
+  logic [SLOTS-1:0][2:0][3:0]  slot_near_low;
+  logic [SLOTS-1:0][63:0]      slot_entry;
+  logic [SLOTS-1:0]            slot_landed;
+
+  logic [1:0] write_slot;
+  logic [1:0] head_slot;
+  logic [1:0] land_slot;
+  logic       landing;
+  logic       consume;
+
+  function automatic logic [1:0] next_slot(input logic [1:0] slot);
+    return (slot == 2'(SLOTS - 1)) ? 2'd0 : slot + 2'd1;
+  endfunction
+
+  assign landing = read_stage[1];
+
+  // The walk of a taken face cube comes a cycle later and fills its request
+  // numbers, its cached replies and its order in, before its entry lands.
+  logic [1:0] walk_slot;
+  logic       walk_second;
+
+  always_ff @(posedge lane_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      walk_pending <= 1'b0;
+    end else begin
+      walk_pending <= take;
+    end
+  end
 
   always_ff @(posedge lane_clk) begin
-    if (consume && entry_count != 2'd0) begin
-      for (int i = 0; i < READS - 1; i++) begin
-        entry_queue[i] <= entry_queue[i+1];
+    if (take) begin
+      walk_slot   <= write_slot;
+      walk_second <= take_second;
+    end
+  end
+
+  // Each slot loads through gated clocks of its own at take, walk and
+  // landing, so that it holds without feedback multiplexers. The low bits of
+  // the edge fields are loaded at take and again by the walk.
+  logic [SLOTS-1:0] take_clk;
+  logic [SLOTS-1:0] walk_clk;
+  logic [SLOTS-1:0] land_clk;
+
+  for (genvar s = 0; s < SLOTS; s++) begin : slot_gates
+    clock_gate take_gate (
+      .clk         (clk),
+      .enable      (take && write_slot == 2'(s)),
+      .test_enable (test_enable),
+      .gated_clk   (take_clk[s])
+    );
+
+    clock_gate walk_gate (
+      .clk         (clk),
+      .enable      (walk_pending && walk_slot == 2'(s)),
+      .test_enable (test_enable),
+      .gated_clk   (walk_clk[s])
+    );
+
+    clock_gate land_gate (
+      .clk         (clk),
+      .enable      (landing && land_slot == 2'(s)),
+      .test_enable (test_enable),
+      .gated_clk   (land_clk[s])
+    );
+
+    taken_record  taken;
+    walked_record walked;
+    logic [63:0]  entry_word;
+
+    always_ff @(posedge take_clk[s]) begin
+      taken.code    <= head_code[take_second];
+      taken.face    <= head_face[take_second];
+      taken.on_face <= head_on_face[take_second];
+      taken.parity  <= head_parity[take_second];
+      taken.vertex  <= head_vertex[take_second];
+      for (int k = 0; k < 4; k++) begin
+        taken.far_high[k] <= head_far[take_second][k][11:4];
       end
-      if (push) begin
-        entry_queue[entry_count - 2'd1] <= table_rdata;
+      for (int k = 0; k < 3; k++) begin
+        taken.near_high[k] <= head_near[take_second][k][6:4];
       end
-    end else if (push) begin
-      entry_queue[entry_count] <= table_rdata;
+    end
+
+    always_ff @(posedge walk_clk[s]) begin
+      walked.side  <= {walk_seq[walk_second][8], walk_seq[walk_second][5]};
+      walked.known <= walk_known[walk_second];
+      walked.value <= walk_value[walk_second];
+      walked.order <= walk_order[walk_second];
+    end
+
+    always_ff @(posedge land_clk[s]) begin
+      entry_word <= table_rdata;
+    end
+
+    assign slot_taken[s]  = taken;
+    assign slot_walked[s] = walked;
+    assign slot_entry[s]  = entry_word;
+  end
+
+  always_ff @(posedge lane_clk) begin
+    if (take) begin
+      for (int k = 0; k < 4; k++) begin
+        slot_far_low[write_slot][k] <= head_far[take_second][k][3:0];
+      end
+      for (int k = 0; k < 3; k++) begin
+        slot_near_low[write_slot][k] <= head_near[take_second][k][3:0];
+      end
+    end
+    if (walk_pending) begin
+      logic       x1;
+      logic       y1;
+      logic       z1;
+      logic [8:0] face_field;
+      x1 = slot_taken[walk_slot].on_face[0];
+      y1 = slot_taken[walk_slot].on_face[1];
+      z1 = slot_taken[walk_slot].on_face[2];
+      face_field = {x1, y1, x1 | y1, x1, z1, x1 | z1, y1, z1, y1 | z1} & {9{slot_taken[walk_slot].face}};
+      if (face_field[0]) slot_far_low[walk_slot][0]  <= walk_seq[walk_second][0];
+      if (face_field[1]) slot_far_low[walk_slot][1]  <= walk_seq[walk_second][1];
+      if (face_field[2]) slot_near_low[walk_slot][0] <= walk_seq[walk_second][2];
+      if (face_field[3]) slot_far_low[walk_slot][2]  <= walk_seq[walk_second][3];
+      if (face_field[4]) slot_far_low[walk_slot][3]  <= walk_seq[walk_second][4];
+      if (face_field[6]) slot_near_low[walk_slot][1] <= walk_seq[walk_second][6];
+      if (face_field[7]) slot_near_low[walk_slot][2] <= walk_seq[walk_second][7];
     end
   end
 
   always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
-      entry_count <= '0;
-      outstanding <= '0;
+      write_slot  <= '0;
+      head_slot   <= '0;
+      land_slot   <= '0;
+      load        <= '0;
+      slot_landed <= '0;
+      slot_held   <= '0;
     end else begin
-      entry_count <= entry_count + 2'(push) - 2'(consume & (entry_count != 2'd0));
-      outstanding <= outstanding + 2'(fetch_take) - 2'(consume);
+      if (take) begin
+        write_slot <= next_slot(write_slot);
+      end
+      if (landing) begin
+        land_slot <= next_slot(land_slot);
+      end
+      if (consume) begin
+        head_slot <= next_slot(head_slot);
+      end
+      load <= load + 2'(take) - 2'(consume);
+      for (int s = 0; s < SLOTS; s++) begin
+        if (take && write_slot == 2'(s)) begin
+          slot_landed[s] <= 1'b0;
+          slot_held[s]   <= 1'b1;
+        end else begin
+          if (landing && land_slot == 2'(s)) begin
+            slot_landed[s] <= 1'b1;
+          end
+          if (consume && head_slot == 2'(s)) begin
+            slot_held[s] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // HEAD CUBE
+  logic [7:0]       code;
+  logic             face_cube;
+  logic [2:0]       on_face;
+  logic [3:0][11:0] far;
+  logic [2:0][6:0]  near;
+  logic [1:0][3:0]  side;
+  logic [63:0]      entry;
+  logic             head_valid;
+  logic             entry_ready;
+
+  assign code        = slot_taken[head_slot].code;
+  assign face_cube   = slot_taken[head_slot].face;
+  assign on_face     = slot_taken[head_slot].on_face;
+  assign side        = slot_walked[head_slot].side;
+  assign head_valid  = (load != 2'd0);
+  assign entry_ready = slot_landed[head_slot] | (landing & (land_slot == head_slot));
+  assign entry       = slot_landed[head_slot] ? slot_entry[head_slot] : table_rdata;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      far[k] = {slot_taken[head_slot].far_high[k], slot_far_low[head_slot][k]};
+    end
+    for (int k = 0; k < 3; k++) begin
+      near[k] = {slot_taken[head_slot].near_high[k], slot_near_low[head_slot][k]};
+    end
+  end
+
+  // GLOBAL INDEX OF THE VOXEL'S FIRST EDGE
+  // A 17-bit add on the low bits selects the upper base bits or their
+  // registered increment.
+  logic        parity;
+  logic [17:0] vertex_low;
+  logic [31:0] cube_global;
+
+  assign parity      = slot_taken[head_slot].parity;
+  assign vertex_low  = {1'b0, base_copy[parity][16:0]} + {1'b0, slot_taken[head_slot].vertex};
+  assign cube_global = {vertex_low[17] ? base_high_next[parity] : base_copy[parity][31:17], vertex_low[16:0]};
+
+  always_comb begin
+    lane_busy = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (slot_held[s]) begin
+        lane_busy[slot_taken[s].parity] = 1'b1;
+      end
     end
   end
 
   // HEAD CUBE CONTROL
-  // A cube without face edges sends one triangle a step. A face cube fills
-  // its waiting entry instead, one step for each group of edges g, g + 4 and
-  // g + 8 that holds a crossing edge, and the entry keeps its case entry.
-  logic [2:0]  count;
-  logic [2:0]  triangle;
-  logic [3:0]  groups_done;
-  logic [11:0] crossing;
-  logic [3:0]  groups_left;
-  logic [1:0]  group;
-  logic        allocated;
-  logic        last;
-  logic        head_ready;
-  logic        may_start;
-  logic        face_busy;
-  logic        s1_load;
-  logic        s1_free;
-  logic        skip;
+  // Every cube sends one triangle a step. Counts above five come only from a
+  // table that was never loaded, so they are cut to the five slots of an
+  // entry. A cube without triangles is dropped, except a face cube, which
+  // still takes one step so that its request numbers are given back.
+  logic [2:0] count;
+  logic [2:0] triangle;
+  logic       last;
+  logic       head_ready;
+  logic       s1_load;
+  logic       s1_free;
+  logic       skip;
 
-  function automatic logic crosses(input logic [7:0] code, input logic [3:0] edge_number);
-    logic [2:0] corner;
-    logic [2:0] other;
-    case (edge_number[3:2])
-      2'd0:    corner = {edge_number[1], edge_number[0], 1'b0};
-      2'd1:    corner = {edge_number[1], 1'b0, edge_number[0]};
-      default: corner = {1'b0, edge_number[1], edge_number[0]};
-    endcase
-    other = corner | ((edge_number[3:2] == 2'd0) ? 3'd1 : (edge_number[3:2] == 2'd1) ? 3'd2 : 3'd4);
-    return code[corner] ^ code[other];
-  endfunction
-
-  always_comb begin
-    for (int e = 0; e < 12; e++) begin
-      crossing[e] = crosses(head_code, 4'(e));
-    end
-    for (int g = 0; g < 4; g++) begin
-      groups_left[g] = (crossing[g] | crossing[g+4] | crossing[g+8]) & ~groups_done[g];
-    end
-    group = 2'd0;
-    for (int g = 3; g >= 0; g--) begin
-      if (groups_left[g]) begin
-        group = 2'(g);
-      end
-    end
-  end
-
-  // Counts above five come only from a table that was never loaded, so they
-  // are cut to the five slots of an entry.
   assign count      = (entry[3:0] > 4'd5) ? 3'd5 : entry[2:0];
-  assign last       = head_face ? ((groups_left & ~(4'd1 << group)) == 4'd0)
-                                : ((count == 3'd0) || (triangle == count - 3'd1));
-  assign head_ready = head_valid & entry_valid;
+  assign last       = (count == 3'd0) || (triangle == count - 3'd1);
+  assign head_ready = head_valid & entry_ready;
   assign s1_free    = ~s1_valid | s1_move;
-
-  // The case entry of a face cube is held until its last fill leaves, so the
-  // next face cube waits for the stages to clear.
-  assign face_busy  = (s1_valid & s1_face_cube) | (s2_valid & s2_face_cube);
-  assign may_start  = ~head_face | allocated
-                    | (alloc_free & (alloc_seq == head_face_seq) & ~face_busy);
-
-  assign skip       = head_ready & ~head_face & (count == 3'd0);
-  assign s1_load    = head_ready & may_start & s1_free & ~skip;
+  assign skip       = head_ready & ~face_cube & (count == 3'd0);
+  assign s1_load    = head_ready & s1_free & ~skip;
   assign consume    = (s1_load & last) | skip;
-  assign head_take  = consume;
-  assign alloc_take = s1_load & head_face & ~allocated;
-
-  logic [63:0] face_case;
-
-  always_ff @(posedge lane_clk) begin
-    if (alloc_take) begin
-      face_case <= entry;
-    end
-  end
 
   always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
-      triangle    <= '0;
-      groups_done <= '0;
-      allocated   <= 1'b0;
+      triangle <= '0;
     end else if (s1_load) begin
-      triangle    <= (last | head_face) ? 3'd0 : triangle + 3'd1;
-      groups_done <= (last | ~head_face) ? 4'd0 : groups_done | (4'd1 << group);
-      allocated   <= ~last & (allocated | head_face);
+      triangle <= last ? 3'd0 : triangle + 3'd1;
     end
   end
 
   // EDGE SELECTION
-  logic [2:0][3:0] vertex_edge;
-  logic [2:0]      vertex_face;
-  logic [2:0]      vertex_used;
-
-  function automatic logic face_edge(input logic [3:0] edge_number, input logic [5:0] x,
-                                     input logic [5:0] y, input logic [5:0] z);
-    logic x1;
-    logic y1;
-    logic z1;
-    x1 = (x == 6'd1);
-    y1 = (y == 6'd1);
-    z1 = (z == 6'd1);
+  // Each local vertex becomes the voxel's first index plus an offset. Own
+  // edges and those of v-1 follow from the code, older owners from the stored
+  // differences, which are negative and stored without their sign. A face
+  // vertex carries its request number instead.
+  function automatic logic face_edge(input logic [3:0] edge_number, input logic [2:0] flags);
     case (edge_number[3:2])
-      2'd0:    return (y1 & ~edge_number[0]) | (z1 & ~edge_number[1]);
-      2'd1:    return (x1 & ~edge_number[0]) | (z1 & ~edge_number[1]);
-      2'd2:    return (x1 & ~edge_number[0]) | (y1 & ~edge_number[1]);
+      2'd0:    return (flags[1] & ~edge_number[0]) | (flags[2] & ~edge_number[1]);
+      2'd1:    return (flags[0] & ~edge_number[0]) | (flags[2] & ~edge_number[1]);
+      2'd2:    return (flags[0] & ~edge_number[0]) | (flags[1] & ~edge_number[1]);
       default: return 1'b0;
     endcase
   endfunction
 
+  // Edge 0 in the z = 1 slice, edge 4 there and edge 8 in the x = 1 column or
+  // the y = 1 row are shared with an earlier cube of the slice, which asked.
+  function automatic logic shared_edge(input logic [3:0] edge_number, input logic [2:0] flags);
+    case (edge_number)
+      4'd0:    return flags[2] & ~flags[1];
+      4'd4:    return flags[2] & ~flags[0];
+      4'd8:    return flags[0] ^ flags[1];
+      default: return 1'b0;
+    endcase
+  endfunction
+
+  function automatic logic [12:0] offset_of(input logic [3:0] edge_number, input logic [7:0] corners,
+                                            input logic [3:0][11:0] far_bits,
+                                            input logic [2:0][6:0] near_bits);
+    logic cross_x;
+    logic cross_y;
+    logic cross_left_z;
+    cross_x      = corners[7] ^ corners[6];
+    cross_y      = corners[7] ^ corners[5];
+    cross_left_z = corners[6] ^ corners[2];
+    case (edge_number)
+      4'd0:    return {1'b1, far_bits[0]};
+      4'd1:    return {1'b1, far_bits[1]};
+      4'd2:    return {6'h3F, near_bits[0]};
+      4'd4:    return {1'b1, far_bits[2]};
+      4'd5:    return {1'b1, far_bits[3]};
+      4'd6:    return 13'h1FFF - 13'(cross_left_z);
+      4'd7:    return 13'(cross_x);
+      4'd8:    return {6'h3F, near_bits[1]};
+      4'd9:    return {6'h3F, near_bits[2]};
+      4'd10:   return 13'h1FFF;
+      4'd11:   return 13'(cross_x) + 13'(cross_y);
+      default: return 13'd0;
+    endcase
+  endfunction
+
+  function automatic logic [3:0] seq_of(input logic [3:0] edge_number, input logic [3:0][11:0] far_bits,
+                                        input logic [2:0][6:0] near_bits, input logic [1:0][3:0] side_bits);
+    case (edge_number)
+      4'd0:    return far_bits[0][3:0];
+      4'd1:    return far_bits[1][3:0];
+      4'd2:    return near_bits[0][3:0];
+      4'd4:    return far_bits[2][3:0];
+      4'd5:    return far_bits[3][3:0];
+      4'd6:    return side_bits[0];
+      4'd8:    return near_bits[1][3:0];
+      4'd9:    return near_bits[2][3:0];
+      default: return side_bits[1];
+    endcase
+  endfunction
+
+  function automatic logic crosses(input logic [7:0] corners, input int edge_number);
+    int corner;
+    int step;
+    case (edge_number / 4)
+      0:       begin corner = 2 * (edge_number % 2) + 4 * ((edge_number / 2) % 2); step = 1; end
+      1:       begin corner = (edge_number % 2) + 4 * ((edge_number / 2) % 2);     step = 2; end
+      default: begin corner = (edge_number % 2) + 2 * ((edge_number / 2) % 2);     step = 4; end
+    endcase
+    return corners[corner] ^ corners[corner + step];
+  endfunction
+
+  // Edge 0 of the z = 1 slice and edge 8 of the x = 1 column may come with
+  // their reply from the cache.
+  function automatic logic [1:0] known_of(input logic [3:0] edge_number, input logic [2:0] flags,
+                                          input logic [1:0] value_known);
+    case (edge_number)
+      4'd0:    return {1'b0, value_known[0] & flags[2] & ~flags[1]};
+      4'd8:    return {value_known[1] & flags[0] & ~flags[1], 1'b0};
+      default: return 2'b00;
+    endcase
+  endfunction
+
+  logic [2:0]       vertex_face;
+  logic [2:0][1:0]  vertex_known;
+  logic [2:0][12:0] vertex_data;
+
   always_comb begin
     for (int j = 0; j < 3; j++) begin
-      if (head_face) begin
-        vertex_edge[j] = {2'(j), group};
-        vertex_used[j] = crossing[4*j + int'(group)];
-      end else begin
-        vertex_edge[j] = entry[4 + 12 * triangle + 4 * j +: 4];
-        vertex_used[j] = 1'b1;
+      logic [3:0] edge_number;
+      edge_number     = entry[4 + 12 * triangle + 4 * j +: 4];
+      vertex_face[j]  = face_cube & face_edge(edge_number, on_face);
+      vertex_known[j] = vertex_face[j] ? known_of(edge_number, on_face, slot_walked[head_slot].known) : 2'b00;
+      vertex_data[j]  = vertex_face[j] ? 13'(seq_of(edge_number, far, near, side))
+                                       : offset_of(edge_number, code, far, near);
+    end
+  end
+
+  // Request numbers of the cube's face edges, read and asked, taken along
+  // with every step.
+  logic [15:0] cube_read;
+  logic [15:0] cube_asked;
+
+  always_comb begin
+    cube_read  = '0;
+    cube_asked = '0;
+    for (int e = 0; e < 12; e++) begin
+      if (face_cube && face_edge(4'(e), on_face) && crosses(code, e)) begin
+        if (!shared_edge(4'(e), on_face)) begin
+          cube_read[seq_of(4'(e), far, near, side)]  = 1'b1;
+          cube_asked[seq_of(4'(e), far, near, side)] = 1'b1;
+        end else if (known_of(4'(e), on_face, slot_walked[head_slot].known) == 2'b00) begin
+          cube_read[seq_of(4'(e), far, near, side)] = 1'b1;
+        end
       end
-      vertex_face[j] = head_face & face_edge(vertex_edge[j], head_x, head_y, head_z);
     end
   end
 
-  // BLOCK BASES
-  // The bases are copied here and the 32-bit add is split: a 17-bit add on
-  // the low bits selects the upper bits or their registered increment. A base
-  // only changes at a header, long before a cube of its parity gets here.
-  logic [1:0][31:0] base_copy;
-  logic [1:0][14:0] base_high_next;   // upper base bits plus one, by parity
-
-  always_ff @(posedge lane_clk) begin
-    base_copy <= block_base;
-    for (int p = 0; p < 2; p++) begin
-      base_high_next[p] <= block_base[p][31:17] + 15'd1;
-    end
-  end
-
-  // STAGE 1, edge indices
-  logic [2:0]      s1_entry;
-  logic [1:0]      s1_group;
-  logic [2:0]      s1_used;
-  logic            s1_last;
-  logic            s1_parity;
-  logic [5:0]      s1_x;
-  logic [5:0]      s1_y;
-  logic [5:0]      s1_z;
-  logic [2:0]      s1_vertex_face;
-  logic [2:0][3:0] s1_vertex_edge;
-  logic [2:0][16:0] s1_vertex_index;
-  logic [31:0]     s1_base;
-  logic [14:0]     s1_base_high_next;
+  // STAGE 1, offsets
+  logic             s1_face_cube;
+  logic             s1_first;
+  logic             s1_last;
+  logic [2:0]       s1_triangle;
+  logic [2:0]       s1_count;
+  logic [5:0]       s1_order;
+  logic [2:0]       s1_vertex_face;
+  logic [2:0][1:0]  s1_vertex_known;
+  logic [2:0][12:0] s1_vertex_data;
+  logic [31:0]      s1_global;
+  logic [1:0][31:0] s1_known_value;
+  logic [15:0]      s1_read;
+  logic [15:0]      s1_asked;
 
   always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -298,40 +506,49 @@ module emit_lane (
     end
   end
 
-  always_ff @(posedge lane_clk) begin
-    if (s1_load) begin
-      s1_face_cube   <= head_face;
-      s1_entry       <= head_face_seq[2:0];
-      s1_group       <= group;
-      s1_used        <= vertex_used;
-      s1_last        <= last;
-      s1_parity      <= head_parity;
-      s1_x           <= head_x;
-      s1_y           <= head_y;
-      s1_z           <= head_z;
-      s1_vertex_face <= vertex_face;
-      s1_vertex_edge <= vertex_edge;
-      s1_base        <= base_copy[head_parity];
-      s1_base_high_next <= base_high_next[head_parity];
-      for (int j = 0; j < 3; j++) begin
-        s1_vertex_index[j] <= (vertex_edge[j] < 4'd12) ? head_edge_index[vertex_edge[j]] : '0;
-      end
-    end
+  logic s1_clk;
+
+  clock_gate s1_gate (
+    .clk         (clk),
+    .enable      (s1_load),
+    .test_enable (test_enable),
+    .gated_clk   (s1_clk)
+  );
+
+  always_ff @(posedge s1_clk) begin
+    s1_face_cube    <= face_cube;
+    s1_first        <= (triangle == 3'd0);
+    s1_last         <= last;
+    s1_triangle     <= triangle;
+    s1_count        <= count;
+    s1_order        <= slot_walked[head_slot].order;
+    s1_vertex_face  <= vertex_face;
+    s1_vertex_known <= vertex_known;
+    s1_vertex_data  <= vertex_data;
+    s1_global       <= cube_global;
+    s1_known_value  <= slot_walked[head_slot].value;
+    s1_read         <= cube_read;
+    s1_asked        <= cube_asked;
   end
 
   // STAGE 2, global indices
-  logic [2:0]  s2_entry;
-  logic [1:0]  s2_group;
-  logic [2:0]  s2_used;
+  // A face vertex takes its reply from the table, or from the port register
+  // in the cycle the reply arrives. One still outstanding keeps its request
+  // number and is resolved among the parked triangles.
+  logic        s2_face_cube;
+  logic        s2_first;
   logic        s2_last;
-  logic        s2_parity;
-  logic [5:0]  s2_x;
-  logic [5:0]  s2_y;
-  logic [5:0]  s2_z;
-  logic [2:0]  s2_vertex_face;
+  logic [2:0]  s2_triangle;
+  logic [2:0]  s2_count;
+  logic [5:0]  s2_order;
   logic [95:0] s2_data;
+  logic [2:0]  s2_waits;
+  logic [15:0] s2_read;
+  logic [15:0] s2_asked;
+  logic [3:0]  s2_base;
+  logic        s2_accepted;
+
   assign s1_move = s1_valid & (~s2_valid | s2_move);
-  assign s2_move = s2_valid & (s2_face_cube ? fill_ready : tri_ready);
 
   always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -341,62 +558,116 @@ module emit_lane (
     end
   end
 
-  always_ff @(posedge lane_clk) begin
-    if (s1_move) begin
-      s2_face_cube   <= s1_face_cube;
-      s2_entry       <= s1_entry;
-      s2_group       <= s1_group;
-      s2_used        <= s1_used;
-      s2_last        <= s1_last;
-      s2_parity      <= s1_parity;
-      s2_x           <= s1_x;
-      s2_y           <= s1_y;
-      s2_z           <= s1_z;
-      s2_vertex_face <= s1_vertex_face;
-      for (int j = 0; j < 3; j++) begin
-        logic [17:0] low;
-        low = {1'b0, s1_base[16:0]} + {1'b0, s1_vertex_index[j]};
-        if (s1_vertex_face[j]) begin
-          s2_data[32*j +: 32] <= {28'd0, s1_vertex_edge[j]};
-        end else begin
-          s2_data[32*j +: 32] <= {low[17] ? s1_base_high_next : s1_base[31:17], low[16:0]};
-        end
+  // The vertex words also load alone while a held stage catches a reply,
+  // since a reply is seen in the port register for one cycle only.
+  logic       s2_clk;
+  logic [2:0] s2_catch;
+  logic [2:0] s2_vertex_clk;
+
+  always_comb begin
+    for (int j = 0; j < 3; j++) begin
+      s2_catch[j] = s2_waits[j] & reply_valid & (reply_seq == s2_data[32*j +: 4]);
+    end
+  end
+
+  clock_gate s2_gate (
+    .clk         (clk),
+    .enable      (s1_move),
+    .test_enable (test_enable),
+    .gated_clk   (s2_clk)
+  );
+
+  always_ff @(posedge s2_clk) begin
+    s2_face_cube <= s1_face_cube;
+    s2_first     <= s1_first;
+    s2_last      <= s1_last;
+    s2_triangle  <= s1_triangle;
+    s2_count     <= s1_count;
+    s2_order     <= s1_order;
+    s2_read      <= s1_read;
+    s2_asked     <= s1_asked;
+  end
+
+  for (genvar j = 0; j < 3; j++) begin : vertex_words
+    logic [3:0]  seq;
+    logic [31:0] word;
+    logic        waits;
+
+    assign seq = s1_vertex_data[j][3:0];
+
+    clock_gate vertex_gate (
+      .clk         (clk),
+      .enable      (s1_move | s2_catch[j]),
+      .test_enable (test_enable),
+      .gated_clk   (s2_vertex_clk[j])
+    );
+
+    always_ff @(posedge s2_vertex_clk[j]) begin
+      waits <= 1'b0;
+      if (!s1_move) begin
+        word <= reply_data;
+      end else if (!s1_vertex_face[j]) begin
+        word <= s1_global + {{19{s1_vertex_data[j][12]}}, s1_vertex_data[j]};
+      end else if (s1_vertex_known[j][0]) begin
+        word <= s1_known_value[0];
+      end else if (s1_vertex_known[j][1]) begin
+        word <= s1_known_value[1];
+      end else if (reply_valid && reply_seq == seq) begin
+        word <= reply_data;
+      end else if (received[seq]) begin
+        word <= reply_value[seq];
+      end else begin
+        word  <= 32'(seq);
+        waits <= 1'b1;
       end
+    end
+
+    assign s2_data[32*j +: 32] = word;
+    assign s2_waits[j]         = waits;
+  end
+
+  // PARKING
+  // The first step of a face cube waits for its turn and its slots, and the
+  // later steps fill the slots that follow.
+  assign s2_accepted = s2_first ? park_grant : 1'b1;
+  assign s2_move     = s2_valid & (s2_face_cube ? s2_accepted : tri_ready);
+
+  always_ff @(posedge lane_clk) begin
+    if (s2_valid && s2_face_cube && s2_first && park_grant) begin
+      s2_base <= park_grant_base;
     end
   end
 
   // OUTPUTS
   assign tri_valid     = s2_valid & ~s2_face_cube;
   assign tri_data      = s2_data;
-  assign fill_valid    = s2_valid & s2_face_cube;
-  assign fill_entry    = s2_entry;
-  assign fill_group    = s2_group;
-  assign fill_used     = s2_used;
-  assign fill_last     = s2_last;
-  assign fill_face     = s2_vertex_face;
-  assign fill_case     = face_case;
-  assign fill_x        = s2_x;
-  assign fill_y        = s2_y;
-  assign fill_z        = s2_z;
-  assign fill_parity   = s2_parity;
+  assign park_valid    = s2_valid & s2_face_cube;
+  assign park_first    = s2_first;
+  assign park_last     = s2_last;
+  assign park_order    = s2_order;
+  assign park_count    = s2_count;
+  assign park_triangle = s2_triangle;
+  assign park_base     = s2_base;
+  assign park_read     = s2_read;
+  assign park_asked    = s2_asked;
 
   always_comb begin
-    lane_busy = '0;
-    if (s1_valid) begin
-      lane_busy[s1_parity] = 1'b1;
-    end
-    if (s2_valid && s2_face_cube) begin
-      lane_busy[s2_parity] = 1'b1;
+    for (int j = 0; j < 3; j++) begin
+      park_vertex[j] = {s2_waits[j], s2_data[32*j +: 32]};
     end
   end
 
   // CHECKS
+  take_with_room : assert property (@(posedge clk) disable iff (!rst_n)
+    !take || load != 2'(SLOTS));
+  take_without_write : assert property (@(posedge clk) disable iff (!rst_n)
+    !(take && table_wr_valid));
+  landing_for_a_slot : assert property (@(posedge clk) disable iff (!rst_n)
+    !landing || !slot_landed[land_slot]);
+
   for (genvar p = 0; p < 2; p++) begin : parity_check
     base_stable_while_used : assert property (@(posedge clk) disable iff (!rst_n)
-      !(s1_valid && s1_parity == p) || block_base[p] == $past(block_base[p]));
+      !lane_busy[p] || base_copy[p] == $past(base_copy[p]));
   end
-
-  reads_bounded : assert property (@(posedge clk) disable iff (!rst_n)
-    outstanding <= 2'(READS));
 
 endmodule

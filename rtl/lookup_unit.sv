@@ -1,410 +1,715 @@
 // Face-edge lookups, reply cache and the waiting cubes.
 module lookup_unit (
-  input  logic                clk,
-  input  logic                rst_n,
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  test_enable,
 
-  input  logic [1:0][27:0]    block_tag,          // by parity
+  input  logic [1:0][27:0]      block_tag,         // by parity
 
   // LOOKUP PORT
-  output logic                lookup_req_valid,
-  input  logic                lookup_req_ready,
-  output logic [47:0]         lookup_req_data,
-  input  logic                lookup_rsp_valid,
-  output logic                lookup_rsp_ready,
-  input  logic [31:0]         lookup_rsp_data,
+  output logic                  lookup_req_valid,
+  input  logic                  lookup_req_ready,
+  output logic [47:0]           lookup_req_data,
+  input  logic                  lookup_rsp_valid,
+  output logic                  lookup_rsp_ready,
+  input  logic [31:0]           lookup_rsp_data,
 
-  // ENTRY ALLOCATION
-  output logic [7:0]          alloc_seq,
-  output logic                alloc_free,
-  input  logic [3:0]          alloc_take,
+  // WALK OF THE HEAD CUBES, IN CUBE ORDER, IN THE CYCLE AFTER THEY LEAVE THE QUEUE
+  input  logic [1:0]            head_taken,
+  input  logic [1:0][7:0]       head_code,
+  input  logic [1:0]            head_face,
+  input  logic [1:0]            head_parity,
+  input  logic [1:0][5:0]       head_x,
+  input  logic [1:0][5:0]       head_y,
+  input  logic [1:0][5:0]       head_z,
+  output logic [4:0]            seq_budget,
+  output logic [2:0]            request_room,
+  output logic [1:0][8:0][3:0]  walk_seq,          // face edges 0, 1, 2, 4, 5, 6, 8, 9, 10, by head taken last cycle
+  output logic [1:0][1:0]       walk_known,        // edge 0 or edge 8 comes with its reply
+  output logic [1:0][1:0][31:0] walk_value,
+  output logic [1:0][5:0]       walk_order,        // face cubes numbered in cube order
 
-  // FILL FROM THE EMIT LANES
-  input  logic [3:0]          fill_valid,
-  output logic [3:0]          fill_ready,
-  input  logic [3:0][2:0]     fill_entry,
-  input  logic [3:0][1:0]     fill_group,
-  input  logic [3:0][2:0]     fill_used,
-  input  logic [3:0][2:0]     fill_face,
-  input  logic [3:0][95:0]    fill_data,
-  input  logic [3:0][63:0]    fill_case,
-  input  logic [3:0]          fill_last,
-  input  logic [3:0][5:0]     fill_x,
-  input  logic [3:0][5:0]     fill_y,
-  input  logic [3:0][5:0]     fill_z,
-  input  logic [3:0]          fill_parity,
+  // REPLIES FOR THE EMIT LANES
+  output logic [15:0]           received,          // request numbers with their reply
+  output logic [15:0][31:0]     reply_value,       // by request number
+  output logic                  reply_valid,
+  output logic [3:0]            reply_seq,
+  output logic [31:0]           reply_data,
 
-  // COMPLETED CUBES TO THE TRIANGLE PORT
-  output logic                wait_valid,
-  output logic [3:0]          wait_keep,
-  output logic [383:0]        wait_data,
-  input  logic                wait_ready,
+  // PARKING FROM THE EMIT LANES
+  input  logic [3:0]            park_valid,
+  input  logic [3:0]            park_first,
+  input  logic [3:0]            park_last,
+  input  logic [3:0][5:0]       park_order,
+  input  logic [3:0][2:0]       park_count,
+  input  logic [3:0][2:0]       park_triangle,
+  input  logic [3:0][3:0]       park_base,
+  input  logic [3:0][2:0][32:0] park_vertex,
+  input  logic [3:0][15:0]      park_read,         // request numbers the cube read, released at its last step
+  input  logic [3:0][15:0]      park_asked,        // request numbers the cube asked for
+  output logic [3:0]            park_grant,
+  output logic [3:0][3:0]       park_grant_base,
+
+  // PARKED TRIANGLES TO THE TRIANGLE PORT
+  output logic                  wait_valid,
+  output logic [3:0]            wait_keep,
+  output logic [383:0]          wait_data,
+  input  logic                  wait_ready,
 
   // PARITY IN USE
-  input  logic [1:0]          queue_busy,
-  input  logic [3:0][1:0]     lane_busy,
-  output logic [1:0]          parity_busy,
+  input  logic [1:0]            queue_busy,        // compactor and emit lanes
+  output logic [1:0]            parity_busy,
 
-  output logic [31:0]         lookups_sent
+  output logic [31:0]           lookups_sent
 );
 
-  localparam int OUTSTANDING = 16;
+  localparam int REQUEST_DEPTH = 4;   // cubes with face edges still to ask for
 
-  // REPLY PORT
-  // The port register feeds the waiting entries and, through them, the
-  // triangle port register with nothing in between.
-  logic        reply_valid;
-  logic [31:0] reply_data;
-  logic [3:0]  reply_seq;
-  logic [3:0]  next_seq;       // sequence number of the next reply
-  logic        reply_taken;
-
-  assign reply_taken = lookup_rsp_valid & lookup_rsp_ready;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      reply_valid <= 1'b0;
-      next_seq    <= '0;
-    end else begin
-      reply_valid <= reply_taken;
-      if (reply_taken) begin
-        next_seq <= next_seq + 4'd1;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (reply_taken) begin
-      reply_data <= lookup_rsp_data;
-      reply_seq  <= next_seq;
-    end
-  end
-
-  // ALLOCATION
-  logic [7:0] entry_free;
-  logic       alloc;
-
-  assign alloc      = |alloc_take;
-  assign alloc_free = entry_free[alloc_seq[2:0]];
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      alloc_seq <= '0;
-    end else if (alloc) begin
-      alloc_seq <= alloc_seq + 8'd1;
-    end
-  end
-
-  // FILL ARBITER
-  logic [1:0] fill_turn;
-  logic [1:0] fill_lane;
-  logic       fill;
-
-  always_comb begin
-    fill_lane = fill_turn;
-    for (int k = 3; k >= 0; k--) begin
-      if (fill_valid[2'(fill_turn + 2'(k))]) begin
-        fill_lane = 2'(fill_turn + 2'(k));
-      end
-    end
-  end
-
-  assign fill = |fill_valid;
-
-  always_comb begin
-    fill_ready = '0;
-    fill_ready[fill_lane] = fill;
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      fill_turn <= '0;
-    end else if (fill) begin
-      fill_turn <= fill_lane + 2'd1;
-    end
-  end
-
-  // WALKER
-  logic [2:0]  walk_entry;
-  logic        walk_ready;
-  logic [11:0] walk_mask;
-  logic [5:0]  walk_x;
-  logic [5:0]  walk_y;
-  logic [5:0]  walk_z;
-  logic        walk_parity;
-  logic [3:0]  walk_edge;
-  logic        walk_has_edge;
-  logic        walk_go;
-  logic        walk_step;
-  logic        walk_pending;
-  logic [31:0] walk_value;
-  logic        walk_finish;
-
-  always_comb begin
-    walk_edge = '0;
-    for (int e = 11; e >= 0; e--) begin
-      if (walk_mask[e]) begin
-        walk_edge = 4'(e);
-      end
-    end
-  end
-
-  assign walk_has_edge = |walk_mask;
-
-  // Edge sources. The earlier cube in cube order asks for a shared edge and
-  // leaves it in the cache, and the later one reads it there.
-  logic x1;
-  logic y1;
-  logic z1;
-  logic hit_row;
-  logic hit_prev_y;
-  logic hit_prev_z;
-  logic hit_column;
-  logic hit;
-  logic fresh;
-
-  assign x1         = (walk_x == 6'd1);
-  assign y1         = (walk_y == 6'd1);
-  assign z1         = (walk_z == 6'd1);
-  assign hit_row    = (walk_edge == 4'd0) & z1 & ~y1;   // x-edge (x, y-1, 0), from edge 1 of the row below
-  assign hit_prev_y = (walk_edge == 4'd4) & z1 & ~x1;   // y-edge (x-1, y, 0), from edge 5 of the cube before
-  assign hit_prev_z = (walk_edge == 4'd8) & y1 & ~x1;   // z-edge (x-1, 0, z), from edge 9 of the cube before
-  assign hit_column = (walk_edge == 4'd8) & x1 & ~y1;   // z-edge (0, y-1, z), from edge 10 of the row below
-  assign hit        = walk_has_edge & (hit_row | hit_prev_y | hit_prev_z | hit_column);
-  assign fresh      = walk_has_edge & ~hit;
+  // REQUEST NUMBERS
+  // Request numbers follow the requests, so the n-th reply answers number
+  // n mod 16. A number is free again once its reply is in and nothing reads
+  // it any more: no cube walked while it was outstanding that has not yet
+  // parked its last triangle, and no register of the cache below.
+  logic [15:0]       asker_ready;      // the asking cube has parked its last triangle
+  logic [15:0][1:0]  readers;
+  logic [3:0]        next_seq;
+  logic [5:0]        next_order;
 
   // REPLY CACHE
-  logic [31:0]      row_pending;
-  logic [31:0][31:0] row_value;       // by x - 1, edge 1 of the z = 1 slice
-  logic [2:0]       last_pending;
-  logic [2:0][31:0] last_value;       // edge 5, edge 9, edge 10
-  logic             cached_pending;
-  logic [31:0]      cached_value;
-  logic [4:0]       row_index;
+  // Edge 0 in the z = 1 slice is edge 1 of the cube one row back, edge 4 is
+  // edge 5 of the cube before, and edge 8 is edge 9 of the cube before in the
+  // y = 1 row or edge 10 of the cube one row back in the x = 1 column. The
+  // row entries and the column register hold the request number until the
+  // reply arrives and then the reply, since their reader comes a whole row
+  // of cubes later. The other two keep the request number for the next cube.
+  logic [31:0]       row_pending;
+  logic [31:0][31:0] row_value;        // by x - 1, edge 1 of the z = 1 slice
+  logic              column_pending;
+  logic [31:0]       column_value;     // edge 10 of the x = 1 column
+  logic [1:0]        last_held;        // edge 5, edge 9
+  logic [1:0][3:0]   last_seq;
+  logic [5:0]        walk_z;           // slice of the last cube walked
 
-  assign row_index = 5'(walk_x - 6'd1);
-
-  always_comb begin
-    if (hit_row) begin
-      cached_pending = row_pending[row_index];
-      cached_value   = row_value[row_index];
-    end else if (hit_prev_y) begin
-      cached_pending = last_pending[0];
-      cached_value   = last_value[0];
-    end else if (hit_prev_z) begin
-      cached_pending = last_pending[1];
-      cached_value   = last_value[1];
-    end else begin
-      cached_pending = last_pending[2];
-      cached_value   = last_value[2];
-    end
-  end
-
-  // A cached edge whose reply is one of the next two to arrive would complete
-  // the cube too soon for the reply rule, so the walker waits for it. A reply
-  // standing in the port register is taken directly. A cached value shares
-  // the slots' write path with the replies, so it waits for a free cycle.
-  logic hit_now;
-  logic hit_wait;
-
-  assign hit_now  = cached_pending & reply_valid & (cached_value[3:0] == reply_seq);
-  assign hit_wait = (cached_pending & ~hit_now
-                     & ((cached_value[3:0] == next_seq) | (cached_value[3:0] == next_seq + 4'd1)))
-                  | (~cached_pending & reply_valid);
-
-  // REQUEST QUEUE
-  logic [1:0]       request_count;
-  logic [1:0][47:0] request;
-  logic [4:0]       in_flight;      // requests made and not yet answered
-  logic [4:0]       unanswered;     // requests sent and not yet answered
-  logic [3:0]       request_seq;
-  logic             request_push;
-  logic             request_sent;
-  logic [47:0]      request_data;
-
-  assign walk_go      = walk_ready
-                      & (~walk_has_edge
-                         | (hit & ~hit_wait)
-                         | (fresh & (request_count != 2'd2) & (in_flight != 5'(OUTSTANDING))));
-  assign walk_step    = walk_go & walk_has_edge;
-  assign walk_finish  = walk_go & ((walk_mask & ~(12'd1 << walk_edge)) == 12'd0);
-  assign request_push = walk_step & fresh;
-  assign walk_pending = fresh | (cached_pending & ~hit_now);
-  assign walk_value   = fresh   ? {28'd0, request_seq}
-                      : hit_now ? reply_data
-                      : cached_value;
-
-  // Owner of the edge: x-edges at (x, y-1+dy, z-1+dz), y-edges at
-  // (x-1+dx, y, z-1+dz), z-edges at (x-1+dx, y-1+dy, z).
-  always_comb begin
-    logic [5:0] owner_x;
-    logic [5:0] owner_y;
-    logic [5:0] owner_z;
-    logic [1:0] axis;
-    owner_x = walk_x;
-    owner_y = walk_y;
-    owner_z = walk_z;
-    axis    = walk_edge[3:2];
-    case (walk_edge[3:2])
-      2'd0: begin
-        owner_y = walk_y - {5'd0, ~walk_edge[0]};
-        owner_z = walk_z - {5'd0, ~walk_edge[1]};
-      end
-      2'd1: begin
-        owner_x = walk_x - {5'd0, ~walk_edge[0]};
-        owner_z = walk_z - {5'd0, ~walk_edge[1]};
-      end
-      default: begin
-        owner_x = walk_x - {5'd0, ~walk_edge[0]};
-        owner_y = walk_y - {5'd0, ~walk_edge[1]};
-      end
+  function automatic logic crosses(input logic [7:0] corners, input int edge_number);
+    int corner;
+    int step;
+    case (edge_number / 4)
+      0:       begin corner = 2 * (edge_number % 2) + 4 * ((edge_number / 2) % 2); step = 1; end
+      1:       begin corner = (edge_number % 2) + 4 * ((edge_number / 2) % 2);     step = 2; end
+      default: begin corner = (edge_number % 2) + 2 * ((edge_number / 2) % 2);     step = 4; end
     endcase
-    request_data = {block_tag[walk_parity], axis, owner_z, owner_y, owner_x};
-  end
+    return corners[corner] ^ corners[corner + step];
+  endfunction
 
-  assign lookup_req_valid = (request_count != 2'd0);
-  assign lookup_req_data  = request[0];
-  assign request_sent     = lookup_req_valid & lookup_req_ready;
-
-  always_ff @(posedge clk) begin
-    if (request_sent) begin
-      request[0] <= request[1];
-    end
-    if (request_push) begin
-      request[request_count - 2'(request_sent)] <= request_data;
-    end
-  end
+  // WALK REGISTERS
+  logic [1:0]       walk_valid;
+  logic [1:0][7:0]  walk_code;
+  logic [1:0]       walk_face;
+  logic [1:0]       walk_parity;
+  logic [1:0][5:0]  walk_x;
+  logic [1:0][5:0]  walk_y;
+  logic [1:0][5:0]  walk_cube_z;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      request_count <= '0;
-      request_seq   <= '0;
-      in_flight     <= '0;
-      unanswered    <= '0;
-      lookups_sent  <= '0;
+      walk_valid <= '0;
     end else begin
-      request_count <= request_count + 2'(request_push) - 2'(request_sent);
-      request_seq   <= request_seq + 4'(request_push);
-      in_flight     <= in_flight + 5'(request_push) - 5'(reply_taken);
-      unanswered    <= unanswered + 5'(request_sent) - 5'(reply_taken);
-      lookups_sent  <= lookups_sent + 32'(request_sent);
+      walk_valid <= head_taken;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    walk_code   <= head_code;
+    walk_face   <= head_face;
+    walk_parity <= head_parity;
+    walk_x      <= head_x;
+    walk_y      <= head_y;
+    walk_cube_z <= head_z;
+  end
+
+  // WALK
+  // The second head sees the cache as the first leaves it. A new slice
+  // drops the three registers, whose readers are always in the same slice.
+  logic [1:0][11:0]      asked;        // face edges this cube asks for
+  logic [1:0][11:0]      shared;       // face edges found in the cache
+  logic [1:0][4:0]       asked_count;
+  logic [1:0][3:0]       cached;       // edges 1, 5, 9 and 10 kept for a later cube
+  logic [1:0][11:0][3:0] edge_seq;
+  logic [1:0][1:0]       cache_read;   // edge 0 or 8 waits on a row or column reply
+  logic [1:0]            new_slice;
+
+  always_comb begin
+    logic [3:0]        next;
+    logic [31:0]       row_view_pending;
+    logic [31:0][31:0] row_view;
+    logic              column_view_pending;
+    logic [31:0]       column_view;
+    logic [1:0]        held_view;
+    logic [1:0][3:0]   seq_view;
+    logic [5:0]        z_view;
+    row_view_pending    = row_pending;
+    row_view            = row_value;
+    column_view_pending = column_pending;
+    column_view         = column_value;
+    held_view           = last_held;
+    seq_view         = last_seq;
+    z_view           = walk_z;
+    next             = next_seq;
+    for (int h = 0; h < 2; h++) begin
+      logic        x1;
+      logic        y1;
+      logic        z1;
+      logic [11:0] on_face;
+      logic [11:0] crossing;
+      logic [11:0] face_edges;
+      logic [11:0] geometry;
+      logic [4:0]  row;
+      x1 = (walk_x[h] == 6'd1);
+      y1 = (walk_y[h] == 6'd1);
+      z1 = (walk_cube_z[h] == 6'd1);
+      on_face     = '0;
+      on_face[0]  = y1 | z1;
+      on_face[1]  = z1;
+      on_face[2]  = y1;
+      on_face[4]  = x1 | z1;
+      on_face[5]  = z1;
+      on_face[6]  = x1;
+      on_face[8]  = x1 | y1;
+      on_face[9]  = y1;
+      on_face[10] = x1;
+      for (int e = 0; e < 12; e++) begin
+        crossing[e] = crosses(walk_code[h], e);
+      end
+      geometry    = '0;
+      geometry[0] = z1 & ~y1;
+      geometry[4] = z1 & ~x1;
+      geometry[8] = x1 ^ y1;
+      face_edges  = on_face & crossing & {12{walk_face[h]}};
+      asked[h]    = face_edges & ~geometry;
+      shared[h]   = face_edges & geometry;
+      row         = 5'(walk_x[h] - 6'd1);
+
+      new_slice[h] = walk_face[h] & (walk_cube_z[h] != z_view);
+      if (walk_face[h]) begin
+        if (new_slice[h]) begin
+          held_view = '0;
+        end
+        z_view = walk_cube_z[h];
+      end
+
+      asked_count[h] = '0;
+      for (int e = 0; e < 12; e++) begin
+        edge_seq[h][e] = next + 4'(asked_count[h]);
+        asked_count[h] = asked_count[h] + 5'(asked[h][e]);
+      end
+
+      walk_known[h][0] = ~row_view_pending[row];
+      walk_value[h][0] = row_view[row];
+      walk_known[h][1] = ~column_view_pending;
+      walk_value[h][1] = column_view;
+      cache_read[h][0] = shared[h][0] & row_view_pending[row];
+      cache_read[h][1] = shared[h][8] & x1 & column_view_pending;
+      if (shared[h][0]) edge_seq[h][0] = row_view[row][3:0];
+      if (shared[h][4]) begin
+        edge_seq[h][4] = seq_view[0];
+        held_view[0]   = 1'b0;
+      end
+      if (shared[h][8]) begin
+        edge_seq[h][8] = y1 ? seq_view[1] : column_view[3:0];
+        if (y1) held_view[1] = 1'b0;
+      end
+
+      // Only an edge that a later cube of this block will reach is cached.
+      cached[h][0] = asked[h][1] & (walk_y[h] != 6'd32);
+      cached[h][1] = asked[h][5] & (walk_x[h] != 6'd32);
+      cached[h][2] = asked[h][9] & (walk_x[h] != 6'd32);
+      cached[h][3] = asked[h][10] & (walk_y[h] != 6'd32);
+      if (cached[h][0]) begin
+        row_view_pending[row] = 1'b1;
+        row_view[row]         = 32'(edge_seq[h][1]);
+      end
+      if (cached[h][1]) begin
+        held_view[0] = 1'b1;
+        seq_view[0]  = edge_seq[h][5];
+      end
+      if (cached[h][2]) begin
+        held_view[1] = 1'b1;
+        seq_view[1]  = edge_seq[h][9];
+      end
+      if (cached[h][3]) begin
+        column_view_pending = 1'b1;
+        column_view         = 32'(edge_seq[h][10]);
+      end
+      next = next + 4'(asked_count[h]);
+
+      walk_seq[h] = {edge_seq[h][10], edge_seq[h][9], edge_seq[h][8], edge_seq[h][6], edge_seq[h][5],
+                     edge_seq[h][4], edge_seq[h][2], edge_seq[h][1], edge_seq[h][0]};
+    end
+    walk_order[0] = next_order;
+    walk_order[1] = next_order + 6'(walk_valid[0] & walk_face[0]);
+  end
+
+  // HELD NUMBERS AFTER EACH HEAD
+  logic [1:0][1:0] held_after;
+  logic [1:0][1:0] released;        // held numbers dropped at a new slice
+
+  always_comb begin
+    logic [1:0] held;
+    held = last_held;
+    for (int h = 0; h < 2; h++) begin
+      released[h] = '0;
+      if (new_slice[h]) begin
+        released[h] = held;
+        held = '0;
+      end
+      if (shared[h][4]) held[0] = 1'b0;
+      if (shared[h][8] && walk_y[h] == 6'd1) held[1] = 1'b0;
+      if (cached[h][1]) held[0] = 1'b1;
+      if (cached[h][2]) held[1] = 1'b1;
+      held_after[h] = held;
+    end
+  end
+
+  // WALK COMMIT
+  logic [1:0] walked;
+  logic [4:0] seqs_taken;
+
+  assign walked     = walk_valid & walk_face;
+  assign seqs_taken = (walked[0] ? asked_count[0] : 5'd0) + (walked[1] ? asked_count[1] : 5'd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_seq   <= '0;
+      next_order <= '0;
+      walk_z     <= '0;
+      last_held  <= '0;
+    end else begin
+      next_seq   <= next_seq + 4'(seqs_taken);
+      next_order <= next_order + 6'(walked[0]) + 6'(walked[1]);
+      for (int h = 0; h < 2; h++) begin
+        if (walked[h]) begin
+          walk_z <= walk_cube_z[h];
+        end
+      end
+      if (walked[1]) begin
+        last_held <= held_after[1];
+      end else if (walked[0]) begin
+        last_held <= held_after[0];
+      end
     end
   end
 
   // CACHE UPDATE
+  // A reply resolves every row entry that waits for it, and a walked cube
+  // enters the edges that it asked for and a later cube will share.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      row_pending  <= '0;
-      last_pending <= '0;
+      row_pending    <= '0;
+      column_pending <= 1'b0;
     end else begin
       for (int i = 0; i < 32; i++) begin
         if (row_pending[i] && reply_valid && row_value[i][3:0] == reply_seq) begin
           row_pending[i] <= 1'b0;
         end
       end
-      for (int i = 0; i < 3; i++) begin
-        if (last_pending[i] && reply_valid && last_value[i][3:0] == reply_seq) begin
-          last_pending[i] <= 1'b0;
-        end
+      if (column_pending && reply_valid && column_value[3:0] == reply_seq) begin
+        column_pending <= 1'b0;
       end
-      if (request_push) begin
-        case (walk_edge)
-          4'd1:    row_pending[row_index] <= 1'b1;
-          4'd5:    last_pending[0] <= 1'b1;
-          4'd9:    last_pending[1] <= 1'b1;
-          4'd10:   last_pending[2] <= 1'b1;
-          default: ;
-        endcase
+      for (int h = 0; h < 2; h++) begin
+        if (walked[h] && cached[h][0]) begin
+          row_pending[5'(walk_x[h] - 6'd1)] <= 1'b1;
+        end
+        if (walked[h] && cached[h][3]) begin
+          column_pending <= 1'b1;
+        end
       end
     end
   end
 
   always_ff @(posedge clk) begin
+    for (int h = 0; h < 2; h++) begin
+      if (walked[h]) begin
+        if (cached[h][1]) last_seq[0] <= edge_seq[h][5];
+        if (cached[h][2]) last_seq[1] <= edge_seq[h][9];
+      end
+    end
+  end
+
+  // The row entries and the column register load through clock gates of
+  // their own, so that they hold without feedback multiplexers. The second
+  // head's number wins, as it comes later in cube order.
+  logic [31:0][1:0] row_entered;
+  logic [1:0]       column_entered;
+
+  always_comb begin
     for (int i = 0; i < 32; i++) begin
-      if (row_pending[i] && reply_valid && row_value[i][3:0] == reply_seq) begin
-        row_value[i] <= reply_data;
+      for (int h = 0; h < 2; h++) begin
+        row_entered[i][h] = walked[h] & cached[h][0] & (5'(walk_x[h] - 6'd1) == 5'(i));
       end
     end
-    for (int i = 0; i < 3; i++) begin
-      if (last_pending[i] && reply_valid && last_value[i][3:0] == reply_seq) begin
-        last_value[i] <= reply_data;
+    for (int h = 0; h < 2; h++) begin
+      column_entered[h] = walked[h] & cached[h][3];
+    end
+  end
+
+  for (genvar i = 0; i < 32; i++) begin : row_entries
+    logic        catch;
+    logic        entry_clk;
+    logic [31:0] word;
+
+    assign catch = row_pending[i] & reply_valid & (row_value[i][3:0] == reply_seq);
+
+    clock_gate entry_gate (
+      .clk         (clk),
+      .enable      (catch | (row_entered[i] != '0)),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (row_entered[i][1]) begin
+        word <= 32'(edge_seq[1][1]);
+      end else if (row_entered[i][0]) begin
+        word <= 32'(edge_seq[0][1]);
+      end else begin
+        word <= reply_data;
       end
     end
-    if (request_push) begin
-      case (walk_edge)
-        4'd1:    row_value[row_index] <= {28'd0, request_seq};
-        4'd5:    last_value[0] <= {28'd0, request_seq};
-        4'd9:    last_value[1] <= {28'd0, request_seq};
-        4'd10:   last_value[2] <= {28'd0, request_seq};
-        default: ;
-      endcase
+
+    assign row_value[i] = word;
+  end
+
+  logic column_catch;
+  logic column_clk;
+
+  assign column_catch = column_pending & reply_valid & (column_value[3:0] == reply_seq);
+
+  clock_gate column_gate (
+    .clk         (clk),
+    .enable      (column_catch | (column_entered != '0)),
+    .test_enable (test_enable),
+    .gated_clk   (column_clk)
+  );
+
+  always_ff @(posedge column_clk) begin
+    if (column_entered[1]) begin
+      column_value <= 32'(edge_seq[1][10]);
+    end else if (column_entered[0]) begin
+      column_value <= 32'(edge_seq[0][10]);
+    end else begin
+      column_value <= reply_data;
+    end
+  end
+
+  // REQUEST QUEUE
+  // Cubes with new face edges wait here in cube order, and the port sends
+  // their edges one a cycle in ascending edge number.
+  logic [REQUEST_DEPTH-1:0][17:0] request_position;   // z, y, x
+  logic [REQUEST_DEPTH-1:0]       request_parity;
+  logic [REQUEST_DEPTH-1:0][11:0] request_edges;
+  logic [2:0]                     request_used;
+  logic                           request_pop;
+  logic                           request_load;
+  logic [3:0]                     request_edge;
+  logic [1:0]                     pushes;
+  logic [1:0]                     asking;
+
+  assign asking       = {asked[1] != '0, asked[0] != '0};
+  assign pushes       = 2'(walked[0] & asking[0]) + 2'(walked[1] & asking[1]);
+  assign request_load = (request_used != '0) & (~lookup_req_valid | lookup_req_ready);
+
+  always_comb begin
+    request_edge = '0;
+    for (int e = 11; e >= 0; e--) begin
+      if (request_edges[0][e]) begin
+        request_edge = 4'(e);
+      end
+    end
+  end
+
+  assign request_pop = request_load & ((request_edges[0] & ~(12'd1 << request_edge)) == '0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_used <= '0;
+      request_room <= 3'(REQUEST_DEPTH);
+    end else begin
+      request_used <= request_used + 3'(pushes) - 3'(request_pop);
+      request_room <= 3'(REQUEST_DEPTH) - (request_used + 3'(pushes));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    logic [REQUEST_DEPTH-1:0][17:0] position;
+    logic [REQUEST_DEPTH-1:0]       parity;
+    logic [REQUEST_DEPTH-1:0][11:0] edges;
+    logic [2:0]                     tail;
+    position = request_position;
+    parity   = request_parity;
+    edges    = request_edges;
+    tail     = request_used;
+    if (request_load) begin
+      edges[0][request_edge] = 1'b0;
+    end
+    if (request_pop) begin
+      for (int i = 0; i < REQUEST_DEPTH - 1; i++) begin
+        position[i] = position[i+1];
+        parity[i]   = parity[i+1];
+        edges[i]    = edges[i+1];
+      end
+      tail = tail - 3'd1;
+    end
+    for (int h = 0; h < 2; h++) begin
+      if (walked[h] && asking[h]) begin
+        position[tail[1:0]] = {walk_cube_z[h], walk_y[h], walk_x[h]};
+        parity[tail[1:0]]   = walk_parity[h];
+        edges[tail[1:0]]    = asked[h];
+        tail = tail + 3'd1;
+      end
+    end
+    request_position <= position;
+    request_parity   <= parity;
+    request_edges    <= edges;
+  end
+
+  // REQUEST PORT
+  // Owner of the edge: x-edges at (x, y-1+dy, z-1+dz), y-edges at
+  // (x-1+dx, y, z-1+dz), z-edges at (x-1+dx, y-1+dy, z).
+  logic [47:0] request_data;
+
+  always_comb begin
+    logic [5:0] x;
+    logic [5:0] y;
+    logic [5:0] z;
+    logic [5:0] owner_x;
+    logic [5:0] owner_y;
+    logic [5:0] owner_z;
+    {z, y, x} = request_position[0];
+    owner_x = x;
+    owner_y = y;
+    owner_z = z;
+    case (request_edge[3:2])
+      2'd0: begin
+        owner_y = y - {5'd0, ~request_edge[0]};
+        owner_z = z - {5'd0, ~request_edge[1]};
+      end
+      2'd1: begin
+        owner_x = x - {5'd0, ~request_edge[0]};
+        owner_z = z - {5'd0, ~request_edge[1]};
+      end
+      default: begin
+        owner_x = x - {5'd0, ~request_edge[0]};
+        owner_y = y - {5'd0, ~request_edge[1]};
+      end
+    endcase
+    request_data = {block_tag[request_parity[0]], request_edge[3:2], owner_z, owner_y, owner_x};
+  end
+
+  logic       request_sent;
+  logic [4:0] unanswered;       // requests sent and not yet answered
+
+  assign request_sent = lookup_req_valid & lookup_req_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lookup_req_valid <= 1'b0;
+      lookups_sent     <= '0;
+    end else begin
+      if (~lookup_req_valid | lookup_req_ready) begin
+        lookup_req_valid <= request_load;
+      end
+      lookups_sent <= lookups_sent + 32'(request_sent);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (request_load) begin
+      lookup_req_data <= request_data;
+    end
+  end
+
+  // REPLY PORT
+  // The port register feeds the row cache, the table, the lanes and the
+  // parked triangles.
+  logic [3:0] next_reply;       // number of the next reply
+  logic       reply_taken;
+
+  assign reply_taken = lookup_rsp_valid & lookup_rsp_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reply_valid <= 1'b0;
+      next_reply  <= '0;
+      unanswered  <= '0;
+    end else begin
+      reply_valid <= reply_taken;
+      if (reply_taken) begin
+        next_reply <= next_reply + 4'd1;
+      end
+      unanswered <= unanswered + 5'(request_sent) - 5'(reply_taken);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reply_taken) begin
+      reply_data <= lookup_rsp_data;
+      reply_seq  <= next_reply;
+    end
+  end
+
+  // Reply table, one clock gate an entry
+  for (genvar n = 0; n < 16; n++) begin : reply_entries
+    logic        entry_clk;
+    logic [31:0] word;
+
+    clock_gate entry_gate (
+      .clk         (clk),
+      .enable      (reply_valid && reply_seq == 4'(n)),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      word <= reply_data;
+    end
+
+    assign reply_value[n] = word;
+  end
+
+  // NUMBER STATE
+  // A walked cube holds one count on every outstanding number it reads, and
+  // a register holds one for its reader. Readers take the register's count
+  // over, and a cube gives its counts back with its last parked triangle.
+  logic [15:0]      fresh_now;
+  logic [15:0]      asker_filled;
+  logic [15:0][2:0] gained;
+  logic [15:0][2:0] dropped;
+
+  always_comb begin
+    fresh_now    = '0;
+    asker_filled = '0;
+    for (int s = 0; s < 16; s++) begin
+      gained[s]  = '0;
+      dropped[s] = '0;
+    end
+    for (int h = 0; h < 2; h++) begin
+      if (walked[h]) begin
+        for (int e = 0; e < 12; e++) begin
+          if (asked[h][e]) begin
+            fresh_now[edge_seq[h][e]] = 1'b1;
+          end
+        end
+        if (cache_read[h][0]) begin
+          gained[edge_seq[h][0]] = gained[edge_seq[h][0]] + 3'd1;
+        end
+        if (cache_read[h][1]) begin
+          gained[edge_seq[h][8]] = gained[edge_seq[h][8]] + 3'd1;
+        end
+        for (int k = 0; k < 2; k++) begin
+          if (released[h][k]) begin
+            dropped[last_seq[k]] = dropped[last_seq[k]] + 3'd1;
+          end
+        end
+        if (cached[h][1]) gained[edge_seq[h][5]] = gained[edge_seq[h][5]] + 3'd1;
+        if (cached[h][2]) gained[edge_seq[h][9]] = gained[edge_seq[h][9]] + 3'd1;
+      end
+    end
+    for (int l = 0; l < 4; l++) begin
+      if (park_valid[l] && park_last[l] && (!park_first[l] || park_grant[l])) begin
+        asker_filled = asker_filled | park_asked[l];
+        for (int s = 0; s < 16; s++) begin
+          dropped[s] = dropped[s] + 3'(park_read[l][s]);
+        end
+      end
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      walk_entry <= '0;
-    end else if (walk_finish) begin
-      walk_entry <= walk_entry + 3'd1;
+      received    <= '1;
+      readers     <= '0;
+      asker_ready <= '0;
+    end else begin
+      for (int s = 0; s < 16; s++) begin
+        if (fresh_now[s]) begin
+          received[s]    <= 1'b0;
+          readers[s]     <= 2'(3'd1 + gained[s]);
+          asker_ready[s] <= 1'b0;
+        end else begin
+          if (reply_valid && reply_seq == 4'(s)) begin
+            received[s] <= 1'b1;
+          end
+          readers[s] <= 2'(3'(readers[s]) + gained[s] - dropped[s]);
+          if (asker_filled[s]) begin
+            asker_ready[s] <= 1'b1;
+          end
+        end
+      end
     end
   end
 
-  // WAITING CUBES
-  logic [4:0] risk_beats;
-  logic [1:0] walk_busy;
+  // The budget counts free numbers in a row from the next one. Numbers freed
+  // in this cycle only count from the next, so it never runs ahead.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      seq_budget <= 5'd16;
+    end else begin
+      logic [4:0] run;
+      logic       open;
+      run  = '0;
+      open = 1'b1;
+      for (int k = 0; k < 16; k++) begin
+        logic [3:0] s;
+        s = next_seq + 4'(k);
+        open = open & received[s] & (readers[s] == 2'd0);
+        run  = run + 5'(open);
+      end
+      seq_budget <= run - seqs_taken;
+    end
+  end
+
+  // PARKED TRIANGLES
+  logic [15:0] reply_ok;
 
   waiting_buffer waiting (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .alloc         (alloc),
-    .alloc_entry   (alloc_seq[2:0]),
-    .entry_free    (entry_free),
-    .fill          (fill),
-    .fill_entry    (fill_entry[fill_lane]),
-    .fill_group    (fill_group[fill_lane]),
-    .fill_used     (fill_used[fill_lane]),
-    .fill_face     (fill_face[fill_lane]),
-    .fill_data     (fill_data[fill_lane]),
-    .fill_case     (fill_case[fill_lane]),
-    .fill_last     (fill_last[fill_lane]),
-    .fill_x        (fill_x[fill_lane]),
-    .fill_y        (fill_y[fill_lane]),
-    .fill_z        (fill_z[fill_lane]),
-    .fill_parity   (fill_parity[fill_lane]),
-    .walk_entry    (walk_entry),
-    .walk_ready    (walk_ready),
-    .walk_mask     (walk_mask),
-    .walk_x        (walk_x),
-    .walk_y        (walk_y),
-    .walk_z        (walk_z),
-    .walk_parity   (walk_parity),
-    .walk_step     (walk_step),
-    .walk_edge     (walk_edge),
-    .walk_pending  (walk_pending),
-    .walk_value    (walk_value),
-    .walk_finish   (walk_finish),
-    .reply_valid   (reply_valid),
-    .reply_seq     (reply_seq),
-    .reply_data    (reply_data),
-    .next_seq      (next_seq),
-    .reply_ahead   (lookup_rsp_ready),
-    .risk_beats    (risk_beats),
-    .wait_valid    (wait_valid),
-    .wait_keep     (wait_keep),
-    .wait_data     (wait_data),
-    .wait_ready    (wait_ready),
-    .walk_busy     (walk_busy)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .test_enable     (test_enable),
+    .park_valid      (park_valid),
+    .park_first      (park_first),
+    .park_order      (park_order),
+    .park_count      (park_count),
+    .park_triangle   (park_triangle),
+    .park_base       (park_base),
+    .park_vertex     (park_vertex),
+    .park_asked      (park_asked),
+    .park_grant      (park_grant),
+    .park_grant_base (park_grant_base),
+    .reply_valid     (reply_valid),
+    .reply_seq       (reply_seq),
+    .reply_data      (reply_data),
+    .reply_ok        (reply_ok),
+    .wait_valid      (wait_valid),
+    .wait_keep       (wait_keep),
+    .wait_data       (wait_data),
+    .wait_ready      (wait_ready)
   );
 
   // REPLY READY
-  // The next reply is taken only if the beats that it and any reply still
-  // ahead of it can complete, with the beats already complete, fit the four
-  // transfers that follow it. A reply is also never taken without a request
-  // sent for it.
+  // A reply is taken only when the cube that asked for it has parked its
+  // triangles and they will leave within the deadline. A reply is also never
+  // taken without a request sent for it.
+  logic [3:0] second_reply;
+
+  assign second_reply = next_reply + 4'd1;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lookup_rsp_ready <= 1'b0;
     end else begin
-      lookup_rsp_ready <= (risk_beats <= 5'd4) & (unanswered > 5'(lookup_rsp_ready));
+      lookup_rsp_ready <= (unanswered > 5'(lookup_rsp_ready))
+                        & asker_ready[next_reply] & reply_ok[next_reply]
+                        & (~lookup_rsp_ready | (asker_ready[second_reply] & reply_ok[second_reply]));
     end
   end
 
@@ -413,22 +718,30 @@ module lookup_unit (
     if (!rst_n) begin
       parity_busy <= '0;
     end else begin
-      parity_busy <= queue_busy | lane_busy[0] | lane_busy[1] | lane_busy[2] | lane_busy[3] | walk_busy;
+      logic [1:0] busy;
+      busy = '0;
+      for (int i = 0; i < REQUEST_DEPTH; i++) begin
+        if (3'(i) < request_used) begin
+          busy[request_parity[i]] = 1'b1;
+        end
+      end
+      parity_busy <= queue_busy | busy;
     end
   end
 
   // CHECKS
   outstanding_limit : assert property (@(posedge clk) disable iff (!rst_n)
-    unanswered <= 5'(OUTSTANDING) && in_flight <= 5'(OUTSTANDING));
+    unanswered <= 5'd16);
   reply_has_request : assert property (@(posedge clk) disable iff (!rst_n)
     !reply_taken || unanswered != 5'd0);
-  one_allocation : assert property (@(posedge clk) disable iff (!rst_n)
-    $countones(alloc_take) <= 1);
+  budget_kept : assert property (@(posedge clk) disable iff (!rst_n)
+    seqs_taken <= seq_budget);
+  request_queue_kept : assert property (@(posedge clk) disable iff (!rst_n)
+    request_used <= 3'(REQUEST_DEPTH));
 
   for (genvar p = 0; p < 2; p++) begin : parity_check
     tag_stable_while_used : assert property (@(posedge clk) disable iff (!rst_n)
-      !(walk_busy[p] || lane_busy[0][p] || lane_busy[1][p] || lane_busy[2][p] || lane_busy[3][p]
-       || queue_busy[p]) || block_tag[p] == $past(block_tag[p]));
+      !parity_busy[p] || block_tag[p] == $past(block_tag[p]));
   end
 
 endmodule

@@ -1,16 +1,15 @@
-// Triangle FIFO and the 384-bit triangle port.
-module triangle_output #(
-  parameter int FIFO_DEPTH = 2
-) (
+// Triangle port register, with the parked triangles ahead of one triangle per emit lane.
+module triangle_output (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_enable,
 
-  // EMIT LANES
+  // EMIT LANES, lane l in slot l
   input  logic [3:0]       tri_valid,
   input  logic [3:0][95:0] tri_data,
-  output logic             tri_ready,
+  output logic [3:0]       tri_ready,
 
-  // COMPLETED WAITING CUBES
+  // PARKED TRIANGLES, the first wait_keep ones
   input  logic             wait_valid,
   input  logic [3:0]       wait_keep,
   input  logic [383:0]     wait_data,
@@ -25,81 +24,113 @@ module triangle_output #(
   output logic [31:0]      triangles_sent
 );
 
-  localparam int PW = $clog2(FIFO_DEPTH);
-  localparam int CW = $clog2(FIFO_DEPTH+1);
+  // BEAT
+  // Parked triangles go first to the slots of lanes that have nothing to
+  // send, then to the others, whose lanes wait.
+  logic            accepting;
+  logic [2:0]      parked_count;
+  logic [3:0]      parked_slot;
+  logic [3:0][1:0] parked_source;   // parked triangle placed in each slot
+  logic [3:0]      lane_sent;
+  logic            offer;
+  logic [3:0]      beat_keep;
+  logic [383:0]    beat_data;
 
-  // FIFO
-  // The lanes' triangles of one cycle form one beat, with a keep bit for each
-  // lane that had one.
-  logic [FIFO_DEPTH-1:0][3:0]   fifo_keep;
-  logic [FIFO_DEPTH-1:0][383:0] fifo_data;
-  logic [PW-1:0]                write_pointer;
-  logic [PW-1:0]                read_pointer;
-  logic [CW-1:0]                fifo_count;
-  logic                         fifo_push;
-  logic                         fifo_pop;
+  assign wait_ready   = accepting;
+  assign parked_count = wait_valid ? 3'($countones(wait_keep)) : 3'd0;
 
-  function automatic logic [PW-1:0] next_pointer(input logic [PW-1:0] pointer);
-    return (pointer == PW'(FIFO_DEPTH - 1)) ? '0 : pointer + PW'(1);
-  endfunction
-
-  assign tri_ready = (fifo_count != CW'(FIFO_DEPTH));
-  assign fifo_push = tri_ready & (|tri_valid);
-
-  always_ff @(posedge clk) begin
-    if (fifo_push) begin
-      fifo_keep[write_pointer] <= tri_valid;
-      fifo_data[write_pointer] <= tri_data;
+  always_comb begin
+    logic [2:0] rank;
+    rank = '0;
+    for (int s = 0; s < 4; s++) begin
+      parked_source[s] = rank[1:0];
+      parked_slot[s]   = 1'b0;
+      if (!tri_valid[s]) begin
+        parked_slot[s] = (rank < parked_count);
+        rank           = rank + 3'd1;
+      end
+    end
+    for (int s = 0; s < 4; s++) begin
+      if (tri_valid[s]) begin
+        parked_source[s] = rank[1:0];
+        parked_slot[s]   = (rank < parked_count);
+        rank             = rank + 3'd1;
+      end
     end
   end
 
-  // PORT REGISTER
-  // Completed waiting cubes go ahead of the FIFO.
-  logic port_free;
+  assign tri_ready = {4{accepting}} & ~parked_slot;
+  assign lane_sent = tri_valid & ~parked_slot;
+  assign offer     = accepting & ((|parked_slot) | (|lane_sent));
+  assign beat_keep = parked_slot | lane_sent;
 
-  assign port_free  = ~triangle_valid | triangle_ready;
-  assign wait_ready = port_free;
-  assign fifo_pop   = port_free & ~wait_valid & (fifo_count != '0);
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      beat_data[96*s +: 96] = parked_slot[s] ? wait_data[96*parked_source[s] +: 96] : tri_data[s];
+    end
+  end
+
+  // PORT AND SKID REGISTERS
+  // triangle_ready reaches these registers only. A beat formed while the port
+  // stalls waits in the skid register, and no beat is formed while that is
+  // full. The skid loads on every cycle that it is empty.
+  logic         port_free;
+  logic         skid_valid;
+  logic [3:0]   skid_keep;
+  logic [383:0] skid_data;
+  logic         port_clk;
+  logic         skid_clk;
+
+  assign port_free = ~triangle_valid | triangle_ready;
+  assign accepting = ~skid_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       triangle_valid <= 1'b0;
-      write_pointer  <= '0;
-      read_pointer   <= '0;
-      fifo_count     <= '0;
+      skid_valid     <= 1'b0;
       triangles_sent <= '0;
     end else begin
       if (port_free) begin
-        triangle_valid <= wait_valid | (fifo_count != '0);
+        triangle_valid <= skid_valid | offer;
       end
-      if (fifo_push) begin
-        write_pointer <= next_pointer(write_pointer);
-      end
-      if (fifo_pop) begin
-        read_pointer <= next_pointer(read_pointer);
-      end
-      fifo_count <= fifo_count + CW'(fifo_push) - CW'(fifo_pop);
+      skid_valid <= ~port_free & (skid_valid | offer);
       if (triangle_valid && triangle_ready) begin
         triangles_sent <= triangles_sent + 32'($countones(triangle_keep));
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (port_free) begin
-      if (wait_valid) begin
-        triangle_keep <= wait_keep;
-        triangle_data <= wait_data;
-      end else begin
-        triangle_keep <= fifo_keep[read_pointer];
-        triangle_data <= fifo_data[read_pointer];
-      end
-    end
+  clock_gate port_gate (
+    .clk         (clk),
+    .enable      (port_free),
+    .test_enable (test_enable),
+    .gated_clk   (port_clk)
+  );
+
+  clock_gate skid_gate (
+    .clk         (clk),
+    .enable      (accepting),
+    .test_enable (test_enable),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    triangle_keep <= skid_valid ? skid_keep : beat_keep;
+    triangle_data <= skid_valid ? skid_data : beat_data;
+  end
+
+  always_ff @(posedge skid_clk) begin
+    skid_keep <= beat_keep;
+    skid_data <= beat_data;
   end
 
   // CHECKS
   keep_never_empty : assert property (@(posedge clk) disable iff (!rst_n)
     !triangle_valid || triangle_keep != 4'd0);
+  skid_behind_port : assert property (@(posedge clk) disable iff (!rst_n)
+    !skid_valid || triangle_valid);
+  parked_in_front : assert property (@(posedge clk) disable iff (!rst_n)
+    !wait_valid || wait_keep == 4'b0001 || wait_keep == 4'b0011 || wait_keep == 4'b0111 || wait_keep == 4'b1111);
   held_until_taken : assert property (@(posedge clk) disable iff (!rst_n)
     !$past(triangle_valid && !triangle_ready)
     || (triangle_valid && triangle_keep == $past(triangle_keep) && triangle_data == $past(triangle_data)));
