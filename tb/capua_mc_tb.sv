@@ -1668,11 +1668,13 @@ module capua_mc_tb;
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
-    // Workload fold, about 2 crossings and 4 triangles a beat
+    // Workload fold, about 1.6 crossings and 3.3 triangles a beat. A period of
+    // 73 gives 4 triangles a beat, which fills the triangle port every cycle
+    // and leaves no room for the block rate.
     fold_a = 3;
     fold_b = 1;
     fold_c = 6;
-    fold_period = 73;
+    fold_period = 89;
     noise_seed = 0;
     field_state = 32'h1234_5678 ^ (32'(seed) * 32'h9E37_79B9);
     port_state = 32'h8765_4321 ^ (32'(seed) * 32'h85EB_CA6B);
