@@ -50,8 +50,10 @@ runs/.
        beat, so a workload that saturates crossings takes about 18,000 cycles
        a block.
      - moderate
-     - The workload is triangle-bound (about four triangles and two
-       crossings a beat). The dense run exercises the divider lanes' peak.
+     - The workload is triangle-bound, at 3.3 triangles and 1.6 crossings a
+       beat. Four triangles a beat would fill the 384-bit triangle port in
+       every cycle and leave no room for the rate. The dense run exercises the
+       divider lanes' peak.
      - ``workload`` FIGURE lines for triangles and crossings a beat,
        ``dense`` run
    * - D5

@@ -60,7 +60,9 @@ until taken, and ready may depend on nothing but registers.
 - Voxel beats are accepted at up to one a cycle. The block holds
   ``voxel_ready`` low while the core is in reset, until the core has its
   configuration, while ``ENABLE`` is 0 at a block boundary, and during BIST.
-- Vertices leave in global index order.
+- Vertices leave in global index order. ``vertex_keep`` is 2^k - 1 with k
+  at least 1, and the whole data bus, unused slots included, holds until the
+  beat is taken.
 - Triangles leave in any order.
 - Lookup replies answer requests in order. The responder must be reset with
   ``rst_n``, because replies carry no tag.
@@ -88,7 +90,7 @@ addr    name              type  contents
 ======  ================  ====  ==========================================================
 0x00    ``ID``            RO    0x434D_0001
 0x01    ``CONTROL``       RW    bit 0 ``ENABLE``: the core accepts a block header only
-                                while its copy is 1. Reset 0.
+                                while its copy is 1. Reset 0. Bits 31:1 read 0.
 0x02    ``VERTEX_BASE``   RW    vertex base applied at the next new-frame header. Reset 0.
 0x03    ``STATUS``        RO    bit 0 core in reset, bit 1 ``DROPPED`` (sticky, cleared by
                                 writing 1 to ``STATUS`` bit 1), bit 2 configuration

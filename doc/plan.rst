@@ -173,6 +173,12 @@ four emit lanes (four a beat), and the new face
 edges fit the lookup port (about one a beat over any slice). A block whose z=0
 face carries many crossings is slower in its z=1 slice.
 
+The triangle port carries at most four triangles a cycle, so a surface with
+four triangles a beat fills it in every cycle and cannot hold the rate. The
+workload run is therefore a fold of 3.3 triangles and 1.6 crossings a beat,
+with about one new face edge a beat in the z=1 slice, which is the densest
+fold that keeps the goal.
+
 Units and pipeline
 ------------------
 
