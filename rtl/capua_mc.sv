@@ -735,6 +735,7 @@ module capua_mc #(
   logic [1:0]                         back_busy;
   logic                               wait_valid;
   logic [3:0]                         wait_keep;
+  logic [1:0]                         wait_rotate;
   logic [383:0]                       wait_data;
   logic                               wait_ready;
 
@@ -788,6 +789,7 @@ module capua_mc #(
     .park_grant_base  (park_grant_base),
     .wait_valid       (wait_valid),
     .wait_keep        (wait_keep),
+    .wait_rotate      (wait_rotate),
     .wait_data        (wait_data),
     .wait_ready       (wait_ready),
     .queue_busy       (back_busy),
@@ -804,6 +806,7 @@ module capua_mc #(
     .tri_ready      (tri_ready),
     .wait_valid     (wait_valid),
     .wait_keep      (wait_keep),
+    .wait_rotate    (wait_rotate),
     .wait_data      (wait_data),
     .wait_ready     (wait_ready),
     .triangle_valid (triangle_valid),

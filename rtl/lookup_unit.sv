@@ -53,6 +53,7 @@ module lookup_unit (
   // PARKED TRIANGLES TO THE TRIANGLE PORT
   output logic                  wait_valid,
   output logic [3:0]            wait_keep,
+  output logic [1:0]            wait_rotate,
   output logic [383:0]          wait_data,
   input  logic                  wait_ready,
 
@@ -506,6 +507,7 @@ module lookup_unit (
   end
 
   logic       request_sent;
+  logic       request_counted;  // the port's transfer, counted a cycle later
   logic [4:0] unanswered;       // requests sent and not yet answered
 
   assign request_sent = lookup_req_valid & lookup_req_ready;
@@ -513,12 +515,14 @@ module lookup_unit (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lookup_req_valid <= 1'b0;
+      request_counted  <= 1'b0;
       lookups_sent     <= '0;
     end else begin
       if (~lookup_req_valid | lookup_req_ready) begin
         lookup_req_valid <= request_load;
       end
-      lookups_sent <= lookups_sent + 32'(request_sent);
+      request_counted <= request_sent;
+      lookups_sent    <= lookups_sent + 32'(request_counted);
     end
   end
 
@@ -580,39 +584,73 @@ module lookup_unit (
   // A walked cube holds one count on every outstanding number it reads, and
   // a register holds one for its reader. Readers take the register's count
   // over, and a cube gives its counts back with its last parked triangle.
+  // The walk's part lands a cycle late, for timing, so the budget below
+  // treats the numbers it touches as taken in the meantime.
+  logic [1:0]             late_walked;
+  logic [1:0][11:0]       late_asked;
+  logic [1:0][11:0][3:0]  late_seq;
+  logic [1:0][1:0]        late_cache_read;
+  logic [1:0][2:1]        late_cached;
+  logic [1:0][1:0]        late_released;
+  logic [1:0][3:0]        late_last_seq;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      late_walked <= '0;
+    end else begin
+      late_walked <= walked;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    late_asked      <= asked;
+    late_seq        <= edge_seq;
+    late_cache_read <= cache_read;
+    late_released   <= released;
+    late_last_seq   <= last_seq;
+    for (int h = 0; h < 2; h++) begin
+      late_cached[h] <= cached[h][2:1];
+    end
+  end
+
   logic [15:0]      fresh_now;
+  logic [15:0]      late_touched;   // numbers that the late walk asks for or reads
   logic [15:0]      asker_filled;
   logic [15:0][2:0] gained;
   logic [15:0][2:0] dropped;
 
   always_comb begin
     fresh_now    = '0;
+    late_touched = '0;
     asker_filled = '0;
     for (int s = 0; s < 16; s++) begin
       gained[s]  = '0;
       dropped[s] = '0;
     end
     for (int h = 0; h < 2; h++) begin
-      if (walked[h]) begin
+      if (late_walked[h]) begin
         for (int e = 0; e < 12; e++) begin
-          if (asked[h][e]) begin
-            fresh_now[edge_seq[h][e]] = 1'b1;
+          if (late_asked[h][e]) begin
+            fresh_now[late_seq[h][e]] = 1'b1;
           end
         end
-        if (cache_read[h][0]) begin
-          gained[edge_seq[h][0]] = gained[edge_seq[h][0]] + 3'd1;
+        if (late_cache_read[h][0]) begin
+          gained[late_seq[h][0]] = gained[late_seq[h][0]] + 3'd1;
         end
-        if (cache_read[h][1]) begin
-          gained[edge_seq[h][8]] = gained[edge_seq[h][8]] + 3'd1;
+        if (late_cache_read[h][1]) begin
+          gained[late_seq[h][8]] = gained[late_seq[h][8]] + 3'd1;
         end
         for (int k = 0; k < 2; k++) begin
-          if (released[h][k]) begin
-            dropped[last_seq[k]] = dropped[last_seq[k]] + 3'd1;
+          if (late_released[h][k]) begin
+            dropped[late_last_seq[k]] = dropped[late_last_seq[k]] + 3'd1;
           end
         end
-        if (cached[h][1]) gained[edge_seq[h][5]] = gained[edge_seq[h][5]] + 3'd1;
-        if (cached[h][2]) gained[edge_seq[h][9]] = gained[edge_seq[h][9]] + 3'd1;
+        if (late_cached[h][1]) gained[late_seq[h][5]] = gained[late_seq[h][5]] + 3'd1;
+        if (late_cached[h][2]) gained[late_seq[h][9]] = gained[late_seq[h][9]] + 3'd1;
       end
+    end
+    for (int s = 0; s < 16; s++) begin
+      late_touched[s] = fresh_now[s] | (gained[s] != '0);
     end
     for (int l = 0; l < 4; l++) begin
       if (park_valid[l] && park_last[l] && (!park_first[l] || park_grant[l])) begin
@@ -650,20 +688,27 @@ module lookup_unit (
 
   // The budget counts free numbers in a row from the next one. Numbers freed
   // in this cycle only count from the next, so it never runs ahead.
+  logic [15:0] free;
+  logic [15:0] free_ahead;      // from the next number on
+  logic [4:0]  run;
+
+  always_comb begin
+    for (int s = 0; s < 16; s++) begin
+      free[s] = received[s] & (readers[s] == 2'd0) & ~late_touched[s];
+    end
+    free_ahead = 16'({free, free} >> next_seq);
+    run        = 5'd16;
+    for (int k = 15; k >= 0; k--) begin
+      if (!free_ahead[k]) begin
+        run = 5'(k);
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       seq_budget <= 5'd16;
     end else begin
-      logic [4:0] run;
-      logic       open;
-      run  = '0;
-      open = 1'b1;
-      for (int k = 0; k < 16; k++) begin
-        logic [3:0] s;
-        s = next_seq + 4'(k);
-        open = open & received[s] & (readers[s] == 2'd0);
-        run  = run + 5'(open);
-      end
       seq_budget <= run - seqs_taken;
     end
   end
@@ -691,6 +736,7 @@ module lookup_unit (
     .reply_ok        (reply_ok),
     .wait_valid      (wait_valid),
     .wait_keep       (wait_keep),
+    .wait_rotate     (wait_rotate),
     .wait_data       (wait_data),
     .wait_ready      (wait_ready)
   );

@@ -9,9 +9,10 @@ module triangle_output (
   input  logic [3:0][95:0] tri_data,
   output logic [3:0]       tri_ready,
 
-  // PARKED TRIANGLES, the first wait_keep ones
+  // PARKED TRIANGLES, oldest at wait_rotate
   input  logic             wait_valid,
   input  logic [3:0]       wait_keep,
+  input  logic [1:0]       wait_rotate,
   input  logic [383:0]     wait_data,
   output logic             wait_ready,
 
@@ -30,7 +31,7 @@ module triangle_output (
   logic            accepting;
   logic [2:0]      parked_count;
   logic [3:0]      parked_slot;
-  logic [3:0][1:0] parked_source;   // parked triangle placed in each slot
+  logic [3:0][1:0] parked_source;   // parked output placed in each slot
   logic [3:0]      lane_sent;
   logic            offer;
   logic [3:0]      beat_keep;
@@ -43,7 +44,7 @@ module triangle_output (
     logic [2:0] rank;
     rank = '0;
     for (int s = 0; s < 4; s++) begin
-      parked_source[s] = rank[1:0];
+      parked_source[s] = rank[1:0] + wait_rotate;
       parked_slot[s]   = 1'b0;
       if (!tri_valid[s]) begin
         parked_slot[s] = (rank < parked_count);
@@ -52,7 +53,7 @@ module triangle_output (
     end
     for (int s = 0; s < 4; s++) begin
       if (tri_valid[s]) begin
-        parked_source[s] = rank[1:0];
+        parked_source[s] = rank[1:0] + wait_rotate;
         parked_slot[s]   = (rank < parked_count);
         rank             = rank + 3'd1;
       end
@@ -88,15 +89,26 @@ module triangle_output (
     if (!rst_n) begin
       triangle_valid <= 1'b0;
       skid_valid     <= 1'b0;
-      triangles_sent <= '0;
     end else begin
       if (port_free) begin
         triangle_valid <= skid_valid | offer;
       end
       skid_valid <= ~port_free & (skid_valid | offer);
-      if (triangle_valid && triangle_ready) begin
-        triangles_sent <= triangles_sent + 32'($countones(triangle_keep));
-      end
+    end
+  end
+
+  // TRIANGLE COUNT
+  // A transfer is counted a cycle later, so that the port's ready reaches
+  // no adder.
+  logic [2:0] sent_count;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sent_count     <= '0;
+      triangles_sent <= '0;
+    end else begin
+      sent_count     <= (triangle_valid & triangle_ready) ? 3'($countones(triangle_keep)) : 3'd0;
+      triangles_sent <= triangles_sent + 32'(sent_count);
     end
   end
 
@@ -129,8 +141,17 @@ module triangle_output (
     !triangle_valid || triangle_keep != 4'd0);
   skid_behind_port : assert property (@(posedge clk) disable iff (!rst_n)
     !skid_valid || triangle_valid);
+  logic [3:0] keep_in_order;
+
+  always_comb begin
+    for (int r = 0; r < 4; r++) begin
+      keep_in_order[r] = wait_keep[2'(r) + wait_rotate];
+    end
+  end
+
   parked_in_front : assert property (@(posedge clk) disable iff (!rst_n)
-    !wait_valid || wait_keep == 4'b0001 || wait_keep == 4'b0011 || wait_keep == 4'b0111 || wait_keep == 4'b1111);
+    !wait_valid || keep_in_order == 4'b0001 || keep_in_order == 4'b0011 || keep_in_order == 4'b0111
+    || keep_in_order == 4'b1111);
   held_until_taken : assert property (@(posedge clk) disable iff (!rst_n)
     !$past(triangle_valid && !triangle_ready)
     || (triangle_valid && triangle_keep == $past(triangle_keep) && triangle_data == $past(triangle_data)));

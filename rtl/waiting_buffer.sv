@@ -26,7 +26,8 @@ module waiting_buffer #(
 
   // PARKED TRIANGLES TO THE TRIANGLE PORT
   output logic                  wait_valid,
-  output logic [3:0]            wait_keep,
+  output logic [3:0]            wait_keep,          // by slot number modulo four
+  output logic [1:0]            wait_rotate,        // where the oldest one is
   output logic [383:0]          wait_data,
   input  logic                  wait_ready
 );
@@ -112,12 +113,16 @@ module waiting_buffer #(
   // A reply in the port register reaches a vertex written in the same cycle,
   // so no vertex can miss it.
   logic [3:0][2:0][32:0] arriving;
+  logic [3:0]            later_step;   // a cube already admitted
+  logic [3:0]            first_step;   // a cube with its turn, admitted or not
   logic [3:0]            writing;
   logic [3:0][SW-1:0]    target;
 
   always_comb begin
     for (int l = 0; l < 4; l++) begin
-      writing[l] = park_valid[l] & (~park_first[l] | park_grant[l]) & (park_count[l] != 3'd0);
+      later_step[l] = park_valid[l] & ~park_first[l] & (park_count[l] != 3'd0);
+      first_step[l] = (first_turn[l] | second_turn[l]) & (park_count[l] != 3'd0);
+      writing[l]    = later_step[l] | (first_step[l] & park_grant[l]);
       target[l]  = (park_first[l] ? park_grant_base[l] : park_base[l]) + SW'(park_triangle[l]);
       for (int j = 0; j < 3; j++) begin
         arriving[l][j] = park_vertex[l][j];
@@ -128,6 +133,9 @@ module waiting_buffer #(
     end
   end
 
+  // The lane is chosen without waiting for admission. A cube not admitted
+  // can point past the tail onto a slot in use, so the admitted cubes come
+  // first, and only a write with its grant loads the slot.
   logic [SLOTS-1:0]       hit;
   logic [SLOTS-1:0][1:0]  hit_lane;
 
@@ -137,7 +145,14 @@ module waiting_buffer #(
       hit_lane[i] = '0;
       for (int l = 0; l < 4; l++) begin
         if (writing[l] && target[l] == SW'(i)) begin
-          hit[i]      = 1'b1;
+          hit[i] = 1'b1;
+        end
+        if (first_step[l] && target[l] == SW'(i)) begin
+          hit_lane[i] = 2'(l);
+        end
+      end
+      for (int l = 0; l < 4; l++) begin
+        if (later_step[l] && target[l] == SW'(i)) begin
           hit_lane[i] = 2'(l);
         end
       end
@@ -171,6 +186,8 @@ module waiting_buffer #(
 
   // HEAD
   // A beat takes the complete triangles in a row from the head, up to four.
+  // They go out by slot number modulo four, so each output picks from four
+  // slots only, and the triangle at the head is the one at wait_rotate.
   logic [SLOTS-1:0] complete;
   logic [3:0]       ready_run;
   logic [2:0]       sent_count;
@@ -186,13 +203,20 @@ module waiting_buffer #(
       position     = head[SW-1:0] + SW'(s);
       run          = run & complete[position] & ((SW+1)'(s) < tail - head);
       ready_run[s] = run;
+    end
+    for (int b = 0; b < 4; b++) begin
+      logic [1:0]    step;
+      logic [SW-1:0] position;
+      step         = 2'(b) - head[1:0];
+      position     = head[SW-1:0] + SW'(step);
+      wait_keep[b] = ready_run[step];
       for (int j = 0; j < 3; j++) begin
-        wait_data[96*s + 32*j +: 32] = vertex[position][j][31:0];
+        wait_data[96*b + 32*j +: 32] = vertex[position][j][31:0];
       end
     end
-    wait_keep  = ready_run;
-    wait_valid = ready_run[0];
-    sent_count = (wait_valid & wait_ready) ? 3'($countones(ready_run)) : 3'd0;
+    wait_rotate = head[1:0];
+    wait_valid  = ready_run[0];
+    sent_count  = (wait_valid & wait_ready) ? 3'($countones(ready_run)) : 3'd0;
   end
 
   // WRITTEN FRONT
