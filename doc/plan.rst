@@ -300,55 +300,73 @@ Cube assembly
 ~~~~~~~~~~~~~
 
 The cube assembler gives each voxel v with all coordinates at least 1 its
-cube's record: the case code, the position, the block parity, and the local
-index of each of the 12 edges. The indices come from the current beat, the
-current-slice row delay lines (4 and 5 beats, in flops) and the cache reads.
-An index is meaningful only on a local edge that crosses. A cube record is
-valid when the cube is a surface cube.
+cube's record: the case code, the position, the block parity, and what the
+emit lane needs to rebuild the local index of each of the 12 edges. Every
+edge of the cube is owned by a voxel at most 1,123 voxels back, so the
+record carries the count of crossings numbered before v (17 bits) and only
+the low bits of the older owners' indices (12 bits for edges 0, 1, 4, 5 and
+7 bits for edges 2, 8, 9). Indices owned by v and v - 1 are rebuilt from the
+code. The older indices come from the current-slice row delay lines (4 and
+5 beats, in flops) and the cache reads. A cube record is valid when the cube
+is a surface cube. The record also names the face edges that this cube is
+the first in its slice to need, its rank among the beat's surface cubes,
+and the surface-cube counts of the next stages.
 
 Cube compaction and emit lanes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The cube compactor takes beats of eight cube records from its input FIFO and
-hands surface cubes to the four emit lanes in cube order. Each emit lane reads
-its case-table copy at the cube's code, then resolves the cube's crossing
-edges. The table read of a lane's next cube overlaps the triangles of its
-current one, so a lane sends one triangle every cycle while it has cubes. The
-workload, with about two surface cubes and four triangles a beat, needs the
-four lanes' full rate. A local edge becomes the block base for the cube's parity plus its
-local index. The block base of the current and the previous block are kept,
-selected by the parity bit that each cube carries, so cubes still queued at
-the next header keep their own base. A header is held at the voxel input
-while any cube of the parity that it would reuse is still ahead of the emit
-lanes.
+Surface cubes enter one shared queue of 32 entries in cube order, in eight
+banks that each take one of the eight voxel lanes. ``cube_room`` keeps room
+for the three beats that can still arrive after it falls. Two head cubes a
+cycle leave in cube order for the emit lanes with the least work. A cube
+with face edges leaves only when the request numbers and the request queue
+can take its new face edges. No cube leaves in a cycle with a case-table
+write, which takes all four copies in that cycle.
 
-A cube with no face edge sends its triangles, one a cycle, to the triangle
-FIFO. A cube with a face edge takes the next entry of the waiting-cube buffer,
-in cube order, when it is dispatched to an emit lane, and the lane fills that
-entry with the case entry and the global indices of its local edges.
+Each emit lane holds three cubes. It reads its case-table copy when it takes
+a cube, so the table read overlaps the triangles of the cube before, and it
+sends one triangle a cycle while it has cubes. A local edge becomes the
+block base for the cube's parity plus its local index. The bases of the
+current and the previous block are kept, selected by the parity bit that
+each cube carries, so cubes still queued at the next header keep their own
+base. A header is held at the voxel input while any cube of the parity that
+it would reuse is still in the queue or in a lane.
 
 Lookup unit and waiting cubes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The waiting-cube buffer has 8 entries. Entries are taken and filled in cube
-order. The lookup unit walks the filled entries in that order and, for each
-crossing face edge, either finds the edge in its reply cache or sends a new
-request and enters it there. The cache holds the face edges of the current
-and the previous cube rows of the slice, counted in the order in which the
-cubes are filled, so a row is dropped only after every cube that can share
-its edges has looked it up. A cache entry holds the request's sequence number
-until its reply arrives and the reply after that. Each face edge of an entry
-holds either its value or the pending sequence number.
+Cubes are walked for face edges in the cycle after they leave the queue, in
+cube order. Each new face edge gets a request number (the request count mod
+16) and enters the request queue, in ascending edge number within a cube. A
+face edge that a cube of the same slice has already asked for is found in
+the reply cache instead, which holds a pending request number or the reply.
+The cache is a 32-entry row array for the z = 0 face x-edges (shared with
+the next row), a register for the x = 0 face z-edge (shared with the next
+row), and two registers for the z = 0 face y-edge and the y = 0 face z-edge
+(shared with the next cube of the row). Every other face edge has one user in
+its slice.
 
-A reply is matched by sequence number to every waiting entry and cache entry
-that holds it. The path from the ``lookup_rsp`` port register to the triangle
-output register has no other register. An entry that has every index sends
-its triangles as a beat of up to four and a beat of the rest, ahead of the
-triangle FIFO. The block takes the next reply (``lookup_rsp_ready``) only
-when the beats that it would complete, added to the beats already complete
-and not yet sent, come to at most four. So, with ``triangle_ready`` high, the
-last triangle of a cube that a reply completes leaves no later than the fifth
-cycle after the reply's transfer.
+An emit lane resolves a face vertex from the cache's value, the reply
+register or its 16-entry reply table. A triangle with a vertex still
+outstanding is parked in the waiting buffer with that request number. The
+waiting buffer has 16 triangle slots, admitted in cube order. A reply is
+matched by request number and resolves the parked triangles in place, and
+up to four completed triangles a cycle leave from its head, ahead of the
+lanes' triangles. The reply path from the ``lookup_rsp`` port register to
+the triangle output register has one register between them.
+
+A reply is taken (``lookup_rsp_ready``) only when the cube that asked for it
+has parked its triangles and they stand within twelve of the waiting
+buffer's head, so that they leave within three more beats. With
+``triangle_ready`` high, every triangle of a cube that a reply completes
+therefore leaves no later than the fifth cycle after the reply's transfer.
+At most 16 requests are outstanding.
+
+The triangle output puts parked triangles first into the slots of lanes
+that have nothing to send. It has a port register and a skid register, so
+``triangle_ready`` reaches only those two and the counter's input register.
+The ``TRIANGLES`` and ``LOOKUPS`` counters count one cycle after the
+transfer.
 
 Memories
 --------
