@@ -31,9 +31,9 @@ runs/.
      - With the reply taken at cycle 0, a 5-triangle cube that is emitted
        only after its reply puts its last triangle out at cycle 8 or 9.
      - serious
-     - Triangles are built while the cube waits. The reply reaches the
-       triangle output register through no other register, and a completed
-       cube goes ahead of the triangle FIFO.
+     - Triangles are built and parked while the cube waits. The reply
+       reaches the triangle output register through one register, and
+       completed triangles go ahead of the lanes' triangles.
      - RTL assertion in the lookup unit, port check in the testbench, with
        5-triangle face cubes in ``face_heavy``
    * - D3
@@ -129,9 +129,10 @@ runs/.
        low ``triangle_ready``. The reply cache drops the row before the cube
        is emitted, so its reply is lost.
      - serious
-     - Face edges are requested only after the cube's waiting entry is
-       filled, in cube order. The reply cache counts rows in that order and
-       drops a row only after every cube that can share it has looked it up.
+     - Face edges are walked as cubes leave the queue, in cube order, so the
+       reply cache's rows advance with the cubes that use them. A reply is
+       taken only when the cube that asked for it has parked its triangles,
+       and an emit lane keeps the last 16 replies in a table of its own.
      - ``face_heavy`` and ``backpressure`` runs, scoreboard and port-level
        5-cycle check
    * - R2
@@ -150,9 +151,9 @@ runs/.
        answers one a cycle, so the last cube's triangles leave 18 cycles
        after its reply.
      - serious
-     - ``lookup_rsp_ready`` is high only when the beats that the next reply
-       completes, added to the completed beats not yet sent, come to at most
-       four.
+     - ``lookup_rsp_ready`` is high only when the asker's parked triangles
+       stand within twelve of the waiting buffer's head, which sends up to
+       four completed triangles a cycle ahead of the lanes.
      - RTL assertion, ``face_heavy`` run with replies back to back
    * - R4
      - Cubes of block N still queued when the header of block N+1 is taken
