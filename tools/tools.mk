@@ -6,9 +6,11 @@ SYNTHESIZE = $(SYNTH_TOOL) --run-record $(1)/run.json tools/synth.tcl $(1)
 LAYOUT_TOOL := $(shell command -v laypnr)
 # -latency_as_skew asks the tree builder to build the ideal latency that the layout
 # constraints put on the macro clock pins. These arguments replace the flow's, so the
-# cluster size of 8 (the library's fanout limit) and the buffer distance are repeated.
-CTS_ARGS := -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
-	-distance_between_buffers 100 -latency_as_skew
+# cluster size of 8 (the library's fanout limit) is repeated. The builder takes a buffer
+# distance under about 150 um as that value, so 300 um is asked for, and -max_skew keeps it
+# from spending skew on data paths.
+CTS_ARGS := -sink_clustering_size 8 -distance_between_buffers 300 -root_buf sg13g2_buf_16 \
+	-latency_as_skew -max_skew 0.5
 
 # SIMULATION
 # Each run of the testbench's list passes when its last line is BENCH PASS.
@@ -37,11 +39,11 @@ bench: $(RTL_FILES) $(BENCH_FILES)
 # equal to the last netlist of the layout, routed where routing has finished, register by
 # register. The checker refuses paths through a symbolic link and inputs in its working
 # folder, so each job runs in the real build folder with its inputs one folder below.
-EQUIVALENCE_ODB = $(if $(wildcard $(BUILD)/route.done),$(RESULTS)/5_route.odb,$(RESULTS)/4_cts.odb)
+EQUIVALENCE_ODB = $(RESULTS)/$(if $(wildcard $(BUILD)/route.done),5_route,$(if $(wildcard $(BUILD)/cts.done),4_cts,3_place)).odb
 EQUIVALENCE_JOB = sed -e "s|@KIT_DIR@|$(KIT_DIR)|g" -e "s|@SRAM_DIR@|$(SRAM_DIR)|g"
 UNTIE_SCAN = sed -e 's/, scan_out);$$/);/' -e 's/^  output \[15:0\] scan_out;/  wire [15:0] scan_out;/'
 
-equivalence: $(BUILD)/cts.done
+equivalence: $(BUILD)/place.done
 	rm -rf $(BUILD)/equivalence
 	mkdir -p $(BUILD)/equivalence/rtl/inputs $(BUILD)/equivalence/layout/inputs
 	$(SYNTH_TOOL) ref --top capua_mc --remove-port scan_out \
@@ -60,3 +62,29 @@ equivalence: $(BUILD)/cts.done
 	    || { tail -3 $(BUILD)/equivalence/$$job/eqcheck.out; exit 1; }; \
 	  grep -m1 Verdict $(BUILD)/equivalence/$$job/eqcheck.out | cut -c1-160; \
 	done
+
+# KNOWN OUTPUTS AFTER RESET
+# The testbench runs under a watcher that reports every unknown control output once both
+# resets are released: three runs on the RTL and the workload on the synthesized netlist.
+# KNOWN_OUTPUTS_PATCH applies a patch to a copy of the RTL first, and the netlist is left out.
+.PHONY: known-outputs
+KNOWN_OUTPUTS_DIR = $(BUILD)/known_outputs
+KNOWN_OUTPUTS = log=$(KNOWN_OUTPUTS_DIR)/$(1).log; \
+	poppy sim --top known_outputs_tb -nospecify $(SIM_MODELS) $(2) $(BENCH_FILES) scripts/known_outputs_tb.sv \
+	  +test=$(3) +period_ns=6.25 > $$log 2>&1; \
+	grep "^UNKNOWN" $$log; \
+	result=$$(grep "^CONTROL OUTPUTS" $$log); \
+	echo "$(1): $${result:-no result, see $$log}"; \
+	case "$$result" in "CONTROL OUTPUTS KNOWN"*) ;; *) failed=1 ;; esac
+
+known-outputs: $(RTL_FILES) $(BENCH_FILES) scripts/known_outputs_tb.sv $(if $(KNOWN_OUTPUTS_PATCH),,$(SYNTH_NETLIST))
+	rm -rf $(KNOWN_OUTPUTS_DIR)
+	mkdir -p $(KNOWN_OUTPUTS_DIR)
+	cp --parents $(RTL_FILES) $(KNOWN_OUTPUTS_DIR)
+	$(if $(KNOWN_OUTPUTS_PATCH),patch -p1 -d $(KNOWN_OUTPUTS_DIR) < $(KNOWN_OUTPUTS_PATCH))
+	failed=0; \
+	for run in workload reset_core reset_reg; do \
+	  $(call KNOWN_OUTPUTS,rtl_$$run,$(addprefix $(KNOWN_OUTPUTS_DIR)/,$(RTL_FILES)),$$run); \
+	done; \
+	$(if $(KNOWN_OUTPUTS_PATCH),,$(call KNOWN_OUTPUTS,netlist_workload,$(SYNTH_NETLIST),workload);) \
+	exit $$failed
