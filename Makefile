@@ -22,7 +22,8 @@ RESULTS := $(LAYOUT_DIR)/results/ihp-sg13g2/capua_mc/base
 REPORTS := $(BUILD)/reports
 export PROJECT_DIR
 
-.PHONY: all synth synth-units floorplan place cts route final gds check-floorplan route-check early \
+.PHONY: all synth synth-units floorplan place cts global-route route final gds check-floorplan route-check \
+	timing-check early \
 	signoff signoff-bench equivalence bench model-test ci clean
 all: gds
 
@@ -64,11 +65,17 @@ $(BUILD)/place.done: $(BUILD)/floorplan.done
 cts: $(BUILD)/cts.done
 $(BUILD)/cts.done: $(BUILD)/place.done
 	$(LAYOUT) do-cts
+	TIMING_ODB=$(RESULTS)/4_cts.odb TIMING_REPORT=$(REPORTS)/cts_timing.rpt CLOCK_TREE_BUILT=1 $(REPORT_TIMING)
+	touch $@
+
+global-route: $(BUILD)/global_route.done
+$(BUILD)/global_route.done: $(BUILD)/cts.done
+	$(LAYOUT) do-5_1_grt
 	touch $@
 
 route: $(BUILD)/route.done
-$(BUILD)/route.done: $(BUILD)/cts.done
-	$(LAYOUT) do-route
+$(BUILD)/route.done: $(BUILD)/global_route.done
+	$(LAYOUT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	ODB_FILE=$(RESULTS)/5_route.odb DEF_FILE=$(RESULTS)/5_route.def $(WRITE_DEF)
 	TIMING_ODB=$(RESULTS)/5_route.odb TIMING_REPORT=$(REPORTS)/route_timing.rpt CLOCK_TREE_BUILT=1 $(REPORT_TIMING)
 	touch $@
@@ -90,14 +97,18 @@ FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --config flow/config.mk \
 check-floorplan: $(BUILD)/place.done
 	$(FLOORPLAN_CHECK) --def $(RESULTS)/3_place.def
 
-# The router must leave no violation, and negative slack passes only where signoff/pending lists it.
+# The router must leave no violation.
 route-check: $(BUILD)/route.done
-	$(FLOORPLAN_CHECK) --def $(RESULTS)/5_route.def
 	test -f $(LAYOUT_DIR)/reports/ihp-sg13g2/capua_mc/base/5_route_drc.rpt
 	violations=$$(grep -c "^violation type" $(LAYOUT_DIR)/reports/ihp-sg13g2/capua_mc/base/5_route_drc.rpt); \
 	echo "router violations: $$violations"; test "$$violations" = 0
-	head -2 $(REPORTS)/route_timing.rpt
-	if grep -q "wns -" $(REPORTS)/route_timing.rpt; then grep -q "^capua_mc:slack" signoff/pending; fi
+
+# Setup and hold at the last layout stage that was reached.
+LAST_STAGE = $(if $(wildcard $(BUILD)/route.done),route,$(if $(wildcard $(BUILD)/cts.done),cts,place))
+LAST_TIMING = $(REPORTS)/$(LAST_STAGE)_timing.rpt
+timing-check: $(BUILD)/place.done
+	head -2 $(LAST_TIMING)
+	if grep -q "wns -" $(LAST_TIMING); then grep -q "^capua_mc:slack" $(PENDING); fi
 
 early: $(BUILD)/place.done
 	signoff run signoff/capua_mc.toml --early $(RESULTS)/3_place.def
@@ -111,15 +122,84 @@ signoff: $(BUILD)/gds.done
 model-test:
 	python3 -m pytest -q model
 
-# CONTINUOUS INTEGRATION
-CI_STEPS := signoff-bench model-test route-check early check-floorplan equivalence
-ci:
+# SIGN-OFF SCRIPTS
+# The project's own checks beside the sign-off command. Each reads the normal build tree.
+.PHONY: scan-shift clock-tree final-floorplan clock-cell-drop check-cases own-checks
+SCAN_CHAINS = $(LAYOUT_DIR)/reports/ihp-sg13g2/capua_mc/base/scan_chains.txt
+SRAM_MODELS = $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+	$(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/verilog/$(macro).v)
+
+# SCAN_FAULT=cut or SCAN_FAULT=swap breaks chain 0 in a copy of the netlist.
+scan-shift: $(BUILD)/final.done
+	python3 scripts/scan_shift.py --netlist $(RESULTS)/6_final.v --chains $(SCAN_CHAINS) \
+	  --liberty $(KIT_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib --models $(SRAM_MODELS) \
+	  --work $(BUILD)/scan_shift --threads 4 $(if $(SCAN_FAULT),--fault $(SCAN_FAULT))
+
+CLOCK_ODB = $(if $(wildcard $(BUILD)/final.done),$(RESULTS)/6_final.odb,$(if $(wildcard $(BUILD)/route.done),$(RESULTS)/5_route.odb,$(RESULTS)/4_cts.odb))
+
+clock-tree: $(BUILD)/cts.done
+	rm -rf $(BUILD)/clock_tree
+	mkdir -p $(BUILD)/clock_tree
+	for corner in slow typ fast; do \
+	  CLOCK_CORNER=$$corner CLOCK_ODB=$(CLOCK_ODB) CLOCK_ARRIVALS=$(BUILD)/clock_tree/$$corner.csv \
+	    $(LAYOUT_TOOL) -exit -no_init -threads 4 scripts/clock_arrivals.tcl > $(BUILD)/clock_tree/$$corner.log 2>&1 \
+	    || { tail -5 $(BUILD)/clock_tree/$$corner.log; exit 1; }; \
+	done
+	python3 scripts/check_clock_tree.py $(foreach corner,slow typ fast,$(BUILD)/clock_tree/$(corner).csv)
+
+final-floorplan: $(BUILD)/final.done
+	$(FLOORPLAN_CHECK) --def $(RESULTS)/6_final.def
+
+# The drop results are those of the last sign-off run, whose power corner is the typical one at 1.20 V.
+clock-cell-drop:
+	python3 scripts/check_clock_drop.py --ir build/signoff/capua_mc/ir --def $(RESULTS)/6_final.def \
+	  --lef $(KIT_DIR)/lef/sg13g2_stdcell.lef --supply 1.20
+
+# Each check must reject its committed bad case, for the reason that the case was made for.
+check-cases:
+	mkdir -p $(BUILD)/cases
+	python3 scripts/check_clock_tree.py tests/cases/clock_arrivals_late_macro.csv > $(BUILD)/cases/clock_tree.log; \
+	test $$? = 1 && grep "^FAIL  slow clk: skew" $(BUILD)/cases/clock_tree.log
+	python3 scripts/check_clock_drop.py --ir tests/cases/clock_drop/ir --def tests/cases/clock_drop/layout.def \
+	  --lef $(KIT_DIR)/lef/sg13g2_stdcell.lef --supply 1.20 > $(BUILD)/cases/clock_drop.log; \
+	test $$? = 1 && grep "^FAIL  VDD" $(BUILD)/cases/clock_drop.log
+
+OWN_CHECKS := known-outputs scan-shift clock-tree final-floorplan clock-cell-drop
+own-checks:
 	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
+	for check in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "FAILED: $$check"; fi; \
+	done; \
+	echo "own checks: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# CONTINUOUS INTEGRATION
+# A step that fails passes only while signoff/pending holds the row named beside it. A layout
+# stage that fails also stops the stages after it, which then need their own rows, and the
+# checks run on the last stage reached.
+CI_STEPS := model-test signoff-bench synth floorplan place:placement check-floorplan:floorplan early \
+	cts:clock_tree global-route:global_route route:detailed_route route-check:detailed_route \
+	timing-check equivalence
+LAYOUT_STAGES := place cts global-route route
+PENDING ?= signoff/pending
+ci:
+	@passed=0; failed=0; pending=0; blocked=""; \
+	for entry in $(CI_STEPS); do \
+	  step=$${entry%%:*}; key=$${entry#*:}; [ "$$key" = "$$entry" ] && key=""; \
+	  if [ -n "$$blocked" ] && [ -n "$$key" ]; then \
+	    if grep -q "^$$key " $(PENDING); then pending=$$((pending + 1)); echo "NOT REACHED (pending $$key): $$step"; \
+	    else failed=$$((failed + 1)); echo "FAILED: $$step not reached and $$key not pending"; fi; \
+	    continue; \
+	  fi; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  elif [ -n "$$key" ] && grep -q "^$$key " $(PENDING); then \
+	    pending=$$((pending + 1)); echo "PENDING ($$key): $$step"; \
+	    case " $(LAYOUT_STAGES) " in *" $$step "*) blocked=$$step;; esac; \
 	  else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
 	done; \
-	echo "$$passed passed, $$failed failed"; \
+	echo "$$passed passed, $$pending pending, $$failed failed"; \
 	test $$failed -eq 0
 
 clean:

@@ -31,9 +31,12 @@ export POST_PDN_TCL = $(PROJECT_DIR)/flow/power_taps.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.55
+# The placer's timing mode weights nets but keeps none of its trial buffers.
+export GPL_KEEP_OVERFLOW = 0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/macro_registers.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/place_repair.tcl
 
 # CLOCK TREE
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -1,7 +1,7 @@
 # CORE OUTLINE
 # The flow sources this file inside a procedure, so the values that the procedures below
 # share are made global.
-global block dbu core_x core_y row_height channel_rows column_halo
+global block dbu core_x core_y row_height channel_rows column_halo site_width
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -78,7 +78,7 @@ proc place_pair {lower upper x pin_row} {
 # Keep-outs around a stack of pairs: the side strips, the gaps between backs and a halo
 # beyond the outer backs.
 proc block_stack {x0 x1 macros channel_density} {
-  global dbu column_halo
+  global dbu column_halo row_height
   set boxes [lmap inst $macros { $inst getBBox }]
   set boxes [lsort -command {apply {{a b} { expr {[$a yMin] - [$b yMin]} }}} $boxes]
   set bottom [expr {[[lindex $boxes 0] yMin] / double($dbu) - $column_halo}]
@@ -96,11 +96,13 @@ proc block_stack {x0 x1 macros channel_density} {
   }
   # Every wire into or out of a channel passes its two mouths. Global routing overflowed there
   # once placement had filled the channels with other logic, so a channel takes cells up to
-  # the given density, which leaves room for the pair's own registers and hold cells, and the
-  # last 20 um at each end take buffers only.
+  # the given density, which leaves room for the pair's own hold cells, and the last 20 um at
+  # each end take buffers only. The row along each pin edge is cut for the halo, and the next
+  # three hold the capture registers, so these four stay out of the density limit, which the
+  # legalizer would enforce on the registers.
   for {set pair 0} {$pair < [llength $boxes] / 2} {incr pair} {
-    set channel_low [expr {[[lindex $boxes [expr {2 * $pair}]] yMax] / double($dbu)}]
-    set channel_high [expr {[[lindex $boxes [expr {2 * $pair + 1}]] yMin] / double($dbu)}]
+    set channel_low [expr {[[lindex $boxes [expr {2 * $pair}]] yMax] / double($dbu) + 4 * $row_height}]
+    set channel_high [expr {[[lindex $boxes [expr {2 * $pair + 1}]] yMin] / double($dbu) - 4 * $row_height}]
     create_blockage -region [list [expr {$left + 20.0}] $channel_low [expr {$right - 20.0}] $channel_high] \
       -max_density $channel_density
     create_blockage -soft -region [list $left $channel_low [expr {$left + 20.0}] $channel_high]
@@ -117,11 +119,28 @@ set stack_height [expr {4 * $pair_rows * $row_height + 2 * $macro_height + $chan
 set first_pin_row [expr {int(round((($core_height - $stack_height) / 2.0 + $macro_height) / $row_height))}]
 set inset [expr {round(($column_width - $macro_width) / 2.0 / $site_width) * $site_width}]
 
+# A macro edge under a TopMetal1 strap of the core grid (10 um wide, centred 13.6 um from the
+# core edge, VDD and VSS alternating every 37.8 um) stacks the macro grid's TopVia1 cuts onto
+# those of the rail stacks beside it, which breaks cut spacing. Such a column is moved east,
+# site by site, until both edges are 1 um clear of every strap.
+proc clear_of_straps {x width} {
+  global core_x site_width
+  while 1 {
+    set clear 1
+    foreach edge [list $x [expr {$x + $width}]] {
+      set offset [expr {fmod($edge - $core_x - 8.6, 37.8)}]
+      if {$offset < 11.0 || $offset > 36.8} { set clear 0 }
+    }
+    if {$clear} { return $x }
+    set x [expr {$x + $site_width}]
+  }
+}
+
 set column_a_pairs {{P0 P1} {P2 P3} {E0a E0b} {E1a E1b} {E2a E2b}}
 set column_b_pairs {{E3a E3b} {E4a E4b} {E5a E5b} {E6a E6b} {E7a E7b}}
 set all_2p [dict merge $slice_store $lane_banks]
 foreach {column pairs} [list $column_a $column_a_pairs $column_b $column_b_pairs] {
-  set x [expr {$core_x + round(($column - $core_x + $inset) / $site_width) * $site_width}]
+  set x [clear_of_straps [expr {$core_x + round(($column - $core_x + $inset) / $site_width) * $site_width}] $macro_width]
   set pin_row $first_pin_row
   set placed {}
   foreach pair $pairs {

@@ -120,7 +120,8 @@ def check(args):
 
     # SHAPE
     aspect = core_width / core_height
-    expect(ASPECT[0] <= aspect <= ASPECT[1], f"core {core_width:.1f} x {core_height:.1f} um, aspect {aspect:.3f}")
+    expect(ASPECT[0] <= aspect <= ASPECT[1], f"core {core_width:.1f} x {core_height:.1f} um, aspect {aspect:.3f} "
+           f"east-west to north-south (target 1.25, {ASPECT[0]:.2f} to {ASPECT[1]:.2f})")
 
     # UTILIZATION
     boxes = {}
@@ -141,7 +142,8 @@ def check(args):
     cell_area = sum((b[2] - b[0]) * (b[3] - b[1]) for b in cells.values())
     utilization = (macro_area + cell_area) / (core_width * core_height)
     expect(UTILIZATION[0] <= utilization <= UTILIZATION[1],
-           f"utilization {100 * utilization:.1f}% (cells {cell_area / 1e6:.3f} mm2, macros {macro_area / 1e6:.3f} mm2)")
+           f"utilization {100 * utilization:.1f}% (cells {cell_area / 1e6:.3f} mm2, macros {macro_area / 1e6:.3f} mm2, "
+           f"target 62%, {100 * UTILIZATION[0]:.0f}% to {100 * UTILIZATION[1]:.0f}%)")
 
     # STRIPS
     logic = core_width - 2 * 720.0
