@@ -1,0 +1,33 @@
+Capua-MC runs
+=============
+
+Slack is at the slow corner in ``func`` mode, with scan, clock gates, 5%
+derates and 190 ps of uncertainty. At placement the clocks are ideal. After
+routing the figures are the layout tool's estimates on the routed database,
+not extracted. Overflow counts gcell edges over the adjusted capacity, and
+DRC counts the router's own markers. Area is the standard-cell area.
+
+=====  =========================  ===============  ========  =========  ========  ===========  ========  ===========================
+run    RTL                        stage reached    WNS (ns)  TNS (ns)   hold      overflow     DRC       cell area (mm2), cells
+=====  =========================  ===============  ========  =========  ========  ===========  ========  ===========================
+001    first full RTL             synthesis        -1.69     -2,960     n/a       n/a          n/a       3.67, 204,077
+001b   front units settled        placement        -2.47     -2,371     +0.085    29,200 (GR   n/a       4.24, 193,980
+                                                                                  not done)
+run1   rebuilt back end, draft    placement        -3.27     -3,463     -0.219    n/a          n/a       3.58, 164,525
+run6   as run1                    placement        -0.98     -214       -0.197    n/a          n/a       3.49, 164,525
+run7   back end in progress       detailed route   -0.97     -1,575     +0.062    11,417       168       n/a, 182,519
+                                  (tree)
+run8   rebuilt back end           detailed route   -0.24     -28        -0.172    6,958        168       3.45, 155,714
+                                  (placed)
+run9   counters off ports         detailed route   -0.88     -65        -0.177    1,360        168       n/a, 147,640
+                                  (placed)
+run10  as run9                    detailed route   -0.70     -317       -0.023    1,582        0         3.75, 147,640
+=====  =========================  ===============  ========  =========  ========  ===========  ========  ===========================
+
+Records of the runs that decided something:
+
+- 001-first-synthesis.rst: the cell count by unit, eight lanes kept, the
+  back end to be rebuilt.
+- 002-back-end-rebuild.rst: the shared cube queue, and the workload density.
+- 003-placement-repair.rst: the placer's kept buffers and the capture rows.
+- 004-first-route.rst: the power-grid via markers and the first clean route.
