@@ -515,6 +515,7 @@ module capua_mc #(
   logic [1:0][7:0]                    head_code;
   logic [1:0]                         head_parity;
   logic [1:0]                         head_face;
+  logic [1:0][3:0]                    head_fresh;
   logic [1:0][2:0]                    head_on_face;
   logic [1:0][5:0]                    head_x;
   logic [1:0][5:0]                    head_y;
@@ -563,6 +564,7 @@ module capua_mc #(
     .take_second     (take_second),
     .head_code       (head_code),
     .head_face       (head_face),
+    .head_fresh      (head_fresh),
     .head_on_face    (head_on_face),
     .head_vertex     (head_vertex),
     .base_copy       (base_copy),
@@ -579,7 +581,6 @@ module capua_mc #(
   logic [1:0][5:0]                    walk_order;
 
   logic [15:0]                        received;
-  logic [15:0][31:0]                  reply_value;
   logic                               reply_valid;
   logic [3:0]                         reply_seq;
   logic [31:0]                        reply_data;
@@ -631,7 +632,6 @@ module capua_mc #(
       .load            (lane_load[i]),
       .lane_busy       (lane_busy[i]),
       .received        (received),
-      .reply_value     (reply_value),
       .reply_valid     (reply_valid),
       .reply_seq       (reply_seq),
       .reply_data      (reply_data),
@@ -760,6 +760,7 @@ module capua_mc #(
     .head_taken       (head_taken),
     .head_code        (head_code),
     .head_face        (head_face),
+    .head_fresh       (head_fresh),
     .head_parity      (head_parity),
     .head_x           (head_x),
     .head_y           (head_y),
@@ -771,7 +772,6 @@ module capua_mc #(
     .walk_value       (walk_value),
     .walk_order       (walk_order),
     .received         (received),
-    .reply_value      (reply_value),
     .reply_valid      (reply_valid),
     .reply_seq        (reply_seq),
     .reply_data       (reply_data),

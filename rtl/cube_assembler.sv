@@ -64,6 +64,7 @@ module cube_assembler (
   typedef struct packed {
     logic             parity;
     logic [7:0]       surface;
+    logic [3:0]       surfaces;                // count of the surface bits
     logic [7:0][7:0]  code;
     logic [7:0][5:0]  x;
     logic [7:0][5:0]  y;
@@ -85,12 +86,13 @@ module cube_assembler (
   end
 
   always_comb begin
-    stage[0].parity  = beat_parity;
-    stage[0].surface = surface;
-    stage[0].code    = code;
-    stage[0].x       = voxel_x;
-    stage[0].y       = voxel_y;
-    stage[0].z       = voxel_z;
+    stage[0].parity   = beat_parity;
+    stage[0].surface  = surface;
+    stage[0].surfaces = 4'($countones(surface));
+    stage[0].code     = code;
+    stage[0].x        = voxel_x;
+    stage[0].y        = voxel_y;
+    stage[0].z        = voxel_z;
     for (int l = 0; l < 8; l++) begin
       stage[0].index_x[l] = index[l][X];
       stage[0].index_z[l] = index[l][Z][6:0];
@@ -229,15 +231,6 @@ module cube_assembler (
   logic [7:0][2:0] rank;
   logic [3:0]      count;
 
-  function automatic logic [3:0] ones(input logic [7:0] bits);
-    logic [3:0] total;
-    total = '0;
-    for (int l = 0; l < 8; l++) begin
-      total = total + 4'(bits[l]);
-    end
-    return total;
-  endfunction
-
   always_comb begin
     logic [2:0] running;
     running = '0;
@@ -245,14 +238,15 @@ module cube_assembler (
       rank[l] = running;
       running = running + 3'(stage[3].surface[l]);
     end
-    count = ones(stage[3].surface);
+    count = stage[3].surfaces;
   end
 
   // The compactor keeps room for the beats that the advances already decided
-  // can bring out of these stages.
+  // can bring out of these stages. The counts travel with the stages, so the
+  // room decision starts from registers.
   assign cube_ahead[0] = stage_valid[3] ? count : 4'd0;
-  assign cube_ahead[1] = stage_valid[2] ? ones(stage[2].surface) : 4'd0;
-  assign cube_ahead[2] = stage_valid[1] ? ones(stage[1].surface) : 4'd0;
+  assign cube_ahead[1] = stage_valid[2] ? stage[2].surfaces : 4'd0;
+  assign cube_ahead[2] = stage_valid[1] ? stage[1].surfaces : 4'd0;
 
   // CUBE RECORD
   // The record follows stage 3 on every cycle, so it needs no enable. The

@@ -43,6 +43,7 @@ module cube_compactor #(
   output logic [3:0]            take_second,     // the lane takes the second head cube
   output logic [1:0][7:0]       head_code,
   output logic [1:0]            head_face,
+  output logic [1:0][3:0]       head_fresh,      // new face edges
   output logic [1:0][2:0]       head_on_face,    // x, y and z are 1
   output logic [1:0][16:0]      head_vertex,     // count of edges before the voxel
   output logic [1:0][31:0]      base_copy,       // block bases by parity, and their upper bits plus one
@@ -157,31 +158,67 @@ module cube_compactor #(
   end
 
   // HEAD CUBES
-  logic [1:0][PW-1:0]    head_pointer;
-  logic [1:0][3:0]       head_fresh;
-  logic [1:0][3:0][11:0] head_far_bits;
-  logic [1:0][2:0][6:0]  head_near_bits;
+  // The two head cubes are held in registers, so that dispatch and the emit
+  // lanes never wait on the queue's read multiplexers. Two read ports look
+  // ahead of the heads, and a head loaded from an entry written in the same
+  // cycle is not ready until it has been read again.
+  cube_record [1:0]    head;
+  cube_record [1:0]    ahead;          // read ports A and B
+  cube_record [1:0]    head_next;
+  logic [1:0]          head_ready;
+  logic [1:0][PW-1:0]  ahead_pointer;
+  logic [1:0]          given;
 
-  assign head_pointer[0] = read_pointer;
-  assign head_pointer[1] = read_pointer + PW'(1);
+  assign ahead_pointer[0] = read_pointer + (head_ready[1] ? PW'(2) : head_ready[0] ? PW'(1) : PW'(0));
+  assign ahead_pointer[1] = ahead_pointer[0] + PW'(1);
 
   always_comb begin
     for (int h = 0; h < 2; h++) begin
-      logic [2:0]    bank;
-      logic [RW-1:0] row;
-      bank = head_pointer[h][2:0];
-      row  = (ROWS == 1) ? '0 : RW'(head_pointer[h] >> 3);
-      head_code[h]      = entry[row][bank].code;
-      head_parity[h]    = entry[row][bank].parity;
-      head_face[h]      = entry[row][bank].face;
-      head_fresh[h]     = entry[row][bank].fresh;
-      head_x[h]         = entry[row][bank].x;
-      head_y[h]         = entry[row][bank].y;
-      head_z[h]         = entry[row][bank].z;
-      head_vertex[h]    = entry[row][bank].vertex;
-      head_far_bits[h]  = entry[row][bank].far_bits;
-      head_near_bits[h] = entry[row][bank].near_bits;
-      head_on_face[h]   = {head_z[h] == 6'd1, head_y[h] == 6'd1, head_x[h] == 6'd1};
+      ahead[h] = entry[(ROWS == 1) ? '0 : RW'(ahead_pointer[h] >> 3)][ahead_pointer[h][2:0]];
+    end
+  end
+
+  always_comb begin
+    case (given)
+      2'd0: begin
+        head_next[0] = head_ready[0] ? head[0] : ahead[0];
+        head_next[1] = head_ready[1] ? head[1] : head_ready[0] ? ahead[0] : ahead[1];
+      end
+      2'd1: begin
+        head_next[0] = head_ready[1] ? head[1] : ahead[0];
+        head_next[1] = head_ready[1] ? ahead[0] : ahead[1];
+      end
+      default: begin
+        head_next[0] = ahead[0];
+        head_next[1] = ahead[1];
+      end
+    endcase
+  end
+
+  always_ff @(posedge unit_clk) begin
+    head <= head_next;
+  end
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_ready <= '0;
+    end else begin
+      head_ready[0] <= (PW+1)'(given) < used;
+      head_ready[1] <= (PW+1)'(given) + (PW+1)'(1) < used;
+    end
+  end
+
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      head_code[h]    = head[h].code;
+      head_parity[h]  = head[h].parity;
+      head_face[h]    = head[h].face;
+      head_fresh[h]   = head[h].fresh;
+      head_x[h]       = head[h].x;
+      head_y[h]       = head[h].y;
+      head_z[h]       = head[h].z;
+      head_vertex[h]  = head[h].vertex;
+      head_on_face[h] = {head[h].z == 6'd1, head[h].y == 6'd1, head[h].x == 6'd1};
     end
   end
 
@@ -190,10 +227,10 @@ module cube_compactor #(
   always_comb begin
     for (int h = 0; h < 2; h++) begin
       for (int k = 0; k < 4; k++) begin
-        head_far[h][k] = head_far_bits[h][k] - head_vertex[h][11:0];
+        head_far[h][k] = head[h].far_bits[k] - head[h].vertex[11:0];
       end
       for (int k = 0; k < 3; k++) begin
-        head_near[h][k] = head_near_bits[h][k] - head_vertex[h][6:0];
+        head_near[h][k] = head[h].near_bits[k] - head[h].vertex[6:0];
       end
     end
   end
@@ -218,7 +255,6 @@ module cube_compactor #(
   // and request-queue places come off the figures that the lookup unit
   // reports for that cycle.
   logic [1:0] heads;
-  logic [1:0] given;
   logic [4:0] asked_first;
   logic [4:0] asked_both;
   logic       first_fits;
@@ -250,30 +286,44 @@ module cube_compactor #(
   end
 
   always_comb begin
-    if (used == '0 || !first_fits) begin
+    if (!head_ready[0] || !first_fits) begin
       heads = 2'd0;
-    end else if (used == (PW+1)'(1) || !both_fit) begin
+    end else if (!head_ready[1] || !both_fit) begin
       heads = 2'd1;
     end else begin
       heads = 2'd2;
     end
   end
 
+  // The order of the lanes does not depend on the heads, so it is found
+  // from the lane loads alone and the heads only pick the first one or two.
+  logic [LANES-1:0] first_lane;
+  logic [LANES-1:0] second_lane;
+
   always_comb begin
     logic [1:0] count;
     count       = '0;
-    take        = '0;
-    take_second = '0;
+    first_lane  = '0;
+    second_lane = '0;
     for (int load = 0; load < LOAD; load++) begin
       for (int l = 0; l < LANES; l++) begin
-        if (!table_busy && lane_load[l] == 2'(load) && count < heads) begin
-          take[l]        = 1'b1;
-          take_second[l] = count[0];
+        if (!table_busy && lane_load[l] == 2'(load) && count < 2'd2) begin
+          first_lane[l]  = (count == 2'd0);
+          second_lane[l] = (count == 2'd1);
           count          = count + 2'd1;
         end
       end
     end
-    given = count;
+  end
+
+  always_comb begin
+    logic first_given;
+    logic second_given;
+    first_given  = (heads != 2'd0) & (first_lane != '0);
+    second_given = (heads == 2'd2) & (second_lane != '0);
+    given        = first_given ? (second_given ? 2'd2 : 2'd1) : 2'd0;
+    take         = ({LANES{first_given}} & first_lane) | ({LANES{second_given}} & second_lane);
+    take_second  = {LANES{second_given}} & second_lane;
   end
 
   assign head_taken = {given == 2'd2, given != 2'd0};
@@ -288,8 +338,8 @@ module cube_compactor #(
   logic [PW:0] used_written;
   logic [5:0]  pending;
 
-  assign used_next    = used + (PW+1)'(cube_count) - (PW+1)'(given);
   assign used_written = used + (PW+1)'(cube_count);
+  assign used_next    = used_written - (PW+1)'(given);
   assign pending      = 6'(cube_ahead[0])
                    + ((advance | cube_room) ? 6'(cube_ahead[1]) : 6'd0)
                    + ((advance & cube_room) ? 6'(cube_ahead[2]) : 6'd0);
@@ -323,6 +373,22 @@ module cube_compactor #(
   end
 
   // CHECKS
+  logic [1:0] head_matches;
+
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      logic [PW-1:0] position;
+      position        = read_pointer + PW'(h);
+      head_matches[h] = (head[h].code == entry[position >> 3][position[2:0]].code)
+                      & (head[h].vertex == entry[position >> 3][position[2:0]].vertex)
+                      & (head[h].z == entry[position >> 3][position[2:0]].z);
+    end
+  end
+
+  heads_in_queue : assert property (@(posedge clk) disable iff (!rst_n)
+    (PW+1)'(head_ready[0]) + (PW+1)'(head_ready[1]) <= used && (head_ready[0] || !head_ready[1]));
+  heads_match_queue : assert property (@(posedge clk) disable iff (!rst_n)
+    (!head_ready[0] || head_matches[0]) && (!head_ready[1] || head_matches[1]));
   no_overflow : assert property (@(posedge clk) disable iff (!rst_n)
     used_next <= (PW+1)'(DEPTH));
   count_matches_valid : assert property (@(posedge clk) disable iff (!rst_n)

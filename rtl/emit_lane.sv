@@ -25,7 +25,6 @@ module emit_lane (
 
   // REPLIES
   input  logic [15:0]           received,
-  input  logic [15:0][31:0]     reply_value,     // by request number
   input  logic                  reply_valid,
   input  logic [3:0]            reply_seq,
   input  logic [31:0]           reply_data,
@@ -70,10 +69,12 @@ module emit_lane (
   // CLOCK GATE
   logic       lane_clk;
   logic       lane_enable;
-  logic [1:0] read_stage;   // macro access, capture holds the entry
+  logic [2:0] read_stage;   // port register, macro access, capture holds the entry
   logic       walk_pending; // the cube taken last cycle is walked now
+  logic       walk_fill;    // its walk is written into the slot
 
-  assign lane_enable = take | walk_pending | (load != 2'd0) | (read_stage != 2'd0) | s1_valid | s2_valid;
+  assign lane_enable = take | walk_pending | walk_fill | (load != 2'd0) | (read_stage != '0) | s1_valid | s2_valid
+                     | table_wr_valid | table_en;
 
   clock_gate gate (
     .clk         (clk),
@@ -83,19 +84,39 @@ module emit_lane (
   );
 
   // CASE-TABLE PORT
-  // The compactor gives no cube in a cycle with a table write, so the read
-  // for a new cube always goes out in the cycle it is taken.
-  assign table_en    = table_wr_valid | take;
-  assign table_write = table_wr_valid;
-  assign table_addr  = table_wr_valid ? table_wr_entry : head_code[take_second];
-  assign table_wdata = table_wr_data;
+  // The macro pins come from registers next to the macro, so a read lands a
+  // cycle later than the take. The compactor gives no cube in a cycle with a
+  // table write, so the read for a new cube always goes out a cycle after it
+  // is taken.
+  logic write_clk;
+
+  clock_gate write_gate (
+    .clk         (clk),
+    .enable      (table_wr_valid),
+    .test_enable (test_enable),
+    .gated_clk   (write_clk)
+  );
 
   always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_stage <= '0;
+      table_en    <= 1'b0;
+      table_write <= 1'b0;
+      read_stage  <= '0;
     end else begin
-      read_stage <= {read_stage[0], take & ~table_wr_valid};
+      table_en    <= table_wr_valid | take;
+      table_write <= table_wr_valid;
+      read_stage  <= {read_stage[1:0], take & ~table_wr_valid};
     end
+  end
+
+  always_ff @(posedge lane_clk) begin
+    if (table_wr_valid | take) begin
+      table_addr <= table_wr_valid ? table_wr_entry : head_code[take_second];
+    end
+  end
+
+  always_ff @(posedge write_clk) begin
+    table_wdata <= table_wr_data;
   end
 
   // CUBE SLOTS
@@ -136,18 +157,28 @@ module emit_lane (
     return (slot == 2'(SLOTS - 1)) ? 2'd0 : slot + 2'd1;
   endfunction
 
-  assign landing = read_stage[1];
+  assign landing = read_stage[2];
 
-  // The walk of a taken face cube comes a cycle later and fills its request
-  // numbers, its cached replies and its order in, before its entry lands.
-  logic [1:0] walk_slot;
-  logic       walk_second;
+  // The walk of a taken face cube comes a cycle later and is registered at
+  // the lane, because it crosses the die from the lookup unit. Its request
+  // numbers, cached replies and order are written into the slot in the next
+  // cycle, still before the entry lands.
+  logic [1:0]       walk_slot;
+  logic             walk_second;
+  logic [1:0]       fill_slot;
+  logic [8:0][3:0]  fill_seq;
+  logic [1:0]       fill_known;
+  logic [1:0][31:0] fill_value;
+  logic [5:0]       fill_order;
+  logic             fill_clk;
 
   always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
       walk_pending <= 1'b0;
+      walk_fill    <= 1'b0;
     end else begin
       walk_pending <= take;
+      walk_fill    <= walk_pending;
     end
   end
 
@@ -156,6 +187,21 @@ module emit_lane (
       walk_slot   <= write_slot;
       walk_second <= take_second;
     end
+  end
+
+  clock_gate fill_gate (
+    .clk         (clk),
+    .enable      (walk_pending),
+    .test_enable (test_enable),
+    .gated_clk   (fill_clk)
+  );
+
+  always_ff @(posedge fill_clk) begin
+    fill_slot  <= walk_slot;
+    fill_seq   <= walk_seq[walk_second];
+    fill_known <= walk_known[walk_second];
+    fill_value <= walk_value[walk_second];
+    fill_order <= walk_order[walk_second];
   end
 
   // Each slot loads through gated clocks of its own at take, walk and
@@ -175,7 +221,7 @@ module emit_lane (
 
     clock_gate walk_gate (
       .clk         (clk),
-      .enable      (walk_pending && walk_slot == 2'(s)),
+      .enable      (walk_fill && fill_slot == 2'(s)),
       .test_enable (test_enable),
       .gated_clk   (walk_clk[s])
     );
@@ -206,10 +252,10 @@ module emit_lane (
     end
 
     always_ff @(posedge walk_clk[s]) begin
-      walked.side  <= {walk_seq[walk_second][8], walk_seq[walk_second][5]};
-      walked.known <= walk_known[walk_second];
-      walked.value <= walk_value[walk_second];
-      walked.order <= walk_order[walk_second];
+      walked.side  <= {fill_seq[8], fill_seq[5]};
+      walked.known <= fill_known;
+      walked.value <= fill_value;
+      walked.order <= fill_order;
     end
 
     always_ff @(posedge land_clk[s]) begin
@@ -230,22 +276,22 @@ module emit_lane (
         slot_near_low[write_slot][k] <= head_near[take_second][k][3:0];
       end
     end
-    if (walk_pending) begin
+    if (walk_fill) begin
       logic       x1;
       logic       y1;
       logic       z1;
       logic [8:0] face_field;
-      x1 = slot_taken[walk_slot].on_face[0];
-      y1 = slot_taken[walk_slot].on_face[1];
-      z1 = slot_taken[walk_slot].on_face[2];
-      face_field = {x1, y1, x1 | y1, x1, z1, x1 | z1, y1, z1, y1 | z1} & {9{slot_taken[walk_slot].face}};
-      if (face_field[0]) slot_far_low[walk_slot][0]  <= walk_seq[walk_second][0];
-      if (face_field[1]) slot_far_low[walk_slot][1]  <= walk_seq[walk_second][1];
-      if (face_field[2]) slot_near_low[walk_slot][0] <= walk_seq[walk_second][2];
-      if (face_field[3]) slot_far_low[walk_slot][2]  <= walk_seq[walk_second][3];
-      if (face_field[4]) slot_far_low[walk_slot][3]  <= walk_seq[walk_second][4];
-      if (face_field[6]) slot_near_low[walk_slot][1] <= walk_seq[walk_second][6];
-      if (face_field[7]) slot_near_low[walk_slot][2] <= walk_seq[walk_second][7];
+      x1 = slot_taken[fill_slot].on_face[0];
+      y1 = slot_taken[fill_slot].on_face[1];
+      z1 = slot_taken[fill_slot].on_face[2];
+      face_field = {x1, y1, x1 | y1, x1, z1, x1 | z1, y1, z1, y1 | z1} & {9{slot_taken[fill_slot].face}};
+      if (face_field[0]) slot_far_low[fill_slot][0]  <= fill_seq[0];
+      if (face_field[1]) slot_far_low[fill_slot][1]  <= fill_seq[1];
+      if (face_field[2]) slot_near_low[fill_slot][0] <= fill_seq[2];
+      if (face_field[3]) slot_far_low[fill_slot][2]  <= fill_seq[3];
+      if (face_field[4]) slot_far_low[fill_slot][3]  <= fill_seq[4];
+      if (face_field[6]) slot_near_low[fill_slot][1] <= fill_seq[6];
+      if (face_field[7]) slot_near_low[fill_slot][2] <= fill_seq[7];
     end
   end
 
@@ -531,6 +577,30 @@ module emit_lane (
     s1_asked        <= cube_asked;
   end
 
+  // REPLY TABLE
+  // Each lane keeps its own copy of the replies by request number, loaded
+  // from the port register, so that stage 2 selects from local registers
+  // rather than from a table across the die.
+  logic [15:0][31:0] reply_value;
+
+  for (genvar n = 0; n < 16; n++) begin : reply_entries
+    logic        entry_clk;
+    logic [31:0] word;
+
+    clock_gate entry_gate (
+      .clk         (clk),
+      .enable      (reply_valid && reply_seq == 4'(n)),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      word <= reply_data;
+    end
+
+    assign reply_value[n] = word;
+  end
+
   // STAGE 2, global indices
   // A face vertex takes its reply from the table, or from the port register
   // in the cycle the reply arrives. One still outstanding keeps its request
@@ -662,6 +732,8 @@ module emit_lane (
     !take || load != 2'(SLOTS));
   take_without_write : assert property (@(posedge clk) disable iff (!rst_n)
     !(take && table_wr_valid));
+  walk_before_landing : assert property (@(posedge clk) disable iff (!rst_n)
+    !(walk_fill && landing && fill_slot == land_slot));
   landing_for_a_slot : assert property (@(posedge clk) disable iff (!rst_n)
     !landing || !slot_landed[land_slot]);
 

@@ -18,6 +18,7 @@ module lookup_unit (
   input  logic [1:0]            head_taken,
   input  logic [1:0][7:0]       head_code,
   input  logic [1:0]            head_face,
+  input  logic [1:0][3:0]       head_fresh,        // count of the new face edges
   input  logic [1:0]            head_parity,
   input  logic [1:0][5:0]       head_x,
   input  logic [1:0][5:0]       head_y,
@@ -31,7 +32,6 @@ module lookup_unit (
 
   // REPLIES FOR THE EMIT LANES
   output logic [15:0]           received,          // request numbers with their reply
-  output logic [15:0][31:0]     reply_value,       // by request number
   output logic                  reply_valid,
   output logic [3:0]            reply_seq,
   output logic [31:0]           reply_data,
@@ -106,6 +106,7 @@ module lookup_unit (
   logic [1:0]       walk_valid;
   logic [1:0][7:0]  walk_code;
   logic [1:0]       walk_face;
+  logic [1:0][3:0]  walk_fresh;
   logic [1:0]       walk_parity;
   logic [1:0][5:0]  walk_x;
   logic [1:0][5:0]  walk_y;
@@ -122,6 +123,7 @@ module lookup_unit (
   always_ff @(posedge clk) begin
     walk_code   <= head_code;
     walk_face   <= head_face;
+    walk_fresh  <= head_fresh;
     walk_parity <= head_parity;
     walk_x      <= head_x;
     walk_y      <= head_y;
@@ -241,7 +243,7 @@ module lookup_unit (
         column_view_pending = 1'b1;
         column_view         = 32'(edge_seq[h][10]);
       end
-      next = next + 4'(asked_count[h]);
+      next = next + (walk_face[h] ? walk_fresh[h] : 4'd0);
 
       walk_seq[h] = {edge_seq[h][10], edge_seq[h][9], edge_seq[h][8], edge_seq[h][6], edge_seq[h][5],
                      edge_seq[h][4], edge_seq[h][2], edge_seq[h][1], edge_seq[h][0]};
@@ -276,7 +278,9 @@ module lookup_unit (
   logic [4:0] seqs_taken;
 
   assign walked     = walk_valid & walk_face;
-  assign seqs_taken = (walked[0] ? asked_count[0] : 5'd0) + (walked[1] ? asked_count[1] : 5'd0);
+  // The compactor's count of new face edges comes registered with the head,
+  // so the numbering and the budget do not wait on the walk's own count.
+  assign seqs_taken = (walked[0] ? 5'(walk_fresh[0]) : 5'd0) + (walked[1] ? 5'(walk_fresh[1]) : 5'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -415,20 +419,30 @@ module lookup_unit (
   logic [1:0]                     pushes;
   logic [1:0]                     asking;
 
+  logic                           skid_valid;
+
   assign asking       = {asked[1] != '0, asked[0] != '0};
   assign pushes       = 2'(walked[0] & asking[0]) + 2'(walked[1] & asking[1]);
-  assign request_load = (request_used != '0) & (~lookup_req_valid | lookup_req_ready);
+  assign request_load = (request_used != '0) & ~skid_valid;
+
+  // Lowest edge of the head cube, found by a prefix OR rather than a
+  // priority chain, since the pop decision follows it in the same cycle.
+  logic [11:0] edges_below;     // a lower edge is still to be sent
+  logic [11:0] lowest_edge;
 
   always_comb begin
+    edges_below[0] = 1'b0;
+    for (int e = 1; e < 12; e++) begin
+      edges_below[e] = edges_below[e-1] | request_edges[0][e-1];
+    end
+    lowest_edge  = request_edges[0] & ~edges_below;
     request_edge = '0;
-    for (int e = 11; e >= 0; e--) begin
-      if (request_edges[0][e]) begin
-        request_edge = 4'(e);
-      end
+    for (int e = 0; e < 12; e++) begin
+      request_edge = request_edge | (lowest_edge[e] ? 4'(e) : 4'd0);
     end
   end
 
-  assign request_pop = request_load & ((request_edges[0] & ~(12'd1 << request_edge)) == '0);
+  assign request_pop = request_load & ((request_edges[0] & edges_below) == '0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -450,7 +464,7 @@ module lookup_unit (
     edges    = request_edges;
     tail     = request_used;
     if (request_load) begin
-      edges[0][request_edge] = 1'b0;
+      edges[0] = edges[0] & edges_below;
     end
     if (request_pop) begin
       for (int i = 0; i < REQUEST_DEPTH - 1; i++) begin
@@ -506,29 +520,40 @@ module lookup_unit (
     request_data = {block_tag[request_parity[0]], request_edge[3:2], owner_z, owner_y, owner_x};
   end
 
-  logic       request_sent;
-  logic       request_counted;  // the port's transfer, counted a cycle later
-  logic [4:0] unanswered;       // requests sent and not yet answered
+  // lookup_req_ready reaches only the port register, the skid register and
+  // the counter's input register. A request loaded while the port stalls
+  // waits in the skid register, and the queue holds until it is empty.
+  logic        request_counted;  // the port's transfer, counted a cycle later
+  logic [4:0]  unanswered;       // requests counted and not yet answered
+  logic [47:0] skid_data;
+  logic        port_free;
 
-  assign request_sent = lookup_req_valid & lookup_req_ready;
+  assign port_free = ~lookup_req_valid | lookup_req_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lookup_req_valid <= 1'b0;
+      skid_valid       <= 1'b0;
       request_counted  <= 1'b0;
       lookups_sent     <= '0;
     end else begin
-      if (~lookup_req_valid | lookup_req_ready) begin
-        lookup_req_valid <= request_load;
+      if (port_free) begin
+        lookup_req_valid <= skid_valid | request_load;
+        skid_valid       <= 1'b0;
+      end else if (request_load) begin
+        skid_valid <= 1'b1;
       end
-      request_counted <= request_sent;
+      request_counted <= lookup_req_valid & lookup_req_ready;
       lookups_sent    <= lookups_sent + 32'(request_counted);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (request_load) begin
-      lookup_req_data <= request_data;
+    if (port_free) begin
+      lookup_req_data <= skid_valid ? skid_data : request_data;
+    end
+    if (!port_free && request_load) begin
+      skid_data <= request_data;
     end
   end
 
@@ -550,7 +575,7 @@ module lookup_unit (
       if (reply_taken) begin
         next_reply <= next_reply + 4'd1;
       end
-      unanswered <= unanswered + 5'(request_sent) - 5'(reply_taken);
+      unanswered <= unanswered + 5'(request_counted) - 5'(reply_taken);
     end
   end
 
@@ -559,25 +584,6 @@ module lookup_unit (
       reply_data <= lookup_rsp_data;
       reply_seq  <= next_reply;
     end
-  end
-
-  // Reply table, one clock gate an entry
-  for (genvar n = 0; n < 16; n++) begin : reply_entries
-    logic        entry_clk;
-    logic [31:0] word;
-
-    clock_gate entry_gate (
-      .clk         (clk),
-      .enable      (reply_valid && reply_seq == 4'(n)),
-      .test_enable (test_enable),
-      .gated_clk   (entry_clk)
-    );
-
-    always_ff @(posedge entry_clk) begin
-      word <= reply_data;
-    end
-
-    assign reply_value[n] = word;
   end
 
   // NUMBER STATE
@@ -616,49 +622,46 @@ module lookup_unit (
   logic [15:0]      fresh_now;
   logic [15:0]      late_touched;   // numbers that the late walk asks for or reads
   logic [15:0]      asker_filled;
+  logic [15:0][7:0] gain_bits;      // one bit per source, counted as a tree
+  logic [15:0][7:0] drop_bits;
   logic [15:0][2:0] gained;
   logic [15:0][2:0] dropped;
+  logic [3:0]       lane_done;      // the lane parks the cube's last triangle
 
   always_comb begin
-    fresh_now    = '0;
-    late_touched = '0;
-    asker_filled = '0;
-    for (int s = 0; s < 16; s++) begin
-      gained[s]  = '0;
-      dropped[s] = '0;
-    end
+    fresh_now = '0;
     for (int h = 0; h < 2; h++) begin
-      if (late_walked[h]) begin
-        for (int e = 0; e < 12; e++) begin
-          if (late_asked[h][e]) begin
-            fresh_now[late_seq[h][e]] = 1'b1;
-          end
+      for (int e = 0; e < 12; e++) begin
+        if (late_walked[h] && late_asked[h][e]) begin
+          fresh_now[late_seq[h][e]] = 1'b1;
         end
-        if (late_cache_read[h][0]) begin
-          gained[late_seq[h][0]] = gained[late_seq[h][0]] + 3'd1;
-        end
-        if (late_cache_read[h][1]) begin
-          gained[late_seq[h][8]] = gained[late_seq[h][8]] + 3'd1;
-        end
-        for (int k = 0; k < 2; k++) begin
-          if (late_released[h][k]) begin
-            dropped[late_last_seq[k]] = dropped[late_last_seq[k]] + 3'd1;
-          end
-        end
-        if (late_cached[h][1]) gained[late_seq[h][5]] = gained[late_seq[h][5]] + 3'd1;
-        if (late_cached[h][2]) gained[late_seq[h][9]] = gained[late_seq[h][9]] + 3'd1;
       end
     end
-    for (int s = 0; s < 16; s++) begin
-      late_touched[s] = fresh_now[s] | (gained[s] != '0);
-    end
+
+    asker_filled = '0;
     for (int l = 0; l < 4; l++) begin
-      if (park_valid[l] && park_last[l] && (!park_first[l] || park_grant[l])) begin
+      lane_done[l] = park_valid[l] & park_last[l] & (~park_first[l] | park_grant[l]);
+      if (lane_done[l]) begin
         asker_filled = asker_filled | park_asked[l];
-        for (int s = 0; s < 16; s++) begin
-          dropped[s] = dropped[s] + 3'(park_read[l][s]);
+      end
+    end
+
+    for (int n = 0; n < 16; n++) begin
+      for (int h = 0; h < 2; h++) begin
+        gain_bits[n][4*h]     = late_walked[h] & late_cache_read[h][0] & (late_seq[h][0] == 4'(n));
+        gain_bits[n][4*h + 1] = late_walked[h] & late_cache_read[h][1] & (late_seq[h][8] == 4'(n));
+        gain_bits[n][4*h + 2] = late_walked[h] & late_cached[h][1] & (late_seq[h][5] == 4'(n));
+        gain_bits[n][4*h + 3] = late_walked[h] & late_cached[h][2] & (late_seq[h][9] == 4'(n));
+        for (int k = 0; k < 2; k++) begin
+          drop_bits[n][2*h + k] = late_walked[h] & late_released[h][k] & (late_last_seq[k] == 4'(n));
         end
       end
+      for (int l = 0; l < 4; l++) begin
+        drop_bits[n][4 + l] = lane_done[l] & park_read[l][n];
+      end
+      gained[n]       = 3'($countones(gain_bits[n]));
+      dropped[n]      = 3'($countones(drop_bits[n]));
+      late_touched[n] = fresh_now[n] | (gain_bits[n] != '0);
     end
   end
 
@@ -743,19 +746,24 @@ module lookup_unit (
 
   // REPLY READY
   // A reply is taken only when the cube that asked for it has parked its
-  // triangles and they will leave within the deadline. A reply is also never
-  // taken without a request sent for it.
-  logic [3:0] second_reply;
+  // triangles and they will leave within the deadline, and never without a
+  // request counted for it. The verdict per number is registered for timing.
+  // It falls only when the number is asked again, so that case is masked as
+  // it is registered.
+  logic [15:0] answer_ok;
+  logic [3:0]  second_reply;
 
   assign second_reply = next_reply + 4'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      answer_ok        <= '0;
       lookup_rsp_ready <= 1'b0;
     end else begin
+      answer_ok        <= asker_ready & reply_ok & ~fresh_now;
       lookup_rsp_ready <= (unanswered > 5'(lookup_rsp_ready))
-                        & asker_ready[next_reply] & reply_ok[next_reply]
-                        & (~lookup_rsp_ready | (asker_ready[second_reply] & reply_ok[second_reply]));
+                        & answer_ok[next_reply]
+                        & (~lookup_rsp_ready | answer_ok[second_reply]);
     end
   end
 
@@ -780,10 +788,19 @@ module lookup_unit (
     unanswered <= 5'd16);
   reply_has_request : assert property (@(posedge clk) disable iff (!rst_n)
     !reply_taken || unanswered != 5'd0);
+  for (genvar h = 0; h < 2; h++) begin : walk_check
+    fresh_matches_walk : assert property (@(posedge clk) disable iff (!rst_n)
+      !walked[h] || asked_count[h] == 5'(walk_fresh[h]));
+  end
   budget_kept : assert property (@(posedge clk) disable iff (!rst_n)
     seqs_taken <= seq_budget);
   request_queue_kept : assert property (@(posedge clk) disable iff (!rst_n)
     request_used <= 3'(REQUEST_DEPTH));
+  skid_behind_port : assert property (@(posedge clk) disable iff (!rst_n)
+    !skid_valid || lookup_req_valid);
+  request_held : assert property (@(posedge clk) disable iff (!rst_n)
+    !$past(lookup_req_valid && !lookup_req_ready)
+    || (lookup_req_valid && lookup_req_data == $past(lookup_req_data)));
 
   for (genvar p = 0; p < 2; p++) begin : parity_check
     tag_stable_while_used : assert property (@(posedge clk) disable iff (!rst_n)

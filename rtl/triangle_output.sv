@@ -29,7 +29,7 @@ module triangle_output (
   // Parked triangles go first to the slots of lanes that have nothing to
   // send, then to the others, whose lanes wait.
   logic            accepting;
-  logic [2:0]      parked_count;
+  logic [3:0]      parked_run;      // more than k parked triangles wait
   logic [3:0]      parked_slot;
   logic [3:0][1:0] parked_source;   // parked output placed in each slot
   logic [3:0]      lane_sent;
@@ -37,8 +37,15 @@ module triangle_output (
   logic [3:0]      beat_keep;
   logic [383:0]    beat_data;
 
-  assign wait_ready   = accepting;
-  assign parked_count = wait_valid ? 3'($countones(wait_keep)) : 3'd0;
+  assign wait_ready = accepting;
+
+  // The parked triangles form a run from wait_rotate, so the run is read
+  // from the keep bits instead of counting them.
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      parked_run[k] = wait_valid & wait_keep[2'(k) + wait_rotate];
+    end
+  end
 
   always_comb begin
     logic [2:0] rank;
@@ -47,14 +54,14 @@ module triangle_output (
       parked_source[s] = rank[1:0] + wait_rotate;
       parked_slot[s]   = 1'b0;
       if (!tri_valid[s]) begin
-        parked_slot[s] = (rank < parked_count);
+        parked_slot[s] = parked_run[rank[1:0]];
         rank           = rank + 3'd1;
       end
     end
     for (int s = 0; s < 4; s++) begin
       if (tri_valid[s]) begin
         parked_source[s] = rank[1:0] + wait_rotate;
-        parked_slot[s]   = (rank < parked_count);
+        parked_slot[s]   = parked_run[rank[1:0]];
         rank             = rank + 3'd1;
       end
     end

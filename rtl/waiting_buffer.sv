@@ -46,8 +46,11 @@ module waiting_buffer #(
 
   // ADMISSION
   // The next face cube in cube order is admitted when all of its triangles
-  // fit, and the one after it in the same cycle when both fit.
+  // fit, and the one after it in the same cycle when both fit. The free
+  // slots and the second order number are kept in registers, because the
+  // grant reaches the lanes' stage 2 in the same cycle.
   logic [SW:0] room;
+  logic [5:0]  order_after;                     // next_order + 1
   logic [3:0]  first_turn;
   logic [3:0]  second_turn;
   logic        first_here;
@@ -57,8 +60,6 @@ module waiting_buffer #(
   logic        admit_first;
   logic        admit_second;
 
-  assign room = (SW+1)'(SLOTS) - (tail - head);
-
   always_comb begin
     first_here   = 1'b0;
     second_here  = 1'b0;
@@ -66,7 +67,7 @@ module waiting_buffer #(
     second_count = '0;
     for (int l = 0; l < 4; l++) begin
       first_turn[l]  = park_valid[l] & park_first[l] & (park_order[l] == next_order);
-      second_turn[l] = park_valid[l] & park_first[l] & (park_order[l] == next_order + 6'd1);
+      second_turn[l] = park_valid[l] & park_first[l] & (park_order[l] == order_after);
       if (first_turn[l]) begin
         first_here  = 1'b1;
         first_count = park_count[l];
@@ -247,14 +248,18 @@ module waiting_buffer #(
   // POINTERS
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      head       <= '0;
-      tail       <= '0;
-      next_order <= '0;
-      written    <= '0;
+      head        <= '0;
+      tail        <= '0;
+      room        <= (SW+1)'(SLOTS);
+      next_order  <= '0;
+      order_after <= 6'd1;
+      written     <= '0;
     end else begin
-      tail       <= tail + (SW+1)'(admitted_count);
-      next_order <= next_order + 6'(admitted);
-      head <= head + (SW+1)'(sent_count);
+      tail        <= tail + (SW+1)'(admitted_count);
+      room        <= room + (SW+1)'(sent_count) - (SW+1)'(admitted_count);
+      next_order  <= next_order + 6'(admitted);
+      order_after <= order_after + 6'(admitted);
+      head        <= head + (SW+1)'(sent_count);
       for (int i = 0; i < SLOTS; i++) begin
         logic [SW-1:0] offset;
         offset = SW'(i) - head[SW-1:0];
@@ -273,6 +278,8 @@ module waiting_buffer #(
   // CHECKS
   two_admissions : assert property (@(posedge clk) disable iff (!rst_n)
     $countones(park_grant) <= 2);
+  room_kept : assert property (@(posedge clk) disable iff (!rst_n)
+    room == (SW+1)'(SLOTS) - (tail - head) && order_after == next_order + 6'd1);
   inside_fifo : assert property (@(posedge clk) disable iff (!rst_n)
     tail - head <= (SW+1)'(SLOTS));
 
