@@ -70,7 +70,9 @@
       "+test=reset_core",
       "+test=reset_reg",
       "+test=registers",
-      "+test=bist"
+      "+test=bist",
+      "+test=parity_hold",
+      "+test=random +seed=3 +period_ns=50"
     ]
   },
   "spec": "doc/plan.rst",

@@ -30,12 +30,22 @@ module capua_mc_tb;
   localparam logic [31:0] ID_VALUE = 32'h434D_0001;
   localparam int REG_TIMEOUT = 2000;
 
+  // Goal for bench_block_cycles in the workload run
+  localparam int BLOCK_CYCLES_GOAL = 4545;
+
+  // Core cycles from the last voxel beat to the vertex port stall in the
+  // BIST run
+  localparam int BIST_STALL_DELAYS [3] = '{20, 35, 50};
+
   // FIELD KINDS
   localparam int FIELD_FOLD = 0;
   localparam int FIELD_RANDOM = 1;
   localparam int FIELD_DENSE = 2;
   localparam int FIELD_FACE = 3;
   localparam int FIELD_CHECKER = 4;
+  localparam int FIELD_EMPTY = 5;
+  localparam int FIELD_SPARSE = 6;
+  localparam int FIELD_TAIL = 7;
 
   // PORT PATTERNS
   localparam int PORT_VOXEL = 0;
@@ -488,6 +498,22 @@ module capua_mc_tb;
           // Every edge on the y = 0 and z = 0 faces crosses, so each waiting
           // cube needs several new lookups.
           if (y <= 1 || z <= 1)
+            value = (((gx + y + z) & 1) != 0 ? -64 : 64) + dither(gx, y, z);
+        end
+        FIELD_EMPTY:
+          value = 64 + dither(gx, y, z);
+        FIELD_SPARSE: begin
+          // Three single inside voxels on the far corner column give five
+          // one-triangle cubes a slice apart, the last of them the block's
+          // last cube.
+          value = 64 + dither(gx, y, z);
+          if (x == 32 && y == 32 && z >= 28 && z % 2 == 0)
+            value = -64 + dither(gx, y, z);
+        end
+        FIELD_TAIL: begin
+          // Checkerboard over the last two slices, so that the block ends
+          // with beats of up to 24 crossings and 32 triangles
+          if (z >= 31)
             value = (((gx + y + z) & 1) != 0 ? -64 : 64) + dither(gx, y, z);
         end
         default: ;
@@ -1252,6 +1278,29 @@ module capua_mc_tb;
     end
   endtask
 
+  task automatic wait_triangles(int count, int limit);
+    int waited;
+    waited = 0;
+    while (triangles_epoch < count) begin
+      @(posedge clk);
+      waited = waited + 1;
+      if (waited > limit)
+        fatal($sformatf("%0d triangles after %0d cycles, %0d expected", triangles_epoch, limit, count));
+    end
+  endtask
+
+  // Every beat of the block has been taken at the voxel port.
+  task automatic wait_sent(int slot, int limit);
+    int waited;
+    waited = 0;
+    while (source_queue.size() != 0 && source_queue[0] <= slot) begin
+      @(posedge clk);
+      waited = waited + 1;
+      if (waited > limit)
+        fatal($sformatf("block %0d not sent in %0d cycles, %s", slot, limit, source_state()));
+    end
+  endtask
+
   task automatic wait_header(int slot, int limit);
     int waited;
     waited = 0;
@@ -1284,13 +1333,16 @@ module capua_mc_tb;
     latency_hold = 1'b0;
   endtask
 
+  function automatic int cycles_per_block(int first_slot, int blocks);
+    return (last_output_edge - block_header_edge[first_slot] + 1 + blocks - 1) / blocks;
+  endfunction
+
   task automatic print_stream_figures(int first_slot, int blocks, string prefix);
     int crossings;
     int triangles;
     int crossings_peak;
     int triangles_peak;
     int face_first;
-    int first_edge;
     crossings = 0;
     triangles = 0;
     crossings_peak = 0;
@@ -1305,8 +1357,7 @@ module capua_mc_tb;
       if (block_triangles_peak[s] > triangles_peak)
         triangles_peak = block_triangles_peak[s];
     end
-    first_edge = block_header_edge[first_slot];
-    $display("FIGURE %s_cycles %0d", prefix, (last_output_edge - first_edge + 1 + blocks - 1) / blocks);
+    $display("FIGURE %s_cycles %0d", prefix, cycles_per_block(first_slot, blocks));
     $display("FIGURE %s_crossings_per_beat %0.2f", prefix, real'(crossings) / real'(blocks * BEATS));
     $display("FIGURE %s_triangles_per_beat %0.2f", prefix, real'(triangles) / real'(blocks * BEATS));
     $display("FIGURE %s_crossings_peak %0d", prefix, crossings_peak);
@@ -1326,6 +1377,9 @@ module capua_mc_tb;
     wait_drain(5000);
     $display("FIGURE stream_end_ns %0d", longint'(last_output_time));
     print_stream_figures(0, 8, "block");
+    if (cycles_per_block(0, 8) > BLOCK_CYCLES_GOAL)
+      error($sformatf("workload took %0d core cycles a block, more than the goal of %0d", cycles_per_block(0, 8),
+                      BLOCK_CYCLES_GOAL));
     if (last_output_edge > 50000)
       error($sformatf("workload took %0d core cycles, more than 50,000", last_output_edge));
   endtask
@@ -1354,6 +1408,7 @@ module capua_mc_tb;
     noise_seed = 4 * seed + 2;
     submit_block(FIELD_RANDOM, 28'(next_random(field_state)), 1'b1);
     wait_drain(5000);
+    expect_counters("after three blocks");
   endtask
 
   task automatic run_dense();
@@ -1601,16 +1656,43 @@ module capua_mc_tb;
     expect_counters("after core reset and one block");
   endtask
 
-  task automatic run_bist();
+  task automatic run_parity_hold();
+    int delivered;
+    load_table();
+    configure(32'h0090_0000, 1'b1);
+    set_quiet_ports();
+    latency_max = 4;
+
+    // Each sparse block ends with five one-triangle cubes, which stay in the
+    // emit lanes behind a stalled triangle port while the empty block after
+    // it streams past. The next header reuses the sparse block's parity.
+    // Three rounds, so that the cube left waiting sits at a different place
+    // in its lane's queue each time.
+    for (int round = 0; round < 3; round++) begin
+      submit_block(FIELD_SPARSE, 28'h0DA_0001 + 28'(2 * round), round == 0);
+      submit_block(FIELD_EMPTY, 28'h0DA_0002 + 28'(2 * round), 1'b0);
+    end
+    submit_block(FIELD_FOLD, 28'h0DA_0007, 1'b0);
+    delivered = 0;
+    for (int round = 0; round < 3; round++) begin
+      set_pattern(PORT_TRIANGLE, 0, 0, 0, 0, 0);
+      wait_sent(2 * round + 1, 20000);
+      wait_core(300);
+      set_pattern(PORT_TRIANGLE, 100, 0, 0, 0, 0);
+      delivered = delivered + block_triangles[2 * round];
+      wait_triangles(delivered, 2000);
+      wait_core(100);
+    end
+    wait_drain(5000);
+    expect_counters("after seven blocks");
+  endtask
+
+  task automatic wait_bist(int start_edge);
     logic [31:0] data;
-    int start_edge;
     int read_edge;
-    configure(32'h0080_0000, 1'b1);
-    reg_write_word(REG_BIST_CONTROL, 32'h1);
-    start_edge = edge_now;
-    reg_expect(REG_BIST_CONTROL, 32'h0, 32'hFFFF_FFFF, "BIST_CONTROL after start");
     // BIST done crosses to the register side in a few register cycles, so
     // voxel_ready may lead it by that much and no more.
+    bist_ready_edge = -1;
     do begin
       read_edge = edge_now;
       reg_read_word(REG_BIST_STATUS, data);
@@ -1621,16 +1703,70 @@ module capua_mc_tb;
     bist_watch = 1'b0;
     if (!data[0])
       fatal("BIST not done after 50,000 cycles");
-    $display("FIGURE bist_cycles %0d", edge_now - start_edge);
     if (data[1])
       error($sformatf("BIST fails, first failing macro %0d", data[12:8]));
     reg_expect(REG_STATUS, 32'h08, 32'h0000_0018, "STATUS after BIST");
+  endtask
+
+  task automatic restore_case_table();
+    for (int code = 0; code < 256; code++)
+      case_entry[code] = {table_words[2 * code + 1], table_words[2 * code]};
+  endtask
+
+  task automatic run_bist();
+    int start_edge;
+
+    // From an idle core
+    configure(32'h0080_0000, 1'b1);
+    reg_write_word(REG_BIST_CONTROL, 32'h1);
+    start_edge = edge_now;
+    reg_expect(REG_BIST_CONTROL, 32'h0, 32'hFFFF_FFFF, "BIST_CONTROL after start");
+    wait_bist(start_edge);
+    $display("FIGURE bist_cycles %0d", edge_now - start_edge);
+
+    // Start while the last beats of a block are frozen behind a stalled
+    // vertex port, and expect the block to come out whole. The stall has to
+    // catch the block's last beat past the voxel input with cubes still
+    // behind it, a window of a few beats, so it starts at three points.
+    set_quiet_ports();
+    latency_max = 4;
+    foreach (BIST_STALL_DELAYS[i]) begin
+      load_table();
+      restore_case_table();
+      submit_block(FIELD_TAIL, 28'h0B1_0001 + 28'(i), 1'b1);
+      wait_sent(block_count - 1, 20000);
+      wait_core(BIST_STALL_DELAYS[i]);
+      set_pattern(PORT_VERTEX, 0, 0, 0, 0, 0);
+      wait_core(200);
+      reg_write_word(REG_BIST_CONTROL, 32'h1);
+      start_edge = edge_now;
+      wait_core(300);
+      set_pattern(PORT_VERTEX, 100, 0, 0, 0, 0);
+      wait_bist(start_edge);
+      wait_drain(5000);
+    end
+
+    // Start in the middle of a block. The block must end before BIST takes
+    // the macros, and BIST must then pass.
+    load_table();
+    restore_case_table();
+    submit_block(FIELD_FOLD, 28'h0B1_0008, 1'b1);
+    while (source_beat < 2000) @(posedge clk);
+    reg_write_word(REG_BIST_CONTROL, 32'h1);
+    start_edge = edge_now;
+    wait_drain(5000);
+    wait_bist(start_edge);
+
+    // BIST leaves the case tables at zero, so a block gives no triangles.
+    for (int code = 0; code < 256; code++)
+      case_entry[code] = 64'h0;
+    submit_block(FIELD_FOLD, 28'h0B1_0010, 1'b0);
+    wait_drain(5000);
 
     // Reload and stream
     load_table();
-    set_quiet_ports();
-    latency_max = 4;
-    submit_block(FIELD_FOLD, 28'h0B1_0001, 1'b1);
+    restore_case_table();
+    submit_block(FIELD_FOLD, 28'h0B1_0011, 1'b0);
     wait_drain(5000);
     expect_counters("after BIST");
   endtask
@@ -1755,6 +1891,7 @@ module capua_mc_tb;
       "reset_reg": run_reset_reg();
       "registers": run_registers();
       "bist": run_bist();
+      "parity_hold": run_parity_hold();
       default: fatal($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
