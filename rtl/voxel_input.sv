@@ -126,15 +126,16 @@ module voxel_input (
 
   // VOXEL READY
   // Ready is registered, so it must leave room for the beat in the port
-  // register and for one more that arrives while ready is still high.
+  // register and for one more that arrives while ready is still high. ENABLE
+  // and BIST hold only the next header, so a block in progress always ends:
+  // the BIST controller waits for that end before it takes the macros.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       voxel_ready <= 1'b0;
     end else begin
       voxel_ready <= (skid_after + {2'b0, voxel_ready} <= 3'd2)
                    & cfg_valid
-                   & ~bist_active
-                   & (cfg_enable | ~header_possible);
+                   & ((cfg_enable & ~bist_active) | ~header_possible);
     end
   end
 
