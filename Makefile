@@ -114,10 +114,10 @@ early: $(BUILD)/place.done
 	signoff run signoff/capua_mc.toml --early $(RESULTS)/3_place.def
 
 signoff-bench:
-	signoff run signoff/capua_mc.toml --only lock,design,bench
+	signoff run signoff/capua_mc.toml --only lock,design,bench,coverage,mutants
 
 signoff: $(BUILD)/gds.done
-	signoff run signoff/capua_mc.toml
+	signoff run signoff/capua_mc.toml; status=$$?; $(MAKE) --no-print-directory own-checks && exit $$status
 
 model-test:
 	python3 -m pytest -q model
@@ -181,7 +181,7 @@ own-checks:
 # checks run on the last stage reached.
 CI_STEPS := model-test signoff-bench synth floorplan place:placement check-floorplan:floorplan early \
 	cts:clock_tree global-route:global_route route:detailed_route route-check:detailed_route \
-	timing-check equivalence
+	timing-check equivalence check-cases
 LAYOUT_STAGES := place cts global-route route
 PENDING ?= signoff/pending
 ci:
@@ -199,7 +199,8 @@ ci:
 	    case " $(LAYOUT_STAGES) " in *" $$step "*) blocked=$$step;; esac; \
 	  else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
 	done; \
-	echo "$$passed passed, $$pending pending, $$failed failed"; \
+	echo "$$pending failed or not reached, each listed in $(PENDING)"; \
+	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
 clean:

@@ -22,7 +22,14 @@ run8   rebuilt back end           detailed route   -0.24     -28        -0.172  
 run9   counters off ports         detailed route   -0.88     -65        -0.177    1,360        168       n/a, 147,640
                                   (placed)
 run10  as run9                    detailed route   -0.70     -317       -0.023    1,582        0         3.75, 147,640
+ci     5c24b37, request port      detailed route   -0.99     -284       +0.040    n/a          0         3.66, 152,612
+       registered
+refit  as ci, outline refitted    detailed route   -1.69     -1,500     +0.036    n/a          0         3.63, 152,612
 =====  =========================  ===============  ========  =========  ========  ===========  ========  ===========================
+
+The ``ci`` row is ``make ci`` itself, from synthesis to the routed layout in
+14.5 minutes on eight threads, with a placed WNS of +0.095 ns and a
+post-tree WNS of -0.181 ns.
 
 Records of the runs that decided something:
 
@@ -31,3 +38,5 @@ Records of the runs that decided something:
 - 002-back-end-rebuild.rst: the shared cube queue, and the workload density.
 - 003-placement-repair.rst: the placer's kept buffers and the capture rows.
 - 004-first-route.rst: the power-grid via markers and the first clean route.
+- 005-outline-refit.rst: the outline refitted to 62% routes 0.7 ns worse, so
+  the wider outline stays for now.
