@@ -162,7 +162,9 @@ runs/.
      - Each cube carries its block's parity, and the emit lanes add the base
        of that parity. A header waits while cubes of the parity that it
        would reuse are still queued.
-     - ``backpressure`` run with ready low across block boundaries
+     - ``backpressure`` run with ready low across block boundaries, and
+       ``parity_hold``, which keeps cubes in the emit lanes across an empty
+       block and a header that reuses their parity
    * - R5
      - Port budgets counted from the clock pin leave out the insertion
        delay, so vertex outputs miss by the tree's latency.

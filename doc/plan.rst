@@ -235,8 +235,9 @@ bubbles and stalls do not disturb them.
 
 The first block after a core reset has parity 0, and each header toggles
 the parity. ``voxel_ready`` is low in reset, until the core holds a
-configuration, while BIST is active, and while ``ENABLE`` is 0 and the next
-beat at the port may be a header. A header already taken into the skid
+configuration, and while ``ENABLE`` is 0 or BIST is requested and the next
+beat at the port may be a header. A block in progress therefore always
+ends, and the BIST controller waits for that end. A header already taken into the skid
 register waits there for ``ENABLE`` and for the parity rule of the emit
 lanes. ``BLOCKS`` counts a block when its last distance beat enters the
 pipeline, and ``VERTICES`` counts crossings as they are numbered.
@@ -323,9 +324,14 @@ with face edges leaves only when the request numbers and the request queue
 can take its new face edges. No cube leaves in a cycle with a case-table
 write, which takes all four copies in that cycle.
 
-Each emit lane holds three cubes. It reads its case-table copy when it takes
-a cube, so the table read overlaps the triangles of the cube before, and it
-sends one triangle a cycle while it has cubes. A local edge becomes the
+The compactor holds its two head cubes in registers, fed by two read ports
+that look ahead, so the queue's read pointer does not reach the lanes in the
+same cycle. A cube written into an empty queue leaves a cycle later.
+
+Each emit lane holds three cubes. Its case-table pins come from registers in
+the lane, and the table is read in the cycle after the lane takes a cube, so
+the table read overlaps the triangles of the cube before, and the lane sends
+one triangle a cycle while it has cubes. A local edge becomes the
 block base for the cube's parity plus its local index. The bases of the
 current and the previous block are kept, selected by the parity bit that
 each cube carries, so cubes still queued at the next header keep their own
@@ -346,8 +352,11 @@ row), and two registers for the z = 0 face y-edge and the y = 0 face z-edge
 (shared with the next cube of the row). Every other face edge has one user in
 its slice.
 
-An emit lane resolves a face vertex from the cache's value, the reply
-register or its 16-entry reply table. A triangle with a vertex still
+The request port has a skid register behind its output register, so
+``lookup_req_ready`` reaches only those two and the counter's input
+register. An emit lane resolves a face vertex from the cache's value, the
+reply register or its own 16-entry reply table. The walk's results are
+registered in each lane before they are written into its slots. A triangle with a vertex still
 outstanding is parked in the waiting buffer with that request number. The
 waiting buffer has 16 triangle slots, admitted in cube order. A reply is
 matched by request number and resolves the parked triangles in place, and
@@ -357,7 +366,9 @@ the triangle output register has one register between them.
 
 A reply is taken (``lookup_rsp_ready``) only when the cube that asked for it
 has parked its triangles and they stand within twelve of the waiting
-buffer's head, so that they leave within three more beats. With
+buffer's head, so that they leave within three more beats. The decision is
+registered for each request number and cleared when the number is asked
+again. With
 ``triangle_ready`` high, every triangle of a cube that a reply completes
 therefore leaves no later than the fifth cycle after the reply's transfer.
 At most 16 requests are outstanding.
