@@ -59,7 +59,8 @@ until taken, and ready may depend on nothing but registers.
 
 - Voxel beats are accepted at up to one a cycle. The block holds
   ``voxel_ready`` low while the core is in reset, until the core has its
-  configuration, while ``ENABLE`` is 0 at a block boundary, and during BIST.
+  configuration, and at a block boundary while ``ENABLE`` is 0 or BIST is
+  requested or running.
 - Vertices leave in global index order. ``vertex_keep`` is 2^k - 1 with k
   at least 1, and the whole data bus, unused slots included, holds until the
   beat is taken.
