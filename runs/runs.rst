@@ -25,11 +25,16 @@ run10  as run9                    detailed route   -0.70     -317       -0.023  
 ci     5c24b37, request port      detailed route   -0.99     -284       +0.040    n/a          0         3.66, 152,612
        registered
 refit  as ci, outline refitted    detailed route   -1.69     -1,500     +0.036    n/a          0         3.63, 152,612
+ci2    c052599, BIST stream fix   detailed route   -1.23     -376       +0.047    n/a          0         3.64, n/a
 =====  =========================  ===============  ========  =========  ========  ===========  ========  ===========================
 
-The ``ci`` row is ``make ci`` itself, from synthesis to the routed layout in
-14.5 minutes on eight threads, with a placed WNS of +0.095 ns and a
-post-tree WNS of -0.181 ns.
+The ``ci`` rows are ``make ci`` itself. The run at 5c24b37 took 14.5 minutes
+on eight threads (placed WNS +0.095 ns, -0.181 ns after the tree). The run at
+c052599 was made from a fresh checkout by .ci/run with an empty home folder,
+in 15.4 minutes: 13 steps passed and the utilization check failed as listed
+(placed WNS -0.123 ns, -0.271 ns after the tree). The two differ only by the
+BIST stream fix and by placement, which shows how far one placement moves
+the routed slack of the back end's paths.
 
 Records of the runs that decided something:
 
