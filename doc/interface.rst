@@ -3,7 +3,7 @@ Capua-MC interface
 
 This note gives what is seen at the ports and registers of ``capua_mc``. The
 data formats (voxel beats, vertex and triangle words, lookup requests and the
-case table) are defined in the specification, doc/plan.rst, under Block
+case table) are defined in the Capua-MC specification, under Block
 format.
 
 Ports

@@ -3,10 +3,10 @@ Capua-MC specification
 
 Capua-MC turns a fused signed-distance field into an indexed triangle mesh
 by marching cubes. It is one flat block, ``capua_mc``, in IHP SG13G2 with a
-core clock of 160 MHz, about 100,000 cell instances and 24 SRAM macros. This
+core clock of 160 MHz, about 150,000 cell instances and 24 SRAM macros. This
 plan is the specification of the block. Port-level behaviour, the register
-map and the protocols are in doc/interface.rst, and doc/design_review.rst
-records the faults found in the plan and what covers them.
+map and the protocols are in the Capua-MC interface notes, and the Capua-MC
+design review records the faults found in the plan and what covers them.
 
 Block format
 ------------
@@ -53,7 +53,7 @@ edge lies inside a face layer, belongs to a neighbour block, and its global
 index comes from the lookup port. Only local edges are numbered by the block.
 
 An edge crosses the surface when the sign bits of its two voxels differ. The
-crossing's interpolation fraction is
+crossing's interpolation fraction is::
 
     t = min(floor(4096 * |d0| / (|d0| + |d1|)), 4095)
 
@@ -276,7 +276,7 @@ Crossing compaction and dividers
 The compactor takes the beats' crossing records from its input FIFO and
 packs them into eight divider slots in index order. A beat with more than
 eight crossings takes two or three cycles. The divider lanes compute the
-fraction by restoring division of |d0| by |d0| + |d1|, two quotient bits a
+fraction by restoring division of ``|d0|`` by ``|d0| + |d1|``, two quotient bits a
 stage. With d1 = 0 the division gives 4,095 by itself, which is the clamp.
 Each header takes one compactor cycle and sends its block tag down the
 divider slots with a marker bit, so the tag stays in order with the vertices
@@ -399,15 +399,118 @@ placed at the macro, with no logic in between. A case-table write from the
 register port is broadcast to all four copies. It takes a case-table cycle
 from every emit lane, and the lanes do not read in that cycle.
 
+Timing plan
+-----------
+
+At the slow corner (1.08 V, 125 C) a 6.25 ns cycle leaves about 5.7 ns for
+clock-to-output, logic and setup after 190 ps of uncertainty and the 5%
+derate. A flop costs about 0.5 ns with its setup and a full-adder bit about
+0.25 ns, so a stage is planned at about 15 to 18 gate levels, for example a
+17-bit add and a little logic, or an 8:1 selection. A path that crosses 1.5 to
+3 mm of die costs about another nanosecond of wire and buffers, so such buses
+are registered at both ends.
+
+- Port budgets leave 3.75 ns inside the block for the voxel stream, 3.15 ns
+  for vertices and triangles, 3.45 ns for lookups and 24 ns for the register
+  port. They count from the mean clock arrival at the port registers at each
+  corner, so every port goes straight to or from a register.
+- An SRAM read takes 5.15 to 5.45 ns at the slow corner. Its data goes
+  straight into a capture register in the first rows at the macro's pins,
+  with no logic and no load enable, which leaves about 0.1 ns. The macros'
+  clock pins are planned about 0.3 ns early for that reason.
+- SRAM input hold is 0.85 ns on the address and 1.03 to 1.07 ns on write
+  data at slow (0.34 and 0.40 ns at fast). With the early macro clock each
+  address and data pin can need a delay cell, so hold is repaired with a
+  0.1 ns margin and the channels keep room for those cells.
+- The placed netlist must be within 5% of the period (WNS of -0.31 ns) with
+  scan, clock gates, derates and uncertainty in before it is accepted. Long
+  paths are fixed in the RTL.
+
+Floorplan
+---------
+
+The outline is 3,637 x 2,911 um (10.6 mm2, 1.25:1, wider east-west). It was
+fixed from the 4.24 mm2 of placed cells and 2.30 mm2 of macros of the first
+placement, at 62% utilization. Today's RTL places 3.64 mm2 of cells in it
+(56%), and the outline will be fixed again at RTL freeze. The data flow runs
+west to east through five strips.
+
+================  ==========================================================
+strip             contents
+================  ==========================================================
+west logic        voxel input, slice-store control, voxel lanes, vertex
+                  counter, crossing compaction
+column A          P0-P3 and lane banks 0 to 2, five facing pairs
+middle logic      cube assembly, cube compaction, emit lanes, lookup unit,
+                  C0-C3 as two facing pairs in the north half
+column B          lane banks 3 to 7, five facing pairs
+east logic        divider lanes' last stages, vertex output, triangle output
+================  ==========================================================
+
+- Each macro column is 720 um wide for the 702.83 um macros. The three logic
+  strips share the rest in the proportion 380 : 820 : 310.
+- All macro pins are on Metal2 along the bottom edge, so a facing pair puts
+  the lower macro in MX and the upper in R0, with their pin edges toward a
+  channel of 21 rows (79.4 um). 2P pairs repeat every 101 rows and the
+  column is centred. The case tables are level at the top with the columns.
+- The first three rows at each pin edge hold that macro's capture
+  registers. The rest of a channel takes cells up to 30% density (40% for
+  the case tables), and its last 20 um at each end take buffers only. The
+  gaps between backs and the strips beside a column are blocked.
+- A macro edge may not fall under a TopMetal1 strap, because the macro
+  grid's vias there would meet the rail stacks' vias. A column moves east a
+  site at a time until both of its edges clear the straps by 1 um.
+- The register side of the register block and the BIST registers sit in a
+  region in the south band under column A, beside their pins.
+- Pins: voxels on the west edge, vertices on the southern half and
+  triangles on the northern half of the east edge, lookups at the east end
+  of the north edge, register and test pins on the south edge, ``clk`` at
+  the southwest corner.
+
+Clock and power
+---------------
+
+The clock enters at the southwest corner and must reach column B and the
+case tables in the north of the middle strip, about 5 mm of wire away,
+within 3.0 ns of insertion delay and 0.6 ns of skew over every register and
+macro. The tree builder holds its fanout to 8 (the library's limit), with
+``sg13g2_buf_16`` at the root and 300 um between buffers. It reaches 5.45 ns
+at slow today, because it pads every branch to the depth of the 206 gated
+branches. A hand-built trunk along the south band and up each strip, with
+the clock gates on its taps, is the next step.
+
+The grid has Metal1 followpins in every row, 10 um TopMetal1 (vertical) and
+TopMetal2 (horizontal) straps at a 75.6 um pitch, via stacks from Metal1 to
+TopMetal1 of at most four cuts across (to leave Metal2 and Metal4 tracks),
+and 4 um Metal5 straps at an 80 um pitch over each macro that meet its Metal4
+supply stripes. Each rail is fed at six 10 x 10 um taps on its outermost
+TopMetal2 straps, three on the north edge and three on the south edge, at
+1/6, 1/2 and 5/6 of the width.
+
+=====  ==============================================================
+rail   taps (TopMetal2, um)
+=====  ==============================================================
+VDD    x 615.76, 1828.08, 3040.40 on y 62.74 and 2859.94
+VSS    x 615.76, 1828.08, 3040.40 on y 24.94 and 2897.74
+=====  ==============================================================
+
+We expect about 0.43 W at the typical corner with every macro reading and
+writing each cycle (an estimate from the macros' datasheet energies and a
+clock network of about 115 mW, not a measurement). The drop limit at the
+workload's power is 1.6% per rail (2% at 1.25 times) and 1.2% at any clock
+buffer or clock gate (1.5% at 1.25 times). The stock 2.2 um straps with one
+cut per crossing would drop about 4% by the same estimate, and the 10 um
+straps with full via arrays about 0.85%. The sign-off drop has not been run.
+
 Clocks, resets and modes
 ------------------------
 
-=============  =========  ============  ==========================================
-clock          port       period        notes
-=============  =========  ============  ==========================================
-``clk``        ``clk``    6.25 ns       core, pin at the southwest corner
-``clk_reg``    ``clk_reg``  40 ns       register port, asynchronous to ``clk``
-=============  =========  ============  ==========================================
+=============  =============  ============  ==========================================
+clock          port           period        notes
+=============  =============  ============  ==========================================
+``clk``        ``clk``        6.25 ns       core, pin at the southwest corner
+``clk_reg``    ``clk_reg``    40 ns         register port, asynchronous to ``clk``
+=============  =============  ============  ==========================================
 
 Resets are ``rst_n`` for the core and ``rst_reg_n`` for the register domain,
 each asserted asynchronously and released through its own ``reset_sync``.
