@@ -40,3 +40,13 @@ set_input_delay {*}$register_clock -max 16.000 $register_inputs
 set_input_delay {*}$register_clock -min 0.000 $register_inputs
 set_output_delay {*}$register_clock -max 16.000 $register_outputs
 set_output_delay {*}$register_clock -min 0.000 $register_outputs
+
+# CLOCK DOMAIN CROSSINGS
+# The two clocks stay asynchronous in shift. No chain mixes them, and the paths between them
+# are the functional synchronizers, the Gray-coded table FIFO and the handshakes, so their
+# data paths are only bounded to one shift period.
+set_max_delay 40.000 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk]
+set_max_delay 40.000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks clk_reg]
+# Hold has no meaning between asynchronous clocks.
+set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks clk_reg]
