@@ -45,3 +45,6 @@ Records of the runs that decided something:
 - 004-first-route.rst: the power-grid via markers and the first clean route.
 - 005-outline-refit.rst: the outline refitted to 62% routes 0.7 ns worse, so
   the wider outline stays for now.
+- 006-first-extracted-timing.rst: the sign-off timing checks on the
+  finished database of c052599 (setup -0.718 ns extracted, hold met), and the
+  shift-mode constraint fault that they found.
