@@ -3,6 +3,7 @@
   "files": [
     "rtl/sync_cell.sv",
     "rtl/reset_sync.sv",
+    "rtl/reset_stage.sv",
     "rtl/clock_gate.sv",
     "rtl/async_fifo.sv",
     "rtl/sram_2p_256x32.sv",

@@ -72,6 +72,38 @@ module capua_mc #(
     .rst_n       (core_rst_n)
   );
 
+  // One release register per unit keeps each reset net inside its unit, so
+  // that recovery is met at every register. All units leave reset together.
+  localparam int RST_REG_BLOCK      = 0;
+  localparam int RST_MBIST          = 1;
+  localparam int RST_VOXEL_INPUT    = 2;
+  localparam int RST_SLICE_STORE    = 3;
+  localparam int RST_VOXEL_LANE     = 4;
+  localparam int RST_VERTEX_COUNTER = RST_VOXEL_LANE + LANES;
+  localparam int RST_CROSSING       = RST_VERTEX_COUNTER + 1;
+  localparam int RST_DIVIDER        = RST_CROSSING + 1;
+  localparam int RST_VERTEX_OUTPUT  = RST_DIVIDER + LANES;
+  localparam int RST_EDGE_CACHE     = RST_VERTEX_OUTPUT + 1;
+  localparam int RST_ASSEMBLER      = RST_EDGE_CACHE + 1;
+  localparam int RST_COMPACTOR      = RST_ASSEMBLER + 1;
+  localparam int RST_EMIT_LANE      = RST_COMPACTOR + 1;
+  localparam int RST_TABLE          = RST_EMIT_LANE + EMIT_LANES;
+  localparam int RST_LOOKUP         = RST_TABLE + 4;
+  localparam int RST_TRIANGLE       = RST_LOOKUP + 1;
+  localparam int RESET_STAGES       = RST_TRIANGLE + 1;
+
+  logic [RESET_STAGES-1:0] unit_rst_n;
+
+  for (genvar i = 0; i < RESET_STAGES; i++) begin : g_reset_stage
+    reset_stage u_reset_stage (
+      .clk         (clk),
+      .rst_async_n (rst_n),
+      .test_mode   (test_mode),
+      .release_n   (core_rst_n),
+      .rst_n       (unit_rst_n[i])
+    );
+  end
+
   reset_sync u_reg_reset (
     .clk         (clk_reg),
     .rst_async_n (rst_reg_n),
@@ -115,7 +147,7 @@ module capua_mc #(
     .clk_reg         (clk_reg),
     .rst_reg_n       (reg_rst_n),
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (unit_rst_n[RST_REG_BLOCK]),
     .rst_async_n     (rst_n),
     .rst_reg_async_n (rst_reg_n),
     .test_mode       (test_mode),
@@ -143,7 +175,7 @@ module capua_mc #(
 
   mbist_controller u_mbist_controller (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (unit_rst_n[RST_MBIST]),
     .test_enable     (gate_open),
     .bist_start      (bist_start),
     .pipeline_idle   (input_idle && parity_busy == 2'b00),
@@ -182,7 +214,7 @@ module capua_mc #(
 
   voxel_input u_voxel_input (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (unit_rst_n[RST_VOXEL_INPUT]),
     .voxel_valid     (voxel_valid),
     .voxel_ready     (voxel_ready),
     .voxel_first     (voxel_first),
@@ -231,7 +263,7 @@ module capua_mc #(
 
   slice_store u_slice_store (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (unit_rst_n[RST_SLICE_STORE]),
     .advance          (advance),
     .beat_valid       (beat_valid),
     .beat_header      (beat_header),
@@ -284,7 +316,7 @@ module capua_mc #(
   for (genvar i = 0; i < LANES; i++) begin : g_voxel_lane
     voxel_lane u_voxel_lane (
       .clk         (clk),
-      .rst_n       (core_rst_n),
+      .rst_n       (unit_rst_n[RST_VOXEL_LANE + i]),
       .advance     (advance),
       .in_valid    (store_lane_valid[i]),
       .in_x        (store_x[i]),
@@ -326,7 +358,7 @@ module capua_mc #(
 
   vertex_counter u_vertex_counter (
     .clk                (clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (unit_rst_n[RST_VERTEX_COUNTER]),
     .advance            (advance),
     .cfg_vertex_base    (cfg_vertex_base),
     .store_valid        (store_valid),
@@ -369,7 +401,7 @@ module capua_mc #(
 
   crossing_compactor u_crossing_compactor (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (unit_rst_n[RST_CROSSING]),
     .test_enable     (gate_open),
     .advance         (advance),
     .crossing_room   (crossing_room),
@@ -392,7 +424,7 @@ module capua_mc #(
   for (genvar i = 0; i < LANES; i++) begin : g_divider_lane
     divider_lane u_divider_lane (
       .clk          (clk),
-      .rst_n        (core_rst_n),
+      .rst_n        (unit_rst_n[RST_DIVIDER + i]),
       .test_enable  (gate_open),
       .advance      (divider_advance),
       .in_valid     (slot_valid[i]),
@@ -407,7 +439,7 @@ module capua_mc #(
 
   vertex_output u_vertex_output (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (unit_rst_n[RST_VERTEX_OUTPUT]),
     .divider_advance (divider_advance),
     .slot_valid      (quotient_valid),
     .slot_fraction   (quotient_fraction),
@@ -430,7 +462,7 @@ module capua_mc #(
 
   edge_index_cache u_edge_index_cache (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (unit_rst_n[RST_EDGE_CACHE]),
     .advance      (advance),
     .beat_valid   (counted_valid),
     .beat_header  (counted_header),
@@ -470,7 +502,7 @@ module capua_mc #(
 
   cube_assembler u_cube_assembler (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (unit_rst_n[RST_ASSEMBLER]),
     .test_enable     (gate_open),
     .advance         (advance),
     .beat_valid      (counted_valid),
@@ -531,7 +563,7 @@ module capua_mc #(
 
   cube_compactor u_cube_compactor (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (unit_rst_n[RST_COMPACTOR]),
     .test_enable     (gate_open),
     .advance         (advance),
     .cube_beat_valid (cube_beat_valid),
@@ -612,7 +644,7 @@ module capua_mc #(
   for (genvar i = 0; i < EMIT_LANES; i++) begin : g_emit_lane
     emit_lane u_emit_lane (
       .clk             (clk),
-      .rst_n           (core_rst_n),
+      .rst_n           (unit_rst_n[RST_EMIT_LANE + i]),
       .test_enable     (gate_open),
       .take            (take[i]),
       .take_second     (take_second[i]),
@@ -665,7 +697,7 @@ module capua_mc #(
   // One copy per emit lane, named for the floorplan.
   sram_1p_256x64 C0 (
     .clk        (clk),
-    .rst_n      (core_rst_n),
+    .rst_n      (unit_rst_n[RST_TABLE]),
     .en         (table_en[0]),
     .write      (table_write[0]),
     .addr       (table_addr[0]),
@@ -682,7 +714,7 @@ module capua_mc #(
 
   sram_1p_256x64 C1 (
     .clk        (clk),
-    .rst_n      (core_rst_n),
+    .rst_n      (unit_rst_n[RST_TABLE + 1]),
     .en         (table_en[1]),
     .write      (table_write[1]),
     .addr       (table_addr[1]),
@@ -699,7 +731,7 @@ module capua_mc #(
 
   sram_1p_256x64 C2 (
     .clk        (clk),
-    .rst_n      (core_rst_n),
+    .rst_n      (unit_rst_n[RST_TABLE + 2]),
     .en         (table_en[2]),
     .write      (table_write[2]),
     .addr       (table_addr[2]),
@@ -716,7 +748,7 @@ module capua_mc #(
 
   sram_1p_256x64 C3 (
     .clk        (clk),
-    .rst_n      (core_rst_n),
+    .rst_n      (unit_rst_n[RST_TABLE + 3]),
     .en         (table_en[3]),
     .write      (table_write[3]),
     .addr       (table_addr[3]),
@@ -748,7 +780,7 @@ module capua_mc #(
 
   lookup_unit u_lookup_unit (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (unit_rst_n[RST_LOOKUP]),
     .test_enable      (gate_open),
     .block_tag        (block_tag),
     .lookup_req_valid (lookup_req_valid),
@@ -799,7 +831,7 @@ module capua_mc #(
 
   triangle_output u_triangle_output (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (unit_rst_n[RST_TRIANGLE]),
     .test_enable    (gate_open),
     .tri_valid      (tri_valid),
     .tri_data       (tri_data),
