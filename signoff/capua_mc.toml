@@ -45,3 +45,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow replaces the flops by scan flops and stitches the chains after the first global placement"
+
+# DECKS
+# Over 10,000 cells a release leaves the kit's extra rules out too.
+[decks]
+extra_rules = false
