@@ -35,21 +35,31 @@ LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 WRITE_DEF = $(LAYOUT_TOOL) -exit -no_init $(FLOW_HOME)/scripts/write_def.tcl
 REPORT_TIMING = $(LAYOUT_TOOL) -exit -no_init -threads $(FLOW_THREADS) flow/report_timing.tcl
 
+# Stage inputs are compared by content: a stamp is rewritten only when a file in its list
+# changed, so that a fresh checkout or a copy with new dates reruns nothing.
+STAMP = mkdir -p $(dir $(1)); sha256sum $(2) > $(1).new; \
+	if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+.PHONY: FORCE
+$(BUILD)/synth.inputs: FORCE
+	@$(call STAMP,$@,$(RTL_FILES) constraints/capua_mc_func.sdc tools/synth.tcl)
+$(BUILD)/layout.inputs: FORCE
+	@$(call STAMP,$@,$(CONSTRAINTS) $(FLOW_FILES) tools/tools.mk)
+
 synth: $(SYNTH_NETLIST)
-$(SYNTH_NETLIST): $(RTL_FILES) constraints/capua_mc_func.sdc tools/synth.tcl
+$(SYNTH_NETLIST): $(BUILD)/synth.inputs
 	mkdir -p $(SYNTH_DIR)
 	$(call SYNTHESIZE,$(SYNTH_DIR)) constraints/capua_mc_func.sdc $(RTL_FILES) > $(SYNTH_DIR).log 2>&1 \
 		|| (tail -20 $(SYNTH_DIR).log; exit 1)
 
 synth-units: $(SYNTH_DIR)/units/units.rpt
-$(SYNTH_DIR)/units/units.rpt: $(RTL_FILES) constraints/capua_mc_func.sdc tools/synth.tcl
+$(SYNTH_DIR)/units/units.rpt: $(BUILD)/synth.inputs
 	mkdir -p $(SYNTH_DIR)/units
 	SYNTH_BY_UNIT=1 $(call SYNTHESIZE,$(SYNTH_DIR)/units) constraints/capua_mc_func.sdc $(RTL_FILES) \
 		> $(SYNTH_DIR)/units.log 2>&1 || (tail -20 $(SYNTH_DIR)/units.log; exit 1)
 
 # Each stage runs again whole when anything before it changes.
 floorplan: $(BUILD)/floorplan.done
-$(BUILD)/floorplan.done: $(SYNTH_NETLIST) $(CONSTRAINTS) $(FLOW_FILES)
+$(BUILD)/floorplan.done: $(SYNTH_NETLIST) $(BUILD)/layout.inputs
 	$(LAYOUT) do-yosys
 	$(LAYOUT) do-1_synth do-floorplan
 	touch $@
