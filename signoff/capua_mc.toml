@@ -39,6 +39,47 @@ sources.VSS = [
   ["TopMetal2", 615.76, 2897.74], ["TopMetal2", 1828.08, 2897.74], ["TopMetal2", 3040.40, 2897.74],
 ]
 
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["vertex_data[60]", "vertex_data[61]", "vertex_data[62]", "vertex_data[63]", "vertex_data[124]", "vertex_data[125]", "vertex_data[126]", "vertex_data[127]", "vertex_data[188]", "vertex_data[189]", "vertex_data[190]", "vertex_data[191]", "vertex_data[252]", "vertex_data[253]", "vertex_data[254]", "vertex_data[255]", "vertex_data[316]", "vertex_data[317]", "vertex_data[318]", "vertex_data[319]", "vertex_data[380]", "vertex_data[381]", "vertex_data[382]", "vertex_data[383]", "vertex_data[444]", "vertex_data[445]", "vertex_data[446]", "vertex_data[447]", "vertex_data[508]", "vertex_data[509]", "vertex_data[510]", "vertex_data[511]"]
+reason = "bits 63:60 of each vertex word are zero by the vertex word format"
+
+# CROSSINGS
+# clk and clk_reg meet only in the register block. The handshake flags, live flags and the
+# table FIFO's Gray pointers cross through two flops; the payloads beside them are held
+# until the synchronized flag that announces them arrives.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist_controller.bist_done", "u_reg_block.bist_ack", "u_reg_block.bist_req",
+        "u_reg_block.cfg_ack", "u_reg_block.cfg_req", "u_reg_block.cfg_valid",
+        "u_reg_block.snapshot_ack", "u_reg_block.snapshot_req", "u_reg_block.core_live",
+        "u_reg_block.u_table_fifo.rd_gray", "u_reg_block.u_table_fifo.wr_gray"]
+reason = "four-phase handshake and live flags, and the table FIFO's Gray pointers"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "rst_reg_n"]
+reason = "asynchronous assertion, release through a synchronizer in each clock; either reset flushes both sides of the table FIFO"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_block.u_table_fifo.entries"]
+to = ["u_reg_block.table_wr_data", "u_reg_block.table_wr_entry"]
+reason = "FIFO words, read only once the synchronized write pointer shows them"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_block.send_base", "u_reg_block.send_enable", "u_reg_block.snapshot_select"]
+to = ["u_reg_block.cfg_vertex_base", "u_reg_block.cfg_enable", "u_reg_block.snapshot_data"]
+reason = "configuration and counter select, held from the request until its acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_block.snapshot_data", "u_mbist_controller.bist_first_fail", "u_mbist_controller.bist_fail"]
+to = ["u_reg_block.snapshot_held", "u_reg_block.bist_first_held", "u_reg_block.bist_fail_held"]
+reason = "counter snapshot and BIST result, held from their acknowledge or done flag until the next request"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
