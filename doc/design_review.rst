@@ -145,7 +145,12 @@ runs/.
        is four-phase, so a reset can only abort a transfer. Either reset
        flushes both sides of the table FIFO, and ``reg_ack`` waits until the
        flush is done.
-     - ``reset_reg`` run in mid-load and mid-traffic
+     - ``reset_reg`` run in mid-load and mid-traffic, and its sweep of
+       ``rst_reg_n`` across a ``VERTEX_BASE`` transfer, at 0 to 13 core
+       cycles after the write's acknowledge and once after ``STATUS`` shows
+       the transfer done. The block after each pulse must carry the old or
+       the new base whole. The sweep fails when the payload registers are
+       reset by ``rst_reg_n``.
    * - R3
      - Sixteen 5-triangle cubes each wait on one reply and the responder
        answers one a cycle, so the last cube's triangles leave 18 cycles

@@ -36,19 +36,20 @@ module vertex_output (
   // that all of them share.
   logic                        push;
   logic                        pop;
-  logic                        load;
   logic [DEPTH-1:0][7:0]       entry_keep;
   logic [DEPTH-1:0][7:0][31:0] entry_word;
   logic [DEPTH-1:0][27:0]      entry_tag;
   logic [1:0]                  write_pointer;
   logic [1:0]                  read_pointer;
   logic [1:0]                  fill;
-  logic [1:0]                  fill_pushed;
+  logic [1:0]                  fill_next;
+  logic                        skid_valid;
 
-  assign push        = divider_advance & (|slot_valid) & ~marker;
-  assign load        = ~vertex_valid | vertex_ready;
-  assign pop         = load & (fill != 2'd0);
-  assign fill_pushed = fill + 2'(push);
+  // The head leaves whenever the skid register is empty, so the pop does not
+  // depend on vertex_ready.
+  assign push      = divider_advance & (|slot_valid) & ~marker;
+  assign pop       = ~skid_valid & (fill != 2'd0);
+  assign fill_next = fill + 2'(push) - 2'(pop);
 
   always_ff @(posedge clk) begin
     if (push) begin
@@ -60,9 +61,7 @@ module vertex_output (
     end
   end
 
-  // The divider pipeline stalls a cycle after the FIFO could fill. Pops are
-  // left out of that decision so that vertex_ready reaches no more than the
-  // port register and the read pointer.
+  // The divider pipeline stalls a cycle after the FIFO fills.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer   <= 2'd0;
@@ -76,29 +75,50 @@ module vertex_output (
       if (pop) begin
         read_pointer <= (read_pointer == 2'(DEPTH - 1)) ? 2'd0 : read_pointer + 2'd1;
       end
-      fill            <= fill_pushed - 2'(pop);
-      divider_advance <= fill_pushed <= 2'(DEPTH - 1);
+      fill            <= fill_next;
+      divider_advance <= fill_next <= 2'(DEPTH - 1);
     end
   end
 
-  // PORT REGISTERS
+  // PORT AND SKID REGISTERS
+  // vertex_ready reaches these registers only. A beat popped while the port
+  // stalls waits in the skid register, and nothing is popped while that is
+  // full. The skid loads on every cycle that it is empty.
+  logic             port_free;
+  logic [7:0]       skid_keep;
+  logic [7:0][31:0] skid_word;
+  logic [27:0]      skid_tag;
   logic [7:0][59:0] port_words;
+
+  assign port_free = ~vertex_valid | vertex_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       vertex_valid <= 1'b0;
       vertex_keep  <= 8'd0;
-    end else if (load) begin
-      vertex_valid <= fill != 2'd0;
-      vertex_keep  <= (fill != 2'd0) ? entry_keep[read_pointer] : 8'd0;
+      skid_valid   <= 1'b0;
+    end else begin
+      if (port_free) begin
+        vertex_valid <= skid_valid | pop;
+        vertex_keep  <= skid_valid ? skid_keep : pop ? entry_keep[read_pointer] : 8'd0;
+      end
+      skid_valid <= ~port_free & (skid_valid | pop);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (pop) begin
+    if (port_free) begin
       for (int s = 0; s < 8; s++) begin
-        port_words[s] <= {entry_tag[read_pointer], entry_word[read_pointer][s]};
+        port_words[s] <= skid_valid ? {skid_tag, skid_word[s]} : {entry_tag[read_pointer], entry_word[read_pointer][s]};
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!skid_valid) begin
+      skid_keep <= entry_keep[read_pointer];
+      skid_word <= entry_word[read_pointer];
+      skid_tag  <= entry_tag[read_pointer];
     end
   end
 
@@ -110,6 +130,12 @@ module vertex_output (
 
   // CHECKS
   fifo_bounded: assert property (@(posedge clk) disable iff (!rst_n) !(push && fill == 2'(DEPTH)));
+
+  skid_behind_port: assert property (@(posedge clk) disable iff (!rst_n) !skid_valid || vertex_valid);
+
+  held_until_taken: assert property (@(posedge clk) disable iff (!rst_n)
+    !$past(vertex_valid && !vertex_ready)
+    || (vertex_valid && vertex_keep == $past(vertex_keep) && vertex_data == $past(vertex_data)));
 
   keep_packed: assert property (@(posedge clk) disable iff (!rst_n)
     !push || (slot_valid & (slot_valid + 8'd1)) == 8'd0);

@@ -7,7 +7,7 @@ module capua_mc_tb;
   localparam int SLICE = SIDE * SIDE;
   localparam int VOXELS = SIDE * SIDE * SIDE;
   localparam int BEATS = 4493;
-  localparam int MAX_BLOCKS = 12;
+  localparam int MAX_BLOCKS = 24;
   localparam int MAX_OUTSTANDING = 16;
 
   // Reply values sit far above every vertex base that the runs use, so a
@@ -32,6 +32,11 @@ module capua_mc_tb;
 
   // Goal for bench_block_cycles in the workload run
   localparam int BLOCK_CYCLES_GOAL = 4545;
+
+  // The register-reset sweep pulses rst_reg_n 0 to SWEEP_OFFSETS - 1 core
+  // cycles after a configuration write's acknowledge, which covers one
+  // clk_reg cycle and the core's synchronizer behind it.
+  localparam int SWEEP_OFFSETS = 14;
 
   // Core cycles from the last voxel beat to the vertex port stall in the
   // BIST run
@@ -183,6 +188,14 @@ module capua_mc_tb;
 
   logic [31:0] core_vertex_base;
   logic [31:0] chain_base;
+
+  // Block whose base is one of two configurations, decided by its first
+  // triangle with a local vertex
+  bit base_open;
+  int base_slot;
+  logic [31:0] base_other;
+  int base_outcome;
+  string sweep_outcomes;
 
   int source_queue [$];
   int source_beat;
@@ -854,6 +867,8 @@ module capua_mc_tb;
     for (int s = 0; s < 4; s++) begin
       if (!s_triangle_keep[s])
         continue;
+      if (base_open)
+        decide_base(s_triangle_data[96 * s +: 96]);
       for (int j = 0; j < 3; j++) begin
         value = s_triangle_data[96 * s + 32 * j +: 32];
         used[j] = -1;
@@ -890,6 +905,66 @@ module capua_mc_tb;
             end
           end
       end
+    end
+  endtask
+
+  function automatic bit is_reply(logic [31:0] value);
+    return value >= REPLY_BASE && value - REPLY_BASE < 32'(request_word.size());
+  endfunction
+
+  function automatic triangle_key_t triangle_key(logic [95:0] triangle, logic [31:0] shift);
+    logic [31:0] value;
+    int seq;
+    vertex_id_t id [3];
+    for (int j = 0; j < 3; j++) begin
+      value = triangle[32 * j +: 32];
+      seq = int'(value - REPLY_BASE);
+      if (is_reply(value))
+        id[j] = face_id(request_word[seq]);
+      else
+        id[j] = local_id(value - shift);
+    end
+    return {id[0], id[1], id[2]};
+  endfunction
+
+  // The open block is the only one in flight, so every expected triangle
+  // with a local vertex is moved to the other base at once.
+  task automatic move_to_base(logic [31:0] base);
+    int owner [triangle_key_t][$];
+    vertex_id_t id [3];
+    logic [31:0] shift;
+    shift = base - block_base[base_slot];
+    foreach (triangle_owner[key]) begin
+      {id[0], id[1], id[2]} = key;
+      for (int j = 0; j < 3; j++)
+        if (id[j][63:48] != 16'h8000)
+          id[j] = local_id(id[j][31:0] + shift);
+      owner[{id[0], id[1], id[2]}] = triangle_owner[key];
+    end
+    triangle_owner = owner;
+    block_base[base_slot] = base;
+    core_vertex_base = base;
+    chain_base = base + 32'(block_vertices[base_slot]);
+  endtask
+
+  task automatic decide_base(logic [95:0] triangle);
+    bit local_seen;
+    local_seen = 1'b0;
+    for (int j = 0; j < 3; j++)
+      if (!is_reply(triangle[32 * j +: 32]))
+        local_seen = 1'b1;
+    if (!local_seen)
+      return;
+    base_open = 1'b0;
+    if (triangle_owner.exists(triangle_key(triangle, 32'h0)))
+      base_outcome = 0;
+    else if (triangle_owner.exists(triangle_key(triangle, base_other - block_base[base_slot]))) begin
+      base_outcome = 1;
+      move_to_base(base_other);
+    end else begin
+      base_outcome = 2;
+      error($sformatf("block %0d: triangle %0d %0d %0d fits neither base 0x%08h nor 0x%08h", base_slot, triangle[31:0],
+                      triangle[63:32], triangle[95:64], block_base[base_slot], base_other));
     end
   endtask
 
@@ -1153,7 +1228,13 @@ module capua_mc_tb;
   // One process drives the register port. An access stays pending until it
   // is acknowledged, however long the caller has stopped waiting for it.
   always @(negedge clk_reg) if ($realtime > 0.0) begin
-    if (reg_req === 1'b1) begin
+    // The master is reset with the register domain and drops its access.
+    if (rst_reg_n === 1'b0) begin
+      reg_job = 1'b0;
+      reg_req = 1'b0;
+      reg_write = 1'b0;
+      reg_wdata = 32'h0;
+    end else if (reg_req === 1'b1) begin
       if (reg_ack === 1'b1) begin
         reg_result = reg_rdata;
         reg_done = 1'b1;
@@ -1523,6 +1604,78 @@ module capua_mc_tb;
     submit_block(FIELD_FOLD, 28'h0E0_0004, 1'b1);
     wait_drain(5000);
     expect_counters("after register reset");
+
+    // Register reset against a configuration transfer. The last offset comes
+    // after STATUS shows the transfer done, so only the new base may follow.
+    set_pattern(PORT_VOXEL, 100, 0, 0, 0, 0);
+    set_pattern(PORT_TRIANGLE, 100, 0, 0, 0, 0);
+    for (int offset = 0; offset <= SWEEP_OFFSETS; offset++)
+      reset_against_transfer(offset);
+    $display("NOTE register reset sweep, base kept at offsets 0 to %0d, then settled (o old, n new): %s",
+             SWEEP_OFFSETS - 1, sweep_outcomes);
+    expect_counters("after the register reset sweep");
+  endtask
+
+  task automatic reset_against_transfer(int offset);
+    logic [31:0] old_base;
+    logic [31:0] new_base;
+    int waited;
+    bit settled;
+    bit acked;
+    logic [31:0] data;
+    string label;
+    settled = offset == SWEEP_OFFSETS;
+    old_base = 32'h0500_0000 + 32'(offset) * 32'h0001_1111;
+    new_base = old_base ^ 32'h3FFF_FFFF;
+    configure(old_base, 1'b1);
+
+    // Base write, then rst_reg_n so many core cycles after its acknowledge
+    reg_start(1'b1, REG_VERTEX_BASE, new_base);
+    waited = 0;
+    while (reg_req !== 1'b1 || reg_ack !== 1'b1) begin
+      @(posedge clk);
+      waited = waited + 1;
+      if (waited > 8 * REG_TIMEOUT)
+        fatal("no reg_ack for the VERTEX_BASE write of the register reset sweep");
+    end
+    if (settled) begin
+      reg_finish(REG_TIMEOUT, acked, data);
+      wait_configured();
+    end else
+      wait_core(offset);
+    #1.1;
+    rst_reg_n = 1'b0;
+    repeat (2) @(posedge clk_reg);
+    #7.0;
+    rst_reg_n = 1'b1;
+
+    // Access in the first register cycle after release
+    label = $sformatf("after register reset at offset %0d", offset);
+    reg_expect(REG_VERTEX_BASE, 32'h0, 32'hFFFF_FFFF, {"VERTEX_BASE ", label});
+    reg_expect(REG_CONTROL, 32'h0, 32'hFFFF_FFFF, {"CONTROL ", label});
+    reg_expect(REG_STATUS, 32'h0, 32'h0000_001B, {"STATUS ", label});
+    wait_configured();
+
+    // A new-frame block shows the base that the core kept
+    core_vertex_base = old_base;
+    base_open = 1'b1;
+    base_slot = block_count;
+    base_other = new_base;
+    base_outcome = -1;
+    submit_block(FIELD_FOLD, 28'h0E1_0000 + 28'(offset), 1'b1);
+    waited = 0;
+    while (block_header_edge[base_slot] < 0) begin
+      @(posedge clk);
+      waited = waited + 1;
+      if (waited > 2000)
+        fatal($sformatf("header refused after register reset at offset %0d, so the core holds ENABLE 0", offset));
+    end
+    wait_drain(5000);
+    if (base_open)
+      error($sformatf("block %0d gave no triangle with a local vertex", base_slot));
+    if (settled && base_outcome == 0)
+      error("the core lost a configuration that STATUS showed taken");
+    sweep_outcomes = {sweep_outcomes, base_outcome == 0 ? "o" : base_outcome == 1 ? "n" : "x"};
   endtask
 
   task automatic run_registers();
@@ -1843,6 +1996,11 @@ module capua_mc_tb;
     bist_ready_edge = -1;
     core_vertex_base = 32'h0;
     chain_base = 32'h0;
+    base_open = 1'b0;
+    base_slot = -1;
+    base_other = 32'h0;
+    base_outcome = -1;
+    sweep_outcomes = "";
     reg_request_before = 1'b0;
     reg_ack_before = 1'b0;
     reg_job = 1'b0;
