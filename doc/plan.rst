@@ -197,8 +197,8 @@ Voxel lanes          ``voxel_lane`` x8           case code, crossing flags on th
 Vertex counter       ``vertex_counter``          local index of each crossing, block base
 Crossing compaction  ``crossing_compactor``      up to 24 crossings a beat into 8 divider
                                                  slots in index order
-Divider lanes        ``divider_lane`` x8         fraction to 12 bits, two bits a stage
-Vertex output        ``vertex_output``           vertex FIFO and the 512-bit port
+Divider lanes        ``divider_lane`` x8         fraction to 12 bits, one bit a stage
+Vertex output        ``vertex_output``           vertex FIFO, port and skid registers
 Edge-index caches    ``edge_index_cache``        lane banks E0a-E7b, three indices a voxel,
                                                  read 136 beats later
 Cube assembly        ``cube_assembler``          case code and 12 edge references a cube
@@ -242,9 +242,9 @@ register waits there for ``ENABLE`` and for the parity rule of the emit
 lanes. ``BLOCKS`` counts a block when its last distance beat enters the
 pipeline, and ``VERTICES`` counts crossings as they are numbered.
 
-The compactor and vertex FIFOs hold three beats each. They signal room while
-they can take two more, because a frozen beat pipeline can still push only
-the beats behind the room register and the ``advance`` register.
+The compactor FIFOs hold three beats each. They signal room while they can
+take two more, because a frozen beat pipeline can still push only the beats
+behind the room register and the ``advance`` register.
 
 Slice store
 ~~~~~~~~~~~
@@ -275,15 +275,32 @@ Crossing compaction and dividers
 
 The compactor takes the beats' crossing records from its input FIFO and
 packs them into eight divider slots in index order. A beat with more than
-eight crossings takes two or three cycles. The divider lanes compute the
-fraction by restoring division of ``|d0|`` by ``|d0| + |d1|``, two quotient bits a
-stage. With d1 = 0 the division gives 4,095 by itself, which is the clamp.
-Each header takes one compactor cycle and sends its block tag down the
-divider slots with a marker bit, so the tag stays in order with the vertices
-however long the vertex port stalls. The vertex output keeps index order, packs
-the slots of one cycle into one beat, and holds a FIFO in front of the port.
-The divider pipeline stalls as a whole when the vertex FIFO cannot take its
-output.
+eight crossings takes two or three cycles. Each header takes one compactor
+cycle and sends its block tag down the divider slots with a marker bit, so
+the tag stays in order with the vertices however long the vertex port stalls.
+
+The divider lanes compute the fraction by non-restoring division of
+``|d0|`` by ``|d0| + |d1|``, one quotient bit a stage. A lane has 14 stages:
+the input register, the magnitudes and 12 quotient stages. A negative
+remainder adds the divisor back in the next stage instead of being restored
+in its own, so the quotient bits are those of restoring division and no
+stage selects after its adder. With d1 = 0 the division gives 4,095 by
+itself, which is the clamp.
+
+Synthesis builds an adder as one ripple chain, and the 17 bits of a quotient
+stage do not fit the cycle at the slow corner. Each stage therefore adds the
+low 9 bits of the remainder and forms bits 16:9 for both carries into them,
+and the next stage picks the upper bits with the registered carry. The sign
+that a stage picks is the quotient bit of the stage before, and the last
+bit is picked at the lane's output.
+
+The vertex output keeps index order, packs the slots of one cycle into one
+beat, and holds a FIFO of three beats in front of the port. The port has a
+skid register behind its output register, so ``vertex_ready`` reaches only
+those two. The FIFO's head moves on whenever the skid register is empty, and
+a beat that meets a stalled port waits in the skid register. The divider
+pipeline stalls as a whole. It moves only while the vertex FIFO has room for
+its output, which a register decides from the FIFO's fill.
 
 Edge-index caches
 ~~~~~~~~~~~~~~~~~
@@ -328,6 +345,14 @@ The compactor holds its two head cubes in registers, fed by two read ports
 that look ahead, so the queue's read pointer does not reach the lanes in the
 same cycle. A cube written into an empty queue leaves a cycle later.
 
+Dispatch reads only registers of the compactor and the lookup unit's
+request-number budget. The compactor counts the free places of the request
+queue itself, from the cubes that it gives and a registered pop from the
+lookup unit, and compares the budget with the new face edges of the heads
+plus those of the heads given in the cycle before. Whether one or two heads
+leave depends only on how many lanes have room, and the ranking of the lanes
+by load only picks which lanes take them.
+
 Each emit lane holds three cubes. Its case-table pins come from registers in
 the lane, and the table is read in the cycle after the lane takes a cube, so
 the table read overlaps the triangles of the cube before, and the lane sends
@@ -337,6 +362,27 @@ current and the previous block are kept, selected by the parity bit that
 each cube carries, so cubes still queued at the next header keep their own
 base. A header is held at the voxel input while any cube of the parity that
 it would reuse is still in the queue or in a lane.
+
+The lane works out a cube's figures before the cube reaches its head:
+
+- In the cycle after the take, from registers that hold the cube just
+  taken, it forms the global index of the voxel's first edge, bits 31:13 of
+  that index plus and minus one, and the differences between the older
+  owners' indices and the voxel's own. The compactor keeps the upper base
+  bits minus one, plus one and plus two for this.
+- In the cycle after the walk, it writes the walk's request numbers and
+  cached replies into the slot, together with the request numbers that the
+  cube reads and asks for.
+
+The head stage then only selects these per slot. Stage 2 adds a vertex's
+offset to the low 13 bits of the first index, in two halves with the upper
+one ready for either carry, and picks the upper bits, their increment or
+their decrement by the carry and the offset's sign.
+
+Stage 2 has a spare register behind it. Stage 1 moves whenever the spare is
+empty, and the spare loads whenever stage 1 moves and counts only if stage 2
+stays, so the waiting buffer's grant and the triangle output's ready reach
+stage 2 alone. Waiting vertices in both registers catch their replies.
 
 Lookup unit and waiting cubes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -354,30 +400,65 @@ its slice.
 
 The request port has a skid register behind its output register, so
 ``lookup_req_ready`` reaches only those two and the counter's input
-register. An emit lane resolves a face vertex from the cache's value, the
-reply register or its own 16-entry reply table. The walk's results are
-registered in each lane before they are written into its slots. A triangle with a vertex still
-outstanding is parked in the waiting buffer with that request number. The
-waiting buffer has 16 triangle slots, admitted in cube order. A reply is
-matched by request number and resolves the parked triangles in place, and
-up to four completed triangles a cycle leave from its head, ahead of the
-lanes' triangles. The reply path from the ``lookup_rsp`` port register to
-the triangle output register has one register between them.
+register. Each cube in the request queue keeps the count of its edges still
+to be sent, and leaves the queue with its last edge. ``lookup_rsp_valid``
+and ``lookup_rsp_data`` go straight into registers at the port, and a copy
+of the ``lookup_rsp_ready`` register marks the cycles in which they hold a
+transfer. The reply number counts the replies that have passed the port
+register, so a reply still reaches the lanes and the parked triangles in the
+cycle after its transfer.
+
+The walk's results are registered in the lookup unit and written into the
+lanes' slots in the next cycle. An emit lane resolves a face vertex from the
+cache's value, the reply register or its own 16-entry reply table. A
+triangle with a vertex still outstanding is parked in the waiting buffer
+with that request number. The waiting buffer has 16 triangle slots, admitted
+in cube order. The steps that the lanes park are registered in the buffer
+and written into their slots a cycle after admission. A reply is matched by
+request number and resolves the parked triangles in place.
+
+The next beat of up to four completed triangles from the head is formed a
+cycle ahead and held in a beat register, which the triangle output reads.
+The beat counts a vertex that the reply in the port register answers as
+already caught. The reply path from the ``lookup_rsp`` port register to the
+triangle output register therefore still has one register between them, now
+the beat register. A beat on offer stays until the triangle output takes
+it, and the next beat is formed from behind it, so the output's ready only
+enables the beat register.
 
 A reply is taken (``lookup_rsp_ready``) only when the cube that asked for it
 has parked its triangles and they stand within twelve of the waiting
-buffer's head, so that they leave within three more beats. The decision is
+buffer's head, so that they leave within three more beats. The buffer
+checks that the triangles are written against the end of the written run
+from the head, which is registered. That end only moves on and the head
+never passes it, so the registered end is a safe bound. The decision is
 registered for each request number and cleared when the number is asked
-again. With
-``triangle_ready`` high, every triangle of a cube that a reply completes
-therefore leaves no later than the fifth cycle after the reply's transfer.
-At most 16 requests are outstanding.
+again. With ``triangle_ready`` high the port's skid register stays empty
+and a beat leaves every cycle. A reply transferred at edge R is in the port
+register in the next cycle, its first completed beat is in the beat register
+after edge R+1 and in the port register after edge R+2, and the third beat
+of the twelve leaves at edge R+5. Every triangle of a cube that a reply
+completes therefore leaves no later than the fifth cycle after the reply's
+transfer. At most 16 requests are outstanding. The ``LOOKUPS`` counter
+counts one cycle after the transfer.
 
-The triangle output puts parked triangles first into the slots of lanes
-that have nothing to send. It has a port register and a skid register, so
-``triangle_ready`` reaches only those two and the counter's input register.
-The ``TRIANGLES`` and ``LOOKUPS`` counters count one cycle after the
-transfer.
+Triangle output
+~~~~~~~~~~~~~~~
+
+Each emit lane sends its triangles into a queue of two in the triangle
+output. The lane's ready is a register, high while the queue will hold at
+most one triangle, so a lane still sends one triangle a cycle, and no logic
+of the triangle output reaches the lanes in the same cycle. Beats are formed
+from the queues and the waiting buffer's beat register only.
+
+Parked triangles go first into the slots of lanes whose queues are empty,
+then into the other slots, whose triangles wait. The order of the slots
+depends only on which queues hold triangles, so it is registered with them.
+The port has a port register and a skid register, so ``triangle_ready``
+reaches only those two and a register of its own, from which the transfer is
+counted. The ``TRIANGLES`` counter therefore counts two cycles after the
+transfer. Its upper half takes an increment prepared a cycle ahead, since
+the lower half overflows at most once in 16,384 cycles.
 
 Memories
 --------

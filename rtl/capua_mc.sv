@@ -556,9 +556,9 @@ module capua_mc #(
   logic [1:0][3:0][11:0]              head_far;
   logic [1:0][2:0][6:0]               head_near;
   logic [1:0][31:0]                   base_copy;
-  logic [1:0][14:0]                   base_high_next;
+  logic [1:0][2:0][14:0]              base_high_near;
   logic [4:0]                         seq_budget;
-  logic [2:0]                         request_room;
+  logic                               request_freed;
   logic [1:0]                         queue_busy;
 
   cube_compactor u_cube_compactor (
@@ -584,7 +584,7 @@ module capua_mc #(
     .cube_room       (cube_room),
     .block_base      (block_base),
     .seq_budget      (seq_budget),
-    .request_room    (request_room),
+    .request_freed   (request_freed),
     .head_taken      (head_taken),
     .head_parity     (head_parity),
     .head_x          (head_x),
@@ -600,7 +600,7 @@ module capua_mc #(
     .head_on_face    (head_on_face),
     .head_vertex     (head_vertex),
     .base_copy       (base_copy),
-    .base_high_next  (base_high_next),
+    .base_high_near  (base_high_near),
     .head_far        (head_far),
     .head_near       (head_near),
     .queue_busy      (queue_busy)
@@ -654,7 +654,7 @@ module capua_mc #(
       .head_parity     (head_parity),
       .head_vertex     (head_vertex),
       .base_copy       (base_copy),
-      .base_high_next  (base_high_next),
+      .base_high_near  (base_high_near),
       .head_far        (head_far),
       .head_near       (head_near),
       .walk_seq        (walk_seq),
@@ -798,7 +798,7 @@ module capua_mc #(
     .head_y           (head_y),
     .head_z           (head_z),
     .seq_budget       (seq_budget),
-    .request_room     (request_room),
+    .request_freed    (request_freed),
     .walk_seq         (walk_seq),
     .walk_known       (walk_known),
     .walk_value       (walk_value),

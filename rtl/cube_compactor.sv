@@ -29,7 +29,7 @@ module cube_compactor #(
 
   // FACE-EDGE WALK
   input  logic [4:0]            seq_budget,      // request numbers free for new face edges
-  input  logic [2:0]            request_room,    // cubes the request queue can take
+  input  logic                  request_freed,   // a cube left the request queue last cycle
   output logic [1:0]            head_taken,
   output logic [1:0]            head_parity,
   output logic [1:0][5:0]       head_x,
@@ -46,9 +46,9 @@ module cube_compactor #(
   output logic [1:0][3:0]       head_fresh,      // new face edges
   output logic [1:0][2:0]       head_on_face,    // x, y and z are 1
   output logic [1:0][16:0]      head_vertex,     // count of edges before the voxel
-  output logic [1:0][31:0]      base_copy,       // block bases by parity, and their upper bits plus one
-  output logic [1:0][14:0]      base_high_next,
-  output logic [1:0][3:0][11:0] head_far,        // index minus the voxel's first index
+  output logic [1:0][31:0]      base_copy,       // block bases by parity
+  output logic [1:0][2:0][14:0] base_high_near,  // their upper bits minus one, plus one and plus two
+  output logic [1:0][3:0][11:0] head_far,        // low bits of the older owners' indices
   output logic [1:0][2:0][6:0]  head_near,
 
   output logic [1:0]            queue_busy       // by parity
@@ -59,6 +59,7 @@ module cube_compactor #(
   localparam int RW    = (ROWS > 1) ? $clog2(ROWS) : 1;
   localparam int LANES = 4;
   localparam int LOAD  = 3;                      // cubes an emit lane can hold
+  localparam int REQUESTS = 4;                   // cubes the lookup unit's request queue holds
 
   // CLOCK GATE
   logic          unit_clk;
@@ -222,16 +223,10 @@ module cube_compactor #(
     end
   end
 
-  // The distance back from the voxel's own first index fits the field, so
-  // the difference of the low bits is the index minus that first index.
   always_comb begin
     for (int h = 0; h < 2; h++) begin
-      for (int k = 0; k < 4; k++) begin
-        head_far[h][k] = head[h].far_bits[k] - head[h].vertex[11:0];
-      end
-      for (int k = 0; k < 3; k++) begin
-        head_near[h][k] = head[h].near_bits[k] - head[h].vertex[6:0];
-      end
+      head_far[h]  = head[h].far_bits;
+      head_near[h] = head[h].near_bits;
     end
   end
 
@@ -242,7 +237,9 @@ module cube_compactor #(
   always_ff @(posedge clk) begin
     base_copy <= block_base;
     for (int p = 0; p < 2; p++) begin
-      base_high_next[p] <= block_base[p][31:17] + 15'd1;
+      base_high_near[p][0] <= block_base[p][31:17] - 15'd1;
+      base_high_near[p][1] <= block_base[p][31:17] + 15'd1;
+      base_high_near[p][2] <= block_base[p][31:17] + 15'd2;
     end
   end
 
@@ -257,31 +254,36 @@ module cube_compactor #(
   logic [1:0] heads;
   logic [4:0] asked_first;
   logic [4:0] asked_both;
+  logic [5:0] budget_first;       // new edges of the walk in progress and the first head
+  logic [5:0] budget_both;
   logic       first_fits;
   logic       both_fit;
   logic [1:0] queue_cubes;
+  logic [1:0] given_cubes;
   logic [4:0] walking_asked;      // new edges of the heads given last cycle
-  logic [1:0] walking_cubes;
-  logic [4:0] budget_left;
-  logic [2:0] room_left;
+  logic [2:0] request_room;       // places of the request queue not yet promised
 
-  assign asked_first = head_face[0] ? 5'(head_fresh[0]) : 5'd0;
-  assign asked_both  = asked_first + (head_face[1] ? 5'(head_fresh[1]) : 5'd0);
-  assign queue_cubes = 2'(head_face[0] && head_fresh[0] != '0) + 2'(head_face[1] && head_fresh[1] != '0);
-  assign budget_left = seq_budget - walking_asked;
-  assign room_left   = request_room - 3'(walking_cubes);
-  assign first_fits  = (asked_first <= budget_left) & (room_left != '0 || asked_first == '0);
-  assign both_fit    = first_fits & (asked_both <= budget_left) & (3'(queue_cubes) <= room_left);
+  assign asked_first  = head_face[0] ? 5'(head_fresh[0]) : 5'd0;
+  assign asked_both   = asked_first + (head_face[1] ? 5'(head_fresh[1]) : 5'd0);
+  assign budget_first = 6'(asked_first) + 6'(walking_asked);
+  assign budget_both  = 6'(asked_both) + 6'(walking_asked);
+  assign queue_cubes  = 2'(head_face[0] && head_fresh[0] != '0) + 2'(head_face[1] && head_fresh[1] != '0);
+  assign first_fits   = (budget_first <= 6'(seq_budget)) & (request_room != '0 || asked_first == '0);
+  assign both_fit     = first_fits & (budget_both <= 6'(seq_budget)) & (3'(queue_cubes) <= request_room);
+  assign given_cubes  = (given == 2'd0) ? 2'd0
+                      : 2'(head_face[0] && head_fresh[0] != '0) + ((given == 2'd2) ? 2'(head_face[1] && head_fresh[1] != '0) : 2'd0);
 
   // On the free-running clock, so that an idle spell never leaves old figures.
+  // The request queue's places are counted here from the cubes given and
+  // the pops that the lookup unit reports, so the decision reads no register
+  // of the other unit but the budget.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       walking_asked <= '0;
-      walking_cubes <= '0;
+      request_room  <= 3'(REQUESTS);
     end else begin
       walking_asked <= (given == 2'd0) ? 5'd0 : (given == 2'd1) ? asked_first : asked_both;
-      walking_cubes <= (given == 2'd0) ? 2'd0
-                     : 2'(head_face[0] && head_fresh[0] != '0) + ((given == 2'd2) ? 2'(head_face[1] && head_fresh[1] != '0) : 2'd0);
+      request_room  <= request_room - 3'(given_cubes) + 3'(request_freed);
     end
   end
 
@@ -316,11 +318,22 @@ module cube_compactor #(
     end
   end
 
+  // Whether one or two heads go depends only on how many lanes have room,
+  // and the ranking picks the lanes.
+  logic [2:0] open_lanes;
+
+  always_comb begin
+    open_lanes = '0;
+    for (int l = 0; l < LANES; l++) begin
+      open_lanes = open_lanes + 3'(lane_load[l] != 2'(LOAD));
+    end
+  end
+
   always_comb begin
     logic first_given;
     logic second_given;
-    first_given  = (heads != 2'd0) & (first_lane != '0);
-    second_given = (heads == 2'd2) & (second_lane != '0);
+    first_given  = (heads != 2'd0) & ~table_busy & (open_lanes != 3'd0);
+    second_given = (heads == 2'd2) & ~table_busy & (open_lanes > 3'd1);
     given        = first_given ? (second_given ? 2'd2 : 2'd1) : 2'd0;
     take         = ({LANES{first_given}} & first_lane) | ({LANES{second_given}} & second_lane);
     take_second  = {LANES{second_given}} & second_lane;
@@ -389,6 +402,8 @@ module cube_compactor #(
     (PW+1)'(head_ready[0]) + (PW+1)'(head_ready[1]) <= used && (head_ready[0] || !head_ready[1]));
   heads_match_queue : assert property (@(posedge clk) disable iff (!rst_n)
     (!head_ready[0] || head_matches[0]) && (!head_ready[1] || head_matches[1]));
+  request_room_kept : assert property (@(posedge clk) disable iff (!rst_n)
+    request_room <= 3'(REQUESTS));
   no_overflow : assert property (@(posedge clk) disable iff (!rst_n)
     used_next <= (PW+1)'(DEPTH));
   count_matches_valid : assert property (@(posedge clk) disable iff (!rst_n)

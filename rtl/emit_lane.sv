@@ -12,11 +12,11 @@ module emit_lane (
   input  logic [1:0][2:0]       head_on_face,    // x, y and z are 1
   input  logic [1:0]            head_parity,
   input  logic [1:0][16:0]      head_vertex,
-  input  logic [1:0][31:0]      base_copy,       // block bases by parity, and their upper bits plus one
-  input  logic [1:0][14:0]      base_high_next,
-  input  logic [1:0][3:0][11:0] head_far,
+  input  logic [1:0][31:0]      base_copy,       // block bases by parity
+  input  logic [1:0][2:0][14:0] base_high_near,  // their upper bits minus one, plus one and plus two
+  input  logic [1:0][3:0][11:0] head_far,       // low bits of the older owners' indices
   input  logic [1:0][2:0][6:0]  head_near,
-  input  logic [1:0][8:0][3:0]  walk_seq,        // face edges 0, 1, 2, 4, 5, 6, 8, 9, 10, a cycle after take
+  input  logic [1:0][8:0][3:0]  walk_seq,        // face edges 0, 1, 2, 4, 5, 6, 8, 9, 10, two cycles after take
   input  logic [1:0][1:0]       walk_known,      // edge 0 or edge 8 comes with its reply
   input  logic [1:0][1:0][31:0] walk_value,
   input  logic [1:0][5:0]       walk_order,
@@ -74,7 +74,7 @@ module emit_lane (
   logic       walk_fill;    // its walk is written into the slot
 
   assign lane_enable = take | walk_pending | walk_fill | (load != 2'd0) | (read_stage != '0) | s1_valid | s2_valid
-                     | table_wr_valid | table_en;
+                     | spare_valid | table_wr_valid | table_en;
 
   clock_gate gate (
     .clk         (clk),
@@ -128,8 +128,6 @@ module emit_lane (
     logic [2:0]      on_face;
     logic            parity;
     logic [16:0]     vertex;
-    logic [3:0][7:0] far_high;
-    logic [2:0][2:0] near_high;
   } taken_record;
 
   typedef struct packed {
@@ -137,6 +135,8 @@ module emit_lane (
     logic [1:0]       known;
     logic [1:0][31:0] value;
     logic [5:0]       order;
+    logic [15:0]      read;                    // request numbers read and asked by the cube
+    logic [15:0]      asked;
   } walked_record;
 
   taken_record  [SLOTS-1:0]    slot_taken;
@@ -159,18 +159,18 @@ module emit_lane (
 
   assign landing = read_stage[2];
 
-  // The walk of a taken face cube comes a cycle later and is registered at
-  // the lane, because it crosses the die from the lookup unit. Its request
-  // numbers, cached replies and order are written into the slot in the next
-  // cycle, still before the entry lands.
+  // The walk of a taken cube is done in the cycle after the take and
+  // registered in the lookup unit. Its request numbers, cached replies and
+  // order are written into the slot in the cycle after that, still before
+  // the entry lands.
   logic [1:0]       walk_slot;
   logic             walk_second;
   logic [1:0]       fill_slot;
+  logic             fill_second;
   logic [8:0][3:0]  fill_seq;
   logic [1:0]       fill_known;
   logic [1:0][31:0] fill_value;
   logic [5:0]       fill_order;
-  logic             fill_clk;
 
   always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -187,21 +187,163 @@ module emit_lane (
       walk_slot   <= write_slot;
       walk_second <= take_second;
     end
+    if (walk_pending) begin
+      fill_slot   <= walk_slot;
+      fill_second <= walk_second;
+    end
   end
 
-  clock_gate fill_gate (
-    .clk         (clk),
-    .enable      (walk_pending),
-    .test_enable (test_enable),
-    .gated_clk   (fill_clk)
-  );
+  assign fill_seq   = walk_seq[fill_second];
+  assign fill_known = walk_known[fill_second];
+  assign fill_value = walk_value[fill_second];
+  assign fill_order = walk_order[fill_second];
 
-  always_ff @(posedge fill_clk) begin
-    fill_slot  <= walk_slot;
-    fill_seq   <= walk_seq[walk_second];
-    fill_known <= walk_known[walk_second];
-    fill_value <= walk_value[walk_second];
-    fill_order <= walk_order[walk_second];
+  // GLOBAL INDEX OF THE VOXEL'S FIRST EDGE
+  // Found in the cycle after the take, from registers that hold the cube
+  // just taken, and kept in its slot. The base of a parity never changes
+  // while a lane holds a cube of it. A 17-bit add on the low bits selects
+  // the upper base bits or their registered neighbours, and bits 31:13 plus
+  // and minus one are kept as well, so that stage 2 adds an offset on the
+  // low 13 bits only.
+  logic                   taken_parity;
+  logic [7:0]             taken_code;
+  logic                   taken_face;
+  logic [2:0]             taken_flags;     // x, y and z are 1
+  logic [16:0]            taken_vertex;
+  logic [3:0][11:0]       taken_far;
+  logic [2:0][6:0]        taken_near;
+  logic [3:0][11:0]       far_offset;
+  logic [2:0][6:0]        near_offset;
+  logic [SLOTS-1:0][3:0][7:0] slot_far_high;
+  logic [SLOTS-1:0][2:0][2:0] slot_near_high;
+  logic [31:0]            cube_global;
+  logic [18:0]            cube_up;
+  logic [18:0]            cube_down;
+  logic [SLOTS-1:0][31:0] slot_global;
+  logic [SLOTS-1:0][18:0] slot_up;
+  logic [SLOTS-1:0][18:0] slot_down;
+
+  always_ff @(posedge lane_clk) begin
+    if (take) begin
+      taken_parity <= head_parity[take_second];
+      taken_code   <= head_code[take_second];
+      taken_face   <= head_face[take_second];
+      taken_flags  <= head_on_face[take_second];
+      taken_vertex <= head_vertex[take_second];
+      taken_far    <= head_far[take_second];
+      taken_near   <= head_near[take_second];
+    end
+  end
+
+  // The distance back from the voxel's own first index fits the field, so
+  // the difference of the low bits is the index minus that first index.
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      far_offset[k] = taken_far[k] - taken_vertex[11:0];
+    end
+    for (int k = 0; k < 3; k++) begin
+      near_offset[k] = taken_near[k] - taken_vertex[6:0];
+    end
+  end
+
+  always_comb begin
+    logic [17:0] vertex_low;
+    logic [14:0] high;
+    logic [14:0] high_up;
+    logic [14:0] high_down;
+    logic [3:0]  middle;
+    vertex_low  = {1'b0, base_copy[taken_parity][16:0]} + {1'b0, taken_vertex};
+    high        = vertex_low[17] ? base_high_near[taken_parity][1] : base_copy[taken_parity][31:17];
+    high_up     = vertex_low[17] ? base_high_near[taken_parity][2] : base_high_near[taken_parity][1];
+    high_down   = vertex_low[17] ? base_copy[taken_parity][31:17] : base_high_near[taken_parity][0];
+    middle      = vertex_low[16:13];
+    cube_global = {high, vertex_low[16:0]};
+    cube_up     = (middle == 4'hF) ? {high_up, 4'h0} : {high, middle + 4'd1};
+    cube_down   = (middle == 4'h0) ? {high_down, 4'hF} : {high, middle - 4'd1};
+  end
+
+  for (genvar s = 0; s < SLOTS; s++) begin : slot_indices
+    logic index_clk;
+
+    clock_gate index_gate (
+      .clk         (clk),
+      .enable      (walk_pending && walk_slot == 2'(s)),
+      .test_enable (test_enable),
+      .gated_clk   (index_clk)
+    );
+
+    always_ff @(posedge index_clk) begin
+      slot_global[s] <= cube_global;
+      slot_up[s]     <= cube_up;
+      slot_down[s]   <= cube_down;
+      for (int k = 0; k < 4; k++) begin
+        slot_far_high[s][k] <= far_offset[k][11:4];
+      end
+      for (int k = 0; k < 3; k++) begin
+        slot_near_high[s][k] <= near_offset[k][6:4];
+      end
+    end
+  end
+
+  // REQUEST NUMBERS OF THE CUBE
+  // The numbers that a face cube reads and asks for are found as its walk is
+  // written, from the numbers as they will stand in the slot, so that the
+  // head stage only selects them. The cube's own fields come from copies
+  // made a cycle before, rather than from its slot.
+  logic [7:0]       fill_code;
+  logic             fill_face;
+  logic [2:0]       fill_on_face;
+  logic [3:0][3:0]  fill_far_low;
+  logic [2:0][3:0]  fill_near_low;
+
+  always_ff @(posedge lane_clk) begin
+    if (walk_pending) begin
+      fill_code    <= taken_code;
+      fill_face    <= taken_face;
+      fill_on_face <= taken_flags;
+      for (int k = 0; k < 4; k++) begin
+        fill_far_low[k] <= far_offset[k][3:0];
+      end
+      for (int k = 0; k < 3; k++) begin
+        fill_near_low[k] <= near_offset[k][3:0];
+      end
+    end
+  end
+
+  logic [8:0]       fill_field;
+  logic [15:0]      fill_read;
+  logic [15:0]      fill_asked;
+
+  always_comb begin
+    logic [2:0]       flags;
+    logic [7:0]       corners;
+    logic [3:0][11:0] far_seq;
+    logic [2:0][6:0]  near_seq;
+    logic [1:0][3:0]  side_seq;
+    flags      = fill_on_face;
+    corners    = fill_code;
+    fill_field = {flags[0], flags[1], flags[0] | flags[1], flags[0], flags[2], flags[0] | flags[2], flags[1],
+                  flags[2], flags[1] | flags[2]} & {9{fill_face}};
+    far_seq[0]  = {8'd0, fill_field[0] ? fill_seq[0] : fill_far_low[0]};
+    far_seq[1]  = {8'd0, fill_field[1] ? fill_seq[1] : fill_far_low[1]};
+    far_seq[2]  = {8'd0, fill_field[3] ? fill_seq[3] : fill_far_low[2]};
+    far_seq[3]  = {8'd0, fill_field[4] ? fill_seq[4] : fill_far_low[3]};
+    near_seq[0] = {3'd0, fill_field[2] ? fill_seq[2] : fill_near_low[0]};
+    near_seq[1] = {3'd0, fill_field[6] ? fill_seq[6] : fill_near_low[1]};
+    near_seq[2] = {3'd0, fill_field[7] ? fill_seq[7] : fill_near_low[2]};
+    side_seq    = {fill_seq[8], fill_seq[5]};
+    fill_read  = '0;
+    fill_asked = '0;
+    for (int e = 0; e < 12; e++) begin
+      if (fill_face && face_edge(4'(e), flags) && crosses(corners, e)) begin
+        if (!shared_edge(4'(e), flags)) begin
+          fill_read[seq_of(4'(e), far_seq, near_seq, side_seq)]  = 1'b1;
+          fill_asked[seq_of(4'(e), far_seq, near_seq, side_seq)] = 1'b1;
+        end else if (known_of(4'(e), flags, fill_known) == 2'b00) begin
+          fill_read[seq_of(4'(e), far_seq, near_seq, side_seq)] = 1'b1;
+        end
+      end
+    end
   end
 
   // Each slot loads through gated clocks of its own at take, walk and
@@ -243,12 +385,6 @@ module emit_lane (
       taken.on_face <= head_on_face[take_second];
       taken.parity  <= head_parity[take_second];
       taken.vertex  <= head_vertex[take_second];
-      for (int k = 0; k < 4; k++) begin
-        taken.far_high[k] <= head_far[take_second][k][11:4];
-      end
-      for (int k = 0; k < 3; k++) begin
-        taken.near_high[k] <= head_near[take_second][k][6:4];
-      end
     end
 
     always_ff @(posedge walk_clk[s]) begin
@@ -256,6 +392,8 @@ module emit_lane (
       walked.known <= fill_known;
       walked.value <= fill_value;
       walked.order <= fill_order;
+      walked.read  <= fill_read;
+      walked.asked <= fill_asked;
     end
 
     always_ff @(posedge land_clk[s]) begin
@@ -268,30 +406,22 @@ module emit_lane (
   end
 
   always_ff @(posedge lane_clk) begin
-    if (take) begin
+    if (walk_pending) begin
       for (int k = 0; k < 4; k++) begin
-        slot_far_low[write_slot][k] <= head_far[take_second][k][3:0];
+        slot_far_low[walk_slot][k] <= far_offset[k][3:0];
       end
       for (int k = 0; k < 3; k++) begin
-        slot_near_low[write_slot][k] <= head_near[take_second][k][3:0];
+        slot_near_low[walk_slot][k] <= near_offset[k][3:0];
       end
     end
     if (walk_fill) begin
-      logic       x1;
-      logic       y1;
-      logic       z1;
-      logic [8:0] face_field;
-      x1 = slot_taken[fill_slot].on_face[0];
-      y1 = slot_taken[fill_slot].on_face[1];
-      z1 = slot_taken[fill_slot].on_face[2];
-      face_field = {x1, y1, x1 | y1, x1, z1, x1 | z1, y1, z1, y1 | z1} & {9{slot_taken[fill_slot].face}};
-      if (face_field[0]) slot_far_low[fill_slot][0]  <= fill_seq[0];
-      if (face_field[1]) slot_far_low[fill_slot][1]  <= fill_seq[1];
-      if (face_field[2]) slot_near_low[fill_slot][0] <= fill_seq[2];
-      if (face_field[3]) slot_far_low[fill_slot][2]  <= fill_seq[3];
-      if (face_field[4]) slot_far_low[fill_slot][3]  <= fill_seq[4];
-      if (face_field[6]) slot_near_low[fill_slot][1] <= fill_seq[6];
-      if (face_field[7]) slot_near_low[fill_slot][2] <= fill_seq[7];
+      if (fill_field[0]) slot_far_low[fill_slot][0]  <= fill_seq[0];
+      if (fill_field[1]) slot_far_low[fill_slot][1]  <= fill_seq[1];
+      if (fill_field[2]) slot_near_low[fill_slot][0] <= fill_seq[2];
+      if (fill_field[3]) slot_far_low[fill_slot][2]  <= fill_seq[3];
+      if (fill_field[4]) slot_far_low[fill_slot][3]  <= fill_seq[4];
+      if (fill_field[6]) slot_near_low[fill_slot][1] <= fill_seq[6];
+      if (fill_field[7]) slot_near_low[fill_slot][2] <= fill_seq[7];
     end
   end
 
@@ -351,23 +481,12 @@ module emit_lane (
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      far[k] = {slot_taken[head_slot].far_high[k], slot_far_low[head_slot][k]};
+      far[k] = {slot_far_high[head_slot][k], slot_far_low[head_slot][k]};
     end
     for (int k = 0; k < 3; k++) begin
-      near[k] = {slot_taken[head_slot].near_high[k], slot_near_low[head_slot][k]};
+      near[k] = {slot_near_high[head_slot][k], slot_near_low[head_slot][k]};
     end
   end
-
-  // GLOBAL INDEX OF THE VOXEL'S FIRST EDGE
-  // A 17-bit add on the low bits selects the upper base bits or their
-  // registered increment.
-  logic        parity;
-  logic [17:0] vertex_low;
-  logic [31:0] cube_global;
-
-  assign parity      = slot_taken[head_slot].parity;
-  assign vertex_low  = {1'b0, base_copy[parity][16:0]} + {1'b0, slot_taken[head_slot].vertex};
-  assign cube_global = {vertex_low[17] ? base_high_next[parity] : base_copy[parity][31:17], vertex_low[16:0]};
 
   always_comb begin
     lane_busy = '0;
@@ -509,26 +628,6 @@ module emit_lane (
     end
   end
 
-  // Request numbers of the cube's face edges, read and asked, taken along
-  // with every step.
-  logic [15:0] cube_read;
-  logic [15:0] cube_asked;
-
-  always_comb begin
-    cube_read  = '0;
-    cube_asked = '0;
-    for (int e = 0; e < 12; e++) begin
-      if (face_cube && face_edge(4'(e), on_face) && crosses(code, e)) begin
-        if (!shared_edge(4'(e), on_face)) begin
-          cube_read[seq_of(4'(e), far, near, side)]  = 1'b1;
-          cube_asked[seq_of(4'(e), far, near, side)] = 1'b1;
-        end else if (known_of(4'(e), on_face, slot_walked[head_slot].known) == 2'b00) begin
-          cube_read[seq_of(4'(e), far, near, side)] = 1'b1;
-        end
-      end
-    end
-  end
-
   // STAGE 1, offsets
   logic             s1_face_cube;
   logic             s1_first;
@@ -540,6 +639,8 @@ module emit_lane (
   logic [2:0][1:0]  s1_vertex_known;
   logic [2:0][12:0] s1_vertex_data;
   logic [31:0]      s1_global;
+  logic [18:0]      s1_global_up;     // bits 31:13 plus one
+  logic [18:0]      s1_global_down;   // bits 31:13 minus one
   logic [1:0][31:0] s1_known_value;
   logic [15:0]      s1_read;
   logic [15:0]      s1_asked;
@@ -571,10 +672,12 @@ module emit_lane (
     s1_vertex_face  <= vertex_face;
     s1_vertex_known <= vertex_known;
     s1_vertex_data  <= vertex_data;
-    s1_global       <= cube_global;
+    s1_global       <= slot_global[head_slot];
+    s1_global_up    <= slot_up[head_slot];
+    s1_global_down  <= slot_down[head_slot];
     s1_known_value  <= slot_walked[head_slot].value;
-    s1_read         <= cube_read;
-    s1_asked        <= cube_asked;
+    s1_read         <= slot_walked[head_slot].read;
+    s1_asked        <= slot_walked[head_slot].asked;
   end
 
   // REPLY TABLE
@@ -604,91 +707,165 @@ module emit_lane (
   // STAGE 2, global indices
   // A face vertex takes its reply from the table, or from the port register
   // in the cycle the reply arrives. One still outstanding keeps its request
-  // number and is resolved among the parked triangles.
-  logic        s2_face_cube;
-  logic        s2_first;
-  logic        s2_last;
-  logic [2:0]  s2_triangle;
-  logic [2:0]  s2_count;
-  logic [5:0]  s2_order;
-  logic [95:0] s2_data;
-  logic [2:0]  s2_waits;
-  logic [15:0] s2_read;
-  logic [15:0] s2_asked;
+  // number and is resolved among the parked triangles. A local vertex adds
+  // its offset to the low bits, as two halves with the upper one ready for
+  // either carry, and picks the upper bits, their increment or their
+  // decrement by the carry and the sign.
+  logic [2:0][31:0] fresh_word;
+  logic [2:0]       fresh_waits;
+  always_comb begin
+    for (int j = 0; j < 3; j++) begin
+      logic [7:0]  lower;
+      logic [6:0]  upper;
+      logic [6:0]  upper_next;
+      logic [13:0] low;
+      logic [3:0]  seq;
+      logic [18:0] high;
+      lower      = {1'b0, s1_global[6:0]} + {1'b0, s1_vertex_data[j][6:0]};
+      upper      = {1'b0, s1_global[12:7]} + {1'b0, s1_vertex_data[j][12:7]};
+      upper_next = {1'b0, s1_global[12:7]} + {1'b0, s1_vertex_data[j][12:7]} + 7'd1;
+      low        = {lower[7] ? upper_next : upper, lower[6:0]};
+      seq  = s1_vertex_data[j][3:0];
+      case ({s1_vertex_data[j][12], low[13]})
+        2'b01:   high = s1_global_up;
+        2'b10:   high = s1_global_down;
+        default: high = s1_global[31:13];
+      endcase
+      fresh_waits[j] = 1'b0;
+      if (!s1_vertex_face[j]) begin
+        fresh_word[j] = {high, low[12:0]};
+      end else if (s1_vertex_known[j][0]) begin
+        fresh_word[j] = s1_known_value[0];
+      end else if (s1_vertex_known[j][1]) begin
+        fresh_word[j] = s1_known_value[1];
+      end else if (reply_valid && reply_seq == seq) begin
+        fresh_word[j] = reply_data;
+      end else if (received[seq]) begin
+        fresh_word[j] = reply_value[seq];
+      end else begin
+        fresh_word[j]  = 32'(seq);
+        fresh_waits[j] = 1'b1;
+      end
+    end
+  end
+
+  // Stage 2 has a spare register behind it, so that stage 1 moves on the
+  // spare's state alone and never waits for the grant or the port's ready
+  // in the same cycle. The spare loads whenever stage 1 moves and counts
+  // only if stage 2 stays. Both catch the replies of their waiting vertices.
+  typedef struct packed {
+    logic        face_cube;
+    logic        first;
+    logic        last;
+    logic [2:0]  triangle;
+    logic [2:0]  count;
+    logic [5:0]  order;
+    logic [15:0] read;
+    logic [15:0] asked;
+  } step_record;
+
+  step_record  s1_step;
+  step_record  s2_step;
+  step_record  spare_step;
+  logic        spare_valid;
   logic [3:0]  s2_base;
   logic        s2_accepted;
+  logic        s2_load;       // stage 2 takes the spare or stage 1
+  logic [2:0]  s2_waits;
+  logic [95:0] s2_data;
 
-  assign s1_move = s1_valid & (~s2_valid | s2_move);
+  assign s1_step = '{face_cube: s1_face_cube, first: s1_first, last: s1_last, triangle: s1_triangle,
+                     count: s1_count, order: s1_order, read: s1_read, asked: s1_asked};
+  assign s1_move = s1_valid & ~spare_valid;
+  assign s2_load = (~s2_valid | s2_move) & (spare_valid | s1_move);
 
   always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
-      s2_valid <= 1'b0;
-    end else if (~s2_valid | s2_move) begin
-      s2_valid <= s1_move;
+      s2_valid    <= 1'b0;
+      spare_valid <= 1'b0;
+    end else begin
+      if (~s2_valid | s2_move) begin
+        s2_valid <= spare_valid | s1_move;
+      end
+      spare_valid <= s2_valid & ~s2_move & (spare_valid | s1_move);
     end
   end
 
-  // The vertex words also load alone while a held stage catches a reply,
-  // since a reply is seen in the port register for one cycle only.
-  logic       s2_clk;
-  logic [2:0] s2_catch;
-  logic [2:0] s2_vertex_clk;
-
-  always_comb begin
-    for (int j = 0; j < 3; j++) begin
-      s2_catch[j] = s2_waits[j] & reply_valid & (reply_seq == s2_data[32*j +: 4]);
-    end
-  end
+  logic s2_clk;
+  logic spare_clk;
 
   clock_gate s2_gate (
     .clk         (clk),
-    .enable      (s1_move),
+    .enable      (s2_load),
     .test_enable (test_enable),
     .gated_clk   (s2_clk)
   );
 
+  clock_gate spare_gate (
+    .clk         (clk),
+    .enable      (s1_move),
+    .test_enable (test_enable),
+    .gated_clk   (spare_clk)
+  );
+
   always_ff @(posedge s2_clk) begin
-    s2_face_cube <= s1_face_cube;
-    s2_first     <= s1_first;
-    s2_last      <= s1_last;
-    s2_triangle  <= s1_triangle;
-    s2_count     <= s1_count;
-    s2_order     <= s1_order;
-    s2_read      <= s1_read;
-    s2_asked     <= s1_asked;
+    s2_step <= spare_valid ? spare_step : s1_step;
+  end
+
+  always_ff @(posedge spare_clk) begin
+    spare_step <= s1_step;
   end
 
   for (genvar j = 0; j < 3; j++) begin : vertex_words
-    logic [3:0]  seq;
+    logic        word_clk;
     logic [31:0] word;
     logic        waits;
+    logic        catch;
+    logic        spare_word_clk;
+    logic [31:0] spare_word;
+    logic        spare_waits;
+    logic        spare_catch;
 
-    assign seq = s1_vertex_data[j][3:0];
+    assign catch       = waits & reply_valid & (reply_seq == word[3:0]);
+    assign spare_catch = spare_waits & reply_valid & (reply_seq == spare_word[3:0]);
 
     clock_gate vertex_gate (
       .clk         (clk),
-      .enable      (s1_move | s2_catch[j]),
+      .enable      (s2_load | catch),
       .test_enable (test_enable),
-      .gated_clk   (s2_vertex_clk[j])
+      .gated_clk   (word_clk)
     );
 
-    always_ff @(posedge s2_vertex_clk[j]) begin
-      waits <= 1'b0;
-      if (!s1_move) begin
-        word <= reply_data;
-      end else if (!s1_vertex_face[j]) begin
-        word <= s1_global + {{19{s1_vertex_data[j][12]}}, s1_vertex_data[j]};
-      end else if (s1_vertex_known[j][0]) begin
-        word <= s1_known_value[0];
-      end else if (s1_vertex_known[j][1]) begin
-        word <= s1_known_value[1];
-      end else if (reply_valid && reply_seq == seq) begin
-        word <= reply_data;
-      end else if (received[seq]) begin
-        word <= reply_value[seq];
+    clock_gate spare_vertex_gate (
+      .clk         (clk),
+      .enable      (s1_move | spare_catch),
+      .test_enable (test_enable),
+      .gated_clk   (spare_word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      if (!s2_load) begin
+        word  <= reply_data;
+        waits <= 1'b0;
+      end else if (!spare_valid) begin
+        word  <= fresh_word[j];
+        waits <= fresh_waits[j];
+      end else if (spare_catch) begin
+        word  <= reply_data;
+        waits <= 1'b0;
       end else begin
-        word  <= 32'(seq);
-        waits <= 1'b1;
+        word  <= spare_word;
+        waits <= spare_waits;
+      end
+    end
+
+    always_ff @(posedge spare_word_clk) begin
+      if (!s1_move) begin
+        spare_word  <= reply_data;
+        spare_waits <= 1'b0;
+      end else begin
+        spare_word  <= fresh_word[j];
+        spare_waits <= fresh_waits[j];
       end
     end
 
@@ -699,27 +876,27 @@ module emit_lane (
   // PARKING
   // The first step of a face cube waits for its turn and its slots, and the
   // later steps fill the slots that follow.
-  assign s2_accepted = s2_first ? park_grant : 1'b1;
-  assign s2_move     = s2_valid & (s2_face_cube ? s2_accepted : tri_ready);
+  assign s2_accepted = s2_step.first ? park_grant : 1'b1;
+  assign s2_move     = s2_valid & (s2_step.face_cube ? s2_accepted : tri_ready);
 
   always_ff @(posedge lane_clk) begin
-    if (s2_valid && s2_face_cube && s2_first && park_grant) begin
+    if (s2_valid && s2_step.face_cube && s2_step.first && park_grant) begin
       s2_base <= park_grant_base;
     end
   end
 
   // OUTPUTS
-  assign tri_valid     = s2_valid & ~s2_face_cube;
+  assign tri_valid     = s2_valid & ~s2_step.face_cube;
   assign tri_data      = s2_data;
-  assign park_valid    = s2_valid & s2_face_cube;
-  assign park_first    = s2_first;
-  assign park_last     = s2_last;
-  assign park_order    = s2_order;
-  assign park_count    = s2_count;
-  assign park_triangle = s2_triangle;
+  assign park_valid    = s2_valid & s2_step.face_cube;
+  assign park_first    = s2_step.first;
+  assign park_last     = s2_step.last;
+  assign park_order    = s2_step.order;
+  assign park_count    = s2_step.count;
+  assign park_triangle = s2_step.triangle;
   assign park_base     = s2_base;
-  assign park_read     = s2_read;
-  assign park_asked    = s2_asked;
+  assign park_read     = s2_step.read;
+  assign park_asked    = s2_step.asked;
 
   always_comb begin
     for (int j = 0; j < 3; j++) begin
@@ -736,6 +913,8 @@ module emit_lane (
     !(walk_fill && landing && fill_slot == land_slot));
   landing_for_a_slot : assert property (@(posedge clk) disable iff (!rst_n)
     !landing || !slot_landed[land_slot]);
+  spare_behind_stage : assert property (@(posedge clk) disable iff (!rst_n)
+    !spare_valid || s2_valid);
 
   for (genvar p = 0; p < 2; p++) begin : parity_check
     base_stable_while_used : assert property (@(posedge clk) disable iff (!rst_n)

@@ -24,8 +24,8 @@ module lookup_unit (
   input  logic [1:0][5:0]       head_y,
   input  logic [1:0][5:0]       head_z,
   output logic [4:0]            seq_budget,
-  output logic [2:0]            request_room,
-  output logic [1:0][8:0][3:0]  walk_seq,          // face edges 0, 1, 2, 4, 5, 6, 8, 9, 10, by head taken last cycle
+  output logic                  request_freed,     // a cube left the request queue
+  output logic [1:0][8:0][3:0]  walk_seq,          // face edges 0, 1, 2, 4, 5, 6, 8, 9, 10, by head taken two cycles ago
   output logic [1:0][1:0]       walk_known,        // edge 0 or edge 8 comes with its reply
   output logic [1:0][1:0][31:0] walk_value,
   output logic [1:0][5:0]       walk_order,        // face cubes numbered in cube order
@@ -140,6 +140,10 @@ module lookup_unit (
   logic [1:0][11:0][3:0] edge_seq;
   logic [1:0][1:0]       cache_read;   // edge 0 or 8 waits on a row or column reply
   logic [1:0]            new_slice;
+  logic [1:0][8:0][3:0]  found_seq;
+  logic [1:0][1:0]       found_known;
+  logic [1:0][1:0][31:0] found_value;
+  logic [1:0][5:0]       found_order;
 
   always_comb begin
     logic [3:0]        next;
@@ -200,16 +204,17 @@ module lookup_unit (
         z_view = walk_cube_z[h];
       end
 
-      asked_count[h] = '0;
+      // Each edge counts the asked edges below it on its own, rather than
+      // along a chain, because the number feeds the second head's walk.
       for (int e = 0; e < 12; e++) begin
-        edge_seq[h][e] = next + 4'(asked_count[h]);
-        asked_count[h] = asked_count[h] + 5'(asked[h][e]);
+        edge_seq[h][e] = next + 4'($countones(asked[h] & ((12'd1 << e) - 12'd1)));
       end
+      asked_count[h] = 5'($countones(asked[h]));
 
-      walk_known[h][0] = ~row_view_pending[row];
-      walk_value[h][0] = row_view[row];
-      walk_known[h][1] = ~column_view_pending;
-      walk_value[h][1] = column_view;
+      found_known[h][0] = ~row_view_pending[row];
+      found_value[h][0] = row_view[row];
+      found_known[h][1] = ~column_view_pending;
+      found_value[h][1] = column_view;
       cache_read[h][0] = shared[h][0] & row_view_pending[row];
       cache_read[h][1] = shared[h][8] & x1 & column_view_pending;
       if (shared[h][0]) edge_seq[h][0] = row_view[row][3:0];
@@ -245,11 +250,31 @@ module lookup_unit (
       end
       next = next + (walk_face[h] ? walk_fresh[h] : 4'd0);
 
-      walk_seq[h] = {edge_seq[h][10], edge_seq[h][9], edge_seq[h][8], edge_seq[h][6], edge_seq[h][5],
+      found_seq[h] = {edge_seq[h][10], edge_seq[h][9], edge_seq[h][8], edge_seq[h][6], edge_seq[h][5],
                      edge_seq[h][4], edge_seq[h][2], edge_seq[h][1], edge_seq[h][0]};
     end
-    walk_order[0] = next_order;
-    walk_order[1] = next_order + 6'(walk_valid[0] & walk_face[0]);
+    found_order[0] = next_order;
+    found_order[1] = next_order + 6'(walk_valid[0] & walk_face[0]);
+  end
+
+  // The walk's results reach the emit lanes from registers, a cycle before
+  // the lanes write them into their slots.
+  for (genvar h = 0; h < 2; h++) begin : walk_results
+    logic result_clk;
+
+    clock_gate result_gate (
+      .clk         (clk),
+      .enable      (walk_valid[h]),
+      .test_enable (test_enable),
+      .gated_clk   (result_clk)
+    );
+
+    always_ff @(posedge result_clk) begin
+      walk_seq[h]   <= found_seq[h];
+      walk_known[h] <= found_known[h];
+      walk_value[h] <= found_value[h];
+      walk_order[h] <= found_order[h];
+    end
   end
 
   // HELD NUMBERS AFTER EACH HEAD
@@ -412,6 +437,7 @@ module lookup_unit (
   logic [REQUEST_DEPTH-1:0][17:0] request_position;   // z, y, x
   logic [REQUEST_DEPTH-1:0]       request_parity;
   logic [REQUEST_DEPTH-1:0][11:0] request_edges;
+  logic [REQUEST_DEPTH-1:0][3:0]  request_left;       // edges still to be sent
   logic [2:0]                     request_used;
   logic                           request_pop;
   logic                           request_load;
@@ -425,8 +451,8 @@ module lookup_unit (
   assign pushes       = 2'(walked[0] & asking[0]) + 2'(walked[1] & asking[1]);
   assign request_load = (request_used != '0) & ~skid_valid;
 
-  // Lowest edge of the head cube, found by a prefix OR rather than a
-  // priority chain, since the pop decision follows it in the same cycle.
+  // Lowest edge of the head cube, found by a prefix OR. The cube leaves
+  // with its last edge, which its count of edges left tells.
   logic [11:0] edges_below;     // a lower edge is still to be sent
   logic [11:0] lowest_edge;
 
@@ -442,15 +468,15 @@ module lookup_unit (
     end
   end
 
-  assign request_pop = request_load & ((request_edges[0] & edges_below) == '0);
+  assign request_pop = request_load & (request_left[0] == 4'd1);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      request_used <= '0;
-      request_room <= 3'(REQUEST_DEPTH);
+      request_used  <= '0;
+      request_freed <= 1'b0;
     end else begin
-      request_used <= request_used + 3'(pushes) - 3'(request_pop);
-      request_room <= 3'(REQUEST_DEPTH) - (request_used + 3'(pushes));
+      request_used  <= request_used + 3'(pushes) - 3'(request_pop);
+      request_freed <= request_pop;
     end
   end
 
@@ -458,19 +484,23 @@ module lookup_unit (
     logic [REQUEST_DEPTH-1:0][17:0] position;
     logic [REQUEST_DEPTH-1:0]       parity;
     logic [REQUEST_DEPTH-1:0][11:0] edges;
+    logic [REQUEST_DEPTH-1:0][3:0]  left;
     logic [2:0]                     tail;
     position = request_position;
     parity   = request_parity;
     edges    = request_edges;
+    left     = request_left;
     tail     = request_used;
     if (request_load) begin
       edges[0] = edges[0] & edges_below;
+      left[0]  = left[0] - 4'd1;
     end
     if (request_pop) begin
       for (int i = 0; i < REQUEST_DEPTH - 1; i++) begin
         position[i] = position[i+1];
         parity[i]   = parity[i+1];
         edges[i]    = edges[i+1];
+        left[i]     = left[i+1];
       end
       tail = tail - 3'd1;
     end
@@ -479,12 +509,14 @@ module lookup_unit (
         position[tail[1:0]] = {walk_cube_z[h], walk_y[h], walk_x[h]};
         parity[tail[1:0]]   = walk_parity[h];
         edges[tail[1:0]]    = asked[h];
+        left[tail[1:0]]     = 4'(walk_fresh[h]);
         tail = tail + 3'd1;
       end
     end
     request_position <= position;
     request_parity   <= parity;
     request_edges    <= edges;
+    request_left     <= left;
   end
 
   // REQUEST PORT
@@ -558,33 +590,33 @@ module lookup_unit (
   end
 
   // REPLY PORT
-  // The port register feeds the row cache, the table, the lanes and the
-  // parked triangles.
-  logic [3:0] next_reply;       // number of the next reply
-  logic       reply_taken;
-
-  assign reply_taken = lookup_rsp_valid & lookup_rsp_ready;
+  // The port's valid and data go straight into registers, and a copy of the
+  // ready register marks the cycles in which a transfer could happen. The
+  // reply number counts the replies that have passed the port register.
+  logic        reply_seen;
+  logic        ready_shown;     // lookup_rsp_ready, as the port saw it
+  logic [31:0] reply_word;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      reply_valid <= 1'b0;
-      next_reply  <= '0;
+      reply_seen  <= 1'b0;
+      ready_shown <= 1'b0;
+      reply_seq   <= '0;
       unanswered  <= '0;
     end else begin
-      reply_valid <= reply_taken;
-      if (reply_taken) begin
-        next_reply <= next_reply + 4'd1;
-      end
-      unanswered <= unanswered + 5'(request_counted) - 5'(reply_taken);
+      reply_seen  <= lookup_rsp_valid;
+      ready_shown <= lookup_rsp_ready;
+      reply_seq   <= reply_seq + 4'(reply_valid);
+      unanswered  <= unanswered + 5'(request_counted) - 5'(reply_valid);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (reply_taken) begin
-      reply_data <= lookup_rsp_data;
-      reply_seq  <= next_reply;
-    end
+    reply_word <= lookup_rsp_data;
   end
+
+  assign reply_valid = reply_seen & ready_shown;
+  assign reply_data  = reply_word;
 
   // NUMBER STATE
   // A walked cube holds one count on every outstanding number it reads, and
@@ -751,9 +783,13 @@ module lookup_unit (
   // It falls only when the number is asked again, so that case is masked as
   // it is registered.
   logic [15:0] answer_ok;
+  logic [3:0]  next_reply;      // number of the next reply at the port
   logic [3:0]  second_reply;
+  logic [1:0]  in_flight;       // replies taken, or perhaps taken, but not yet counted
 
+  assign next_reply   = reply_seq + 4'(reply_valid);
   assign second_reply = next_reply + 4'd1;
+  assign in_flight    = 2'(reply_valid) + 2'(lookup_rsp_ready);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -761,7 +797,7 @@ module lookup_unit (
       lookup_rsp_ready <= 1'b0;
     end else begin
       answer_ok        <= asker_ready & reply_ok & ~fresh_now;
-      lookup_rsp_ready <= (unanswered > 5'(lookup_rsp_ready))
+      lookup_rsp_ready <= (unanswered > 5'(in_flight))
                         & answer_ok[next_reply]
                         & (~lookup_rsp_ready | answer_ok[second_reply]);
     end
@@ -787,7 +823,7 @@ module lookup_unit (
   outstanding_limit : assert property (@(posedge clk) disable iff (!rst_n)
     unanswered <= 5'd16);
   reply_has_request : assert property (@(posedge clk) disable iff (!rst_n)
-    !reply_taken || unanswered != 5'd0);
+    !reply_valid || unanswered > 5'($past(request_counted)));
   for (genvar h = 0; h < 2; h++) begin : walk_check
     fresh_matches_walk : assert property (@(posedge clk) disable iff (!rst_n)
       !walked[h] || asked_count[h] == 5'(walk_fresh[h]));
@@ -796,6 +832,8 @@ module lookup_unit (
     seqs_taken <= seq_budget);
   request_queue_kept : assert property (@(posedge clk) disable iff (!rst_n)
     request_used <= 3'(REQUEST_DEPTH));
+  edges_left_counted : assert property (@(posedge clk) disable iff (!rst_n)
+    request_used == '0 || 5'(request_left[0]) == 5'($countones(request_edges[0])));
   skid_behind_port : assert property (@(posedge clk) disable iff (!rst_n)
     !skid_valid || lookup_req_valid);
   request_held : assert property (@(posedge clk) disable iff (!rst_n)

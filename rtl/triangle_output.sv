@@ -25,9 +25,24 @@ module triangle_output (
   output logic [31:0]      triangles_sent
 );
 
+  // LANE QUEUES
+  // Each lane sends into a queue of two triangles here, and the lane's ready
+  // is a register that is high while the queue holds at most one. Beats are
+  // formed from the queues alone, so no lane register reaches the port
+  // registers in the same cycle, and a lane still sends one triangle a cycle.
+  logic [3:0][1:0]  queued;         // triangles in each queue
+  logic [3:0][95:0] lane_data;      // the queue's oldest triangle
+  logic [3:0][95:0] lane_next;
+  logic [3:0]       arriving;
+  logic [3:0]       lane_has;       // the queue is not empty
+  logic [3:0][1:0]  slot_rank;      // parked triangle that the slot would take
+
+  assign arriving = tri_valid & tri_ready;
+
   // BEAT
   // Parked triangles go first to the slots of lanes that have nothing to
-  // send, then to the others, whose lanes wait.
+  // send, then to the others, whose triangles wait. The order depends only
+  // on which queues hold triangles, so it is registered with them.
   logic            accepting;
   logic [3:0]      parked_run;      // more than k parked triangles wait
   logic [3:0]      parked_slot;
@@ -48,33 +63,79 @@ module triangle_output (
   end
 
   always_comb begin
-    logic [2:0] rank;
-    rank = '0;
-    for (int s = 0; s < 4; s++) begin
-      parked_source[s] = rank[1:0] + wait_rotate;
-      parked_slot[s]   = 1'b0;
-      if (!tri_valid[s]) begin
-        parked_slot[s] = parked_run[rank[1:0]];
-        rank           = rank + 3'd1;
-      end
-    end
-    for (int s = 0; s < 4; s++) begin
-      if (tri_valid[s]) begin
-        parked_source[s] = rank[1:0] + wait_rotate;
-        parked_slot[s]   = parked_run[rank[1:0]];
-        rank             = rank + 3'd1;
-      end
+    for (int k = 0; k < 4; k++) begin
+      parked_slot[k]   = parked_run[slot_rank[k]];
+      parked_source[k] = slot_rank[k] + wait_rotate;
     end
   end
 
-  assign tri_ready = {4{accepting}} & ~parked_slot;
-  assign lane_sent = tri_valid & ~parked_slot;
+  assign lane_sent = {4{accepting}} & lane_has & ~parked_slot;
   assign offer     = accepting & ((|parked_slot) | (|lane_sent));
   assign beat_keep = parked_slot | lane_sent;
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      beat_data[96*s +: 96] = parked_slot[s] ? wait_data[96*parked_source[s] +: 96] : tri_data[s];
+      beat_data[96*s +: 96] = parked_slot[s] ? wait_data[96*parked_source[s] +: 96] : lane_data[s];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queued    <= '0;
+      tri_ready <= '1;
+      lane_has  <= '0;
+      slot_rank <= {2'd3, 2'd2, 2'd1, 2'd0};
+    end else begin
+      logic [3:0] has;
+      logic [1:0] rank;
+      for (int l = 0; l < 4; l++) begin
+        logic [1:0] count;
+        count        = queued[l] + 2'(arriving[l]) - 2'(lane_sent[l]);
+        queued[l]    <= count;
+        tri_ready[l] <= (count < 2'd2);
+        has[l]       = (count != 2'd0);
+      end
+      lane_has <= has;
+      rank = '0;
+      for (int k = 0; k < 4; k++) begin
+        if (!has[k]) begin
+          slot_rank[k] <= rank;
+          rank = rank + 2'd1;
+        end
+      end
+      for (int k = 0; k < 4; k++) begin
+        if (has[k]) begin
+          slot_rank[k] <= rank;
+          rank = rank + 2'd1;
+        end
+      end
+    end
+  end
+
+  for (genvar l = 0; l < 4; l++) begin : queues
+    logic first_clk;
+    logic second_clk;
+
+    clock_gate first_gate (
+      .clk         (clk),
+      .enable      (lane_sent[l] | (queued[l] == 2'd0)),
+      .test_enable (test_enable),
+      .gated_clk   (first_clk)
+    );
+
+    clock_gate second_gate (
+      .clk         (clk),
+      .enable      (arriving[l]),
+      .test_enable (test_enable),
+      .gated_clk   (second_clk)
+    );
+
+    always_ff @(posedge first_clk) begin
+      lane_data[l] <= (queued[l] == 2'd2) ? lane_next[l] : tri_data[l];
+    end
+
+    always_ff @(posedge second_clk) begin
+      lane_next[l] <= tri_data[l];
     end
   end
 
@@ -105,17 +166,31 @@ module triangle_output (
   end
 
   // TRIANGLE COUNT
-  // A transfer is counted a cycle later, so that the port's ready reaches
-  // no adder.
-  logic [2:0] sent_count;
+  // The port's ready goes to a register of its own, and the transfer is
+  // counted from there, so the counter lags the port by two cycles. The
+  // upper half takes an increment prepared a cycle ahead, which is always
+  // ready because the lower half overflows at most once in 16,384 cycles.
+  logic        ready_seen;
+  logic [3:0]  keep_seen;
+  logic [2:0]  sent_count;
+  logic [16:0] low_sum;
+  logic [15:0] high_next;
+
+  assign low_sum = {1'b0, triangles_sent[15:0]} + 17'(sent_count);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      ready_seen     <= 1'b0;
+      keep_seen      <= '0;
       sent_count     <= '0;
       triangles_sent <= '0;
+      high_next      <= 16'd1;
     end else begin
-      sent_count     <= (triangle_valid & triangle_ready) ? 3'($countones(triangle_keep)) : 3'd0;
-      triangles_sent <= triangles_sent + 32'(sent_count);
+      ready_seen     <= triangle_ready;
+      keep_seen      <= triangle_valid ? triangle_keep : 4'd0;
+      sent_count     <= ready_seen ? 3'($countones(keep_seen)) : 3'd0;
+      triangles_sent <= {low_sum[16] ? high_next : triangles_sent[31:16], low_sum[15:0]};
+      high_next      <= triangles_sent[31:16] + 16'd1;
     end
   end
 
@@ -146,6 +221,13 @@ module triangle_output (
   // CHECKS
   keep_never_empty : assert property (@(posedge clk) disable iff (!rst_n)
     !triangle_valid || triangle_keep != 4'd0);
+  high_half_ready : assert property (@(posedge clk) disable iff (!rst_n)
+    !low_sum[16] || high_next == triangles_sent[31:16] + 16'd1);
+  queue_kept : assert property (@(posedge clk) disable iff (!rst_n)
+    (arriving & ~tri_ready) == '0 && queued[0] != 2'd3 && queued[1] != 2'd3 && queued[2] != 2'd3
+    && queued[3] != 2'd3);
+  queue_flags_kept : assert property (@(posedge clk) disable iff (!rst_n)
+    lane_has == {queued[3] != 2'd0, queued[2] != 2'd0, queued[1] != 2'd0, queued[0] != 2'd0});
   skid_behind_port : assert property (@(posedge clk) disable iff (!rst_n)
     !skid_valid || triangle_valid);
   logic [3:0] keep_in_order;

@@ -134,27 +134,58 @@ module waiting_buffer #(
     end
   end
 
-  // The lane is chosen without waiting for admission. A cube not admitted
-  // can point past the tail onto a slot in use, so the admitted cubes come
-  // first, and only a write with its grant loads the slot.
+  // The steps are registered here and written into their slots a cycle
+  // later, so that admission does not reach the slots in the same cycle.
+  // Only steps that write are kept, so every kept step has a slot of its
+  // own, and a reply in either cycle reaches its vertices.
+  logic [3:0]            stored;
+  logic [3:0][SW-1:0]    stored_target;
+  logic [3:0][2:0][32:0] stored_vertex;
+  logic [3:0][2:0][32:0] landing;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stored <= '0;
+    end else begin
+      stored <= writing;
+    end
+  end
+
+  for (genvar l = 0; l < 4; l++) begin : step_registers
+    logic step_clk;
+
+    clock_gate step_gate (
+      .clk         (clk),
+      .enable      (writing[l]),
+      .test_enable (test_enable),
+      .gated_clk   (step_clk)
+    );
+
+    always_ff @(posedge step_clk) begin
+      stored_target[l] <= target[l];
+      stored_vertex[l] <= arriving[l];
+    end
+  end
+
   logic [SLOTS-1:0]       hit;
   logic [SLOTS-1:0][1:0]  hit_lane;
 
   always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      for (int j = 0; j < 3; j++) begin
+        landing[l][j] = stored_vertex[l][j];
+        if (stored_vertex[l][j][32] && reply_valid && stored_vertex[l][j][3:0] == reply_seq) begin
+          landing[l][j] = {1'b0, reply_data};
+        end
+      end
+    end
     for (int i = 0; i < SLOTS; i++) begin
       hit[i]      = 1'b0;
       hit_lane[i] = '0;
       for (int l = 0; l < 4; l++) begin
-        if (writing[l] && target[l] == SW'(i)) begin
-          hit[i] = 1'b1;
-        end
-        if (first_step[l] && target[l] == SW'(i)) begin
-          hit_lane[i] = 2'(l);
-        end
-      end
-      for (int l = 0; l < 4; l++) begin
-        if (later_step[l] && target[l] == SW'(i)) begin
-          hit_lane[i] = 2'(l);
+        if (stored[l] && stored_target[l] == SW'(i)) begin
+          hit[i]      = 1'b1;
+          hit_lane[i] = hit_lane[i] | 2'(l);
         end
       end
     end
@@ -178,7 +209,7 @@ module waiting_buffer #(
       );
 
       always_ff @(posedge word_clk) begin
-        word <= hit[i] ? arriving[hit_lane[i]][j] : {1'b0, reply_data};
+        word <= hit[i] ? landing[hit_lane[i]][j] : {1'b0, reply_data};
       end
 
       assign vertex[i][j] = word;
@@ -186,62 +217,131 @@ module waiting_buffer #(
   end
 
   // HEAD
-  // A beat takes the complete triangles in a row from the head, up to four.
-  // They go out by slot number modulo four, so each output picks from four
-  // slots only, and the triangle at the head is the one at wait_rotate.
+  // The next beat of parked triangles is formed a cycle ahead and held in
+  // registers, so that the triangle output reads no logic of this unit. It
+  // takes the complete triangles in a row from the head, or from behind the
+  // beat on offer, up to four, and counts a vertex that the reply in the
+  // port register answers as already caught, so the reply path keeps its
+  // length. A beat on offer stays until the triangle output takes it, so
+  // the output's ready only enables the register. The triangles go out by
+  // slot number modulo four, so each output picks from four slots only, and
+  // the triangle at the head is the one at wait_rotate.
   logic [SLOTS-1:0] complete;
   logic [3:0]       ready_run;
+  logic [3:0]       beat_keep;
+  logic [383:0]     beat_data;
+  logic [2:0]       offered;        // triangles in the beat register
   logic [2:0]       sent_count;
+  logic [SW:0]      start;          // the head, behind the beat on offer
+
+  assign sent_count = (wait_valid & wait_ready) ? offered : 3'd0;
 
   always_comb begin
     logic run;
     for (int i = 0; i < SLOTS; i++) begin
-      complete[i] = written[i] & ~vertex[i][0][32] & ~vertex[i][1][32] & ~vertex[i][2][32];
+      complete[i] = written[i];
+      for (int j = 0; j < 3; j++) begin
+        complete[i] = complete[i] & (~vertex[i][j][32] | (reply_valid & (vertex[i][j][3:0] == reply_seq)));
+      end
     end
     run = 1'b1;
     for (int s = 0; s < 4; s++) begin
       logic [SW-1:0] position;
-      position     = head[SW-1:0] + SW'(s);
-      run          = run & complete[position] & ((SW+1)'(s) < tail - head);
+      position     = start[SW-1:0] + SW'(s);
+      run          = run & complete[position] & ((SW+1)'(s) < tail - start);
       ready_run[s] = run;
     end
     for (int b = 0; b < 4; b++) begin
       logic [1:0]    step;
       logic [SW-1:0] position;
-      step         = 2'(b) - head[1:0];
-      position     = head[SW-1:0] + SW'(step);
-      wait_keep[b] = ready_run[step];
+      step         = 2'(b) - start[1:0];
+      position     = start[SW-1:0] + SW'(step);
+      beat_keep[b] = ready_run[step];
       for (int j = 0; j < 3; j++) begin
-        wait_data[96*b + 32*j +: 32] = vertex[position][j][31:0];
+        logic [32:0] word;
+        word = vertex[position][j];
+        beat_data[96*b + 32*j +: 32] = word[32] ? reply_data : word[31:0];
       end
     end
-    wait_rotate = head[1:0];
-    wait_valid  = ready_run[0];
-    sent_count  = (wait_valid & wait_ready) ? 3'($countones(ready_run)) : 3'd0;
+  end
+
+  logic beat_load;
+
+  assign beat_load = wait_ready | ~wait_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wait_valid <= 1'b0;
+      offered    <= '0;
+      start      <= '0;
+    end else if (beat_load) begin
+      wait_valid <= ready_run[0];
+      offered    <= 3'($countones(ready_run));
+      start      <= start + (SW+1)'($countones(ready_run));
+    end
+  end
+
+  logic beat_clk;
+
+  clock_gate beat_gate (
+    .clk         (clk),
+    .enable      (beat_load & ready_run[0]),
+    .test_enable (test_enable),
+    .gated_clk   (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    wait_keep   <= beat_keep;
+    wait_rotate <= start[1:0];
+    wait_data   <= beat_data;
   end
 
   // WRITTEN FRONT
   // Slots from the head up to the first one not yet written. A reply whose
   // asker ends inside it and within the deadline can be taken, because every
-  // triangle ahead of that end then waits only for earlier replies.
-  logic [SW:0] front;
+  // triangle ahead of that end then waits only for earlier replies. The end
+  // of the front is registered for timing. It only moves on, and the head
+  // never passes it, so the registered end is a safe bound.
+  logic [SW:0] front_end;
+  logic [SW:0] front_end_seen;
+
+  // Slots outside the buffer are never marked written, so the first slot
+  // not written at or after the head, found by two priority searches, is
+  // the end. A slot that a kept step writes in this cycle counts as written.
+  // With every slot written the buffer is full and ends at the tail.
+  always_comb begin
+    logic [SLOTS-1:0] open_slots;
+    logic [SLOTS-1:0] open_ahead;
+    logic [SW-1:0]    first;
+    logic [SW-1:0]    ahead;
+    open_slots = ~(written | hit);
+    for (int i = 0; i < SLOTS; i++) begin
+      open_ahead[i] = open_slots[i] & (SW'(i) >= head[SW-1:0]);
+    end
+    first = '0;
+    for (int i = SLOTS - 1; i >= 0; i--) begin
+      if (open_slots[i]) first = SW'(i);
+    end
+    for (int i = SLOTS - 1; i >= 0; i--) begin
+      if (open_ahead[i]) first = SW'(i);
+    end
+    ahead     = first - head[SW-1:0];
+    front_end = (open_slots == '0) ? tail : head + (SW+1)'(ahead);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      front_end_seen <= '0;
+    end else begin
+      front_end_seen <= front_end;
+    end
+  end
 
   always_comb begin
-    logic open;
-    front = tail - head;
-    open  = 1'b1;
-    for (int s = 0; s < SLOTS; s++) begin
-      logic [SW-1:0] position;
-      position = head[SW-1:0] + SW'(s);
-      if (open && ((SW+1)'(s) >= tail - head || !written[position])) begin
-        front = (SW+1)'(s);
-        open  = 1'b0;
-      end
-    end
     for (int s = 0; s < 16; s++) begin
       logic [SW:0] distance;
       distance    = asker_end[s] - head;
-      reply_ok[s] = (distance <= front) & (distance <= (SW+1)'(DEADLINE));
+      reply_ok[s] = (distance <= front_end_seen - head) & (distance <= (SW+1)'(DEADLINE));
     end
   end
 
@@ -266,21 +366,47 @@ module waiting_buffer #(
         if ((SW+1)'(offset) < (SW+1)'(sent_count)) begin
           written[i] <= 1'b0;
         end
-        for (int l = 0; l < 4; l++) begin
-          if (writing[l] && target[l] == SW'(i)) begin
-            written[i] <= 1'b1;
-          end
+        if (hit[i]) begin
+          written[i] <= 1'b1;
         end
       end
     end
   end
 
   // CHECKS
+  logic             clash;          // two kept steps for one slot
+  logic [SLOTS-1:0] in_buffer;
+
+  always_comb begin
+    clash = 1'b0;
+    for (int a = 0; a < 4; a++) begin
+      for (int b = a + 1; b < 4; b++) begin
+        clash = clash | (stored[a] & stored[b] & (stored_target[a] == stored_target[b]));
+      end
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < SLOTS; i++) begin
+      logic [SW-1:0] offset;
+      offset       = SW'(i) - head[SW-1:0];
+      in_buffer[i] = (SW+1)'(offset) < tail - head;
+    end
+  end
+
   two_admissions : assert property (@(posedge clk) disable iff (!rst_n)
     $countones(park_grant) <= 2);
   room_kept : assert property (@(posedge clk) disable iff (!rst_n)
     room == (SW+1)'(SLOTS) - (tail - head) && order_after == next_order + 6'd1);
   inside_fifo : assert property (@(posedge clk) disable iff (!rst_n)
     tail - head <= (SW+1)'(SLOTS));
+  one_step_a_slot : assert property (@(posedge clk) disable iff (!rst_n)
+    !clash);
+  outside_not_written : assert property (@(posedge clk) disable iff (!rst_n)
+    (written & ~in_buffer) == '0);
+  start_behind_beat : assert property (@(posedge clk) disable iff (!rst_n)
+    start == head + (wait_valid ? (SW+1)'(offered) : '0));
+  front_ahead_of_head : assert property (@(posedge clk) disable iff (!rst_n)
+    front_end_seen - head <= front_end - head);
 
 endmodule
