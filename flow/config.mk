@@ -39,6 +39,9 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/macro_registers.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/place_repair.tcl
 
 # CLOCK TREE
+# The trunk and the strip spines are placed by hand ahead of the tree builder, which then
+# builds only the leaf trees below the taps.
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/clock_trunk.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
 
