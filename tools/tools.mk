@@ -4,13 +4,11 @@ SYNTHESIZE = $(SYNTH_TOOL) --run-record $(1)/run.json tools/synth.tcl $(1)
 
 # LAYOUT
 LAYOUT_TOOL := $(shell command -v laypnr)
-# -latency_as_skew asks the tree builder to build the ideal latency that the layout
-# constraints put on the macro clock pins. These arguments replace the flow's, so the
-# cluster size of 8 (the library's fanout limit) is repeated. The builder takes a buffer
-# distance under about 150 um as that value, so 300 um is asked for, and -max_skew keeps it
-# from spending skew on data paths.
-CTS_ARGS := -sink_clustering_size 8 -distance_between_buffers 300 -root_buf sg13g2_buf_16 \
-	-latency_as_skew -max_skew 0.5
+# The trunk script (flow/clock_trunk.tcl) appends -clk_nets with its tap nets, so that the
+# tree builder builds only the leaf trees. These arguments replace the flow's, so the
+# cluster size of 8 (the library's fanout limit) is repeated, and -max_skew 0 keeps the
+# builder balancing each leaf tree; the branches are balanced after it (flow/post_cts.tcl).
+CTS_ARGS := -sink_clustering_size 8 -max_skew 0
 
 # SIMULATION
 # Each run of the testbench's list passes when its last line is BENCH PASS.
