@@ -1,0 +1,214 @@
+# Timing ECO on the routed database: setup then hold repair against the sign-off parasitics
+# where they are given, with unchanged cells locked, then incremental global routing,
+# detailed routing of the changed nets, antenna repair and fill. Writes 5_route.odb of the
+# eco variant and eco.rpt with the slack before and after and the route checks.
+
+# LIBRARIES
+define_corners {*}$::env(CORNERS)
+foreach corner $::env(CORNERS) {
+  foreach lib $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $lib
+  }
+}
+
+# ROUTED DESIGN
+read_db $::env(ECO_ODB)
+read_sdc [file rootname $::env(ECO_ODB)].sdc
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+
+# SLACK TABLE
+set report [open $::env(REPORTS_DIR)/eco.rpt w]
+puts $report [format "%-7s %-11s %-6s %10s %12s %10s %12s" stage parasitics corner \
+  "setup wns" "setup tns" "hold wns" "hold tns"]
+
+proc report_slack {report stage parasitics} {
+  foreach corner $::env(CORNERS) {
+    set line [format "%-7s %-11s %-6s %10.3f %12.2f %10.3f %12.2f" $stage $parasitics $corner \
+      [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+      [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+    puts $line
+    puts $report $line
+  }
+}
+
+proc extract_wires {spef} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  read_spef $spef
+}
+
+# PARASITICS
+# The router's own extraction is always read, and sign-off's files replace it where the
+# folder has one for every corner. A file of another layout would leave some nets with the
+# wrong wires and no error, so each file must hold exactly as many nets as have wires here.
+define_process_corner -ext_model_index 0 X
+extract_wires $::env(OBJECTS_DIR)/eco_before.spef
+report_slack $report before router
+
+set spef_files {}
+if {[info exists ::env(ECO_SPEF_DIR)] && [glob -nocomplain -directory $::env(ECO_SPEF_DIR) *.spef] ne ""} {
+  set wired 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      incr wired
+    }
+  }
+  foreach corner $::env(CORNERS) {
+    set found [glob -nocomplain -directory $::env(ECO_SPEF_DIR) ${corner}_*.spef]
+    if {[llength $found] != 1} {
+      error "eco: expected one ${corner}_*.spef in $::env(ECO_SPEF_DIR), found [llength $found]"
+    }
+    set nets [exec grep -c {^\*D_NET} [lindex $found 0]]
+    if {$nets != $wired} {
+      error "eco: [lindex $found 0] has $nets nets and the database $wired wired nets, so it belongs to another layout"
+    }
+    dict set spef_files $corner [lindex $found 0]
+  }
+}
+dict for {corner spef} $spef_files {
+  read_spef -corner $corner $spef
+}
+if {[dict size $spef_files] > 0} {
+  report_slack $report before sign-off
+}
+
+# CELL STATE
+# Master, place and connections of every cell, to find what the repair changed.
+proc cell_state {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      lappend pins [[$iterm getMTerm] getName] [$net getName]
+    }
+  }
+  list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $pins
+}
+
+remove_fillers
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [cell_state $inst]
+}
+
+# REPAIR
+# ECO_REPAIR_ARGS keeps the repair from moving cells and copying registers, where the layout
+# tool would otherwise do so.
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
+  {*}$::env(ECO_REPAIR_ARGS) -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$::env(ECO_REPAIR_ARGS) -verbose
+
+# LEGALIZATION
+# Cells of unchanged master are locked, so only new and resized cells take legal sites.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# CHANGED NETS
+# The nets on the pins of new, resized and removed cells, and on pins that were connected anew.
+set touched {}
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set state [cell_state $inst]
+  if {![dict exists $before $name]} {
+    incr added
+    foreach {pin net} [lindex $state 3] {
+      dict set touched $net 1
+    }
+    continue
+  }
+  set old [dict get $before $name]
+  dict unset before $name
+  if {[lrange $old 0 2] ne [lrange $state 0 2]} {
+    incr resized
+    foreach {pin net} [concat [lindex $old 3] [lindex $state 3]] {
+      dict set touched $net 1
+    }
+    continue
+  }
+  set old_pins [lindex $old 3]
+  set new_pins [lindex $state 3]
+  foreach pin [lsort -unique [concat [dict keys $old_pins] [dict keys $new_pins]]] {
+    set old_net [expr {[dict exists $old_pins $pin] ? [dict get $old_pins $pin] : ""}]
+    set new_net [expr {[dict exists $new_pins $pin] ? [dict get $new_pins $pin] : ""}]
+    if {$old_net ne $new_net} {
+      dict set touched $old_net 1
+      dict set touched $new_net 1
+    }
+  }
+}
+set removed [dict size $before]
+dict for {name state} $before {
+  foreach {pin net} [lindex $state 3] {
+    dict set touched $net 1
+  }
+}
+dict unset touched ""
+
+# ROUTING
+# The incremental session takes the wires off the changed nets itself and keeps their global
+# routes. Wires that it leaves on them are destroyed after the session, not before, because
+# a net without wires at that point is routed globally anew and takes longer detours.
+global_route -end_incremental
+set stale 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr stale
+  }
+}
+
+set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
+set route_args [list -output_drc $drc_report -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+detailed_route {*}$route_args
+
+# ANTENNAS
+set rounds 0
+while {[check_antennas] > 0 && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr rounds
+}
+
+# FILL AND SUPPLIES
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# CHECKS
+set routed [expr {[design_is_routed] ? "yes" : "no"}]
+set antennas [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]
+set drc [open $drc_report]
+set violations [llength [lsearch -all [split [read $drc] "\n"] "violation type*"]]
+close $drc
+
+extract_wires $::env(OBJECTS_DIR)/eco_after.spef
+report_slack $report after router
+puts $report ""
+puts $report "cells: $added added, $resized resized, $removed removed"
+puts $report "nets changed: [dict size $touched], wires destroyed after the session: $stale"
+puts $report "routed: $routed"
+puts $report "router violations: $violations"
+puts $report "antenna violations: $antennas"
+close $report
+
+write_db $::env(RESULTS_DIR)/5_route.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
