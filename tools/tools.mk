@@ -10,6 +10,10 @@ LAYOUT_TOOL := $(shell command -v laypnr)
 # builder balancing each leaf tree; the branches are balanced after it (flow/post_cts.tcl).
 CTS_ARGS := -sink_clustering_size 8 -max_skew 0
 
+# The timing ECO's repair keeps cells in place and copies no register, so that only new and
+# resized cells move on the routed database (flow/eco.tcl).
+ECO_REPAIR_ARGS := -skip_cell_moves -skip_placing_again -copy_registers off
+
 # SIMULATION
 # Each run of the testbench's list passes when its last line is BENCH PASS.
 SIM_MODELS = $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
