@@ -146,7 +146,9 @@ early: $(BUILD)/place.done
 signoff-bench:
 	signoff run signoff/capua_mc.toml --only lock,design,bench,coverage,mutants
 
-signoff: $(BUILD)/gds.done
+# The sign-off reads the timing ECO's layout. The ECO repairs against the parasitics of the
+# last sign-off run where there is one, so a second make signoff is a second ECO round.
+signoff: $(BUILD)/eco.done
 	signoff run signoff/capua_mc.toml; status=$$?; $(MAKE) --no-print-directory own-checks && exit $$status
 
 model-test:
@@ -156,17 +158,19 @@ model-test:
 # The project's own checks beside the sign-off command. Each reads the normal build tree.
 .PHONY: scan-shift clock-tree final-floorplan clock-cell-drop check-cases own-checks
 SCAN_CHAINS = $(LAYOUT_DIR)/reports/ihp-sg13g2/capua_mc/base/scan_chains.txt
+# They read the signed-off layout, the timing ECO's, and rebuild nothing.
+SIGNED = $(LAYOUT_DIR)/results/ihp-sg13g2/capua_mc/eco
 SRAM_MODELS = $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
 	$(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	$(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/verilog/$(macro).v)
 
 # SCAN_FAULT=cut or SCAN_FAULT=swap breaks chain 0 in a copy of the netlist.
-scan-shift: $(BUILD)/final.done
-	python3 scripts/scan_shift.py --netlist $(RESULTS)/6_final.v --chains $(SCAN_CHAINS) \
+scan-shift:
+	python3 scripts/scan_shift.py --netlist $(SIGNED)/6_final.v --chains $(SCAN_CHAINS) \
 	  --liberty $(KIT_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib --models $(SRAM_MODELS) \
 	  --work $(BUILD)/scan_shift --threads 4 $(if $(SCAN_FAULT),--fault $(SCAN_FAULT))
 
-CLOCK_ODB = $(if $(wildcard $(BUILD)/final.done),$(RESULTS)/6_final.odb,$(if $(wildcard $(BUILD)/route.done),$(RESULTS)/5_route.odb,$(RESULTS)/4_cts.odb))
+CLOCK_ODB = $(if $(wildcard $(BUILD)/eco.done),$(SIGNED)/6_final.odb,$(if $(wildcard $(BUILD)/final.done),$(RESULTS)/6_final.odb,$(if $(wildcard $(BUILD)/route.done),$(RESULTS)/5_route.odb,$(RESULTS)/4_cts.odb)))
 
 clock-tree: $(BUILD)/cts.done
 	rm -rf $(BUILD)/clock_tree
@@ -178,12 +182,12 @@ clock-tree: $(BUILD)/cts.done
 	done
 	python3 scripts/check_clock_tree.py $(foreach corner,slow typ fast,$(BUILD)/clock_tree/$(corner).csv)
 
-final-floorplan: $(BUILD)/final.done
-	$(FLOORPLAN_CHECK) --def $(RESULTS)/6_final.def
+final-floorplan:
+	$(FLOORPLAN_CHECK) --def $(SIGNED)/6_final.def
 
 # The drop results are those of the last sign-off run, whose power corner is the typical one at 1.20 V.
 clock-cell-drop:
-	python3 scripts/check_clock_drop.py --ir build/signoff/capua_mc/ir --def $(RESULTS)/6_final.def \
+	python3 scripts/check_clock_drop.py --ir build/signoff/capua_mc/ir --def $(SIGNED)/6_final.def \
 	  --lef $(KIT_DIR)/lef/sg13g2_stdcell.lef --supply 1.20
 
 # Each check must reject its committed bad case, for the reason that the case was made for.

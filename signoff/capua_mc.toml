@@ -11,10 +11,11 @@ name = "shift"
 sdc = ["constraints/capua_mc_shift.sdc"]
 
 # LAYOUT
+# The signed-off layout is the timing ECO's (make eco), made on the finished database.
 [files]
 synth = "build/capua_mc/synth/capua_mc.v"
-def = "build/capua_mc/layout/results/ihp-sg13g2/capua_mc/base/6_final.def"
-gds = "build/capua_mc/layout/results/ihp-sg13g2/capua_mc/base/6_final.gds"
+def = "build/capua_mc/layout/results/ihp-sg13g2/capua_mc/eco/6_final.def"
+gds = "build/capua_mc/layout/results/ihp-sg13g2/capua_mc/eco/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
