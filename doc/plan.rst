@@ -512,8 +512,11 @@ Floorplan
 
 The outline is 3,637 x 2,911 um (10.6 mm2, 1.25:1, wider east-west). It was
 fixed from the 4.24 mm2 of placed cells and 2.30 mm2 of macros of the first
-placement, at 62% utilization. Today's RTL places 3.64 mm2 of cells in it
-(56%), and the outline will be fixed again at RTL freeze. The data flow runs
+placement, at 62% utilization. The frozen RTL places 4.06 mm2 of cells in
+it (60.1%, runs/007). At 62% and 1.25:1 that area gives a core of
+3,580.80 x 2,865.24 um (10.26 mm2) and a die of 3,600.00 x 2,887.92 um with
+the same margins, the outline proposed as the goal for the die area; the
+layout has not been refitted to it. The data flow runs
 west to east through five strips.
 
 ================  ==========================================================
@@ -554,11 +557,15 @@ Clock and power
 The clock enters at the southwest corner and must reach column B and the
 case tables in the north of the middle strip, about 5 mm of wire away,
 within 3.0 ns of insertion delay and 0.6 ns of skew over every register and
-macro. The tree builder holds its fanout to 8 (the library's limit), with
-``sg13g2_buf_16`` at the root and 300 um between buffers. It reaches 5.45 ns
-at slow today, because it pads every branch to the depth of the 206 gated
-branches. A hand-built trunk along the south band and up each strip, with
-the clock gates on its taps, is the next step.
+macro. A hand-built trunk (flow/clock_trunk.tcl) runs inverters from ``clk``
+east along the south band, with a spine up each strip at about every 700 um
+and a tap every 380 um up each spine; clock gates and facing macro pairs get
+taps of their own, and trunk wires take double width and spacing. The tree
+builder builds only the leaf trees below the taps, at a fanout of 8 (the
+library's limit). After the tree, each branch is padded up to the latest, and
+the macros' clock pins are put about 0.3 ns early (flow/post_cts.tcl). On the
+frozen RTL this gives 3.41 ns of insertion and 0.67 ns of skew at slow, and
+2.32 and 0.55 ns at typical (runs/007).
 
 The grid has Metal1 followpins in every row, 10 um TopMetal1 (vertical) and
 TopMetal2 (horizontal) straps at a 75.6 um pitch, via stacks from Metal1 to
@@ -626,3 +633,12 @@ Memory BIST runs March C- on all 24 macros through their BIST pins. It is
 started and read through the register port, and the macros are taken from
 the data path while it runs. Streaming during BIST is not allowed, and the
 block holds ``voxel_ready`` low until BIST is done.
+
+RTL freeze
+----------
+
+RTL freeze is declared at commit 443a7f6, after the first full layout and
+sign-off checks of that RTL (runs/007). Later RTL changes need a reason from
+a report, a review or a failing test, and are recorded with it. The open
+setup paths at slow (the lookup unit's reply registers into the emit lanes'
+vertex words) are such a reason, should the layout alone not close them.

@@ -26,6 +26,10 @@ ci     5c24b37, request port      detailed route   -0.99     -284       +0.040  
        registered
 refit  as ci, outline refitted    detailed route   -1.69     -1,500     +0.036    n/a          0         3.63, 152,612
 ci2    c052599, BIST stream fix   detailed route   -1.23     -376       +0.047    n/a          0         3.64, n/a
+007    443a7f6 (freeze), clock    detailed route   -0.88     -30        -0.003    5 edges      0         4.56, 165,950
+       trunk                      (estimate)
+007e   as 007, timing ECO         ECO, sign-off    -1.525    -243.6     +0.044    n/a          0         4.64, n/a
+                                  extraction
 =====  =========================  ===============  ========  =========  ========  ===========  ========  ===========================
 
 The ``ci`` rows are ``make ci`` itself. The run at 5c24b37 took 14.5 minutes
@@ -48,3 +52,7 @@ Records of the runs that decided something:
 - 006-first-extracted-timing.rst: the sign-off timing checks on the
   finished database of c052599 (setup -0.718 ns extracted, hold met), and the
   shift-mode constraint fault that they found.
+- 007-first-full-signoff.rst: the frozen RTL through the whole flow with the
+  hand-built clock trunk and the timing ECO, and the sign-off checks on it
+  (setup -1.525 ns at slow, hold met, insertion 3.41 ns and skew 0.67 ns at
+  slow); the machine's memory limit stopped the full run twice.
