@@ -179,3 +179,19 @@ runs/.
        arrive within that window, and the hand-off gives the latency per
        corner.
      - sign-off ``sdc`` and ``clocks`` checks, integration notes
+
+Layout runs for D9 to D11
+-------------------------
+
+The rows that need a layout were run on the frozen RTL (runs/007):
+
+- D9: the sign-off drop analysis and the clock-cell drop script have no
+  result on this layout yet; the machine's memory limit stopped the full
+  sign-off run before them. The row stays open in signoff/pending.
+- D10: hold is met at slow (+0.176 ns) and fast (+0.044 ns) in both modes on
+  the timing ECO's layout, macro input pins included. The macros' clock pins
+  arrive 0.23 ns before the registers' at slow (0.15 at typical), short of
+  the planned 0.3 ns.
+- D11: at placement the strips' densities are 55.1% west, 51.4% middle and
+  55.4% east (the floorplan check passes); after the tree, the repairs and
+  the timing ECO they are 63.1%, 60.3% and 63.5%.
