@@ -185,9 +185,10 @@ Layout runs for D9 to D11
 
 The rows that need a layout were run on the frozen RTL (runs/007):
 
-- D9: the sign-off drop analysis and the clock-cell drop script have no
-  result on this layout yet; the machine's memory limit stopped the full
-  sign-off run before them. The row stays open in signoff/pending.
+- D9: the sign-off drop analysis passes on both rails (1.40% on VDD and
+  1.42% on VSS at 0.571 W), and the clock-cell drop script fails (1.2% is
+  the limit at that power), in the west third at mid-height. The row stays
+  open in signoff/pending.
 - D10: hold is met at slow (+0.176 ns) and fast (+0.044 ns) in both modes on
   the timing ECO's layout, macro input pins included. The macros' clock pins
   arrive 0.23 ns before the registers' at slow (0.15 at typical), short of

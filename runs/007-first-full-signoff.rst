@@ -95,6 +95,60 @@ Worst slack from the sign-off timing reports (timing/MODE/CORNER)::
     shift  typ     +18.938     +0.135
     shift  fast    +20.611     +0.044
 
+Remaining checks
+----------------
+
+The checks that the memory limit had stopped ran afterwards on the same
+layout, alone and with four jobs (``--only routing,clocks,macros,power,ir,drc,lvs``)::
+
+    PASS  lvs          11 of 11 items passed
+          note: black boxes, not checked inside: the two SRAM macros (the kit's)
+    PASS  macros       11 of 11 items passed
+    PASS  power        4 of 4 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  ir           2 of 2 items passed
+          note: static, with ideal supplies: VDD and VSS at the 6 points of power.sources
+
+The drop analysis read 0.571 W in the power window (the grid was sized for
+0.43 W). ``make clock-cell-drop`` on its results::
+
+    12740 clock buffers and gates (301 gates), limit 1.2% of 1.2 V
+    FAIL  VDD: worst clock cell 1.40% (16.8 mV) at clkbuf_leaf_12_clock_tap_west_2_out
+          (sg13g2_buf_8, 29.717, 1095.75), 2179 over the limit
+    FAIL  VSS: worst clock cell 1.42% (17.1 mV) at clock_pad_1597
+          (sg13g2_buf_4, 378.604, 1848.04), 2284 over the limit
+
+Per-rail IR report
+------------------
+
+Worst static drop in each 300 um tile, from ir/VDD.voltage.csv and
+ir/VSS.voltage.csv of that run (545,807 and 545,783 pins), at the
+workload's power:
+
+====  ===============  ==============  ==============================================
+rail  place (um)       drop            cause
+====  ===============  ==============  ==============================================
+VDD   12, 1096         16.8 mV, 1.40%  west logic at mid-height: the farthest point
+                                       from the six taps, which stand on the north
+                                       and south edges at x 616, 1828 and 3040, west
+                                       of the first tap column
+VDD   311, 1225        16.7 mV, 1.39%  the same band, the voxel lanes and crossing
+                                       compaction
+VDD   393, 1838        16.7 mV, 1.39%  branch padding buffers of the clock's west
+                                       spine, in the same band
+VSS   379, 1849        17.1 mV, 1.42%  the same band, at the clock's west spine
+VSS   904, 1055        17.0 mV, 1.42%  a supply pin of slice store P2 in column A,
+                                       in the same band
+VSS   298, 1108        16.4 mV, 1.37%  west logic at mid-height
+====  ===============  ==============  ==============================================
+
+The least drop, about 8.4 mV, is beside the taps. Every hot spot lies in the
+west third at mid-height, so the drop is set by the distance from the taps
+and by the power of 0.571 W against the 0.43 W that the grid was sized for.
+What would clear the clock cells' 1.2%: taps at mid-height on the west edge
+(for the chip's bumps), or wider TopMetal straps over the west strip and
+column A; neither has been tried.
+
 Findings
 --------
 
@@ -109,3 +163,5 @@ Findings
   4.636 mm2) and the strips' placed density to 63.1%, 60.3% and 63.5%.
 - The electrical misses are the ECO's long repair chains and seven trunk
   taps below which the tree builder built no tree.
+- IR drop passes sign-off on both rails (1.40% and 1.42% at the workload's
+  power); the clock cells' own limit of 1.2% is missed in the west third.
