@@ -108,6 +108,13 @@ layout, alone and with four jobs (``--only routing,clocks,macros,power,ir,drc,lv
     PASS  clocks       16 of 16 items passed
     PASS  ir           2 of 2 items passed
           note: static, with ideal supplies: VDD and VSS at the 6 points of power.sources
+    PASS  routing      6 of 6 items passed
+          note: the router's checker skips some LEF58_ENCLOSURE rules of the LEF
+          note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+    PASS  drc          3 of 3 items passed
+          note: the kit's extra rules were not run (decks.extra_rules is false)
+          note: density was not checked
+    figures: wire_length_um=2.1741e+07 power_mw=571.47
 
 The drop analysis read 0.571 W in the power window (the grid was sized for
 0.43 W). ``make clock-cell-drop`` on its results::
