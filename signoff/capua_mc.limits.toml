@@ -109,3 +109,18 @@ load_ff = 10
 [[goal]]
 figure = "bench_block_cycles"
 max = 4545
+
+# OUTLINE
+# Fixed at RTL freeze (443a7f6): 4.062 mm2 of placed cells and 2.298 mm2 of
+# macros at the specification's 62% utilization give a core of 3,580.8 x
+# 2,865.2 um and, with the margins of the first layout, a die of 3,600.0 x
+# 2,887.9 um. The rectangle is 1.25:1, wider east-west.
+[[goal]]
+figure = "die_area_um2"
+max = 10400000
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.24
+max = 1.26
