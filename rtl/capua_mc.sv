@@ -612,6 +612,7 @@ module capua_mc #(
   logic [1:0][1:0][31:0]              walk_value;
   logic [1:0][5:0]                    walk_order;
 
+  logic [15:0]                        renewed;
   logic [15:0]                        received;
   logic                               reply_valid;
   logic [3:0]                         reply_seq;
@@ -663,10 +664,11 @@ module capua_mc #(
       .walk_order      (walk_order),
       .load            (lane_load[i]),
       .lane_busy       (lane_busy[i]),
-      .received        (received),
-      .reply_valid     (reply_valid),
-      .reply_seq       (reply_seq),
-      .reply_data      (reply_data),
+      .rsp_valid       (lookup_rsp_valid),
+      .rsp_ready       (lookup_rsp_ready),
+      .rsp_data        (lookup_rsp_data),
+      .renewed         (renewed),
+      .reply_reference ({received, reply_valid, reply_seq, reply_data}),
       .table_en        (table_en[i]),
       .table_write     (table_write[i]),
       .table_addr      (table_addr[i]),
@@ -803,6 +805,7 @@ module capua_mc #(
     .walk_known       (walk_known),
     .walk_value       (walk_value),
     .walk_order       (walk_order),
+    .renewed          (renewed),
     .received         (received),
     .reply_valid      (reply_valid),
     .reply_seq        (reply_seq),

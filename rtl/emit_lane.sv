@@ -23,11 +23,12 @@ module emit_lane (
   output logic [1:0]            load,            // cubes held
   output logic [1:0]            lane_busy,       // parities of the cubes held
 
-  // REPLIES
-  input  logic [15:0]           received,
-  input  logic                  reply_valid,
-  input  logic [3:0]            reply_seq,
-  input  logic [31:0]           reply_data,
+  // REPLY PORT
+  input  logic                  rsp_valid,
+  input  logic                  rsp_ready,       // the lookup unit's register
+  input  logic [31:0]           rsp_data,
+  input  logic [15:0]           renewed,         // request numbers asked again, their replies void
+  input  logic [52:0]           reply_reference, // the lookup unit's reply registers, for the check only
 
   // CASE TABLE
   output logic                  table_en,
@@ -680,10 +681,51 @@ module emit_lane (
     s1_asked        <= slot_walked[head_slot].asked;
   end
 
+  // REPLY REGISTERS
+  // The lane keeps its own copy of the lookup unit's reply registers, loaded
+  // from the same port pins and ready register and reset with them, so the
+  // copy holds the same values in every cycle. The wire across the middle
+  // strip then ends at these registers, and the vertex words see only the
+  // lane's own logic behind them.
+  logic        reply_seen;
+  logic        ready_shown;
+  logic [31:0] reply_word;
+  logic [3:0]  reply_seq;
+  logic [15:0] received;
+  logic        reply_valid;
+  logic [31:0] reply_data;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reply_seen  <= 1'b0;
+      ready_shown <= 1'b0;
+      reply_seq   <= '0;
+      received    <= '1;
+    end else begin
+      reply_seen  <= rsp_valid;
+      ready_shown <= rsp_ready;
+      reply_seq   <= reply_seq + 4'(reply_valid);
+      for (int s = 0; s < 16; s++) begin
+        if (renewed[s]) begin
+          received[s] <= 1'b0;
+        end else if (reply_valid && reply_seq == 4'(s)) begin
+          received[s] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    reply_word <= rsp_data;
+  end
+
+  assign reply_valid = reply_seen & ready_shown;
+  assign reply_data  = reply_word;
+
   // REPLY TABLE
-  // Each lane keeps its own copy of the replies by request number, loaded
-  // from the port register, so that stage 2 selects from local registers
-  // rather than from a table across the die.
+  // Each lane keeps its own copy of the replies by request number, so that
+  // stage 2 selects from local registers rather than from a table across
+  // the die.
   logic [15:0][31:0] reply_value;
 
   for (genvar n = 0; n < 16; n++) begin : reply_entries
@@ -915,6 +957,9 @@ module emit_lane (
     !landing || !slot_landed[land_slot]);
   spare_behind_stage : assert property (@(posedge clk) disable iff (!rst_n)
     !spare_valid || s2_valid);
+  reply_copy_equal : assert property (@(posedge clk) disable iff (!rst_n)
+    {received, reply_valid, reply_seq} == reply_reference[52:32]
+    && (!reply_valid || reply_data == reply_reference[31:0]));
 
   for (genvar p = 0; p < 2; p++) begin : parity_check
     base_stable_while_used : assert property (@(posedge clk) disable iff (!rst_n)

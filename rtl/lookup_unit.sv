@@ -30,7 +30,8 @@ module lookup_unit (
   output logic [1:0][1:0][31:0] walk_value,
   output logic [1:0][5:0]       walk_order,        // face cubes numbered in cube order
 
-  // REPLIES FOR THE EMIT LANES
+  // REPLIES FOR THE EMIT LANES, WHICH COPY THE REST
+  output logic [15:0]           renewed,           // request numbers asked again, their replies void
   output logic [15:0]           received,          // request numbers with their reply
   output logic                  reply_valid,
   output logic [3:0]            reply_seq,
@@ -593,6 +594,8 @@ module lookup_unit (
   // The port's valid and data go straight into registers, and a copy of the
   // ready register marks the cycles in which a transfer could happen. The
   // reply number counts the replies that have passed the port register.
+  // Each emit lane keeps its own copy of these registers, loaded from the
+  // same pins, so that no reply path crosses the middle strip after them.
   logic        reply_seen;
   logic        ready_shown;     // lookup_rsp_ready, as the port saw it
   logic [31:0] reply_word;
@@ -720,6 +723,8 @@ module lookup_unit (
       end
     end
   end
+
+  assign renewed = fresh_now;
 
   // The budget counts free numbers in a row from the next one. Numbers freed
   // in this cycle only count from the next, so it never runs ahead.
