@@ -408,14 +408,40 @@ transfer. The reply number counts the replies that have passed the port
 register, so a reply still reaches the lanes and the parked triangles in the
 cycle after its transfer.
 
+Every emit lane keeps its own copy of the reply registers, placed beside the
+lane. The copies load from the same sources as the lookup unit's registers
+and are reset with them, so they hold the same values in every cycle, and
+an assertion in each lane compares them. The lane's vertex words and reply
+table then see only the lane's own logic behind a register, and the wire
+across the middle strip ends at the copies. The lookup unit's registers
+still serve the reply cache, the number budget and the waiting buffer.
+
+==================  ===============================================  ==========
+register            loaded from                                      reset
+==================  ===============================================  ==========
+``reply_seen``      ``lookup_rsp_valid``                             0
+``ready_shown``     the ``lookup_rsp_ready`` register                0
+``reply_word``      ``lookup_rsp_data``                              none
+``reply_seq``       itself, plus one with each reply                 0
+``received``        set by the reply of its number, cleared when     all ones
+                    the walk asks for that number again
+==================  ===============================================  ==========
+
+The reply pins thus drive five registers, the port's and one in each lane,
+and the lookup port's input budget must cover the wire to the farthest
+lane. The
+numbers asked again leave the lookup unit through a decoder of its walk
+registers, ahead of the long wire. Synthesis keeps every register under its
+RTL name, so the copies are not merged.
+
 The walk's results are registered in the lookup unit and written into the
 lanes' slots in the next cycle. An emit lane resolves a face vertex from the
-cache's value, the reply register or its own 16-entry reply table. A
-triangle with a vertex still outstanding is parked in the waiting buffer
-with that request number. The waiting buffer has 16 triangle slots, admitted
-in cube order. The steps that the lanes park are registered in the buffer
-and written into their slots a cycle after admission. A reply is matched by
-request number and resolves the parked triangles in place.
+cache's value, its copy of the reply register or its own 16-entry reply
+table. A triangle with a vertex still outstanding is parked in the waiting
+buffer with that request number. The waiting buffer has 16 triangle slots,
+admitted in cube order. The steps that the lanes park are registered in the
+buffer and written into their slots a cycle after admission. A reply is
+matched by request number and resolves the parked triangles in place.
 
 The next beat of up to four completed triangles from the head is formed a
 cycle ahead and held in a beat register, which the triangle output reads.
@@ -435,12 +461,25 @@ never passes it, so the registered end is a safe bound. The decision is
 registered for each request number and cleared when the number is asked
 again. With ``triangle_ready`` high the port's skid register stays empty
 and a beat leaves every cycle. A reply transferred at edge R is in the port
-register in the next cycle, its first completed beat is in the beat register
-after edge R+1 and in the port register after edge R+2, and the third beat
-of the twelve leaves at edge R+5. Every triangle of a cube that a reply
-completes therefore leaves no later than the fifth cycle after the reply's
-transfer. At most 16 requests are outstanding. The ``LOOKUPS`` counter
+register and in every lane's copy in the next cycle, its first completed
+beat is in the beat register after edge R+1 and in the port register after
+edge R+2, and the third beat of the twelve leaves at edge R+5. Every
+triangle of a cube that a reply completes therefore leaves no later than
+the fifth cycle after the reply's transfer. The lanes' copies add no cycle
+to this count. At most 16 requests are outstanding. The ``LOOKUPS`` counter
 counts one cycle after the transfer.
+
+A waiting vertex that moves in the cycle after edge R still catches its
+reply, because the reply then stands in the port register and in every
+lane's copy at once. A vertex that stays in stage 2 or the spare catches it
+from the lane's copy, one that moves into stage 2 from stage 1 or the spare
+takes it as it moves, and one that the lane parks in that cycle is resolved
+as the buffer registers the step. A step already registered in the buffer
+catches it as it is written into its slot. From edge R+1 on, the lane's
+received flag and reply table hold the reply. A copy loaded from the port
+register instead, a cycle later, would show the reply to the lane after the
+buffer had seen it, so a vertex parked in that later cycle would never be
+resolved.
 
 Triangle output
 ~~~~~~~~~~~~~~~
@@ -639,6 +678,14 @@ RTL freeze
 
 RTL freeze is declared at commit 443a7f6, after the first full layout and
 sign-off checks of that RTL (runs/007). Later RTL changes need a reason from
-a report, a review or a failing test, and are recorded with it. The open
-setup paths at slow (the lookup unit's reply registers into the emit lanes'
-vertex words) are such a reason, should the layout alone not close them.
+a report, a review or a failing test, and are recorded with it.
+
+The first such change copies the lookup unit's reply registers into every
+emit lane (lookup unit and waiting cubes above). The first full sign-off
+(runs/007) missed setup at slow by 1.525 ns on 492 endpoints, every one of
+them from the lookup unit's reply registers across the middle strip and
+through a lane's selection into its vertex words and reply table (worst
+``u_lookup_unit.received[7]`` to
+``g_emit_lane[1].u_emit_lane.vertex_words[0].spare_word[25]``). With the
+copies those paths start at registers beside each lane, and the timing
+count of the 5-cycle rule is unchanged.
