@@ -17,10 +17,11 @@ export CORNERS = slow fast
 export HOLD_SLACK_MARGIN = 0.1
 
 # FLOORPLAN
-# Core of 3,637 x 2,911 um (1.25:1) inside a margin of 20 sites and 3 rows, on the site and
-# row grids. It holds 4.24 mm2 of placed cells and 2.30 mm2 of macros at 62% utilization.
-export CORE_AREA = 9.6 11.34 3646.56 2921.94
-export DIE_AREA = 0 0 3656.16 2933.28
+# Core of 3,580.8 x 2,865.2 um inside a margin of 20 sites and 3 rows, on the site and row
+# grids, and a die of 3,600.0 x 2,887.9 um (1.25:1). It holds the 4.06 mm2 of cells placed
+# at RTL freeze and 2.30 mm2 of macros at 62% utilization.
+export CORE_AREA = 9.6 11.34 3590.40 2876.58
+export DIE_AREA = 0 0 3600.00 2887.92
 export MAKE_TRACKS = $(PROJECT_DIR)/flow/tracks.tcl
 export FASTROUTE_TCL = $(PROJECT_DIR)/flow/fastroute.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_replace.tcl

@@ -1,7 +1,8 @@
 # CORE OUTLINE
 # The flow sources this file inside a procedure, so the values that the procedures below
 # share are made global.
-global block dbu core_x core_y row_height channel_rows column_halo site_width
+global block dbu core_x core_y row_height channel_rows column_halo site_width \
+  strap_width strap_centre strap_period
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -13,9 +14,10 @@ set site_width 0.48
 set row_height 3.78
 
 # STRIPS
-# The two macro columns keep their width. The three logic strips share the rest in the
+# A macro column is 740 um wide, which leaves a 702.8 um macro 37 um to move east until
+# both its edges clear the TopMetal1 straps. The three logic strips share the rest in the
 # proportions of the 2.95 mm outline (380, 820 and 310 um).
-set column_width 720.0
+set column_width 740.0
 set logic_width [expr {$core_width - 2 * $column_width}]
 set west_width [expr {$logic_width * 380.0 / 1510.0}]
 set middle_width [expr {$logic_width * 820.0 / 1510.0}]
@@ -117,19 +119,22 @@ set macro_height [expr {[[[dict get $slice_store P0] getMaster] getHeight] / dou
 set pair_rows 101
 set stack_height [expr {4 * $pair_rows * $row_height + 2 * $macro_height + $channel_rows * $row_height}]
 set first_pin_row [expr {int(round((($core_height - $stack_height) / 2.0 + $macro_height) / $row_height))}]
-set inset [expr {round(($column_width - $macro_width) / 2.0 / $site_width) * $site_width}]
 
-# A macro edge under a TopMetal1 strap of the core grid (10 um wide, centred 13.6 um from the
-# core edge, VDD and VSS alternating every 37.8 um) stacks the macro grid's TopVia1 cuts onto
-# those of the rail stacks beside it, which breaks cut spacing. Such a column is moved east,
-# site by site, until both edges are 1 um clear of every strap.
+# A macro edge under a TopMetal1 strap of the core grid (16 um wide, centred 13.6 um from the
+# core edge, VDD and VSS alternating every 37.8 um, as in flow/pdn.tcl) stacks the macro grid's
+# TopVia1 cuts onto those of the rail stacks beside it, which breaks cut spacing. Such a column
+# is moved east, site by site, until both edges are 1 um clear of every strap.
+set strap_width 16.0
+set strap_centre 13.6
+set strap_period 37.8
 proc clear_of_straps {x width} {
-  global core_x site_width
+  global core_x site_width strap_width strap_centre strap_period
+  set strap_start [expr {$strap_centre - $strap_width / 2.0}]
   while 1 {
     set clear 1
     foreach edge [list $x [expr {$x + $width}]] {
-      set offset [expr {fmod($edge - $core_x - 8.6, 37.8)}]
-      if {$offset < 11.0 || $offset > 36.8} { set clear 0 }
+      set offset [expr {fmod($edge - $core_x - $strap_start, $strap_period)}]
+      if {$offset < $strap_width + 1.0 || $offset > $strap_period - 1.0} { set clear 0 }
     }
     if {$clear} { return $x }
     set x [expr {$x + $site_width}]
@@ -140,7 +145,10 @@ set column_a_pairs {{P0 P1} {P2 P3} {E0a E0b} {E1a E1b} {E2a E2b}}
 set column_b_pairs {{E3a E3b} {E4a E4b} {E5a E5b} {E6a E6b} {E7a E7b}}
 set all_2p [dict merge $slice_store $lane_banks]
 foreach {column pairs} [list $column_a $column_a_pairs $column_b $column_b_pairs] {
-  set x [clear_of_straps [expr {$core_x + round(($column - $core_x + $inset) / $site_width) * $site_width}] $macro_width]
+  set x [clear_of_straps [expr {$core_x + ceil(($column - $core_x) / $site_width) * $site_width}] $macro_width]
+  if {$x + $macro_width > $column + $column_width} {
+    error "floorplan: no place clear of the straps inside the column at $column"
+  }
   set pin_row $first_pin_row
   set placed {}
   foreach pair $pairs {
@@ -155,10 +163,10 @@ foreach {column pairs} [list $column_a $column_a_pairs $column_b $column_b_pairs
 # CASE TABLES
 # Two pairs of 1P macros in the north half of the middle strip, where the emit lanes sit,
 # level at the top with the columns. The band above stays open, so the emit lanes' wires
-# leave the pairs both ways.
+# leave the pairs both ways. The pairs also clear the TopMetal1 straps.
 set table_width [expr {[[[dict get $case_tables C0] getMaster] getWidth] / double($dbu)}]
 set table_height [expr {[[[dict get $case_tables C0] getMaster] getHeight] / double($dbu)}]
-set table_x [expr {$core_x + round(($middle_x - $core_x + ($middle_width - $table_width) / 2.0) / $site_width) * $site_width}]
+set table_x [clear_of_straps [expr {$core_x + round(($middle_x - $core_x + ($middle_width - $table_width) / 2.0) / $site_width) * $site_width}] $table_width]
 set column_top [expr {($first_pin_row + 4 * $pair_rows + $channel_rows) * $row_height + $macro_height}]
 set table_top_row [expr {int(($column_top - $table_height) / $row_height) - $channel_rows}]
 set table_pair_rows 92

@@ -8,12 +8,13 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# Straps of 10 um at a 75.6 um pitch, sized for about 0.43 W fed only from the north and
-# south edges. The stock 2.2 um straps would drop about 4%.
+# Straps of 16 um at a 75.6 um pitch, fed only from the north and south edges. The 10 um
+# straps of the first layout dropped 1.42% at 0.571 W, farthest from the taps at mid-height.
+# The stock 2.2 um straps would drop about 4%.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 10.0 -spacing 27.8 -pitch 75.6 -offset 13.6
-add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -spacing 27.8 -pitch 75.6 -offset 13.6
+add_pdn_stripe -grid core -layer TopMetal1 -width 16.0 -spacing 21.8 -pitch 75.6 -offset 13.6
+add_pdn_stripe -grid core -layer TopMetal2 -width 16.0 -spacing 21.8 -pitch 75.6 -offset 13.6
 # A stack from the rails carries little current, so it is held to four cuts across to
 # leave the Metal2 and Metal4 tracks under the wide straps open.
 add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 4

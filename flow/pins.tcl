@@ -5,7 +5,7 @@ set die_width [expr {[[$block getDieArea] dx] / double($dbu)}]
 set die_height [expr {[[$block getDieArea] dy] / double($dbu)}]
 set core_x [expr {[[$block getCoreArea] xMin] / double($dbu)}]
 set core_width [expr {[[$block getCoreArea] dx] / double($dbu)}]
-set logic_width [expr {$core_width - 2 * 720.0}]
+set logic_width [expr {$core_width - 2 * 740.0}]
 set column_a [expr {$core_x + $logic_width * 380.0 / 1510.0}]
 set east_strip [expr {$core_x + $core_width - $logic_width * 310.0 / 1510.0}]
 
@@ -28,7 +28,7 @@ set_io_pin_constraint -pin_names [get_ports {lookup_*}] -region top:$east_strip-
 
 # REGISTER PORT
 set_io_pin_constraint -pin_names [get_ports {clk_reg rst_reg_n reg_*}] \
-  -region bottom:$column_a-[expr {$column_a + 720.0}]
+  -region bottom:$column_a-[expr {$column_a + 740.0}]
 
 # RESET AND TEST
 set_io_pin_constraint -pin_names [get_ports {rst_n scan_en test_mode scan_in[*] scan_out[*]}] -region bottom:*

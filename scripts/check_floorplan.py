@@ -146,10 +146,10 @@ def check(args):
            f"target 62%, {100 * UTILIZATION[0]:.0f}% to {100 * UTILIZATION[1]:.0f}%)")
 
     # STRIPS
-    logic = core_width - 2 * 720.0
+    logic = core_width - 2 * 740.0
     edges = [core[0], core[0] + logic * 380 / 1510]
-    edges += [edges[1] + 720.0, edges[1] + 720.0 + logic * 820 / 1510]
-    edges += [edges[3] + 720.0, core[2]]
+    edges += [edges[1] + 740.0, edges[1] + 740.0 + logic * 820 / 1510]
+    edges += [edges[3] + 740.0, core[2]]
     strips = ["west logic", "column A", "middle logic", "column B", "east logic"]
 
     # MACROS

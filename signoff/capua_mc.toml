@@ -32,12 +32,12 @@ workload = "test=workload"
 from_ns = "table_loaded_ns"
 to_ns = "stream_end_ns"
 sources.VDD = [
-  ["TopMetal2", 615.76, 62.74], ["TopMetal2", 1828.08, 62.74], ["TopMetal2", 3040.40, 62.74],
-  ["TopMetal2", 615.76, 2859.94], ["TopMetal2", 1828.08, 2859.94], ["TopMetal2", 3040.40, 2859.94],
+  ["TopMetal2", 606.40, 62.74], ["TopMetal2", 1800.00, 62.74], ["TopMetal2", 2993.60, 62.74],
+  ["TopMetal2", 606.40, 2859.94], ["TopMetal2", 1800.00, 2859.94], ["TopMetal2", 2993.60, 2859.94],
 ]
 sources.VSS = [
-  ["TopMetal2", 615.76, 24.94], ["TopMetal2", 1828.08, 24.94], ["TopMetal2", 3040.40, 24.94],
-  ["TopMetal2", 615.76, 2897.74], ["TopMetal2", 1828.08, 2897.74], ["TopMetal2", 3040.40, 2897.74],
+  ["TopMetal2", 606.40, 24.94], ["TopMetal2", 1800.00, 24.94], ["TopMetal2", 2993.60, 24.94],
+  ["TopMetal2", 606.40, 2822.14], ["TopMetal2", 1800.00, 2822.14], ["TopMetal2", 2993.60, 2822.14],
 ]
 
 # STRUCTURE
