@@ -1,8 +1,9 @@
 # The clock trunk of the plan, built ahead of the tree builder: inverters from clk at the
 # southwest corner east along the south band, a spine up each strip at about every 700 um,
-# and a tap every 380 um up each spine that drives the registers of its rows. Clock gates
-# and macro pairs get taps of their own. Trunk wires take double width and spacing and are
-# kept from the repairs; the tree builder then builds only the leaf trees below the taps.
+# and a tap every 380 um up each spine that drives the registers and clock gates of its rows.
+# Clock gates are copied to sit among their registers, and macro pairs get taps of their own.
+# Trunk wires take double width and spacing and are kept from the repairs; the tree builder
+# then builds only the trees below the taps.
 
 # SETTINGS
 set trunk_cell sg13g2_inv_16
@@ -257,7 +258,6 @@ foreach spine_xs $feet {
 # TAPS
 # A tap sits on its spine, and one behind an odd number of inversions is an inverter.
 set taps {}
-set gate_taps {}
 set strip_nodes {}
 foreach spine $spines {
   lassign $spine spine_name strip spine_x groups
@@ -275,7 +275,6 @@ foreach spine $spines {
     }
     set parity [lindex [dict get $nodes $previous] 3]
     lassign [dict get $nodes $previous] node_x node_y
-    dict set gate_taps clock_gate_tap_${spine_name}_$level [list $node_x $node_y $previous $strip $parity]
     foreach y $group_rows {
       set spot [free_spot $spine_x $y $boxes $core_box]
       dict set taps clock_tap_${spine_name}_$row [list {*}$spot $previous $strip $parity]
@@ -300,25 +299,98 @@ foreach channel $channels {
     [lmap pin $channel { lindex $pin 2 }] [lindex [dict get $nodes $node] 3]]
 }
 
-# SINKS TO TAPS
-# Registers go to the nearest tap of their own strip, clock gates to the gate tap of the
-# nearest spine node, which reaches them with fewer levels, and macro clock pins to the tap
-# of their channel.
+# CLOCK GATES AT THEIR REGISTERS
+# Placement pulls a clock gate's registers to their logic, and in the first layouts they
+# spread over a millimetre or more, so the gated trees ended last of all. A gate's loads
+# are grouped by the tap nearest to each, and every group of min_group or more gets a copy
+# of the gate at its centre; smaller groups join the nearest large one. The gates are then
+# leaves of the register taps, like the registers beside them.
 set registers [lsort -unique [lmap cell [all_registers -edge_triggered -cells] { get_property $cell ref_name }]]
-set loads {}
-foreach iterm [$clock_net getITerms] {
-  set master [[$iterm getInst] getMaster]
-  if {[$iterm getIoType] ne "INPUT" || [$master isBlock]} continue
-  lassign [pin_location $iterm] x y
+set min_group 4
+proc nearest_tap {x y taps strips} {
   set strip [strip_of $x $strips]
   set nearest {}
-  dict for {tap data} [expr {[$master getName] in $registers ? $taps : $gate_taps}] {
+  dict for {tap data} $taps {
     lassign $data tap_x tap_y driver tap_strip
     if {$tap_strip ne $strip} continue
     set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
     if {$nearest eq "" || $distance < [lindex $nearest 0]} { set nearest [list $distance $tap] }
   }
-  dict lappend loads [lindex $nearest 1] $iterm
+  lindex $nearest 1
+}
+proc place_at {inst pins} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set master [$inst getMaster]
+  lassign [centre [lmap pin $pins { pin_location $pin }]] x y
+  $inst setLocation [expr {int(($x - [$master getWidth] / 2.0 / $dbu) * $dbu)}] \
+    [expr {int(($y - [$master getHeight] / 2.0 / $dbu) * $dbu)}]
+  $inst setPlacementStatus PLACED
+}
+set gate_copies 0
+foreach iterm [$clock_net getITerms] {
+  set gate [$iterm getInst]
+  set master [$gate getMaster]
+  if {[$iterm getIoType] ne "INPUT" || [$master isBlock] || [$master getName] in $registers} continue
+  set output [lindex [lmap pin [$gate getITerms] { expr {[$pin getIoType] eq "OUTPUT" ? $pin : [continue]} }] 0]
+  set gated [$output getNet]
+  if {$gated eq "NULL"} continue
+  set groups {}
+  foreach load [$gated getITerms] {
+    if {[$load getIoType] ne "INPUT"} continue
+    lassign [pin_location $load] x y
+    dict lappend groups [nearest_tap $x $y $taps $strips] $load
+  }
+  set large [dict filter $groups script {tap pins} { expr {[llength $pins] >= $min_group} }]
+  if {[dict size $large] == 0} {
+    set large [dict create all [concat {*}[dict values $groups]]]
+  }
+  dict for {tap pins} $groups {
+    if {[dict exists $large $tap] || [dict exists $large all]} continue
+    lassign [centre [lmap pin $pins { pin_location $pin }]] x y
+    set nearest {}
+    dict for {other other_pins} $large {
+      lassign [centre [lmap pin $other_pins { pin_location $pin }]] other_x other_y
+      set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+      if {$nearest eq "" || $distance < [lindex $nearest 0]} { set nearest [list $distance $other] }
+    }
+    dict lappend large [lindex $nearest 1] {*}$pins
+  }
+  set first 1
+  foreach pins [lsort -decreasing -command {apply {{a b} { expr {[llength $a] - [llength $b]} }}} [dict values $large]] {
+    if {$first} {
+      place_at $gate $pins
+      set first 0
+      continue
+    }
+    set name clock_gate_copy_[incr gate_copies]
+    set copy [odb::dbInst_create $block $master $name]
+    foreach pin [$gate getITerms] {
+      if {[$pin getSigType] in {POWER GROUND} || [$pin getIoType] ne "INPUT" || [$pin getNet] eq "NULL"} continue
+      [$copy findITerm [[$pin getMTerm] getName]] connect [$pin getNet]
+    }
+    set net [odb::dbNet_create $block ${name}_out]
+    $net setSigType CLOCK
+    [$copy findITerm [[$output getMTerm] getName]] connect $net
+    foreach pin $pins {
+      $pin disconnect
+      $pin connect $net
+    }
+    place_at $copy $pins
+  }
+}
+global_connect
+puts "clock trunk: $gate_copies copies of clock gates at their registers"
+
+# SINKS TO TAPS
+# Registers and clock gates go to the nearest tap of their own strip, and macro clock pins
+# to the tap of their channel. The tree builder balances the gated branches of a tap against
+# its free registers.
+set loads {}
+foreach iterm [$clock_net getITerms] {
+  set master [[$iterm getInst] getMaster]
+  if {[$iterm getIoType] ne "INPUT" || [$master isBlock]} continue
+  lassign [pin_location $iterm] x y
+  dict lappend loads [nearest_tap $x $y $taps $strips] $iterm
 }
 dict for {tap data} $macro_taps {
   dict set loads $tap [lindex $data 3]
@@ -345,7 +417,7 @@ proc add_buffer {name cell x y input} {
 # Only the nodes on the way to a tap in use are built.
 set needed {}
 foreach tap [dict keys $loads] {
-  set node [lindex [dict get [dict merge $taps $gate_taps $macro_taps] $tap] 2]
+  set node [lindex [dict get [dict merge $taps $macro_taps] $tap] 2]
   while {$node ne "" && ![dict exists $needed $node]} {
     dict set needed $node 1
     set node [lindex [dict get $nodes $node] 2]
@@ -372,8 +444,6 @@ set tap_nets {}
 foreach tap [dict keys $loads] {
   if {[dict exists $taps $tap]} {
     lassign [dict get $taps $tap] x y driver strip parity
-  } elseif {[dict exists $gate_taps $tap]} {
-    lassign [dict get $gate_taps $tap] x y driver strip parity
   } else {
     lassign [dict get $macro_taps $tap] x y driver pins parity
   }

@@ -24,11 +24,42 @@ proc repeater {master} {
   expr {$cell ne "" && ([$cell is_buffer] || [$cell is_inverter])}
 }
 
-# The pin ahead of which a branch is padded: the input of its tap, or the clock pin of its
-# clock gate.
-proc branch_of {net} {
+# The pin ahead of which a branch is padded. At the top level that is the input of its tap.
+# Below, it is the clock pin of a clock gate, or for free registers the input of the highest
+# tree buffer with no gate under it. A tap's branch holds the others, so the taps are padded
+# first, counting every register below them.
+proc has_gate {net} {
+  global has_gate_net
+  if {[info exists has_gate_net($net)]} { return $has_gate_net($net) }
+  set found 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    set master [[$iterm getInst] getMaster]
+    if {[regexp {gcp} [$master getName]]} {
+      set found 1
+      break
+    }
+    if {[repeater $master]} {
+      set output [clock_output [$iterm getInst]]
+      if {$output ne "" && [has_gate [$output getNet]]} {
+        set found 1
+        break
+      }
+    }
+  }
+  set has_gate_net($net) $found
+}
+
+proc clock_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} { return $iterm }
+  }
+  return ""
+}
+
+proc branch_of {net level} {
   global branch_of_net
-  if {[info exists branch_of_net($net)]} { return $branch_of_net($net) }
+  if {[info exists branch_of_net($level,$net)]} { return $branch_of_net($level,$net) }
   set branch ""
   set driver [clock_driver $net]
   if {$driver ne ""} {
@@ -38,19 +69,31 @@ proc branch_of {net} {
     }]
     if {[regexp {^clock_(macro_)?tap_} [$inst getName]]} {
       set branch [lindex $input 0]
-    } elseif {![repeater [$inst getMaster]]} {
+    } elseif {![repeater [$inst getMaster]] && $level eq "gate"} {
       set branch [$inst findITerm CLK]
+    } elseif {![repeater [$inst getMaster]]} {
+      set clock_input [$inst findITerm CLK]
+      if {$clock_input ne "NULL" && [$clock_input getNet] ne "NULL"} {
+        set branch [branch_of [$clock_input getNet] $level]
+      }
     } elseif {[llength $input] == 1 && [[lindex $input 0] getNet] ne "NULL"} {
-      set branch [branch_of [[lindex $input 0] getNet]]
+      set above [[lindex $input 0] getNet]
+      set above_driver [clock_driver $above]
+      if {$level eq "gate" && ![has_gate $net] && $above_driver ne ""
+          && [repeater [[$above_driver getInst] getMaster]] && [has_gate $above]} {
+        set branch [lindex $input 0]
+      } else {
+        set branch [branch_of $above $level]
+      }
     }
   }
-  set branch_of_net($net) $branch
+  set branch_of_net($level,$net) $branch
 }
 
-proc latest_by_branch {} {
+proc latest_by_branch {{level gate}} {
   set latest {}
   foreach pin [all_registers -clock clk -clock_pins -edge_triggered] {
-    set branch [branch_of [[sta::sta_to_db_pin $pin] getNet]]
+    set branch [branch_of [[sta::sta_to_db_pin $pin] getNet] $level]
     if {$branch eq "" || $branch eq "NULL"} continue
     set arrival [get_property $pin arrival_max_rise]
     if {![dict exists $latest $branch] || $arrival > [dict get $latest $branch]} {
@@ -139,52 +182,120 @@ proc chain_delay {default} {
   expr {$count ? $total / $count : $default}
 }
 
+# FANOUT SPLIT
+# The tree builder leaves some listed nets with more than eight loads: small taps get no
+# tree, and a wide tap gets more top buffers than the fanout limit of 8. Their loads are cut
+# into groups of at most eight by halving along the longer side, and a buffer at each
+# group's centre drives it. This repeats on the same net while it still has over eight.
+set split_cell sg13g2_buf_8
+set ::split_count 0
+proc net_loads {net} {
+  lmap iterm [$net getITerms] { expr {[$iterm getIoType] eq "INPUT" ? $iterm : [continue]} }
+}
+proc load_groups {loads} {
+  if {[llength $loads] <= 8} { return [list $loads] }
+  set xs [lmap iterm $loads { lindex [pin_location $iterm] 0 }]
+  set ys [lmap iterm $loads { lindex [pin_location $iterm] 1 }]
+  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lsort -real -index 0 [lmap iterm $loads { list [lindex [pin_location $iterm] $index] $iterm }]]
+  set half [expr {[llength $sorted] / 2}]
+  concat [load_groups [lmap item [lrange $sorted 0 $half-1] { lindex $item 1 }]] \
+    [load_groups [lmap item [lrange $sorted $half end] { lindex $item 1 }]]
+}
+proc pin_location {iterm} {
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+proc split_net {net cell} {
+  global split_count
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  set kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  foreach group [load_groups [net_loads $net]] {
+    set inst [odb::dbInst_create $block $master clock_split_[incr split_count]]
+    set output [odb::dbNet_create $block clock_split_${split_count}_out]
+    $output setSigType CLOCK
+    set x 0
+    set y 0
+    foreach iterm $group {
+      lassign [pin_location $iterm] pin_x pin_y
+      incr x $pin_x
+      incr y $pin_y
+      set sink [$iterm getInst]
+      set sink_kept [$sink isDoNotTouch]
+      $sink setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $output
+      $sink setDoNotTouch $sink_kept
+    }
+    foreach pin [$inst getITerms] {
+      if {[$pin getSigType] ne "SIGNAL"} continue
+      $pin connect [expr {[$pin getIoType] eq "INPUT" ? $net : $output}]
+    }
+    $inst setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+    $inst setPlacementStatus PLACED
+  }
+  $net setDoNotTouch $kept
+}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  while {[llength [net_loads $net]] > 8} {
+    split_net $net $split_cell
+  }
+}
+puts "clock balance: $::split_count buffers split clock nets over a fanout of 8"
+detailed_placement
+estimate_parasitics -placement
+
+# REGISTERS APART FROM GATES
+# A leaf net can drive registers beside a clock gate, whose own tree ends later. Such
+# registers move behind a buffer of their own, so that they can be padded apart.
+set ::apart_count 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set gates 0
+  set free {}
+  foreach iterm [net_loads $net] {
+    set master [[$iterm getInst] getMaster]
+    if {[regexp {gcp} [$master getName]]} {
+      incr gates
+    } elseif {![repeater $master] && ![$master isBlock]} {
+      lappend free $iterm
+    }
+  }
+  if {$gates == 0 || [llength $free] == 0} continue
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $split_cell] clock_apart_[incr ::apart_count]]
+  set output [odb::dbNet_create $block clock_apart_${::apart_count}_out]
+  $output setSigType CLOCK
+  set kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  foreach iterm $free {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  foreach pin [$inst getITerms] {
+    if {[$pin getSigType] ne "SIGNAL"} continue
+    $pin connect [expr {[$pin getIoType] eq "INPUT" ? $net : $output}]
+  }
+  $net setDoNotTouch $kept
+  lassign [pin_location [lindex $free 0]] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+puts "clock balance: $::apart_count buffers set registers apart from clock gates"
+detailed_placement
+estimate_parasitics -placement
+
 set macro_branches {}
 foreach pin [all_registers -clock clk -clock_pins -edge_triggered] {
   set iterm [sta::sta_to_db_pin $pin]
   if {[[[$iterm getInst] getMaster] isBlock]} {
-    dict set macro_branches [branch_of [$iterm getNet]] 1
+    dict set macro_branches [branch_of [$iterm getNet] top] 1
   }
 }
-# GATES MOVED UP
-# Where the latest branches are clock gates, their clock pins move from the tree of their
-# gate tap to the tap itself, which saves that tree's levels. This repeats while a gate
-# still ends last.
-set promote_band 0.100
-proc gate_tap_net {net} {
-  while 1 {
-    set driver [clock_driver $net]
-    if {$driver eq ""} { return "" }
-    set inst [$driver getInst]
-    if {[string match clock_gate_tap_* [$inst getName]]} { return $net }
-    if {![repeater [$inst getMaster]]} { return "" }
-    set net [[lindex [lmap pin [$inst getITerms] {
-      expr {[$pin getIoType] eq "INPUT" && [$pin getSigType] eq "SIGNAL" ? $pin : [continue]}
-    }] 0] getNet]
-  }
-}
-set promoted {}
-for {set round 0} {$round < 6} {incr round} {
-  set latest [latest_by_branch]
-  set order [lsort -stride 2 -index 1 -real -decreasing $latest]
-  set limit [expr {[lindex $order 1] - $promote_band}]
-  set moved 0
-  foreach {branch arrival} $order {
-    if {$arrival < $limit} break
-    if {[dict exists $promoted $branch] || [regexp {^clock_} [[$branch getInst] getName]]} continue
-    set net [gate_tap_net [$branch getNet]]
-    if {$net eq "" || $net eq [$branch getNet]} continue
-    $branch disconnect
-    $branch connect $net
-    dict set promoted $branch 1
-    incr moved
-  }
-  if {!$moved} break
-  detailed_placement
-  estimate_parasitics -placement
-}
-puts "clock balance: [dict size $promoted] clock gates moved up to their gate taps"
-
 set latest [latest_by_branch]
 set target [tcl::mathfunc::max {*}[dict values [dict filter $latest script {branch arrival} {
   expr {![dict exists $macro_branches $branch]}
@@ -193,28 +304,32 @@ puts "clock balance: [dict size $latest] branches, latest sink at [format %.3f $
 
 # Each round measures every branch again, since pads also change the loads of the trunk,
 # and adds or removes pads for the rest. The pad delay is that of the chains already made.
+# The taps go first, then the clock gates below them, whose taps no longer change.
 set ::pad_count 0
 set pad_delay 0.120
-for {set round 0} {$round < $pad_rounds} {incr round} {
-  set changed 0
-  dict for {branch arrival} $latest {
-    set goal [expr {[dict exists $macro_branches $branch] ? $target - $macro_lead : $target}]
-    set count [expr {int(round(($goal - $arrival) / $pad_delay - 0.25))}]
-    for {set pad 0} {$pad < $count} {incr pad} {
-      add_pad $branch $pad_cell
-      incr changed
+foreach level {top gate} {
+  for {set round 0} {$round < $pad_rounds} {incr round} {
+    set latest [latest_by_branch $level]
+    set changed 0
+    dict for {branch arrival} $latest {
+      if {$level eq "gate" && [regexp {^clock_(macro_)?tap_} [[$branch getInst] getName]]} continue
+      set goal [expr {[dict exists $macro_branches $branch] ? $target - $macro_lead : $target}]
+      set count [expr {int(round(($goal - $arrival) / $pad_delay - 0.25))}]
+      for {set pad 0} {$pad < $count} {incr pad} {
+        add_pad $branch $pad_cell
+        incr changed
+      }
+      for {set pad 0} {$pad < -$count && [remove_pad $branch]} {incr pad} {
+        incr changed
+      }
     }
-    for {set pad 0} {$pad < -$count && [remove_pad $branch]} {incr pad} {
-      incr changed
-    }
+    puts "clock balance: $level round [expr {$round + 1}] changed $changed pads"
+    if {!$changed} break
+    dict for {branch arrival} $latest { line_up $branch }
+    detailed_placement
+    estimate_parasitics -placement
+    set pad_delay [chain_delay $pad_delay]
   }
-  puts "clock balance: round [expr {$round + 1}] changed $changed pads"
-  if {!$changed} break
-  dict for {branch arrival} $latest { line_up $branch }
-  detailed_placement
-  estimate_parasitics -placement
-  set latest [latest_by_branch]
-  set pad_delay [chain_delay $pad_delay]
 }
 # Repair may size or move no cell of the clock network, or the balance is lost.
 set clock_cells {}
