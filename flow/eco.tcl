@@ -95,9 +95,11 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
+# Slew, capacitance and fanout first, on the sign-off wires, then setup and hold.
 # ECO_REPAIR_ARGS keeps the repair from moving cells and copying registers, where the layout
 # tool would otherwise do so.
 global_route -start_incremental
+repair_design -verbose
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
   {*}$::env(ECO_REPAIR_ARGS) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$::env(ECO_REPAIR_ARGS) -verbose
