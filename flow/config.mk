@@ -16,6 +16,13 @@ export ADDITIONAL_TYP_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(ma
 export CORNERS = slow fast
 export HOLD_SLACK_MARGIN = 0.1
 
+# PARASITICS
+# The flow's scripts read LAYER_PARASITICS_FILE and the project's own scripts SET_RC_TCL. The
+# flow's detailed placement step sources the platform's file regardless, which reaches only
+# that step's own report.
+export SET_RC_TCL = $(PROJECT_DIR)/flow/set_rc.tcl
+export LAYER_PARASITICS_FILE = $(SET_RC_TCL)
+
 # FLOORPLAN
 # Core of 3,637 x 2,911 um (1.25:1) inside a margin of 20 sites and 3 rows, on the site and
 # row grids. It holds 4.24 mm2 of placed cells and 2.30 mm2 of macros at 62% utilization.

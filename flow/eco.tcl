@@ -15,7 +15,7 @@ foreach corner $::env(CORNERS) {
 read_db $::env(ECO_ODB)
 read_sdc [file rootname $::env(ECO_ODB)].sdc
 set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(SET_RC_TCL)
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
@@ -34,10 +34,17 @@ proc report_slack {report stage parasitics} {
   }
 }
 
+# The rules hold one nominal model. Each corner reads a copy with the capacitance unit scaled
+# as in the corner settings, which is how sign-off makes its slow and fast files.
 proc extract_wires {spef} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
-  read_spef $spef
+  foreach corner $::env(CORNERS) {
+    set scaled [file rootname $spef]_$corner.spef
+    exec sed "s/^\\*C_UNIT 1 PF/*C_UNIT [dict get $::corner_scale $corner] PF/" $spef > $scaled
+    read_spef -corner $corner $scaled
+    file delete $scaled
+  }
 }
 
 # PARASITICS

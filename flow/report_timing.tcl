@@ -15,7 +15,7 @@ if {[info exists ::env(CLOCK_TREE_BUILT)]} {
 }
 read_sdc constraints/capua_mc_layout.sdc
 set_case_analysis 0 [get_ports scan_en]
-source $::env(KIT_DIR)/setRC.tcl
+source flow/set_rc.tcl
 estimate_parasitics -placement
 
 # SUMMARY

@@ -2,9 +2,10 @@
 set corner $::env(CLOCK_CORNER)
 set macro_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
 set cell_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
-read_liberty $::env(KIT_DIR)/lib/sg13g2_stdcell_$cell_corner.lib
+define_corners $corner
+read_liberty -corner $corner $::env(KIT_DIR)/lib/sg13g2_stdcell_$cell_corner.lib
 foreach macro $::env(SRAM_MACROS) {
-  read_liberty $::env(SRAM_DIR)/lib/${macro}_$macro_corner.lib
+  read_liberty -corner $corner $::env(SRAM_DIR)/lib/${macro}_$macro_corner.lib
 }
 
 # DESIGN
@@ -15,14 +16,20 @@ set_propagated_clock [all_clocks]
 # Insertion delay and skew are properties of the tree, so they are measured without the
 # timing derates that the constraints add for analysis.
 unset_timing_derate
-source $::env(KIT_DIR)/setRC.tcl
+source flow/set_rc.tcl
 
 # PARASITICS
-# A routed database is extracted, and a placed one is estimated from placement.
+# A routed database is extracted, with its capacitance scaled to the corner as sign-off
+# scales it, and a placed one is estimated from placement.
 set block [ord::get_db_block]
 set clock_net [[$block findBTerm clk] getNet]
 if {[$clock_net getWire] ne "NULL"} {
-  extract_parasitics -for_timing -ext_model_file $::env(KIT_DIR)/rcx_patterns.rules
+  set spef [file rootname $::env(CLOCK_ARRIVALS)].spef
+  extract_parasitics -ext_model_file $::env(KIT_DIR)/rcx_patterns.rules
+  write_spef $spef
+  exec sed -i "s/^\\*C_UNIT 1 PF/*C_UNIT [dict get $::corner_scale $corner] PF/" $spef
+  read_spef $spef
+  file delete $spef
   set parasitics extracted
 } else {
   estimate_parasitics -placement
