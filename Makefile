@@ -120,6 +120,35 @@ eco-check: $(BUILD)/eco.done
 	grep -q "^router violations: 0$$" $(ECO_REPORT)
 	grep -q "^antenna violations: 0$$" $(ECO_REPORT)
 
+# PARASITIC CORRELATION
+# Slack at slow of the finished database with sign-off's parasitics and with each of the
+# flow's own, before (the platform's values) and after (flow/set_rc.tcl), and the tables of
+# the parasitic correlation record. SIGNOFF_DIR is a sign-off output of the same layout.
+SIGNOFF_DIR ?= build/signoff/capua_mc
+CORRELATION_DIR ?= $(BUILD)/correlation
+CORRELATION_SLACKS = TIMING_ODB=$(RESULTS)/6_final.odb $(LAYOUT_TOOL) -exit -no_init -threads 4 scripts/parasitic_slacks.tcl
+.PHONY: parasitic-correlation
+parasitic-correlation: $(BUILD)/final.done
+	rm -rf $(CORRELATION_DIR)
+	mkdir -p $(CORRELATION_DIR)
+	RC_FILE=flow/set_rc.tcl PARASITICS=$(abspath $(SIGNOFF_DIR))/parasitics/slow_1p08V_125C.spef \
+	  SLACKS=$(CORRELATION_DIR)/signoff.tsv $(CORRELATION_SLACKS) > $(CORRELATION_DIR)/signoff.log
+	for source in extraction placement global_route; do \
+	  RC_FILE=$(KIT_DIR)/setRC.tcl PARASITICS=$$source SLACKS=$(CORRELATION_DIR)/$${source}_before.tsv \
+	    $(CORRELATION_SLACKS) > $(CORRELATION_DIR)/$${source}_before.log || exit 1; \
+	  RC_FILE=flow/set_rc.tcl PARASITICS=$$source SLACKS=$(CORRELATION_DIR)/$${source}_after.tsv \
+	    $(CORRELATION_SLACKS) > $(CORRELATION_DIR)/$${source}_after.log || exit 1; \
+	done
+	python3 scripts/parasitic_correlation.py --def $(RESULTS)/6_final.def \
+	  --signoff-spef $(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef \
+	  --signoff-timing $(SIGNOFF_DIR)/timing/func/slow_1p08V_125C/sta.tsv \
+	  --path-nets $(CORRELATION_DIR)/signoff.nets \
+	  --spef $(foreach source,extraction placement global_route,$(foreach stage,before after,\
+	    "$(subst _, ,$(source)) $(stage)=$(CORRELATION_DIR)/$(source)_$(stage).spef")) \
+	  --slacks "sign-off file=$(CORRELATION_DIR)/signoff.tsv" $(foreach source,extraction placement global_route,\
+	    $(foreach stage,before after,"$(subst _, ,$(source)) $(stage)=$(CORRELATION_DIR)/$(source)_$(stage).tsv")) \
+	  | tee $(CORRELATION_DIR)/correlation.txt
+
 # CHECKS
 FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --config flow/config.mk \
 	--lef $(KIT_DIR)/lef/sg13g2_stdcell.lef $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)

@@ -56,3 +56,7 @@ Records of the runs that decided something:
   hand-built clock trunk and the timing ECO, and the sign-off checks on it
   (setup -1.525 ns at slow, hold met, insertion 3.41 ns and skew 0.67 ns at
   slow); the machine's memory limit stopped the full run twice.
+- 008-parasitic-correlation.rst: the flow's wire values against sign-off's
+  extraction of the base layout; the via resistance and corner scaling
+  fixed (the router's extraction within 0.05 ns of sign-off on the worst
+  100 paths), and the estimates' limits on detoured nets.
