@@ -90,3 +90,6 @@ known-outputs: $(RTL_FILES) $(BENCH_FILES) scripts/known_outputs_tb.sv $(if $(KN
 	done; \
 	$(if $(KNOWN_OUTPUTS_PATCH),,$(call KNOWN_OUTPUTS,netlist_workload,$(SYNTH_NETLIST),workload);) \
 	exit $$failed
+
+# HAND-OFF VIEWS
+VIEWS_SESSION = $(LAYOUT_TOOL) -exit -no_init -threads 4
