@@ -239,3 +239,61 @@ ci:
 
 clean:
 	rm -rf $(BUILD)
+
+# HAND-OFF VIEWS
+# The views are made from the signed-off layout unless VIEWS_ODB names another final
+# database. Its GDS and DEF are taken from beside it.
+.PHONY: views views-check
+VIEWS_ODB ?= $(SIGNED)/6_final.odb
+VIEWS_SOURCE = $(if $(filter file,$(origin VIEWS_ODB)),$(BUILD)/eco.done,$(VIEWS_ODB))
+VIEWS_LAYOUT = $(dir $(abspath $(VIEWS_ODB)))
+VIEWS_DIR = $(abspath $(BUILD))/views
+VIEWS_CORNERS := slow typ fast
+VIEWS_ENV = VIEWS_ODB=$(abspath $(VIEWS_ODB)) VIEWS_DIR=$(VIEWS_DIR)
+
+# The rules give one extraction model, the nominal one, which is the typical corner's. The
+# slow and fast files take 12% more and less wire capacitance, as the sign-off extraction's
+# maximum and minimum corners do on this kit.
+views: $(VIEWS_DIR)/views.done
+$(VIEWS_DIR)/views.done: $(VIEWS_SOURCE) $(wildcard flow/views_*.tcl) constraints/capua_mc_func.sdc \
+		constraints/capua_mc_shift.sdc scripts/spef_corner.py
+	rm -rf $(VIEWS_DIR)
+	mkdir -p $(VIEWS_DIR)/work
+	cp $(VIEWS_LAYOUT)6_final.gds $(VIEWS_DIR)/capua_mc.gds
+	$(VIEWS_ENV) $(VIEWS_SESSION) flow/views_layout.tcl > $(VIEWS_DIR)/work/layout.log 2>&1 \
+	  || { tail -5 $(VIEWS_DIR)/work/layout.log; exit 1; }
+	mv $(VIEWS_DIR)/capua_mc_nominal.spef $(VIEWS_DIR)/capua_mc_typ.spef
+	python3 scripts/spef_corner.py --scale 1.12 $(VIEWS_DIR)/capua_mc_typ.spef $(VIEWS_DIR)/capua_mc_slow.spef
+	python3 scripts/spef_corner.py --scale 0.88 $(VIEWS_DIR)/capua_mc_typ.spef $(VIEWS_DIR)/capua_mc_fast.spef
+	for mode in func shift; do \
+	  VIEWS_MODE=$$mode $(VIEWS_ENV) $(VIEWS_SESSION) flow/views_sdc.tcl > $(VIEWS_DIR)/work/sdc_$$mode.log 2>&1 \
+	    || { tail -5 $(VIEWS_DIR)/work/sdc_$$mode.log; exit 1; }; \
+	done
+	for corner in $(VIEWS_CORNERS); do \
+	  VIEWS_CORNER=$$corner $(VIEWS_ENV) $(VIEWS_SESSION) flow/views_liberty.tcl > $(VIEWS_DIR)/work/liberty_$$corner.log 2>&1 \
+	    || { tail -5 $(VIEWS_DIR)/work/liberty_$$corner.log; exit 1; }; \
+	done
+	touch $@
+
+# The LEF's pins are read back against the DEF's, and each Liberty is timed against the
+# flat layout at its own corner. VIEWS_FAULT=lef moves the clock pin to another layer in a
+# copy of the LEF, and VIEWS_FAULT=liberty times the slow corner with the fast Liberty.
+VIEWS_CHECK_DIR = $(VIEWS_DIR)/check
+VIEWS_CHECK_LEF = $(if $(filter lef,$(VIEWS_FAULT)),$(VIEWS_CHECK_DIR)/capua_mc_fault.lef,$(VIEWS_DIR)/capua_mc.lef)
+VIEWS_CHECK_LIBERTY = $(VIEWS_DIR)/capua_mc_$(if $(filter liberty,$(VIEWS_FAULT)),$(if $(filter slow,$(1)),fast,$(1)),$(1)).lib
+views-check: $(VIEWS_DIR)/views.done
+	rm -rf $(VIEWS_CHECK_DIR)
+	mkdir -p $(VIEWS_CHECK_DIR)
+	sed '0,/LAYER Metal2 ;/s//LAYER Metal3 ;/' $(VIEWS_DIR)/capua_mc.lef > $(VIEWS_CHECK_DIR)/capua_mc_fault.lef
+	failed=0; \
+	python3 scripts/check_lef.py --lef $(VIEWS_CHECK_LEF) --def $(VIEWS_LAYOUT)6_final.def || failed=1; \
+	$(foreach corner,$(VIEWS_CORNERS), \
+	for side in flat model; do \
+	  VIEWS_CORNER=$(corner) VIEWS_CHECK_SIDE=$$side VIEWS_CHECK_LIBERTY=$(call VIEWS_CHECK_LIBERTY,$(corner)) \
+	    VIEWS_CHECK_DIR=$(VIEWS_CHECK_DIR) $(VIEWS_ENV) $(VIEWS_SESSION) flow/views_check.tcl \
+	    > $(VIEWS_CHECK_DIR)/$${side}_$(corner).log 2>&1 || { tail -5 $(VIEWS_CHECK_DIR)/$${side}_$(corner).log; failed=1; }; \
+	done;) \
+	python3 scripts/check_liberty.py --flat $(VIEWS_CHECK_DIR)/flat_*.csv --model $(VIEWS_CHECK_DIR)/model_*.csv \
+	  > $(VIEWS_CHECK_DIR)/liberty.txt || failed=1; \
+	grep -v " pass$$" $(VIEWS_CHECK_DIR)/liberty.txt; \
+	exit $$failed
