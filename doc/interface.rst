@@ -1,10 +1,13 @@
 Capua-MC interface
 ==================
 
-This note gives what is seen at the ports and registers of ``capua_mc``. The
-data formats (voxel beats, vertex and triangle words, lookup requests and the
-case table) are defined in the Capua-MC specification, under Block
-format.
+``capua_mc`` takes blocks of distances on one stream and gives vertices and
+triangles on two others, asks a neighbour for the global indices of
+face-layer vertices over the lookup port, and is configured over a register
+port on its own clock. This note gives what is seen at those ports and
+registers. The data formats (voxel beats, vertex and triangle words, lookup
+requests and the case table) are defined in the Capua-MC specification,
+under Block format.
 
 Ports
 -----
@@ -40,33 +43,35 @@ port                     dir   width  clock      use
 ``reg_addr``             in    8      clk_reg    register address
 ``reg_wdata``            in    32     clk_reg    write data
 ``reg_rdata``            out   32     clk_reg    read data, valid with ``reg_ack``
-``scan_en``              in    1      clk        scan shift enable
-``test_mode``            in    1      static     test mode, clock-gate bypass
-``scan_in``              in    16     clk        scan chain inputs
-``scan_out``             out   16     clk        scan chain outputs, low in the RTL
+``scan_en``              in    1      clk        scan shift enable, 0 in operation
+``test_mode``            in    1      static     test mode, clock-gate and reset bypass
+``scan_in``              in    16     clk        scan chain inputs (chain 15 on ``clk_reg``)
+``scan_out``             out   16     clk        scan chain outputs (chain 15 on ``clk_reg``)
 =======================  ====  =====  =========  ===========================================
 
-Every input goes to a register at the port and every output comes from one.
+Every input goes to a register at the port and every output comes from one,
+so no path runs from an input to an output inside the block.
 
 Streams
 -------
 
 The voxel, vertex, triangle and lookup ports are valid/ready streams. A
 transfer happens at a rising edge of ``clk`` where both are high. A source
-holds valid and its data until the transfer, and never lowers valid without a
-transfer. The block may lower ``voxel_ready``, ``vertex_valid`` keeps its beat
-until taken, and ready may depend on nothing but registers.
+holds valid and its data until the transfer and never lowers valid without
+one. Every ready of the block comes from a register.
 
-- Voxel beats are accepted at up to one a cycle. The block holds
-  ``voxel_ready`` low while the core is in reset, until the core has its
-  configuration, and at a block boundary while ``ENABLE`` is 0 or BIST is
-  requested or running.
+- Voxel beats are accepted at up to one a cycle. ``voxel_ready`` is low
+  while the core is in reset, until the core holds a configuration, and,
+  when the next beat may be a header, while ``ENABLE`` is 0 or BIST is
+  requested or running. A block in progress therefore always ends.
 - Vertices leave in global index order. ``vertex_keep`` is 2^k - 1 with k
   at least 1, and the whole data bus, unused slots included, holds until the
   beat is taken.
-- Triangles leave in any order.
-- Lookup replies answer requests in order. The responder must be reset with
-  ``rst_n``, because replies carry no tag.
+- Triangles leave in any order, with any pattern of ``triangle_keep`` other
+  than zero.
+- The block holds a lookup request and its data until it is taken. It
+  keeps at most 16 requests unanswered and raises ``lookup_rsp_ready`` only
+  while one of them is unanswered. Replies must come in request order.
 
 Register port
 -------------
@@ -79,82 +84,164 @@ high. A write to a read-only register and a read of a write-only one are
 acknowledged and do nothing (a read returns 0). An address with no register
 reads 0.
 
-A posted case-table write is acknowledged in the second ``clk_reg`` cycle
-after ``reg_req`` rises, unless the table FIFO is full. Other accesses that
-reach the core take longer.
+A read of ``ID`` or ``STATUS`` is acknowledged in the second ``clk_reg``
+cycle after ``reg_req`` rises. So is a posted case-table write, unless the
+table FIFO (eight entries) is full or BIST is running. Every other access
+waits until the core is out of reset and takes longer. A counter read waits
+for a snapshot from the core.
 
 Registers
 ---------
 
-======  ================  ====  ==========================================================
-addr    name              type  contents
-======  ================  ====  ==========================================================
-0x00    ``ID``            RO    0x434D_0001
-0x01    ``CONTROL``       RW    bit 0 ``ENABLE``: the core accepts a block header only
-                                while its copy is 1. Reset 0. Bits 31:1 read 0.
-0x02    ``VERTEX_BASE``   RW    vertex base applied at the next new-frame header. Reset 0.
-0x03    ``STATUS``        RO    bit 0 core in reset, bit 1 ``DROPPED`` (sticky, cleared by
-                                writing 1 to ``STATUS`` bit 1), bit 2 configuration
-                                pending, bit 3 BIST done, bit 4 BIST fail
-0x04    ``TABLE_ADDR``    RW    word address of the next table write, 0 to 511
-0x05    ``TABLE_DATA``    WO    posted table write at ``TABLE_ADDR``, which then adds 1
-0x06    ``BIST_CONTROL``  RW    bit 0 start (write 1; reads back as 0)
-0x07    ``BIST_STATUS``   RO    bit 0 done, bit 1 fail, bits 12:8 first failing macro
-0x08    ``BLOCKS``        RO    blocks finished since the core's reset
-0x09    ``VERTICES``      RO    vertices numbered since the core's reset
-0x0A    ``TRIANGLES``     RO    triangles sent since the core's reset
-0x0B    ``LOOKUPS``       RO    lookup requests sent since the core's reset
-======  ================  ====  ==========================================================
+======  ================  ====  ==============  ===============================================
+addr    name              type  reset           contents
+======  ================  ====  ==============  ===============================================
+0x00    ``ID``            RO    0x434D_0001     fixed
+0x01    ``CONTROL``       RW    0, rst_reg_n    bit 0 ``ENABLE``: the core accepts a block
+                                                header only while its copy is 1. Bits 31:1
+                                                read 0.
+0x02    ``VERTEX_BASE``   RW    0, rst_reg_n    vertex base applied at the next new-frame
+                                                header
+0x03    ``STATUS``        RO    see bits        bit 0 core in reset, bit 1 ``DROPPED``
+                                                (sticky, cleared by writing 1 to bit 1, 0
+                                                after rst_reg_n), bit 2 configuration
+                                                pending, bit 3 BIST done, bit 4 BIST fail
+0x04    ``TABLE_ADDR``    RW    0, rst_reg_n    word address of the next table write, 0 to
+                                                511, wraps from 511 to 0
+0x05    ``TABLE_DATA``    WO                    posted table write at ``TABLE_ADDR``, which
+                                                then adds 1
+0x06    ``BIST_CONTROL``  RW    0               bit 0 start (write 1; reads back as 0)
+0x07    ``BIST_STATUS``   RO    0, either       bit 0 done, bit 1 fail, bits 12:8 first
+                                                failing macro
+0x08    ``BLOCKS``        RO    0, rst_n        blocks finished since the core's reset
+0x09    ``VERTICES``      RO    0, rst_n        vertices numbered since the core's reset
+0x0A    ``TRIANGLES``     RO    0, rst_n        triangles sent since the core's reset
+0x0B    ``LOOKUPS``       RO    0, rst_n        lookup requests sent since the core's reset
+======  ================  ====  ==============  ===============================================
 
 Table word w holds bits 31:0 of entry w div 2 when w is even and bits 63:32
 when it is odd. An entry is written to all four copies when its odd word
 arrives, paired with the most recent even word (the block keeps one holding
 register), so the even word of an entry must be written just before its odd
-word. ``TABLE_ADDR`` is 9 bits and wraps from 511 to 0.
+word.
 
 A write to ``CONTROL`` or ``VERTEX_BASE`` starts the configuration handshake,
 which copies both into the core together. Bit 2 of ``STATUS`` is high until
 the core has taken them, and also while the core lacks a configuration that
 the register side holds. The register side sends its configuration again
-each time the core leaves reset. ``rst_reg_n`` alone clears the register
-side's copies but not the core's, which keeps the last configuration it took.
-The host must then write both registers again before it changes either.
+each time the core leaves reset.
 
 ``DROPPED`` is set when either reset flushes the table FIFO within four
 ``clk_reg`` cycles of a posted odd-word write. It can therefore flag a write
-that had already been applied, but never misses one that was lost.
-``rst_reg_n`` clears it. The rule assumes that ``clk`` runs at least five
-times faster than ``clk_reg``.
+that had already been applied, but never misses one that was lost. The rule
+assumes that ``clk`` runs at least five times faster than ``clk_reg``.
 
 Memory BIST runs March C- (w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0,
-r0) on all 24 macros at once, in 2,560 operation cycles. The BIST result
-(fail and first failing macro) is valid only with done. First means first in
-time, and the lowest macro number on a tie. From the write to
-``BIST_CONTROL`` until done, ``TABLE_DATA`` writes are held without an
-acknowledge, and a second start is acknowledged and ignored. A core reset
-aborts BIST and clears its result. BIST leaves every macro at zero.
+r0) on all 24 macros at once, in 2,560 operation cycles. The result (fail and
+first failing macro) is valid only with done. First means first in time, and
+the lowest macro number on a tie. Macro numbers are 0 to 3 for P0-P3, 4 + 2l
+for Ela, 5 + 2l for Elb, and 20 to 23 for C0-C3. BIST leaves every macro at
+zero.
 
-The counters are core registers read through a handshake. Macro numbers in
-``BIST_STATUS`` are 0 to 3 for P0-P3, 4 + 2l for Ela, 5 + 2l for Elb, and 20
-to 23 for C0-C3.
+The counters are core registers. A read takes a snapshot of the one counter
+in a single ``clk`` cycle, so each read is exact at that cycle, but two
+counters read one after the other belong to different cycles.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through its own
+synchronizer, and the two may be asserted and released in any order.
+
+=============================  ================================================================
+event                          outcome at the ports and registers
+=============================  ================================================================
+``rst_n`` alone                The beat pipeline, FIFOs, waiting cubes, outstanding lookups and
+                               the core's configuration copy are emptied. ``voxel_ready``,
+                               ``vertex_valid``, ``triangle_valid``, ``lookup_req_valid`` and
+                               ``lookup_rsp_ready`` are low from the assertion until the core
+                               has left reset. The counters and ``BIST_STATUS`` read 0 after
+                               it, and a running BIST is aborted. The register side keeps its
+                               registers and sends them again once the core is up.
+``rst_reg_n`` alone            The register side's registers, its half of the configuration
+                               handshake and the write side of the table FIFO are reset, and
+                               ``reg_ack`` stays low. The core keeps its configuration copy and
+                               goes on streaming. The host must write ``CONTROL`` and
+                               ``VERTEX_BASE`` again before it changes either.
+either reset                   Both sides of the table FIFO are flushed. A posted write that
+                               the flush drops sets ``DROPPED``.
+access in the first cycle      After ``rst_reg_n``, a request is held until the port's
+after a reset                  synchronizers have settled (two ``clk_reg`` cycles) and then
+                               served. After ``rst_n``, ``ID`` and ``STATUS`` answer at once,
+                               and every other access waits for the core. The first voxel beat
+                               waits for ``voxel_ready``, which rises once the core holds its
+                               configuration again.
+=============================  ================================================================
 
 Where requests meet
 -------------------
 
-- Table write while blocks stream: the write waits for a cycle in which no
-  emit lane reads and is then written to all four copies. A cube in flight
-  uses the old or the new entry, and the order is free. Load the table
-  before streaming.
-- Vertex-base write in mid-block: the new base is applied at the next header
-  with the new-frame flag. Cubes still queued keep their block's base.
+Lookup port
+~~~~~~~~~~~
+
+- A reply offered while no request is unanswered waits, because
+  ``lookup_rsp_ready`` stays low. It is taken as the answer to the next
+  request.
+- A reply may be offered in any cycle after its request's transfer. It is
+  taken when the cube that asked has parked its triangles near the head of
+  the waiting buffer. The triangles it completes leave within five cycles
+  of its transfer.
+- Two replies that complete cubes in the same cycle both leave within that
+  bound, and the order between them is free.
+- Outstanding requests across a core reset are forgotten by the block, and
+  the responder must drop them too, because replies carry no tag. The
+  responder must therefore be reset with ``rst_n``.
+
+Case-table load
+~~~~~~~~~~~~~~~
+
+- A table write while blocks stream waits for a cycle in which no emit lane
+  reads, and is then written to all four copies in one cycle. A cube in
+  flight uses the old or the new entry, and the order is free. Load the
+  table before streaming.
+- A write to ``TABLE_ADDR`` between the even and the odd word of an entry
+  moves the odd word elsewhere, and it is paired with the held even word. The
+  result is the even word of one entry written into another.
+- ``TABLE_DATA`` writes with the FIFO full are acknowledged once an entry
+  drains, which takes a few ``clk`` cycles.
+- From the write to ``BIST_CONTROL`` until BIST is done, ``TABLE_DATA``
+  writes are held without an acknowledge. They are applied after BIST, so
+  they survive its clearing of the tables.
+
+BIST against streaming
+~~~~~~~~~~~~~~~~~~~~~~
+
+- A BIST start is taken by the core through a handshake. From then on no
+  header is accepted, and the macros are taken from the data path once the
+  block in progress has ended and every cube has left.
+- A second start while BIST runs is acknowledged and ignored.
+- Streaming resumes by itself when BIST is done, but BIST leaves the case
+  tables at zero, so they must be loaded again first.
+
+Configuration
+~~~~~~~~~~~~~
+
+- A ``VERTEX_BASE`` write is applied at the next header with the new-frame
+  flag that reaches the vertex counter after the core has taken the
+  configuration. A header sent before bit 2 of ``STATUS`` falls may still use
+  the old base, so the host waits for it.
 - ``ENABLE`` cleared in mid-block: the block in progress finishes, and the
   next header waits.
-- Lookups across a core reset: outstanding requests are forgotten by the
-  block, and the responder must drop them too.
-- BIST against normal use: BIST start is acted on only at a block boundary
-  with the pipeline empty, and streaming waits until BIST is done. BIST
-  overwrites the case tables, so they must be loaded again.
+- A configuration write while the handshake is busy is sent after it, so the
+  core ends with the last values written.
+- Writing 1 to ``STATUS`` bit 1 in the cycle where a flush sets
+  ``DROPPED`` leaves it set.
+
+Streams
+~~~~~~~
+
 - Back-to-back blocks: a header may follow the last distance beat in the
   next cycle.
-- Two reply-completed cubes at once: both leave within the fifth cycle after
-  the reply, the order between them is free.
+- A distance beat outside a block is dropped. A header in mid-block starts a
+  new block, and the abandoned block is not counted. Both are protocol
+  errors, and nothing more is promised about their outputs.
