@@ -34,5 +34,43 @@ read_sdc $constraints
 unset_timing_derate
 
 # TIMING MODEL
-report_checks -path_delay max -from [get_ports voxel_valid] -format full_clock_expanded > $views/work/liberty_$corner.rpt
 write_timing_model -library_name capua_mc_$corner $views/capua_mc_$corner.lib
+
+# CLOCK AT THE PORT REGISTERS
+# The window in which the clock reaches the registers behind the data ports, against the
+# mean arrival over every register that the port budgets count from.
+set clock_pins {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  dict set clock_pins [get_full_name [get_property $pin instance]] $pin
+}
+set data_inputs [get_ports -quiet {voxel_* vertex_ready triangle_ready lookup_req_ready lookup_rsp_* reg_req reg_write reg_addr* reg_wdata*}]
+set data_outputs [get_ports -quiet {voxel_ready vertex_valid vertex_keep* vertex_data* triangle_valid triangle_keep* triangle_data* lookup_req_valid lookup_req_data* lookup_rsp_ready reg_ack reg_rdata*}]
+set arrivals {}
+foreach {direction paths} [list \
+    input [find_timing_paths -from $data_inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] \
+    output [find_timing_paths -to $data_outputs -path_delay max -group_path_count 100000 -endpoint_path_count 1]] {
+  foreach path $paths {
+    set pin [expr {$direction eq "input" ? [get_property $path endpoint] : [get_property $path startpoint]}]
+    set instance [get_full_name [get_property $pin instance]]
+    if {![dict exists $clock_pins $instance]} continue
+    set clock_pin [dict get $clock_pins $instance]
+    set clock [get_name [lindex [get_property $clock_pin clocks] 0]]
+    dict set arrivals $clock $instance [get_property $clock_pin arrival_max_rise]
+  }
+}
+proc mean {times} { expr {[tcl::mathop::+ {*}$times] / [llength $times]} }
+
+set report [open $views/work/port_clock_$corner.txt w]
+puts $report "corner clock   registers  earliest    mean  latest  all registers  mean"
+dict for {clock registers} $arrivals {
+  set all {}
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    if {![get_property [get_property $pin instance] is_macro]} {
+      lappend all [get_property $pin arrival_max_rise]
+    }
+  }
+  set times [dict values $registers]
+  puts $report [format "%-6s %-7s %9d %9.3f %7.3f %7.3f %13d %7.3f" $corner $clock [llength $times] \
+    [tcl::mathfunc::min {*}$times] [mean $times] [tcl::mathfunc::max {*}$times] [llength $all] [mean $all]]
+}
+close $report
