@@ -284,7 +284,7 @@ VIEWS_CHECK_LIBERTY = $(VIEWS_DIR)/capua_mc_$(if $(filter liberty,$(VIEWS_FAULT)
 views-check: $(VIEWS_DIR)/views.done
 	rm -rf $(VIEWS_CHECK_DIR)
 	mkdir -p $(VIEWS_CHECK_DIR)
-	sed '0,/LAYER Metal2 ;/s//LAYER Metal3 ;/' $(VIEWS_DIR)/capua_mc.lef > $(VIEWS_CHECK_DIR)/capua_mc_fault.lef
+	sed '0,/^ *LAYER Metal2 ;/s/Metal2/Metal3/' $(VIEWS_DIR)/capua_mc.lef > $(VIEWS_CHECK_DIR)/capua_mc_fault.lef
 	failed=0; \
 	python3 scripts/check_lef.py --lef $(VIEWS_CHECK_LEF) --def $(VIEWS_LAYOUT)6_final.def || failed=1; \
 	$(foreach corner,$(VIEWS_CORNERS), \
