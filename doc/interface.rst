@@ -237,8 +237,8 @@ Configuration
 - Writing 1 to ``STATUS`` bit 1 in the cycle where a flush sets
   ``DROPPED`` leaves it set.
 
-Streams
-~~~~~~~
+Block boundaries
+~~~~~~~~~~~~~~~~
 
 - Back-to-back blocks: a header may follow the last distance beat in the
   next cycle.
