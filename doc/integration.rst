@@ -2,53 +2,156 @@ Capua-MC integration notes
 ==========================
 
 Capua-MC is delivered as one flat hard block, ``capua_mc``, with no
-hierarchy of its own. Its flat timing is its sign-off timing. These notes
-list what the chip around it must provide.
+hierarchy of its own, so its flat timing is its sign-off timing. It has two
+clocks, ``clk`` for the core (6.25 ns) and ``clk_reg`` for the register port
+(40 ns), asynchronous to each other, and one supply pair. These notes give
+what the chip around it must provide and what the hand-off views are.
 
 Neighbours
 ----------
 
-- The fusion engine abuts the west edge and drives the voxel stream. It
-  launches 2.5 ns before the next edge and samples ``voxel_ready`` 2.5 ns
-  after the edge.
+- The fusion engine abuts the west edge and drives the voxel stream.
 - The mesh writer sits across the die to the east and takes the vertex and
-  triangle streams with 3.1 ns of budget each way and 20 fF of load a pin.
-- The lookup responder sits north, above the east end of the block, with
-  2.8 ns each way.
-- The register master runs on ``clk_reg`` and has 16 ns each way. Its pins
-  and the test pins are on the south edge.
+  triangle streams, with 20 fF of load a pin.
+- The lookup responder sits north, above the east end of the block.
+- The register master runs on ``clk_reg``. Its pins, the resets and the test
+  pins are on the south edge.
 
-All budgets count from the mean arrival of the block's clock at its port
-registers, at each corner, as the sign-off command measures them. The
-neighbours' clocks must arrive within that same window, because the block's
-own tree adds its insertion delay to every port path. The hand-off Liberty
-gives the block's arcs with that latency already in.
+Clock pins
+----------
+
+``clk`` enters on Metal2 at the southwest corner (x 19.53 to 19.83 um on the
+south edge), beside the clock generator. ``clk_reg`` enters on Metal2 on the
+south edge at x 915.26 to 915.46 um, under macro column A. Inside the block
+``clk`` runs through a hand-built trunk and leaf trees to 40,793 registers
+and 44 macro clock pins. The block's own tree adds its insertion delay to
+every port path, so the chip's tree must give the neighbours' registers on
+these interfaces their clock at the same time as the block's port registers
+get theirs.
+
+Every port budget counts from the mean arrival of the block's clock at its
+registers (macros left out), at each corner. The neighbours' registers must
+therefore be clocked at that mean, to within the skew that the chip allows.
+The Liberty views carry the insertion delay as the clock pin's clock tree
+path (``min_clock_tree_path`` and ``max_clock_tree_path``), so a tree builder
+at the top can balance against it.
+
+Clock arrival at the port registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. note::
+
+   These figures were measured on the base layout, not the signed-off one.
+   They come from ``make views VIEWS_ODB=...`` and its Liberty sessions on
+   the base layout of commit 860602e (the routed and finished database
+   before the timing ECO, die 3,656.16 x 2,933.28 um, built on 22 December
+   2026), extracted at each corner. The table must be measured again on the
+   timing ECO's layout.
+
+=======  =========  =============  ==============  ================  ==============
+corner   clock      budgets' mean  port registers  window (ns),      tree path at
+                    (ns)                           earliest to       the pin (ns)
+                                                   latest
+=======  =========  =============  ==============  ================  ==============
+slow     clk        3.130          1,145           2.952 to 3.216    2.70 to 3.51
+typ      clk        1.958          1,145           1.838 to 2.017    1.72 to 2.26
+fast     clk        1.306          1,145           1.220 to 1.339    1.15 to 1.55
+slow     clk_reg    0.580          75              0.468 to 0.515
+typ      clk_reg    0.363          75              0.298 to 0.325
+fast     clk_reg    0.240          75              0.204 to 0.219
+=======  =========  =============  ==============  ================  ==============
+
+- The budgets' mean is the one that the port budgets count from, with the
+  constraints' 5% derates (midway between early and late arrival), over
+  every register of the clock. The port register window and the tree path
+  are without derates, as the Liberty is written. The tree path is the
+  model's minimum and maximum for a sharp edge at the pin.
+- The port registers are those behind every data port of the streams, the
+  lookup port and the register port.
+- The reference registers that the standalone SDCs name for that mean are
+  ``g_emit_lane[1].u_emit_lane.s2_step[34]$_DFF_P_`` for ``clk`` and
+  ``u_reg_block.u_table_fifo.entries[0][15]$_DFFE_PP_`` for ``clk_reg``,
+  chosen as nearest the mean at all three corners together. These names
+  belong to that layout.
+
+Port budgets
+------------
+
+Times count from the rising edge of the port's clock as it reaches the
+block's registers (the budgets' mean above). An input launched by the
+neighbour at one edge must not change at the pin before the first time and
+must be stable by the second, and is captured at the next edge. An output
+changes no earlier than the edge and is valid at the pin by the time given,
+until the next edge.
+
+=================================================  ===========  ============  ===============
+ports                                              clock        input         output valid
+                                                                arrives       by
+=================================================  ===========  ============  ===============
+``voxel_valid``, ``voxel_first``, ``voxel_data``   ``clk``      0 to 2.5 ns
+``voxel_ready``                                    ``clk``                    3.75 ns
+``vertex_ready``, ``triangle_ready``               ``clk``      0 to 3.1 ns
+``vertex_*`` and ``triangle_*`` outputs            ``clk``                    3.15 ns
+``lookup_req_ready``, ``lookup_rsp_valid``,        ``clk``      0 to 2.8 ns
+``lookup_rsp_data``
+``lookup_req_valid``, ``lookup_req_data``,         ``clk``                    3.45 ns
+``lookup_rsp_ready``
+``rst_n``, ``scan_en``, ``test_mode``,             ``clk``      0 to 2.5 ns
+``scan_in[14:0]``
+``scan_out[14:0]``                                 ``clk``                    3.75 ns
+``reg_req``, ``reg_write``, ``reg_addr``,          ``clk_reg``  0 to 16 ns
+``reg_wdata``, ``rst_reg_n``, ``scan_in[15]``
+``reg_ack``, ``reg_rdata``, ``scan_out[15]``       ``clk_reg``                24 ns
+=================================================  ===========  ============  ===============
+
+In scan shift both clocks run at 40 ns, and every input arrives 0 to 16 ns
+after the edge and every output is valid by 24 ns. The drivers are taken as
+``sg13g2_buf_4`` and the loads as 10 fF a pin (20 fF on the vertex and
+triangle outputs).
+
+Clock ratio
+-----------
+
+The register side marks a posted case-table write as in flight for four
+``clk_reg`` cycles after its acknowledge, which covers the table FIFO's drain
+and the flush synchronizer only while ``clk`` runs at least five times faster
+than ``clk_reg``. At the planned 160 MHz and 25 MHz the ratio is 6.4, so
+``clk_reg`` may rise to 32 MHz, or ``clk`` fall to 125 MHz, before the
+``DROPPED`` flag can miss a lost write. In scan shift both clocks run at
+25 MHz, and no table write is made there.
 
 Resets
 ------
 
-- ``rst_n`` and ``rst_reg_n`` are asserted asynchronously and may be
-  released at any time. Each is released inside the block through its own
-  synchronizer.
+``rst_n`` (core) and ``rst_reg_n`` (register side) are asserted
+asynchronously and may be asserted and released in any order. Each is
+released inside the block through its own synchronizer, and ``test_mode``
+takes both straight from the pins.
+
+- ``rst_n`` alone empties the core and drops its configuration. The stream
+  ports, ``lookup_req_valid`` and ``lookup_rsp_ready`` are low from its
+  assertion until the core has left reset. The register side then sends its
+  configuration again by itself, and the first block must carry the
+  new-frame flag.
+- ``rst_reg_n`` alone resets the register side. The core keeps its
+  configuration and goes on streaming, and the register master must write
+  ``CONTROL`` and ``VERTEX_BASE`` again before it changes either.
+- Either reset flushes both halves of the table FIFO.
 - The stream partners and the lookup responder must be reset with
   ``rst_n``. Lookup replies carry no tag, so a responder that kept answering
   requests from before a core reset would match its replies to the wrong
   requests.
-- After a core reset the block waits for its configuration, which the
-  register side sends by itself, and the first block must carry the
-  new-frame flag.
-- The register master must write ``CONTROL`` and ``VERTEX_BASE`` again after
-  ``rst_reg_n``. The core goes on with the configuration it had.
+
+Where ``rst_reg_n`` is released first, only ``ID`` and ``STATUS`` answer
+until the core is out of reset.
 
 Test
 ----
 
 - ``test_mode`` is static. In test it opens every clock gate and takes the
   resets straight from the pins.
-- ``scan_en`` selects shift. Both clocks run at 25 MHz in shift, and every
-  port has 16 ns of budget.
-- There are 16 scan chains from ``scan_in[i]`` to ``scan_out[i]``. The
-  ``clk_reg`` registers form a chain of their own.
+- ``scan_en`` selects shift. There are 16 scan chains from ``scan_in[i]`` to
+  ``scan_out[i]``, and the ``clk_reg`` registers form chain 15.
 - Memory BIST is started and read through the register port (``BIST_CONTROL``
   and ``BIST_STATUS``). It clears the case tables, so they must be loaded
   again before streaming.
@@ -56,8 +159,115 @@ Test
 Power
 -----
 
-The block has one supply pair, ``VDD`` and ``VSS``, with TopMetal1 and
-TopMetal2 carrying power only. Each rail is fed at six taps on the
-outermost TopMetal2 straps, three on the north edge and three on the south
-edge at about 1/6, 1/2 and 5/6 of the width. The chip grid must land on
-these taps. Signals use Metal1 to Metal5.
+The block has one supply pair, ``VDD`` and ``VSS``. TopMetal1 (vertical) and
+TopMetal2 (horizontal) carry power only, in 10 um straps at a 75.6 um pitch.
+Each rail is fed at six 10 x 10 um taps on its outermost TopMetal2 straps,
+three on the north edge and three on the south edge at 1/6, 1/2 and 5/6 of
+the core's width. The chip grid must land on every tap. Signals use Metal1
+to Metal5.
+
+The figures below come from the sign-off power and drop analysis
+(``--only power,ir``) of the same base layout of 860602e, and the per-rail
+IR report gives them in full. Power is 569.8 mW at the typical corner
+(1.20 V): 130.8 mW in the clock network, 194.9 mW in the macros, 195.1 mW
+in the registers, 49.0 mW in the logic and 0.07 mW of leakage. The activity
+is that of the testbench's workload run on the final netlist, from the end
+of the case-table load to the end of streaming (226.0 us, about 36,200
+cycles of ``clk``). That run streams one voxel beat a cycle through a fold
+of 3.3 triangles and 1.6 crossings a beat, the densest surface that keeps
+the block rate. Glitches are not counted.
+
+=====  ==================  ==========================  ====================
+rail   taps, TopMetal2     current at 569.8 mW, mA      at 1.25 times, mA
+       x, y (um)
+=====  ==================  ==========================  ====================
+VDD    615.76, 62.74       87.8                        109.8
+VDD    1828.08, 62.74      81.5                        101.9
+VDD    3040.40, 62.74      79.7                        99.7
+VDD    615.76, 2859.94     75.6                        94.5
+VDD    1828.08, 2859.94    76.2                        95.2
+VDD    3040.40, 2859.94    74.0                        92.5
+VSS    615.76, 24.94       87.3                        109.2
+VSS    1828.08, 24.94      81.0                        101.3
+VSS    3040.40, 24.94      80.0                        100.0
+VSS    615.76, 2897.74     75.8                        94.8
+VSS    1828.08, 2897.74    76.1                        95.2
+VSS    3040.40, 2897.74    74.5                        93.2
+=====  ==================  ==========================  ====================
+
+The worst static drop inside the block is 16.8 mV (1.40%) on VDD and
+17.1 mV (1.42%) on VSS at the workload's power, in the west third at
+mid-height, which is the farthest from the taps. At 1.25 times the power
+that is 1.75% and 1.78% of the supply, or 87% and 89% of the
+specification's 2% per rail. The chip's grid, whose drop up to the taps
+adds to the block's, is therefore left 0.25% on VDD and 0.22% on VSS
+(3.0 mV and 2.6 mV at 1.25 times the power) when both are judged against
+one 2% budget. Each tap must be able to carry 110 mA.
+
+Hand-off views
+--------------
+
+``make views`` builds them into ``build/capua_mc/views`` from the signed-off
+layout, the timing ECO's final database. ``VIEWS_ODB`` names another final
+database, whose GDS and DEF are taken from beside it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 14 26
+
+   * - view
+     - made by
+     - corner, mode
+     - checked by
+   * - ``capua_mc.gds``
+     - copy of the final GDS
+     - all
+     - the sign-off DRC and LVS of that GDS
+   * - ``capua_mc.lef``
+     - abstract of the final database. Metal1 to Metal5 are blocked over the die, TopMetal1 and TopMetal2 only on the block's straps, and the supply pins are the taps.
+     - all
+     - ``make views-check``: every pin of the DEF is in the LEF, on the same layer with the same box
+   * - ``capua_mc.v``, ``capua_mc_supplies.v``
+     - the final netlist, without and with supply pins
+     - all
+     - the sign-off equivalence of the final netlist
+   * - ``capua_mc_typ.spef``
+     - extraction of the final database with the kit's rules (one, nominal model)
+     - typical
+     - none of its own
+   * - ``capua_mc_slow.spef``, ``capua_mc_fast.spef``
+     - the typical file with 12% more and 12% less wire capacitance, the spread of the sign-off extraction's maximum and minimum corners
+     - slow, fast
+     - none of its own
+   * - ``capua_mc_slow.lib``, ``capua_mc_typ.lib``, ``capua_mc_fast.lib``
+     - timing model written in a session with only that corner's libraries and parasitics, from the standalone ``func`` SDC without its ``set_driving_cell`` lines and without derates, clocks propagated on the built tree
+     - one corner each, ``func``
+     - ``make views-check``: setup and hold of 23 ports through the model and through the flat layout at the same corner, within 20 ps or 2%
+   * - ``capua_mc_func.sdc``, ``capua_mc_shift.sdc``
+     - the mode's SDC with the arrival helper resolved into the reference register that is nearest the mean at all three corners, and the clocks declared propagated
+     - all corners, one mode each
+     - timed once against the committed SDC on the base layout (below)
+
+The Liberty models carry no derates, because the written model kept them in
+its setup and hold arcs but left them out of its output arcs. The top's 5%
+derates then apply to the block's arcs as to any cell's, which derates each
+of the block's port paths as one arc, not stage by stage. The models are
+timed only in ``func``, in which ``scan_en`` and ``test_mode`` are held at 0.
+
+On the base layout of 860602e, ``make views`` took 2.6 minutes and
+``make views-check`` 16 s, each on two threads:
+
+- The LEF check passed 1,242 pins (1,252 shapes). With ``VIEWS_FAULT=lef``
+  it failed on ``clk`` (Metal3 against Metal2), as it must.
+- The Liberty check passed 138 arcs (23 ports, setup and hold, three
+  corners). The largest difference was 6.7 ps (``voxel_ready`` setup at
+  slow). With ``VIEWS_FAULT=liberty``, which times the slow corner through
+  the fast model, 41 arcs failed, as they must.
+- The standalone SDCs, read without the helper in a slow-corner session,
+  gave the same worst setup slack as the committed ones in both modes
+  (-1.721 ns in ``func``, +16.346 ns in ``shift``), and port slack within
+  30 ps (``reg_ack``, whose reference register differs between a one-corner
+  and a three-corner choice). This comparison is not a make target.
+
+The SPEF files have no check of their own. Every view rests on the
+unsigned base layout until ``make views`` is run on the timing ECO's.
