@@ -123,6 +123,11 @@ for rail in sorted(sources):
     taps = [tuple(point) for point in sources[rail]]
     drops = pin_drops(rail)
     currents = tap_currents(rail, taps)
+    # The taps carry the whole supply current, or the feed points are not this run's.
+    expected = power_mw / 1000.0 / args.supply
+    if abs(sum(currents) - expected) > 0.02 * expected:
+        sys.exit(f"ir_report: {rail} taps carry {1000 * sum(currents):.1f} mA, against "
+                 f"{1000 * expected:.1f} mA for {power_mw:.1f} mW at {args.supply:.2f} V")
     worst = max(drops)
     tile_worst = tiles(drops)
     summary.append((rail, worst, sum(currents)))
