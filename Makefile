@@ -297,3 +297,11 @@ views-check: $(VIEWS_DIR)/views.done
 	  > $(VIEWS_CHECK_DIR)/liberty.txt || failed=1; \
 	grep -v " pass$$" $(VIEWS_CHECK_DIR)/liberty.txt; \
 	exit $$failed
+
+# The per-rail IR report is written from the drop results of the last sign-off run.
+IR_RUN ?= build/signoff/capua_mc
+IR_CONFIG ?= signoff/capua_mc.toml
+IR_LAYOUT ?= the timing ECO's layout
+.PHONY: ir-report
+ir-report:
+	python3 scripts/ir_report.py --run $(IR_RUN) --config $(IR_CONFIG) --layout "$(IR_LAYOUT)" --output runs/ir-report.rst
