@@ -85,10 +85,15 @@ acknowledged and do nothing (a read returns 0). An address with no register
 reads 0.
 
 A read of ``ID`` or ``STATUS`` is acknowledged in the second ``clk_reg``
-cycle after ``reg_req`` rises. So is a posted case-table write, unless the
-table FIFO (eight entries) is full or BIST is running. Every other access
-waits until the core is out of reset and takes longer. A counter read waits
-for a snapshot from the core.
+cycle after ``reg_req`` rises. Every other access is acknowledged there too
+while the core and both halves of the table FIFO are out of reset, and
+waits for them otherwise. Three kinds take longer:
+
+- a counter read, which waits for a snapshot from the core
+- an odd-word ``TABLE_DATA`` write while the table FIFO (eight entries) is
+  full, which waits for an entry to drain
+- a ``TABLE_DATA`` write between a BIST start and its result, which waits
+  for the result
 
 Registers
 ---------
