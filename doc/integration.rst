@@ -248,6 +248,9 @@ database, whose GDS and DEF are taken from beside it.
      - all corners, one mode each
      - timed once against the committed SDC on the base layout (below)
 
+The top must time the block's clock pins as propagated, because the
+insertion delay stands in the clock tree path and not in each arc. With an
+ideal clock at the pin every port arc would lose it (2.7 to 3.5 ns at slow).
 The Liberty models carry no derates, because the written model kept them in
 its setup and hold arcs but left them out of its output arcs. The top's 5%
 derates then apply to the block's arcs as to any cell's, which derates each
