@@ -17,11 +17,17 @@ synth = "build/capua_mc/synth/capua_mc.v"
 def = "build/capua_mc/layout/results/ihp-sg13g2/capua_mc/eco/6_final.def"
 gds = "build/capua_mc/layout/results/ihp-sg13g2/capua_mc/eco/6_final.gds"
 
+# The models wrap the kit's behavioural cores with a stuck-bit option for the BIST runs, which
+# stays off unless a run names a fault.
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["tb/macro_fault.sv", "tb/sram_2p_model.sv",
+         "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["tb/sram_1p_model.sv",
+         "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
 
 # POWER
 # The window leaves out the case-table load, so that the drop is judged at streaming power.

@@ -42,6 +42,11 @@ module capua_mc_tb;
   // BIST run
   localparam int BIST_STALL_DELAYS [3] = '{20, 35, 50};
 
+  // First failing macro of BIST runs 6 to 8 under the bist run's stuck bits. Run 6 has C2
+  // (22) stuck at 1 at address 200 and P1 (1) stuck at 0 at address 2, run 7 has E1b (7) and
+  // E4a (12) stuck at 1 at address 77 and E0a (4) stuck at 0 at address 255, and run 8 none.
+  localparam int BIST_FAULT_FIRST [3] = '{22, 7, -1};
+
   // FIELD KINDS
   localparam int FIELD_FOLD = 0;
   localparam int FIELD_RANDOM = 1;
@@ -1840,7 +1845,8 @@ module capua_mc_tb;
     expect_counters("after seven blocks");
   endtask
 
-  task automatic wait_bist(int start_edge);
+  // A first failing macro of -1 expects BIST to pass.
+  task automatic wait_bist(int start_edge, int first_fail = -1);
     logic [31:0] data;
     int read_edge;
     // BIST done crosses to the register side in a few register cycles, so
@@ -1856,9 +1862,13 @@ module capua_mc_tb;
     bist_watch = 1'b0;
     if (!data[0])
       fatal("BIST not done after 50,000 cycles");
-    if (data[1])
+    if (first_fail < 0 && data[1])
       error($sformatf("BIST fails, first failing macro %0d", data[12:8]));
-    reg_expect(REG_STATUS, 32'h08, 32'h0000_0018, "STATUS after BIST");
+    if (first_fail >= 0 && (!data[1] || data[12:8] != 5'(first_fail)))
+      error($sformatf("BIST_STATUS 0x%08h, expected a fail with first failing macro %0d", data, first_fail));
+    if (data & ~32'h0000_1F03)
+      error($sformatf("BIST_STATUS 0x%08h sets bits outside done, fail and the macro number", data));
+    reg_expect(REG_STATUS, first_fail < 0 ? 32'h08 : 32'h18, 32'h0000_0018, "STATUS after BIST");
   endtask
 
   task automatic restore_case_table();
@@ -1922,6 +1932,17 @@ module capua_mc_tb;
     submit_block(FIELD_FOLD, 28'h0B1_0011, 1'b0);
     wait_drain(5000);
     expect_counters("after BIST");
+
+    // STUCK BITS
+    // The macro models take their stuck bits from the run's +macro_fault, armed by the number
+    // of BIST runs that each macro has entered (five so far). A stuck-at-1 is read in the
+    // first up element and a stuck-at-0 in the second, so a stuck-at-1 at a high address
+    // still comes first.
+    foreach (BIST_FAULT_FIRST[i]) begin
+      reg_write_word(REG_BIST_CONTROL, 32'h1);
+      start_edge = edge_now;
+      wait_bist(start_edge, BIST_FAULT_FIRST[i]);
+    end
   endtask
 
   // END OF RUN
