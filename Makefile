@@ -160,15 +160,29 @@ model-test:
 SCAN_CHAINS = $(LAYOUT_DIR)/reports/ihp-sg13g2/capua_mc/base/scan_chains.txt
 # They read the signed-off layout, the timing ECO's, and rebuild nothing.
 SIGNED = $(LAYOUT_DIR)/results/ihp-sg13g2/capua_mc/eco
+NETLIST ?= $(SIGNED)/6_final.v
 SRAM_MODELS = $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
 	$(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	$(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/verilog/$(macro).v)
+# The testbench's macro models wrap the kit's cores with a stuck-bit option.
+MACRO_MODELS = tb/macro_fault.sv tb/sram_2p_model.sv tb/sram_1p_model.sv \
+	$(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+	$(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+CELL_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 
 # SCAN_FAULT=cut or SCAN_FAULT=swap breaks chain 0 in a copy of the netlist.
 scan-shift:
-	python3 scripts/scan_shift.py --netlist $(SIGNED)/6_final.v --chains $(SCAN_CHAINS) \
+	python3 scripts/scan_shift.py --netlist $(NETLIST) --chains $(SCAN_CHAINS) \
 	  --liberty $(KIT_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib --models $(SRAM_MODELS) \
 	  --work $(BUILD)/scan_shift --threads 4 $(if $(SCAN_FAULT),--fault $(SCAN_FAULT))
+
+# Memory BIST from the register port on the netlist. MBIST_FAULT=MACRO.ADDRESS.BIT.VALUE sticks
+# one bit of one macro's model, under which the check must fail.
+.PHONY: mbist-netlist
+mbist-netlist:
+	python3 scripts/mbist_netlist.py --netlist $(NETLIST) --simulator "$(NETLIST_SIM)" \
+	  --models $(CELL_MODELS) $(MACRO_MODELS) --work $(BUILD)/mbist_netlist $(if $(MBIST_FAULT),--fault $(MBIST_FAULT))
 
 CLOCK_ODB = $(if $(wildcard $(BUILD)/eco.done),$(SIGNED)/6_final.odb,$(if $(wildcard $(BUILD)/final.done),$(RESULTS)/6_final.odb,$(if $(wildcard $(BUILD)/route.done),$(RESULTS)/5_route.odb,$(RESULTS)/4_cts.odb)))
 
@@ -199,7 +213,7 @@ check-cases:
 	  --lef $(KIT_DIR)/lef/sg13g2_stdcell.lef --supply 1.20 > $(BUILD)/cases/clock_drop.log; \
 	test $$? = 1 && grep "^FAIL  VDD" $(BUILD)/cases/clock_drop.log
 
-OWN_CHECKS := known-outputs scan-shift clock-tree final-floorplan clock-cell-drop
+OWN_CHECKS := known-outputs scan-shift mbist-netlist clock-tree final-floorplan clock-cell-drop
 own-checks:
 	@passed=0; failed=0; \
 	for check in $(OWN_CHECKS); do \
