@@ -16,11 +16,8 @@ ECO_REPAIR_ARGS := -skip_cell_moves -skip_placing_again -copy_registers off
 
 # SIMULATION
 # Each run of the testbench's list passes when its last line is BENCH PASS.
-SIM_MODELS = $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
-	$(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-	$(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/verilog/$(macro).v) \
-	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
-	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+SIM_MODELS = $(MACRO_MODELS) $(CELL_MODELS)
+NETLIST_SIM := poppy sim -nospecify --threads 2 --build-threads 2
 BENCH_TOP := $(shell python3 -c "import json; print(json.load(open('design.json'))['bench']['top'])")
 BENCH_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
 BENCH_RUNS := $(shell python3 -c "import json; print(' '.join(a.replace(' ', ',') for a in json.load(open('design.json'))['bench']['plusargs']))")
