@@ -33,10 +33,10 @@ module capua_mc_tb;
   // Goal for bench_block_cycles in the workload run
   localparam int BLOCK_CYCLES_GOAL = 4545;
 
-  // The register-reset sweep pulses rst_reg_n 0 to SWEEP_OFFSETS - 1 core
-  // cycles after a configuration write's acknowledge, which covers one
-  // clk_reg cycle and the core's synchronizer behind it.
-  localparam int SWEEP_OFFSETS = 14;
+  // The hand-over test pulses rst_reg_n at these times in ns after the clk_reg edge that
+  // launches a configuration transfer. The core takes the transfer 12.5 to 18.75 ns after that
+  // edge, so the first time comes before the launch and the last after the take.
+  localparam real HANDOVER_DELAYS [6] = '{-1.0, 3.0, 7.0, 11.0, 15.0, 20.0};
 
   // Core cycles from the last voxel beat to the vertex port stall in the
   // BIST run
@@ -1610,56 +1610,120 @@ module capua_mc_tb;
     wait_drain(5000);
     expect_counters("after register reset");
 
-    // Register reset against a configuration transfer. The last offset comes
-    // after STATUS shows the transfer done, so only the new base may follow.
+    // Register reset inside the configuration hand-over, then once after STATUS shows a
+    // transfer done, when only the new base may follow
     set_pattern(PORT_VOXEL, 100, 0, 0, 0, 0);
     set_pattern(PORT_TRIANGLE, 100, 0, 0, 0, 0);
-    for (int offset = 0; offset <= SWEEP_OFFSETS; offset++)
-      reset_against_transfer(offset);
-    $display("NOTE register reset sweep, base kept at offsets 0 to %0d, then settled (o old, n new): %s",
-             SWEEP_OFFSETS - 1, sweep_outcomes);
-    expect_counters("after the register reset sweep");
+    sweep_outcomes = "";
+    foreach (HANDOVER_DELAYS[i])
+      reset_in_handover(i);
+    $display("NOTE register reset at -1, 3, 7, 11, 15 and 20 ns into the hand-over (o old, n new): %s",
+             sweep_outcomes);
+    if (sweep_outcomes[0] != "o" || sweep_outcomes[$size(HANDOVER_DELAYS) - 1] != "n")
+      error("the hand-over test did not see the old base before the launch and the new one after the take");
+    for (int i = 1; i < $size(HANDOVER_DELAYS); i++)
+      if (sweep_outcomes[i - 1] == "n" && sweep_outcomes[i] == "o")
+        error("a later register reset in the hand-over kept the old base where an earlier one gave the new");
+    reset_after_transfer();
+    expect_counters("after the register resets against transfers");
   endtask
 
-  task automatic reset_against_transfer(int offset);
-    logic [31:0] old_base;
-    logic [31:0] new_base;
-    int waited;
-    bit settled;
-    bit acked;
-    logic [31:0] data;
-    string label;
-    settled = offset == SWEEP_OFFSETS;
-    old_base = 32'h0500_0000 + 32'(offset) * 32'h0001_1111;
-    new_base = old_base ^ 32'h3FFF_FFFF;
-    configure(old_base, 1'b1);
-
-    // Base write, then rst_reg_n so many core cycles after its acknowledge
-    reg_start(1'b1, REG_VERTEX_BASE, new_base);
-    waited = 0;
-    while (reg_req !== 1'b1 || reg_ack !== 1'b1) begin
-      @(posedge clk);
-      waited = waited + 1;
-      if (waited > 8 * REG_TIMEOUT)
-        fatal("no reg_ack for the VERTEX_BASE write of the register reset sweep");
-    end
-    if (settled) begin
-      reg_finish(REG_TIMEOUT, acked, data);
-      wait_configured();
-    end else
-      wait_core(offset);
+  task automatic pulse_register_reset();
     #1.1;
     rst_reg_n = 1'b0;
     repeat (2) @(posedge clk_reg);
     #7.0;
     rst_reg_n = 1'b1;
+  endtask
 
-    // Access in the first register cycle after release
-    label = $sformatf("after register reset at offset %0d", offset);
+  // A table entry is first written wrong and then right, as the 8th and 9th writes since the
+  // FIFO was flushed, so the wrong one sits in the last slot. A reset that flushed only the
+  // write side would make the read side replay slots 1 to 7 and end on the wrong entry, which
+  // reverses two vertices of one triangle of the block's most common case.
+  task automatic reset_in_handover(int step);
+    logic [31:0] old_base;
+    logic [31:0] new_base;
+    logic [31:0] wrong;
+    int entry;
+    int filler;
+    int waited;
+    string label;
+    old_base = 32'h0A00_0000 + 32'(step) * 32'h0002_2222;
+    new_base = old_base ^ 32'h3FFF_FFFF;
+    pulse_register_reset();
+    configure(old_base, 1'b1);
+
+    // Table writes through the FIFO
+    entry = common_code(block_count - 1);
+    wrong = {case_entry[entry][63:40], case_entry[entry][35:32], case_entry[entry][39:36]};
+    for (int i = 1; i <= 7; i++) begin
+      filler = (entry + i) % 256;
+      reg_write_word(REG_TABLE_ADDR, 32'(2 * filler));
+      reg_write_word(REG_TABLE_DATA, table_words[2 * filler]);
+      reg_write_word(REG_TABLE_DATA, table_words[2 * filler + 1]);
+    end
+    reg_write_word(REG_TABLE_ADDR, 32'(2 * entry));
+    reg_write_word(REG_TABLE_DATA, table_words[2 * entry]);
+    reg_write_word(REG_TABLE_DATA, wrong);
+    reg_write_word(REG_TABLE_ADDR, 32'(2 * entry));
+    reg_write_word(REG_TABLE_DATA, table_words[2 * entry]);
+    reg_write_word(REG_TABLE_DATA, table_words[2 * entry + 1]);
+    wait_core(40);
+
+    // Base write. Its acknowledge rises at one clk_reg edge and the transfer is launched at
+    // the next.
+    reg_start(1'b1, REG_VERTEX_BASE, new_base);
+    @(posedge reg_ack);
+    #(40.0 + HANDOVER_DELAYS[step] - 0.1);
+    rst_reg_n = 1'b0;
+    repeat (2) @(posedge clk_reg);
+    #7.0;
+    rst_reg_n = 1'b1;
+
+    label = $sformatf("after register reset %0.1f ns into the hand-over", HANDOVER_DELAYS[step]);
     reg_expect(REG_VERTEX_BASE, 32'h0, 32'hFFFF_FFFF, {"VERTEX_BASE ", label});
     reg_expect(REG_CONTROL, 32'h0, 32'hFFFF_FFFF, {"CONTROL ", label});
     reg_expect(REG_STATUS, 32'h0, 32'h0000_001B, {"STATUS ", label});
+
+    // A new-frame block shows the base that the core kept, and the table entry
+    core_vertex_base = old_base;
+    base_open = 1'b1;
+    base_slot = block_count;
+    base_other = new_base;
+    base_outcome = -1;
+    submit_block(FIELD_FOLD, 28'h0E2_0000 + 28'(step), 1'b1);
+    waited = 0;
+    while (block_header_edge[base_slot] < 0) begin
+      @(posedge clk);
+      waited = waited + 1;
+      if (waited > 2000)
+        fatal({"header refused ", label, ", so the core holds ENABLE 0"});
+    end
+    wait_drain(5000);
+    if (base_open)
+      error($sformatf("block %0d gave no triangle with a local vertex", base_slot));
+    sweep_outcomes = {sweep_outcomes, base_outcome == 0 ? "o" : base_outcome == 1 ? "n" : "x"};
+  endtask
+
+  task automatic reset_after_transfer();
+    logic [31:0] old_base;
+    logic [31:0] new_base;
+    bit acked;
+    logic [31:0] data;
+    old_base = 32'h0500_0000;
+    new_base = old_base ^ 32'h3FFF_FFFF;
+    configure(old_base, 1'b1);
+    reg_start(1'b1, REG_VERTEX_BASE, new_base);
+    reg_finish(REG_TIMEOUT, acked, data);
+    if (!acked)
+      fatal("no reg_ack for the VERTEX_BASE write before the register reset");
     wait_configured();
+    pulse_register_reset();
+
+    // Access in the first register cycle after release
+    reg_expect(REG_VERTEX_BASE, 32'h0, 32'hFFFF_FFFF, "VERTEX_BASE after a register reset behind a transfer");
+    reg_expect(REG_CONTROL, 32'h0, 32'hFFFF_FFFF, "CONTROL after a register reset behind a transfer");
+    reg_expect(REG_STATUS, 32'h0, 32'h0000_001B, "STATUS after a register reset behind a transfer");
 
     // A new-frame block shows the base that the core kept
     core_vertex_base = old_base;
@@ -1667,20 +1731,12 @@ module capua_mc_tb;
     base_slot = block_count;
     base_other = new_base;
     base_outcome = -1;
-    submit_block(FIELD_FOLD, 28'h0E1_0000 + 28'(offset), 1'b1);
-    waited = 0;
-    while (block_header_edge[base_slot] < 0) begin
-      @(posedge clk);
-      waited = waited + 1;
-      if (waited > 2000)
-        fatal($sformatf("header refused after register reset at offset %0d, so the core holds ENABLE 0", offset));
-    end
+    submit_block(FIELD_FOLD, 28'h0E1_0000, 1'b1);
     wait_drain(5000);
     if (base_open)
       error($sformatf("block %0d gave no triangle with a local vertex", base_slot));
-    if (settled && base_outcome == 0)
+    if (base_outcome == 0)
       error("the core lost a configuration that STATUS showed taken");
-    sweep_outcomes = {sweep_outcomes, base_outcome == 0 ? "o" : base_outcome == 1 ? "n" : "x"};
   endtask
 
   task automatic run_registers();
