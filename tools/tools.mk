@@ -87,3 +87,26 @@ known-outputs: $(RTL_FILES) $(BENCH_FILES) scripts/known_outputs_tb.sv $(if $(KN
 	done; \
 	$(if $(KNOWN_OUTPUTS_PATCH),,$(call KNOWN_OUTPUTS,netlist_workload,$(SYNTH_NETLIST),workload);) \
 	exit $$failed
+
+# FAULT CASES OF THE TESTBENCH
+# Each patch breaks a copy of the RTL, and the run named beside it must fail. A stuck bit in
+# case table C0 must fail memory BIST on the synthesized netlist, with C0 as the first failing macro.
+BENCH_CASES := payload_reset:reset_reg fifo_read_side:reset_reg
+.PHONY: bench-cases
+bench-cases: $(RTL_FILES) $(BENCH_FILES) $(SYNTH_NETLIST)
+	rm -rf $(BUILD)/bench_cases
+	failed=0; \
+	for entry in $(BENCH_CASES); do \
+	  case=$${entry%%:*}; run=$${entry#*:}; dir=$(BUILD)/bench_cases/$$case; \
+	  mkdir -p $$dir; cp --parents $(RTL_FILES) $$dir; patch -s -p1 -d $$dir < tests/cases/$$case.patch; \
+	  poppy sim --top $(BENCH_TOP) -nospecify $(SIM_MODELS) $(addprefix $$dir/,$(RTL_FILES)) $(BENCH_FILES) \
+	    +test=$$run +period_ns=6.25 > $$dir/run.log 2>&1; \
+	  if grep -q "^BENCH FAIL" $$dir/run.log; then echo "caught  $$case by $$run"; \
+	  else echo "MISSED  $$case by $$run ($$dir/run.log)"; failed=1; fi; \
+	done; \
+	$(MAKE) --no-print-directory mbist-netlist NETLIST=$(SYNTH_NETLIST) MBIST_FAULT=20.131.63.0 \
+	  BUILD=$(BUILD)/bench_cases > $(BUILD)/bench_cases/mbist.log 2>&1; \
+	if grep -q "^FAIL  BIST fails, first failing macro 20 (C0)" $(BUILD)/bench_cases/mbist.log; then \
+	  echo "caught  stuck bit in C0 by mbist-netlist"; \
+	else echo "MISSED  stuck bit in C0 by mbist-netlist ($(BUILD)/bench_cases/mbist.log)"; failed=1; fi; \
+	exit $$failed
