@@ -229,7 +229,7 @@ own-checks:
 # checks run on the last stage reached.
 CI_STEPS := model-test signoff-bench synth floorplan place:placement check-floorplan:floorplan early \
 	cts:clock_tree global-route:global_route route:detailed_route route-check:detailed_route \
-	timing-check equivalence check-cases
+	timing-check equivalence check-cases bench-cases
 LAYOUT_STAGES := place cts global-route route
 PENDING ?= signoff/pending
 ci:
