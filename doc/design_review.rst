@@ -145,12 +145,17 @@ runs/.
        is four-phase, so a reset can only abort a transfer. Either reset
        flushes both sides of the table FIFO, and ``reg_ack`` waits until the
        flush is done.
-     - ``reset_reg`` run in mid-load and mid-traffic, and its sweep of
-       ``rst_reg_n`` across a ``VERTEX_BASE`` transfer, at 0 to 13 core
-       cycles after the write's acknowledge and once after ``STATUS`` shows
-       the transfer done. The block after each pulse must carry the old or
-       the new base whole. The sweep fails when the payload registers are
-       reset by ``rst_reg_n``.
+     - ``reset_reg`` run in mid-traffic, and its ``rst_reg_n`` pulses at
+       -1, 3, 7, 11, 15 and 20 ns from the ``clk_reg`` edge that launches a
+       ``VERTEX_BASE`` transfer (the core takes it 12.5 to 18.75 ns after
+       that edge) and once after ``STATUS`` shows a transfer done. The
+       block after each pulse must carry the old or the new base whole,
+       the old one before the launch and the new one after the take. Before
+       each pulse a table entry is written wrong and then right as the
+       FIFO's 8th and 9th words, and it must stay right. The run fails with
+       the payload registers on ``rst_reg_n``
+       (tests/cases/payload_reset.patch) and with the FIFO's read side on
+       ``rst_n`` alone (tests/cases/fifo_read_side.patch).
    * - R3
      - Sixteen 5-triangle cubes each wait on one reply and the responder
        answers one a cycle, so the last cube's triangles leave 18 cycles
