@@ -1868,6 +1868,33 @@ module capua_mc_tb;
     submit_block(FIELD_FOLD, 28'h0AB_0002, 1'b1);
     wait_drain(5000);
     expect_counters("after core reset and one block");
+
+    // TEST MODE
+    // Every reset follows its pin, so the core side must answer soon after rst_n rises. All
+    // clock gates are open in test mode, which the beat pipeline does not survive, so
+    // nothing streams, and both resets are applied again on the way out.
+    test_mode = 1'b1;
+    rst_n = 1'b0;
+    rst_reg_n = 1'b0;
+    wait_core(8);
+    #1.1;
+    rst_reg_n = 1'b1;
+    rst_n = 1'b1;
+    waited = 0;
+    do begin
+      reg_read_word(REG_STATUS, status);
+      waited = waited + 1;
+    end while (status[0] && waited < 20);
+    if (status[0])
+      error("STATUS core in reset stays set after rst_n rises in test mode");
+    reg_start(1'b0, REG_CONTROL, 32'h0);
+    reg_finish(40, acked, data);
+    if (!acked)
+      fatal("no reg_ack for CONTROL in test mode");
+    if (data !== 32'h0)
+      error($sformatf("CONTROL reads 0x%08h in test mode after reset, expected 0x00000000", data));
+    test_mode = 1'b0;
+    reset_all();
   endtask
 
   task automatic run_parity_hold();
