@@ -1962,6 +1962,9 @@ module capua_mc_tb;
   task automatic run_bist();
     int start_edge;
 
+    // Thirty-two BIST runs of about 2,700 cycles each on top of the blocks
+    cycle_limit = 200000;
+
     // From an idle core
     configure(32'h0080_0000, 1'b1);
     reg_write_word(REG_BIST_CONTROL, 32'h1);
@@ -2025,6 +2028,14 @@ module capua_mc_tb;
       reg_write_word(REG_BIST_CONTROL, 32'h1);
       start_edge = edge_now;
       wait_bist(start_edge, BIST_FAULT_FIRST[i]);
+    end
+
+    // From run 9 on, +macro_sweep makes each macro in turn the only one with a stuck bit, so
+    // that every wrapper's compare and macro number is seen.
+    for (int number = 0; number < 24; number++) begin
+      reg_write_word(REG_BIST_CONTROL, 32'h1);
+      start_edge = edge_now;
+      wait_bist(start_edge, number);
     end
   endtask
 

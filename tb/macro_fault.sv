@@ -3,7 +3,9 @@
 // A stuck bit is given by +macro_fault=MACRO.ADDRESS.BIT.VALUE.FIRST.LAST, several joined by
 // any character other than a digit. FIRST and LAST count the BIST runs that the macro has
 // entered, from 1, and the bit is stuck on reads from the start of run FIRST to the start of
-// run LAST + 1. +macro_report prints the BIST accesses that the macro took.
+// run LAST + 1. +macro_sweep=FIRST sticks one bit of macro n at 1 in BIST run FIRST + n alone,
+// bit n at address 10 n, so that each macro in turn is the only one to fail. +macro_report
+// prints the BIST accesses that the macro took.
 module macro_fault #(
   parameter int WIDTH = 32
 ) (
@@ -30,6 +32,7 @@ module macro_fault #(
   int fault_first [MAX_FAULTS];
   int fault_last [MAX_FAULTS];
   int runs = 0;
+  int sweep_first;
   bit report = 1'b0;
   logic [7:0] read_address = '0;
   logic [WIDTH-1:0] stuck_mask = '0;
@@ -81,6 +84,14 @@ module macro_fault #(
     name = wrapper_name(path);
     number = macro_number(name);
     report = $test$plusargs("macro_report");
+    if ($value$plusargs("macro_sweep=%d", sweep_first) && number >= 0) begin
+      fault_address[0] = 10 * number;
+      fault_bit[0] = number;
+      fault_value[0] = 1;
+      fault_first[0] = sweep_first + number;
+      fault_last[0] = sweep_first + number;
+      faults = 1;
+    end
     if ($value$plusargs("macro_fault=%s", list)) begin
       count = 0;
       digits = 1'b0;
