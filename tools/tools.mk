@@ -91,7 +91,7 @@ known-outputs: $(RTL_FILES) $(BENCH_FILES) scripts/known_outputs_tb.sv $(if $(KN
 # FAULT CASES OF THE TESTBENCH
 # Each patch breaks a copy of the RTL, and the run named beside it must fail. A stuck bit in
 # case table C0 must fail memory BIST on the synthesized netlist, with C0 as the first failing macro.
-BENCH_CASES := payload_reset:reset_reg fifo_read_side:reset_reg
+BENCH_CASES := payload_reset:reset_reg fifo_read_side:reset_reg reset_stage_test_mode:registers
 .PHONY: bench-cases
 bench-cases: $(RTL_FILES) $(BENCH_FILES) $(SYNTH_NETLIST)
 	rm -rf $(BUILD)/bench_cases
