@@ -16,11 +16,8 @@ ECO_REPAIR_ARGS := -skip_cell_moves -skip_placing_again -copy_registers off
 
 # SIMULATION
 # Each run of the testbench's list passes when its last line is BENCH PASS.
-SIM_MODELS = $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
-	$(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-	$(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/verilog/$(macro).v) \
-	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
-	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+SIM_MODELS = $(MACRO_MODELS) $(CELL_MODELS)
+NETLIST_SIM := poppy sim -nospecify --threads 2 --build-threads 2
 BENCH_TOP := $(shell python3 -c "import json; print(json.load(open('design.json'))['bench']['top'])")
 BENCH_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
 BENCH_RUNS := $(shell python3 -c "import json; print(' '.join(a.replace(' ', ',') for a in json.load(open('design.json'))['bench']['plusargs']))")
@@ -89,6 +86,29 @@ known-outputs: $(RTL_FILES) $(BENCH_FILES) scripts/known_outputs_tb.sv $(if $(KN
 	  $(call KNOWN_OUTPUTS,rtl_$$run,$(addprefix $(KNOWN_OUTPUTS_DIR)/,$(RTL_FILES)),$$run); \
 	done; \
 	$(if $(KNOWN_OUTPUTS_PATCH),,$(call KNOWN_OUTPUTS,netlist_workload,$(SYNTH_NETLIST),workload);) \
+	exit $$failed
+
+# FAULT CASES OF THE TESTBENCH
+# Each patch breaks a copy of the RTL, and the run named beside it must fail. A stuck bit in
+# case table C0 must fail memory BIST on the synthesized netlist, with C0 as the first failing macro.
+BENCH_CASES := payload_reset:reset_reg fifo_read_side:reset_reg reset_stage_test_mode:registers
+.PHONY: bench-cases
+bench-cases: $(RTL_FILES) $(BENCH_FILES) $(SYNTH_NETLIST)
+	rm -rf $(BUILD)/bench_cases
+	failed=0; \
+	for entry in $(BENCH_CASES); do \
+	  case=$${entry%%:*}; run=$${entry#*:}; dir=$(BUILD)/bench_cases/$$case; \
+	  mkdir -p $$dir; cp --parents $(RTL_FILES) $$dir; patch -s -p1 -d $$dir < tests/cases/$$case.patch; \
+	  poppy sim --top $(BENCH_TOP) -nospecify $(SIM_MODELS) $(addprefix $$dir/,$(RTL_FILES)) $(BENCH_FILES) \
+	    +test=$$run +period_ns=6.25 > $$dir/run.log 2>&1; \
+	  if grep -q "^BENCH FAIL" $$dir/run.log; then echo "caught  $$case by $$run"; \
+	  else echo "MISSED  $$case by $$run ($$dir/run.log)"; failed=1; fi; \
+	done; \
+	$(MAKE) --no-print-directory mbist-netlist NETLIST=$(SYNTH_NETLIST) MBIST_FAULT=20.131.63.0 \
+	  BUILD=$(BUILD)/bench_cases > $(BUILD)/bench_cases/mbist.log 2>&1; \
+	if grep -q "^FAIL  BIST fails, first failing macro 20 (C0)" $(BUILD)/bench_cases/mbist.log; then \
+	  echo "caught  stuck bit in C0 by mbist-netlist"; \
+	else echo "MISSED  stuck bit in C0 by mbist-netlist ($(BUILD)/bench_cases/mbist.log)"; failed=1; fi; \
 	exit $$failed
 
 # HAND-OFF VIEWS
