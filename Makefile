@@ -103,13 +103,14 @@ $(BUILD)/gds.done: $(BUILD)/final.done
 # TIMING ECO
 # A scripted stage on the finished database: repairs against sign-off's parasitics where the
 # last sign-off run left them, reroutes the changed nets, and finishes the eco variant to GDS.
+# It repairs hold at the typical corner too, which sign-off judges and the main flow does not.
 ECO_ODB ?= $(RESULTS)/6_final.odb
 ECO_SPEF_DIR ?= build/signoff/capua_mc/parasitics
 ECO_REPORT = $(LAYOUT_DIR)/reports/ihp-sg13g2/capua_mc/eco/eco.rpt
 .PHONY: eco eco-check
 eco: $(BUILD)/eco.done
 $(BUILD)/eco.done: $(BUILD)/final.done flow/eco.tcl $(wildcard $(ECO_SPEF_DIR)/*.spef)
-	$(LAYOUT) FLOW_VARIANT=eco ECO_ODB=$(abspath $(ECO_ODB)) ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR)) \
+	$(LAYOUT) FLOW_VARIANT=eco ECO_ODB=$(abspath $(ECO_ODB)) ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR)) CORNERS="slow typ fast" \
 	  ECO_REPAIR_ARGS="$(ECO_REPAIR_ARGS)" RUN_SCRIPT=$(PROJECT_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 	$(LAYOUT) FLOW_VARIANT=eco do-finish do-gds
 	touch $@

@@ -2,8 +2,8 @@
 # southwest corner east along the south band, a spine up each strip at about every 700 um,
 # and a tap every 380 um up each spine that drives the registers and clock gates of its rows.
 # Clock gates are copied to sit among their registers, and macro pairs get taps of their own.
-# Trunk wires take double width and spacing and are kept from the repairs; the tree builder
-# then builds only the trees below the taps.
+# South trunk wires take double width and spacing, all trunk cells and wires are kept from the
+# repairs, and the tree builder then builds only the trees below the taps.
 
 # SETTINGS
 set trunk_cell sg13g2_inv_16
@@ -465,9 +465,15 @@ puts "clock trunk: [dict size $nodes] trunk buffers, [llength $tap_nets] taps"
 detailed_placement
 
 # TRUNK WIRES
+# The south trunk runs in the open south band and takes double width and spacing. A spine
+# keeps the default rule: in the first layout of the refitted outline, one spine net beside
+# the case tables found no room for the wide rule and was routed round the west and north
+# edges of the die, 4.8 mm for 1.2 mm, which made its branches 0.6 ns late.
 create_ndr -name clock_trunk -width *2 -spacing *2
 foreach net $trunk_nets {
-  assign_ndr -ndr clock_trunk -net [$net getName]
+  if {[regexp {^clock_trunk_(root|south_[0-9]+)_out$} [$net getName]]} {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+  }
 }
 set_dont_touch [lmap net $trunk_nets { get_nets [$net getName] }]
 set_dont_touch [get_cells [dict keys $nodes]]
