@@ -549,14 +549,13 @@ are registered at both ends.
 Floorplan
 ---------
 
-The outline is 3,637 x 2,911 um (10.6 mm2, 1.25:1, wider east-west). It was
-fixed from the 4.24 mm2 of placed cells and 2.30 mm2 of macros of the first
-placement, at 62% utilization. The frozen RTL places 4.06 mm2 of cells in
-it (60.1%, runs/007). At 62% and 1.25:1 that area gives a core of
-3,580.80 x 2,865.24 um (10.26 mm2) and a die of 3,600.00 x 2,887.92 um with
-the same margins, the outline proposed as the goal for the die area; the
-layout has not been refitted to it. The data flow runs
-west to east through five strips.
+The die is 3,600.00 x 2,887.92 um (10.40 mm2, 1.25:1, wider east-west) and
+the core 3,580.80 x 2,865.24 um, inside a margin of 20 sites and 3 rows. The
+frozen RTL placed 4.06 mm2 of cells and the macros take 2.30 mm2, which is
+62% of this core. The outline is the specification's goal for die area and
+aspect ratio. The first outline, 3,637 x 2,911 um, had been fixed from the
+larger cell area of the first placement. The data flow runs west to east
+through five strips.
 
 ================  ==========================================================
 strip             contents
@@ -570,8 +569,9 @@ column B          lane banks 3 to 7, five facing pairs
 east logic        divider lanes' last stages, vertex output, triangle output
 ================  ==========================================================
 
-- Each macro column is 720 um wide for the 702.83 um macros. The three logic
-  strips share the rest in the proportion 380 : 820 : 310.
+- Each macro column is 740 um wide for the 702.83 um macros, so that a macro
+  can move up to 37 um east to clear the TopMetal1 straps (below). The three
+  logic strips share the rest in the proportion 380 : 820 : 310.
 - All macro pins are on Metal2 along the bottom edge, so a facing pair puts
   the lower macro in MX and the upper in R0, with their pin edges toward a
   channel of 21 rows (79.4 um). 2P pairs repeat every 101 rows and the
@@ -581,8 +581,17 @@ east logic        divider lanes' last stages, vertex output, triangle output
   the case tables), and its last 20 um at each end take buffers only. The
   gaps between backs and the strips beside a column are blocked.
 - A macro edge may not fall under a TopMetal1 strap, because the macro
-  grid's vias there would meet the rail stacks' vias. A column moves east a
-  site at a time until both of its edges clear the straps by 1 um.
+  grid's vias there would meet the rail stacks' vias. A column, and the
+  case-table pairs, move east a site at a time until both edges clear the
+  straps by 1 um.
+- Every macro input gets an antenna diode beside its pin before global
+  routing (flow/macro_diodes.tcl, 7,200 diodes). The SRAM abstracts carry no
+  gate area, so the router's own antenna check cannot see these nets, while
+  the sign-off deck counts the macro's gates. A diode next to the protected
+  input gives the charge a path to the substrate, as "Discussion on Antenna
+  Effect and Its Suppression Scheme in IC Design" describes under "Insert
+  diode". A layer jump (its "Jumper method") would need control over each
+  net's route, which the router does not give.
 - The register side of the register block and the BIST registers sit in a
   region in the south band under column A, beside their pins.
 - Pins: voxels on the west edge, vertices on the southern half and
