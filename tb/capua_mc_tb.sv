@@ -279,28 +279,43 @@ module capua_mc_tb;
   end
 
   // RANDOM NUMBERS
+  // Each draw writes its state variable directly, and words that draw are
+  // built by tasks, one draw a statement. The two-state simulator lost the
+  // results of draws made through an inout argument, evaluated a word
+  // function in a branch not taken, and orders the operands of a
+  // concatenation its own way, so the two simulators ran different traffic.
   int unsigned field_state;
   int unsigned port_state;
 
-  function automatic int unsigned next_random(inout int unsigned state);
+  function automatic int unsigned next_state(int unsigned state);
     state = state ^ (state << 13);
     state = state ^ (state >> 17);
     state = state ^ (state << 5);
     return state;
   endfunction
 
+  function automatic int unsigned field_random();
+    field_state = next_state(field_state);
+    return field_state;
+  endfunction
+
+  function automatic int unsigned port_random();
+    port_state = next_state(port_state);
+    return port_state;
+  endfunction
+
   function automatic int field_range(int low, int high);
-    return low + int'(next_random(field_state) % (high - low + 1));
+    return low + int'(field_random() % (high - low + 1));
   endfunction
 
   function automatic int port_range(int low, int high);
-    return low + int'(next_random(port_state) % (high - low + 1));
+    return low + int'(port_random() % (high - low + 1));
   endfunction
 
   function automatic bit port_chance(int percent);
     if (percent >= 100)
       return 1'b1;
-    return int'(next_random(port_state) % 100) < percent;
+    return int'(port_random() % 100) < percent;
   endfunction
 
   // REPORTING
@@ -784,23 +799,25 @@ module capua_mc_tb;
     wait (block_count > slot);
   endtask
 
-  function automatic logic [127:0] beat_word(int slot, int beat);
-    logic [127:0] word;
+  task automatic beat_word(int slot, int beat, output logic [127:0] word);
     int n;
     for (int lane = 0; lane < 8; lane++) begin
       n = 8 * beat + lane;
-      word[16 * lane +: 16] = n < VOXELS ? block_dist[slot][n] : 16'(next_random(port_state));
+      if (n < VOXELS)
+        word[16 * lane +: 16] = block_dist[slot][n];
+      else
+        word[16 * lane +: 16] = 16'(port_random());
     end
-    return word;
-  endfunction
+  endtask
 
-  function automatic logic [127:0] header_word(int slot);
-    logic [127:0] word;
-    word = {next_random(port_state), next_random(port_state), next_random(port_state), next_random(port_state)};
+  task automatic header_word(int slot, output logic [127:0] word);
+    word[127:96] = port_random();
+    word[95:64] = port_random();
+    word[63:32] = port_random();
+    word[31:0] = port_random();
     word[27:0] = block_tag[slot];
     word[28] = block_new_frame[slot];
-    return word;
-  endfunction
+  endtask
 
   task automatic set_pattern(int port, int percent, int low_min, int low_max, int high_min, int high_max);
     ready_percent[port] = percent;
@@ -999,7 +1016,10 @@ module capua_mc_tb;
         last_request_user = user;
       end
     end
-    due = latency_hold ? 32'h7FFF_FFFF : edge_now + port_range(latency_min, latency_max);
+    if (latency_hold)
+      due = 32'h7FFF_FFFF;
+    else
+      due = edge_now + port_range(latency_min, latency_max);
     if (due < last_due)
       due = last_due;
     last_due = due;
@@ -1109,11 +1129,16 @@ module capua_mc_tb;
         if (source_queue.size() > 0 && next_level(PORT_VOXEL)) begin
           voxel_valid = 1'b1;
           voxel_first = source_beat < 0;
-          voxel_data = source_beat < 0 ? header_word(source_queue[0]) : beat_word(source_queue[0], source_beat);
+          if (source_beat < 0)
+            header_word(source_queue[0], voxel_data);
+          else
+            beat_word(source_queue[0], source_beat, voxel_data);
         end else begin
           voxel_valid = 1'b0;
           voxel_first = port_chance(50);
-          voxel_data = {next_random(port_state), next_random(port_state), 64'h0};
+          voxel_data[127:96] = port_random();
+          voxel_data[95:64] = port_random();
+          voxel_data[63:0] = 64'h0;
         end
       end
       if (!keep_reply) begin
@@ -1122,7 +1147,7 @@ module capua_mc_tb;
           lookup_rsp_data = REPLY_BASE + 32'(pending_seq[0]);
         end else begin
           lookup_rsp_valid = 1'b0;
-          lookup_rsp_data = next_random(port_state);
+          lookup_rsp_data = port_random();
         end
       end
     end
@@ -1477,9 +1502,9 @@ module capua_mc_tb;
     latency_min = 1;
     latency_max = 40;
     noise_seed = 4 * seed;
-    submit_block(FIELD_RANDOM, 28'(next_random(field_state)), 1'b1);
+    submit_block(FIELD_RANDOM, 28'(field_random()), 1'b1);
     noise_seed = 4 * seed + 1;
-    submit_block(FIELD_RANDOM, 28'(next_random(field_state)), 1'b0);
+    submit_block(FIELD_RANDOM, 28'(field_random()), 1'b0);
     wait_header(0, 20000);
     wait_core(1500);
 
@@ -1487,7 +1512,7 @@ module capua_mc_tb;
     base = 32'(field_range(0, 32'h1FFF_FFFF));
     configure(base, 1'b1);
     noise_seed = 4 * seed + 2;
-    submit_block(FIELD_RANDOM, 28'(next_random(field_state)), 1'b1);
+    submit_block(FIELD_RANDOM, 28'(field_random()), 1'b1);
     wait_drain(5000);
     expect_counters("after three blocks");
   endtask
