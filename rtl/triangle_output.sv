@@ -243,6 +243,6 @@ module triangle_output (
     || keep_in_order == 4'b1111);
   held_until_taken : assert property (@(posedge clk) disable iff (!rst_n)
     !$past(triangle_valid && !triangle_ready)
-    || (triangle_valid && triangle_keep == $past(triangle_keep) && triangle_data == $past(triangle_data)));
+    || (triangle_valid && triangle_keep == $past(triangle_keep) && triangle_data === $past(triangle_data)));
 
 endmodule

@@ -133,9 +133,11 @@ module vertex_output (
 
   skid_behind_port: assert property (@(posedge clk) disable iff (!rst_n) !skid_valid || vertex_valid);
 
+  // Slots outside the keep bits can hold unknown words in four-state
+  // simulation, so the beat is compared with ===.
   held_until_taken: assert property (@(posedge clk) disable iff (!rst_n)
     !$past(vertex_valid && !vertex_ready)
-    || (vertex_valid && vertex_keep == $past(vertex_keep) && vertex_data == $past(vertex_data)));
+    || (vertex_valid && vertex_keep == $past(vertex_keep) && vertex_data === $past(vertex_data)));
 
   keep_packed: assert property (@(posedge clk) disable iff (!rst_n)
     !push || (slot_valid & (slot_valid + 8'd1)) == 8'd0);
