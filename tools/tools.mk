@@ -15,7 +15,8 @@ CTS_ARGS := -sink_clustering_size 8 -max_skew 0
 ECO_REPAIR_ARGS := -skip_cell_moves -skip_placing_again -copy_registers off
 
 # SIMULATION
-# Each run of the testbench's list passes when its last line is BENCH PASS.
+# Each run of the testbench's list passes when its last line is BENCH PASS and poppy exits 0,
+# which it does not after an $error or a failed assertion.
 SIM_MODELS = $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
 	$(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	$(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/verilog/$(macro).v) \
@@ -32,7 +33,9 @@ bench: $(RTL_FILES) $(BENCH_FILES)
 	  log=$(BUILD)/bench/$$(echo $$run | tr -c 'a-zA-Z0-9_\n' _).log; \
 	  poppy sim --top $(BENCH_TOP) -nospecify $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES) \
 	    $$(echo $$run | tr , ' ') +period_ns=6.25 > $$log 2>&1; \
-	  if [ "$$(tail -1 $$log)" = "BENCH PASS" ]; then echo "pass  $$run"; else echo "FAIL  $$run ($$log)"; failed=1; fi; \
+	  status=$$?; \
+	  if [ $$status = 0 ] && [ "$$(tail -1 $$log)" = "BENCH PASS" ]; then echo "pass  $$run"; \
+	  else echo "FAIL  $$run (exit $$status, $$(grep -c 'ProcAssertFail' $$log) assertion failures, $$log)"; failed=1; fi; \
 	done; \
 	exit $$failed
 
