@@ -33,7 +33,7 @@ module waiting_buffer #(
 );
 
   localparam int SW       = $clog2(SLOTS);
-  localparam int DEADLINE = 12;                     // triangles that leave in three beats
+  localparam int DEADLINE = 8;                      // triangles behind the beat on offer
 
   // SLOTS
   // A face cube is admitted in cube order and takes one slot per triangle at
@@ -302,6 +302,11 @@ module waiting_buffer #(
   // triangle ahead of that end then waits only for earlier replies. The end
   // of the front is registered for timing. It only moves on, and the head
   // never passes it, so the registered end is a safe bound.
+  //
+  // The deadline counts from behind the beat on offer. The triangle port's
+  // skid register can fill on the reply's own edge, and the port and skid
+  // beats then leave ahead of the beat on offer, so only two more beats fit
+  // in the five cycles.
   logic [SW:0] front_end;
   logic [SW:0] front_end_seen;
 
@@ -340,8 +345,10 @@ module waiting_buffer #(
   always_comb begin
     for (int s = 0; s < 16; s++) begin
       logic [SW:0] distance;
-      distance    = asker_end[s] - head;
-      reply_ok[s] = (distance <= front_end_seen - head) & (distance <= (SW+1)'(DEADLINE));
+      logic [SW:0] behind_offer;
+      distance     = asker_end[s] - head;
+      behind_offer = asker_end[s] - start;
+      reply_ok[s]  = (distance <= front_end_seen - head) & (behind_offer <= (SW+1)'(DEADLINE));
     end
   end
 
@@ -408,5 +415,7 @@ module waiting_buffer #(
     start == head + (wait_valid ? (SW+1)'(offered) : '0));
   front_ahead_of_head : assert property (@(posedge clk) disable iff (!rst_n)
     front_end_seen - head <= front_end - head);
+  reply_within_two_beats : assert property (@(posedge clk) disable iff (!rst_n)
+    !reply_valid || asker_end[reply_seq] - start <= (SW+1)'(DEADLINE));
 
 endmodule
