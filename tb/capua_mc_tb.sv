@@ -233,6 +233,10 @@ module capua_mc_tb;
   int triangles_epoch;
   int five_cycle_cubes;
   int five_cycle_worst;
+  int five_cycle_reply_stalls;      // checked cubes with triangle_ready low at the reply's edge
+  bit stall_at_reply;
+  int reply_stall_edges;
+  int last_reply_stall;
   bit bist_watch;
   int bist_ready_edge;
 
@@ -1044,6 +1048,8 @@ module capua_mc_tb;
       if (!ready_throughout)
         continue;
       five_cycle_cubes = five_cycle_cubes + 1;
+      if (!triangle_ready_at[reply])
+        five_cycle_reply_stalls = five_cycle_reply_stalls + 1;
       if (cube_last_edge[c] - reply > five_cycle_worst)
         five_cycle_worst = cube_last_edge[c] - reply;
       if (cube_last_edge[c] > reply + 5)
@@ -1153,6 +1159,25 @@ module capua_mc_tb;
     end
     vertex_ready = next_level(PORT_VERTEX);
     triangle_ready = next_level(PORT_TRIANGLE);
+
+    // Triangle port stalls that end on a reply's edge
+    // A stall fills the port and skid registers and lets the waiting buffer
+    // fill behind a partial parked beat on offer. After 12 edges it ends
+    // with triangle_ready low on the next edge that takes a reply, or at 24
+    // edges. Stalls are at least six edges apart, so the five edges after
+    // each one stay high.
+    if (stall_at_reply && rst_n) begin
+      if (reply_stall_edges > 0) begin
+        triangle_ready = 1'b0;
+        reply_stall_edges = reply_stall_edges + 1;
+        if ((reply_stall_edges > 12 && lookup_rsp_valid && lookup_rsp_ready === 1'b1)
+            || reply_stall_edges == 24) begin
+          reply_stall_edges = 0;
+          last_reply_stall = edge_now + 1;
+        end
+      end else if (edge_now + 1 > last_reply_stall + 5 && port_chance(4))
+        reply_stall_edges = 1;
+    end
     lookup_req_ready = next_level(PORT_REQUEST);
   endtask
 
@@ -1535,6 +1560,7 @@ module capua_mc_tb;
     set_pattern(PORT_TRIANGLE, 100, 20, 60, 300, 900);
     set_pattern(PORT_REQUEST, 100, 100, 400, 300, 1500);
     latency_max = 30;
+    stall_at_reply = 1'b1;
     submit_block(FIELD_FACE, 28'h0FA_0001, 1'b1);
     submit_block(FIELD_FACE, 28'h0FA_0002, 1'b0);
     wait_drain(5000);
@@ -1970,6 +1996,7 @@ module capua_mc_tb;
     $display("FIGURE lookups_outstanding_peak %0d", outstanding_peak);
     $display("FIGURE five_cycle_cubes %0d", five_cycle_cubes);
     $display("FIGURE five_cycle_worst %0d", five_cycle_worst);
+    $display("FIGURE five_cycle_reply_stalls %0d", five_cycle_reply_stalls);
     if (error_count == 0)
       $display("BENCH PASS");
     else
@@ -2017,6 +2044,10 @@ module capua_mc_tb;
     last_output_time = 0.0;
     five_cycle_cubes = 0;
     five_cycle_worst = 0;
+    five_cycle_reply_stalls = 0;
+    stall_at_reply = 1'b0;
+    reply_stall_edges = 0;
+    last_reply_stall = -10;
     bist_watch = 1'b0;
     bist_ready_edge = -1;
     core_vertex_base = 32'h0;
