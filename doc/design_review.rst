@@ -3,7 +3,7 @@ Capua-MC design review
 
 The plan was reviewed against the requirements before design work began, by
 working concrete cases through it. A second reading of the plan added R1 to
-R5. Each row gives the failing case, its severity, what changed and the test
+R5, and an independent review of the frozen RTL added R6. Each row gives the failing case, its severity, what changed and the test
 or run that covers it. Whether a covering run has passed is recorded under
 runs/.
 
@@ -157,8 +157,9 @@ runs/.
        after its reply.
      - serious
      - ``lookup_rsp_ready`` is high only when the asker's parked triangles
-       stand within twelve of the waiting buffer's head, which sends up to
-       four completed triangles a cycle ahead of the lanes.
+       stand within eight of the first triangle behind the waiting buffer's
+       beat on offer (twelve from the head before R6). The buffer sends up
+       to four completed triangles a cycle ahead of the lanes.
      - RTL assertion, ``face_heavy`` run with replies back to back
    * - R4
      - Cubes of block N still queued when the header of block N+1 is taken
@@ -179,6 +180,22 @@ runs/.
        arrive within that window, and the hand-off gives the latency per
        corner.
      - sign-off ``sdc`` and ``clocks`` checks, integration notes
+   * - R6
+     - ``triangle_ready`` is low on the edge R that takes a reply and high on
+       the five edges after it. The port's skid register is full after R, so
+       the beat register cannot load at R+1, and with a partial beat on
+       offer the asker's last triangle leaves at R+6 (random seed 1, cube
+       (30,21,1) of block 2, reply at edge 27,785, last triangle at edge
+       27,791).
+     - serious
+     - The waiting buffer's deadline counts from behind the beat on offer, at
+       eight triangles, so the port, skid and offered beats and two more
+       leave by R+5. The workload keeps its rate (4,507 cycles a block).
+     - testbench 5-cycle check, which needs ``triangle_ready`` high on R+1
+       to R+5 only, in ``random`` seed 1 and in ``face_heavy``, whose
+       triangle port stalls end on a reply's edge (both fail on the old
+       deadline). RTL assertion ``reply_within_two_beats`` in the waiting
+       buffer, and the FIGURE ``five_cycle_reply_stalls``
 
 Layout runs for D9 to D11
 -------------------------

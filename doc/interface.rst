@@ -158,3 +158,6 @@ Where requests meet
   next cycle.
 - Two reply-completed cubes at once: both leave within the fifth cycle after
   the reply, the order between them is free.
+- ``triangle_ready`` low on a reply's own edge: the reply's cube still leaves
+  within the fifth cycle after it, provided ``triangle_ready`` is high on
+  the five edges that follow.

@@ -453,21 +453,44 @@ it, and the next beat is formed from behind it, so the output's ready only
 enables the beat register.
 
 A reply is taken (``lookup_rsp_ready``) only when the cube that asked for it
-has parked its triangles and they stand within twelve of the waiting
-buffer's head, so that they leave within three more beats. The buffer
-checks that the triangles are written against the end of the written run
-from the head, which is registered. That end only moves on and the head
-never passes it, so the registered end is a safe bound. The decision is
-registered for each request number and cleared when the number is asked
-again. With ``triangle_ready`` high the port's skid register stays empty
-and a beat leaves every cycle. A reply transferred at edge R is in the port
-register and in every lane's copy in the next cycle, its first completed
-beat is in the beat register after edge R+1 and in the port register after
-edge R+2, and the third beat of the twelve leaves at edge R+5. Every
-triangle of a cube that a reply completes therefore leaves no later than
-the fifth cycle after the reply's transfer. The lanes' copies add no cycle
-to this count. At most 16 requests are outstanding. The ``LOOKUPS`` counter
+has parked its triangles and its last triangle stands within eight of the
+first triangle behind the beat on offer, so that its triangles fill at most
+two beats after that one. The buffer checks that the triangles are written
+against the end of the written run from the head, which is registered. That
+end only moves on and the head never passes it, so the registered end is a
+safe bound. The position behind the beat on offer also only moves on, so a
+decision made a cycle or two ahead of the transfer still holds at it. The
+decision is registered for each request number and cleared when the number
+is asked again. At most 16 requests are outstanding. The ``LOOKUPS`` counter
 counts one cycle after the transfer.
+
+The count of the 5-cycle rule takes ``triangle_ready`` high on edges R+1 to
+R+5 after a reply transferred at edge R, and nothing on edge R itself. When
+it is low on edge R, the triangle port's skid register can be full after
+that edge, so three beats can stand ahead of the asker's triangles: the
+port register's, the skid register's and the beat on offer. The reply is in
+the port register and in every lane's copy in the next cycle, and the beat
+register counts it as caught, so every triangle from behind the beat on
+offer to the asker's last one is complete from then on. One beat leaves at
+each edge:
+
+=======  ==============================  ==============================
+edge     leaves the port                 enters the port register
+=======  ==============================  ==============================
+R+1      port register's                 skid register's
+R+2      skid register's                 the beat on offer
+R+3      the beat on offer               first beat behind it
+R+4      first beat behind it            second beat behind it
+R+5      second beat behind it
+=======  ==============================  ==============================
+
+The beat register is held at edge R+1, because the skid register is full in
+that cycle, and loads the first beat behind the beat on offer at edge R+2.
+With the skid register empty after edge R, or with no beat on offer, each of
+these beats leaves a cycle earlier. Every triangle of a cube that a reply
+completes therefore leaves no later than the fifth cycle after the reply's
+transfer, whatever the triangle port held at edge R. The lanes' copies add
+no cycle to this count.
 
 A waiting vertex that moves in the cycle after edge R still catches its
 reply, because the reply then stands in the port register and in every
@@ -689,3 +712,14 @@ through a lane's selection into its vertex words and reply table (worst
 ``g_emit_lane[1].u_emit_lane.vertex_words[0].spare_word[25]``). With the
 copies those paths start at registers beside each lane, and the timing
 count of the 5-cycle rule is unchanged.
+
+The second change counts the waiting buffer's deadline from behind the beat
+on offer, at eight triangles, where it was twelve triangles from the head.
+An independent review found the 5-cycle rule missed by one cycle when
+``triangle_ready`` is low on the reply's own edge and high on the five edges
+after it (random seed 1, cube (30,21,1) of block 2, reply at edge 27,785 and
+last triangle at edge 27,791). The port's skid register is then full, and
+the old deadline left three beats behind the one on offer. The count above
+now covers that case. The ``face_heavy`` run ends triangle port stalls on a
+reply's edge to cover it, and prints ``five_cycle_reply_stalls``, the
+checked cubes with ``triangle_ready`` low on their reply's edge.
