@@ -198,6 +198,9 @@ Lookup port
   of its transfer.
 - Two replies that complete cubes in the same cycle both leave within that
   bound, and the order between them is free.
+- ``triangle_ready`` low on a reply's own edge: the reply's cube still
+  leaves within the fifth cycle after it, provided ``triangle_ready`` is
+  high on the five edges that follow.
 - Outstanding requests across a core reset are forgotten by the block, and
   the responder must drop them too, because replies carry no tag. The
   responder must therefore be reset with ``rst_n``.

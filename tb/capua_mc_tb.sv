@@ -238,6 +238,10 @@ module capua_mc_tb;
   int triangles_epoch;
   int five_cycle_cubes;
   int five_cycle_worst;
+  int five_cycle_reply_stalls;      // checked cubes with triangle_ready low at the reply's edge
+  bit stall_at_reply;
+  int reply_stall_edges;
+  int last_reply_stall;
   bit bist_watch;
   int bist_ready_edge;
 
@@ -284,28 +288,43 @@ module capua_mc_tb;
   end
 
   // RANDOM NUMBERS
+  // Each draw writes its state variable directly, and words that draw are
+  // built by tasks, one draw a statement. The two-state simulator lost the
+  // results of draws made through an inout argument, evaluated a word
+  // function in a branch not taken, and orders the operands of a
+  // concatenation its own way, so the two simulators ran different traffic.
   int unsigned field_state;
   int unsigned port_state;
 
-  function automatic int unsigned next_random(inout int unsigned state);
+  function automatic int unsigned next_state(int unsigned state);
     state = state ^ (state << 13);
     state = state ^ (state >> 17);
     state = state ^ (state << 5);
     return state;
   endfunction
 
+  function automatic int unsigned field_random();
+    field_state = next_state(field_state);
+    return field_state;
+  endfunction
+
+  function automatic int unsigned port_random();
+    port_state = next_state(port_state);
+    return port_state;
+  endfunction
+
   function automatic int field_range(int low, int high);
-    return low + int'(next_random(field_state) % (high - low + 1));
+    return low + int'(field_random() % (high - low + 1));
   endfunction
 
   function automatic int port_range(int low, int high);
-    return low + int'(next_random(port_state) % (high - low + 1));
+    return low + int'(port_random() % (high - low + 1));
   endfunction
 
   function automatic bit port_chance(int percent);
     if (percent >= 100)
       return 1'b1;
-    return int'(next_random(port_state) % 100) < percent;
+    return int'(port_random() % 100) < percent;
   endfunction
 
   // REPORTING
@@ -789,23 +808,25 @@ module capua_mc_tb;
     wait (block_count > slot);
   endtask
 
-  function automatic logic [127:0] beat_word(int slot, int beat);
-    logic [127:0] word;
+  task automatic beat_word(int slot, int beat, output logic [127:0] word);
     int n;
     for (int lane = 0; lane < 8; lane++) begin
       n = 8 * beat + lane;
-      word[16 * lane +: 16] = n < VOXELS ? block_dist[slot][n] : 16'(next_random(port_state));
+      if (n < VOXELS)
+        word[16 * lane +: 16] = block_dist[slot][n];
+      else
+        word[16 * lane +: 16] = 16'(port_random());
     end
-    return word;
-  endfunction
+  endtask
 
-  function automatic logic [127:0] header_word(int slot);
-    logic [127:0] word;
-    word = {next_random(port_state), next_random(port_state), next_random(port_state), next_random(port_state)};
+  task automatic header_word(int slot, output logic [127:0] word);
+    word[127:96] = port_random();
+    word[95:64] = port_random();
+    word[63:32] = port_random();
+    word[31:0] = port_random();
     word[27:0] = block_tag[slot];
     word[28] = block_new_frame[slot];
-    return word;
-  endfunction
+  endtask
 
   task automatic set_pattern(int port, int percent, int low_min, int low_max, int high_min, int high_max);
     ready_percent[port] = percent;
@@ -1004,7 +1025,10 @@ module capua_mc_tb;
         last_request_user = user;
       end
     end
-    due = latency_hold ? 32'h7FFF_FFFF : edge_now + port_range(latency_min, latency_max);
+    if (latency_hold)
+      due = 32'h7FFF_FFFF;
+    else
+      due = edge_now + port_range(latency_min, latency_max);
     if (due < last_due)
       due = last_due;
     last_due = due;
@@ -1029,6 +1053,8 @@ module capua_mc_tb;
       if (!ready_throughout)
         continue;
       five_cycle_cubes = five_cycle_cubes + 1;
+      if (!triangle_ready_at[reply])
+        five_cycle_reply_stalls = five_cycle_reply_stalls + 1;
       if (cube_last_edge[c] - reply > five_cycle_worst)
         five_cycle_worst = cube_last_edge[c] - reply;
       if (cube_last_edge[c] > reply + 5)
@@ -1114,11 +1140,16 @@ module capua_mc_tb;
         if (source_queue.size() > 0 && next_level(PORT_VOXEL)) begin
           voxel_valid = 1'b1;
           voxel_first = source_beat < 0;
-          voxel_data = source_beat < 0 ? header_word(source_queue[0]) : beat_word(source_queue[0], source_beat);
+          if (source_beat < 0)
+            header_word(source_queue[0], voxel_data);
+          else
+            beat_word(source_queue[0], source_beat, voxel_data);
         end else begin
           voxel_valid = 1'b0;
           voxel_first = port_chance(50);
-          voxel_data = {next_random(port_state), next_random(port_state), 64'h0};
+          voxel_data[127:96] = port_random();
+          voxel_data[95:64] = port_random();
+          voxel_data[63:0] = 64'h0;
         end
       end
       if (!keep_reply) begin
@@ -1127,12 +1158,31 @@ module capua_mc_tb;
           lookup_rsp_data = REPLY_BASE + 32'(pending_seq[0]);
         end else begin
           lookup_rsp_valid = 1'b0;
-          lookup_rsp_data = next_random(port_state);
+          lookup_rsp_data = port_random();
         end
       end
     end
     vertex_ready = next_level(PORT_VERTEX);
     triangle_ready = next_level(PORT_TRIANGLE);
+
+    // Triangle port stalls that end on a reply's edge
+    // A stall fills the port and skid registers and lets the waiting buffer
+    // fill behind a partial parked beat on offer. After 12 edges it ends
+    // with triangle_ready low on the next edge that takes a reply, or at 24
+    // edges. Stalls are at least six edges apart, so the five edges after
+    // each one stay high.
+    if (stall_at_reply && rst_n) begin
+      if (reply_stall_edges > 0) begin
+        triangle_ready = 1'b0;
+        reply_stall_edges = reply_stall_edges + 1;
+        if ((reply_stall_edges > 12 && lookup_rsp_valid && lookup_rsp_ready === 1'b1)
+            || reply_stall_edges == 24) begin
+          reply_stall_edges = 0;
+          last_reply_stall = edge_now + 1;
+        end
+      end else if (edge_now + 1 > last_reply_stall + 5 && port_chance(4))
+        reply_stall_edges = 1;
+    end
     lookup_req_ready = next_level(PORT_REQUEST);
   endtask
 
@@ -1482,9 +1532,9 @@ module capua_mc_tb;
     latency_min = 1;
     latency_max = 40;
     noise_seed = 4 * seed;
-    submit_block(FIELD_RANDOM, 28'(next_random(field_state)), 1'b1);
+    submit_block(FIELD_RANDOM, 28'(field_random()), 1'b1);
     noise_seed = 4 * seed + 1;
-    submit_block(FIELD_RANDOM, 28'(next_random(field_state)), 1'b0);
+    submit_block(FIELD_RANDOM, 28'(field_random()), 1'b0);
     wait_header(0, 20000);
     wait_core(1500);
 
@@ -1492,7 +1542,7 @@ module capua_mc_tb;
     base = 32'(field_range(0, 32'h1FFF_FFFF));
     configure(base, 1'b1);
     noise_seed = 4 * seed + 2;
-    submit_block(FIELD_RANDOM, 28'(next_random(field_state)), 1'b1);
+    submit_block(FIELD_RANDOM, 28'(field_random()), 1'b1);
     wait_drain(5000);
     expect_counters("after three blocks");
   endtask
@@ -1515,6 +1565,7 @@ module capua_mc_tb;
     set_pattern(PORT_TRIANGLE, 100, 20, 60, 300, 900);
     set_pattern(PORT_REQUEST, 100, 100, 400, 300, 1500);
     latency_max = 30;
+    stall_at_reply = 1'b1;
     submit_block(FIELD_FACE, 28'h0FA_0001, 1'b1);
     submit_block(FIELD_FACE, 28'h0FA_0002, 1'b0);
     wait_drain(5000);
@@ -2060,6 +2111,7 @@ module capua_mc_tb;
     $display("FIGURE lookups_outstanding_peak %0d", outstanding_peak);
     $display("FIGURE five_cycle_cubes %0d", five_cycle_cubes);
     $display("FIGURE five_cycle_worst %0d", five_cycle_worst);
+    $display("FIGURE five_cycle_reply_stalls %0d", five_cycle_reply_stalls);
     if (error_count == 0)
       $display("BENCH PASS");
     else
@@ -2107,6 +2159,10 @@ module capua_mc_tb;
     last_output_time = 0.0;
     five_cycle_cubes = 0;
     five_cycle_worst = 0;
+    five_cycle_reply_stalls = 0;
+    stall_at_reply = 1'b0;
+    reply_stall_edges = 0;
+    last_reply_stall = -10;
     bist_watch = 1'b0;
     bist_ready_edge = -1;
     core_vertex_base = 32'h0;
