@@ -3,8 +3,9 @@ Capua-MC design review
 
 The plan was reviewed against the requirements before design work began, by
 working concrete cases through it. A second reading of the plan added R1 to
-R5, and an independent review of the frozen RTL added R6. Each row gives the failing case, its severity, what changed and the test
-or run that covers it. Whether a covering run has passed is recorded under
+R5, and an independent review of the frozen RTL added R6. Each row gives
+the failing case, its severity, what changed and the test or run that
+covers it. Whether a covering run has passed is recorded under
 runs/.
 
 .. list-table::
@@ -201,6 +202,39 @@ runs/.
        triangle port stalls end on a reply's edge (both fail on the old
        deadline). RTL assertion ``reply_within_two_beats`` in the waiting
        buffer, and the FIGURE ``five_cycle_reply_stalls``
+
+Review of the reply copies
+--------------------------
+
+The copy of the lookup unit's reply registers in every emit lane (the
+plan's RTL freeze section) was reviewed independently, from the
+requirements and the plan only. Its findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - finding
+     - action
+   * - The copies load from the reply pins in the same cycle as the lookup
+       unit's registers, so no cycle is added between a reply's transfer
+       and the triangles it completes. The 5-cycle count holds.
+     - none; the 5-cycle check of every bench run covers it, and R6 the
+       one case that the count missed before
+   * - The copies and the lookup unit's registers have the same sources and
+       reset, so they agree in every cycle, but only in functional mode: in
+       shift mode each takes its own scan chain's data.
+     - plan wording corrected; lane assertion ``reply_copy_equal`` in every
+       bench run
+   * - The plan said a lane's vertex words see "only the lane's own logic";
+       the waiting buffer's grant and the triangle port's ready reach the
+       lane's stage-2 load from outside it.
+     - plan wording corrected
+   * - The reply pins now drive a register in each lane besides the port's,
+       and the input budget must cover the wire to the farthest lane. The
+       review could not measure this.
+     - sign-off ``slack`` on the input paths from ``lookup_rsp_*``, read on
+       the final layout (runs/)
 
 Layout runs for D9 to D11
 -------------------------

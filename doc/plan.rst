@@ -410,11 +410,14 @@ cycle after its transfer.
 
 Every emit lane keeps its own copy of the reply registers, placed beside the
 lane. The copies load from the same sources as the lookup unit's registers
-and are reset with them, so they hold the same values in every cycle, and
-an assertion in each lane compares them. The lane's vertex words and reply
-table then see only the lane's own logic behind a register, and the wire
-across the middle strip ends at the copies. The lookup unit's registers
-still serve the reply cache, the number budget and the waiting buffer.
+and are reset with them, so in functional mode they hold the same values
+in every cycle, and an assertion in each lane compares them. In shift mode
+each copy takes its scan chain's data instead. The reply reaches the lane's
+vertex words and reply table from registers beside the lane, and the wire
+across the middle strip ends at the copies. The waiting buffer's grant and
+the triangle port's ready still reach the lane's stage-2 load from outside
+the lane. The lookup unit's registers still serve the reply cache, the
+number budget and the waiting buffer.
 
 ==================  ===============================================  ==========
 register            loaded from                                      reset
