@@ -163,12 +163,13 @@ route-check: $(BUILD)/route.done
 	violations=$$(grep -c "^violation type" $(LAYOUT_DIR)/reports/ihp-sg13g2/capua_mc/base/5_route_drc.rpt); \
 	echo "router violations: $$violations"; test "$$violations" = 0
 
-# Setup and hold at the last layout stage that was reached.
+# Setup and hold at the last layout stage that was reached, with the flow's own extraction.
+# It fails on any negative slack, which passes make ci only while signoff/pending holds route-slack.
 LAST_STAGE = $(if $(wildcard $(BUILD)/route.done),route,$(if $(wildcard $(BUILD)/cts.done),cts,place))
 LAST_TIMING = $(REPORTS)/$(LAST_STAGE)_timing.rpt
 timing-check: $(BUILD)/place.done
 	head -2 $(LAST_TIMING)
-	if grep -q "wns -" $(LAST_TIMING); then grep -q "^capua_mc:slack" $(PENDING); fi
+	! grep -q "wns -" $(LAST_TIMING)
 
 early: $(BUILD)/place.done
 	signoff run signoff/capua_mc.toml --early $(RESULTS)/3_place.def
@@ -226,6 +227,16 @@ clock-tree: $(BUILD)/cts.done
 	done
 	python3 scripts/check_clock_tree.py $(foreach corner,slow typ fast,$(BUILD)/clock_tree/$(corner).csv)
 
+# The stages from the clk pin to the latest sink at slow, with each one's delay and span.
+.PHONY: trunk-stages
+trunk-stages: $(BUILD)/cts.done
+	mkdir -p $(BUILD)/clock_tree
+	CLOCK_CORNER=slow CLOCK_ODB=$(CLOCK_ODB) CLOCK_ARRIVALS=$(BUILD)/clock_tree/trunk_slow \
+	  $(LAYOUT_TOOL) -exit -no_init -threads 4 scripts/trunk_stages.tcl > $(BUILD)/clock_tree/trunk_slow.log 2>&1 \
+	  || { tail -5 $(BUILD)/clock_tree/trunk_slow.log; exit 1; }
+	tail -1 $(BUILD)/clock_tree/trunk_slow.log
+	column -s, -t $(BUILD)/clock_tree/trunk_slow_stages.csv
+
 final-floorplan:
 	$(FLOORPLAN_CHECK) --def $(SIGNED)/6_final.def
 
@@ -259,7 +270,7 @@ own-checks:
 # checks run on the last stage reached.
 CI_STEPS := model-test signoff-bench synth floorplan place:placement check-floorplan:floorplan early \
 	cts:clock_tree global-route:global_route route:detailed_route route-check:detailed_route \
-	timing-check equivalence check-cases bench-cases
+	timing-check:route-slack equivalence check-cases bench-cases
 LAYOUT_STAGES := place cts global-route route
 PENDING ?= signoff/pending
 ci:
