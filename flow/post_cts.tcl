@@ -10,7 +10,7 @@ estimate_parasitics -placement
 # latest sink up to the latest of all, and the macro branches up to macro_lead before it.
 set pad_cell sg13g2_buf_4
 set macro_lead 0.300
-set pad_rounds 4
+set pad_rounds 6
 
 proc clock_driver {net} {
   foreach iterm [$net getITerms] {
@@ -164,6 +164,19 @@ proc remove_pad {iterm} {
   return 1
 }
 
+# The number of pads in the chain directly ahead of a branch's pin.
+proc pads_ahead {iterm} {
+  set count 0
+  while 1 {
+    set driver [clock_driver [$iterm getNet]]
+    if {$driver eq "" || ![string match clock_pad_* [[$driver getInst] getName]]} { return $count }
+    incr count
+    set iterm [lindex [lmap pin [[$driver getInst] getITerms] {
+      expr {[$pin getIoType] eq "INPUT" && [$pin getSigType] eq "SIGNAL" ? $pin : [continue]}
+    }] 0]
+  }
+}
+
 # The mean delay of a pad over all chains, from the arrivals at their two ends.
 proc chain_delay {default} {
   set total 0.0
@@ -305,11 +318,26 @@ puts "clock balance: [dict size $latest] branches, latest sink at [format %.3f $
 # Each round measures every branch again, since pads also change the loads of the trunk,
 # and adds or removes pads for the rest. The pad delay is that of the chains already made.
 # The taps go first, then the clock gates below them, whose taps no longer change.
+# A pad's input is a fraction of a tap's, so the trunk speeds up as the taps get their pads,
+# the latest tap with it. The target at the top level is therefore measured again in each
+# round as the latest arrival less the pads ahead of its tap: in the first layout of the
+# refitted outline, a target kept from before the pads left every sink behind at least one
+# pad and the whole tree 0.2 ns later than its latest branch needed.
 set ::pad_count 0
 set pad_delay 0.120
 foreach level {top gate} {
   for {set round 0} {$round < $pad_rounds} {incr round} {
     set latest [latest_by_branch $level]
+    if {$level eq "top"} {
+      set natural {}
+      dict for {branch arrival} $latest {
+        if {![dict exists $macro_branches $branch]} {
+          lappend natural [expr {$arrival - [pads_ahead $branch] * $pad_delay}]
+        }
+      }
+      set target [tcl::mathfunc::max {*}$natural]
+      puts "clock balance: top round [expr {$round + 1}] target [format %.3f $target] ns"
+    }
     set changed 0
     dict for {branch arrival} $latest {
       if {$level eq "gate" && [regexp {^clock_(macro_)?tap_} [[$branch getInst] getName]]} continue
