@@ -10,6 +10,13 @@ LAYOUT_TOOL := $(shell command -v laypnr)
 # builder balancing each leaf tree; the branches are balanced after it (flow/post_cts.tcl).
 CTS_ARGS := -sink_clustering_size 8 -max_skew 0
 
+# Setup repair weighs area against slack. At its default price it stopped with room left in
+# the core (RSZ-9933 at placement and global route, 62% of the cells' area free) and the
+# clock missed by 0.5 ns; the tool's own advice for a core with room is 10 to 30. With the
+# clock still missed, it also closes the ends within reach rather than stopping.
+export PNR_AREA_PER_PERIOD := 10
+export PNR_CLOSE_REACHABLE := 1
+
 # The timing ECO's repair keeps cells in place and copies no register, so that only new and
 # resized cells move on the routed database (flow/eco.tcl).
 ECO_REPAIR_ARGS := -skip_cell_moves -skip_placing_again -copy_registers off
