@@ -104,6 +104,9 @@ $(BUILD)/gds.done: $(BUILD)/final.done
 # A scripted stage on the finished database: repairs against sign-off's parasitics where the
 # last sign-off run left them, reroutes the changed nets, and finishes the eco variant to GDS.
 # It repairs hold at the typical corner too, which sign-off judges and the main flow does not.
+# Its hold margin is half the main flow's, since it times with sign-off's own parasitics: the
+# flow's 0.1 ns added 5,542 hold buffers where sign-off found two endpoints 6 ps short.
+ECO_HOLD_MARGIN ?= 0.05
 ECO_ODB ?= $(RESULTS)/6_final.odb
 ECO_SPEF_DIR ?= build/signoff/capua_mc/parasitics
 ECO_REPORT = $(LAYOUT_DIR)/reports/ihp-sg13g2/capua_mc/eco/eco.rpt
@@ -111,6 +114,7 @@ ECO_REPORT = $(LAYOUT_DIR)/reports/ihp-sg13g2/capua_mc/eco/eco.rpt
 eco: $(BUILD)/eco.done
 $(BUILD)/eco.done: $(BUILD)/final.done flow/eco.tcl $(wildcard $(ECO_SPEF_DIR)/*.spef)
 	$(LAYOUT) FLOW_VARIANT=eco ECO_ODB=$(abspath $(ECO_ODB)) ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR)) CORNERS="slow typ fast" \
+	  HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) \
 	  ECO_REPAIR_ARGS="$(ECO_REPAIR_ARGS)" RUN_SCRIPT=$(PROJECT_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 	$(LAYOUT) FLOW_VARIANT=eco do-finish do-gds
 	touch $@
