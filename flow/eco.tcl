@@ -106,6 +106,7 @@ foreach inst [$block getInsts] {
 # ECO_REPAIR_ARGS keeps the repair from moving cells and copying registers, where the layout
 # tool would otherwise do so.
 global_route -start_incremental
+source $::env(PROJECT_DIR)/flow/eco_clock.tcl
 repair_design -verbose
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
   {*}$::env(ECO_REPAIR_ARGS) -verbose
