@@ -10,12 +10,9 @@ LAYOUT_TOOL := $(shell command -v laypnr)
 # builder balancing each leaf tree; the branches are balanced after it (flow/post_cts.tcl).
 CTS_ARGS := -sink_clustering_size 8 -max_skew 0
 
-# Setup repair weighs area against slack. At its default price it stopped with room left in
-# the core (RSZ-9933 at placement and global route, 62% of the cells' area free) and the
-# clock missed by 0.5 ns; the tool's own advice for a core with room is 10 to 30. With the
-# clock still missed, it also closes the ends within reach rather than stopping.
-export PNR_AREA_PER_PERIOD := 10
-export PNR_CLOSE_REACHABLE := 1
+# Repair settings of the layout tool (tools/repair_settings.tcl), sourced by the floorplan's
+# last hook (flow/scan_replace.tcl) and by the timing ECO.
+export REPAIR_SETTINGS_TCL := $(PROJECT_DIR)/tools/repair_settings.tcl
 
 # The timing ECO's repair keeps cells in place and copies no register, so that only new and
 # resized cells move on the routed database (flow/eco.tcl).
