@@ -17,6 +17,8 @@ read_sdc [file rootname $::env(ECO_ODB)].sdc
 set_propagated_clock [all_clocks]
 source $::env(SET_RC_TCL)
 set_dont_use $::env(DONT_USE_CELLS)
+# The layout tool's repair settings, where the tools' make include names a file of them.
+if {[info exists ::env(REPAIR_SETTINGS_TCL)]} { source $::env(REPAIR_SETTINGS_TCL) }
 set block [ord::get_db_block]
 
 # SLACK TABLE
