@@ -183,8 +183,12 @@ signoff-bench:
 
 # The sign-off reads the timing ECO's layout. The ECO repairs against the parasitics of the
 # last sign-off run where there is one, so a second make signoff is a second ECO round.
+# Four jobs: at eight the whole run took more than the 47 GB of the machine. SIGNOFF_ARGS
+# takes --record or --release.
+SIGNOFF_JOBS ?= 4
 signoff: $(BUILD)/eco.done
-	signoff run signoff/capua_mc.toml; status=$$?; $(MAKE) --no-print-directory own-checks && exit $$status
+	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) signoff/capua_mc.toml; status=$$?; \
+	  $(MAKE) --no-print-directory own-checks && exit $$status
 
 model-test:
 	python3 -m pytest -q model
