@@ -1,8 +1,6 @@
 # SETUP REPAIR
 # Placement keeps none of the buffers of its timing mode, because they were strung into
 # chains that the repair could not undo, so setup is repaired once here on legal cells.
-# The layout tool's repair settings, where the tools' make include names a file of them.
-if {[info exists ::env(REPAIR_SETTINGS_TCL)]} { source $::env(REPAIR_SETTINGS_TCL) }
 estimate_parasitics -placement
 repair_timing_helper -setup
 detailed_placement

@@ -373,8 +373,6 @@ puts "clock balance: $::pad_count pads made, [llength $clock_cells] clock cells 
   branches end [format %.3f [tcl::mathfunc::min {*}$arrivals]] to [format %.3f [tcl::mathfunc::max {*}$arrivals]] ns"
 
 # REPAIR
-# The layout tool's repair settings, where the tools' make include names a file of them.
-if {[info exists ::env(REPAIR_SETTINGS_TCL)]} { source $::env(REPAIR_SETTINGS_TCL) }
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
