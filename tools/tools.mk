@@ -10,8 +10,7 @@ LAYOUT_TOOL := $(shell command -v laypnr)
 # builder balancing each leaf tree; the branches are balanced after it (flow/post_cts.tcl).
 CTS_ARGS := -sink_clustering_size 8 -max_skew 0
 
-# Repair settings of the layout tool (tools/repair_settings.tcl), sourced by the floorplan's
-# last hook (flow/scan_replace.tcl) and by the timing ECO.
+# Repair settings of the layout tool (tools/repair_settings.tcl), sourced by the timing ECO.
 export REPAIR_SETTINGS_TCL := $(PROJECT_DIR)/tools/repair_settings.tcl
 
 # The timing ECO's repair keeps cells in place and copies no register, so that only new and
