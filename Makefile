@@ -100,6 +100,8 @@ $(BUILD)/gds.done: $(BUILD)/final.done
 	$(LAYOUT) do-gds
 	touch $@
 
+SIGNOFF_JOBS ?= 4
+
 # TIMING ECO
 # A scripted stage on the finished database: repairs against sign-off's parasitics where the
 # last sign-off run left them, reroutes the changed nets, and finishes the eco variant to GDS.
@@ -108,11 +110,18 @@ $(BUILD)/gds.done: $(BUILD)/final.done
 # flow's 0.1 ns added 5,542 hold buffers where sign-off found two endpoints 6 ps short.
 ECO_HOLD_MARGIN ?= 0.05
 ECO_ODB ?= $(RESULTS)/6_final.odb
-ECO_SPEF_DIR ?= build/signoff/capua_mc/parasitics
+ECO_SPEF_DIR ?= $(BUILD)/eco_parasitics/parasitics
 ECO_REPORT = $(LAYOUT_DIR)/reports/ihp-sg13g2/capua_mc/eco/eco.rpt
 .PHONY: eco eco-check
 eco: $(BUILD)/eco.done
-$(BUILD)/eco.done: $(BUILD)/final.done flow/eco.tcl $(wildcard $(ECO_SPEF_DIR)/*.spef)
+# Sign-off's own extraction of the finished database, at every corner, for the ECO to time
+# with. The configuration is sign-off's with the finished database in place of the ECO's.
+ECO_SIGNOFF_CONFIG = $(BUILD)/eco_parasitics.toml
+$(BUILD)/eco_parasitics.done: $(BUILD)/final.done
+	sed -e 's|/eco/6_final|/base/6_final|' signoff/capua_mc.toml | sed '1a name = "capua_mc"' > $(ECO_SIGNOFF_CONFIG)
+	signoff run -j $(SIGNOFF_JOBS) $(ECO_SIGNOFF_CONFIG) --only parasitics --out $(BUILD)/eco_parasitics
+	touch $@
+$(BUILD)/eco.done: $(BUILD)/eco_parasitics.done flow/eco.tcl flow/eco_clock.tcl
 	$(LAYOUT) FLOW_VARIANT=eco ECO_ODB=$(abspath $(ECO_ODB)) ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR)) CORNERS="slow typ fast" \
 	  HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) \
 	  ECO_REPAIR_ARGS="$(ECO_REPAIR_ARGS)" RUN_SCRIPT=$(PROJECT_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
@@ -185,7 +194,6 @@ signoff-bench:
 # last sign-off run where there is one, so a second make signoff is a second ECO round.
 # Four jobs: at eight the whole run took more than the 47 GB of the machine. SIGNOFF_ARGS
 # takes --record or --release.
-SIGNOFF_JOBS ?= 4
 signoff: $(BUILD)/eco.done
 	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) signoff/capua_mc.toml; status=$$?; \
 	  $(MAKE) --no-print-directory own-checks && exit $$status
