@@ -629,19 +629,36 @@ Clock and power
 ---------------
 
 The clock enters at the southwest corner and must reach column B and the
-case tables in the north of the middle strip, about 5 mm of wire away,
-within 3.0 ns of insertion delay and 0.6 ns of skew over every register and
-macro. A hand-built trunk (flow/clock_trunk.tcl) runs inverters from ``clk``
-east along the south band, with a spine up each strip at about every 700 um
-and a tap every 380 um up each spine; clock gates and facing macro pairs get
-taps of their own, and trunk wires take double width and spacing. The tree
-builder builds only the leaf trees below the taps, at a fanout of 8 (the
-library's limit). After the tree, each branch is padded up to the latest, and
-the macros' clock pins are put about 0.3 ns early (flow/post_cts.tcl). On the
-frozen RTL this gives 3.41 ns of insertion and 0.67 ns of skew at slow, and
-2.32 and 0.55 ns at typical (runs/007).
+case tables in the north of the middle strip, about 4.3 mm of Manhattan wire
+away, within 3.0 ns of insertion delay and 0.6 ns of skew over every register
+and macro.
 
-The grid has Metal1 followpins in every row, 10 um TopMetal1 (vertical) and
+A hand-built trunk (flow/clock_trunk.tcl) runs ``sg13g2_inv_16`` stages from
+``clk`` east along the south band, with a spine up each strip at about every
+700 um and a tap every 380 um up each spine. The south trunk's wires take
+double width and spacing; the spines keep the default rule, because one spine
+net with the wide rule found no room beside the case tables and detoured
+4.8 mm. Measured on the routed layout at slow (``make trunk-stages``), one
+trunk stage of 700 to 1,100 um takes 0.15 to 0.27 ns, about 0.24 ns a mm,
+and it is the wire's load rather than the cell that sets it. The farthest
+tap, in the north of the middle strip, is eight trunk stages and about
+1.4 ns from the pin. Below a tap the tree builder builds the leaf tree at a
+fanout of 8 (the library's limit), which adds three or four levels.
+
+Clock gates stand at their registers: each gate is copied for every group of
+its registers that shares a tap, and the copies hang on the register taps
+like the registers beside them. Gates copied down to the leaf level, one for
+every eight registers, were tried and made the tap trees wider and later
+(runs/009). After the tree (flow/post_cts.tcl), each tap's branch and then
+each gate's and free subtree's branch is padded with a chain of buffers up to
+the latest, measured again in every round, and the macros' clock pins are put
+0.3 ns ahead of the registers (D10). That lead is needed by the macros' read
+paths, whose access time at slow is 5.55 ns of the 6.25 ns period. Routing
+makes a few branches later than the tree was balanced for, so the timing ECO
+takes pads out of the chains above any branch that ends past the insertion
+or skew goal on sign-off's wires (flow/eco_clock.tcl).
+
+The grid has Metal1 followpins in every row, 16 um TopMetal1 (vertical) and
 TopMetal2 (horizontal) straps at a 75.6 um pitch, via stacks from Metal1 to
 TopMetal1 of at most four cuts across (to leave Metal2 and Metal4 tracks),
 and 4 um Metal5 straps at an 80 um pitch over each macro that meet its Metal4
@@ -652,17 +669,20 @@ TopMetal2 straps, three on the north edge and three on the south edge, at
 =====  ==============================================================
 rail   taps (TopMetal2, um)
 =====  ==============================================================
-VDD    x 615.76, 1828.08, 3040.40 on y 62.74 and 2859.94
-VSS    x 615.76, 1828.08, 3040.40 on y 24.94 and 2897.74
+VDD    x 606.40, 1800.00, 2993.60 on y 62.74 and 2859.94
+VSS    x 606.40, 1800.00, 2993.60 on y 24.94 and 2822.14
 =====  ==============================================================
 
-We expect about 0.43 W at the typical corner with every macro reading and
-writing each cycle (an estimate from the macros' datasheet energies and a
-clock network of about 115 mW, not a measurement). The drop limit at the
-workload's power is 1.6% per rail (2% at 1.25 times) and 1.2% at any clock
-buffer or clock gate (1.5% at 1.25 times). The stock 2.2 um straps with one
-cut per crossing would drop about 4% by the same estimate, and the 10 um
-straps with full via arrays about 0.85%. The sign-off drop has not been run.
+The grid was first sized for an estimate of 0.43 W. The sign-off power of the
+first full layout read 0.571 W, and its 10 um straps dropped 1.40% on VDD
+and 1.42% on VSS, in the west third at mid-height, the farthest point from
+the taps (runs/007). The current runs north and south from the taps to
+mid-height, so the straps were widened to 16 um on both top layers over the
+whole core; Metal5 stays as it was, clear of the crossing buses. On the
+refitted outline the sign-off drop is then 0.968% at 0.577 W, about 1.21%
+at 1.25 times (runs/009). The drop limit at the workload's power is 1.6% per
+rail (2% at 1.25 times) and 1.2% at any clock buffer or clock gate (1.5% at
+1.25 times).
 
 Clocks, resets and modes
 ------------------------
