@@ -239,16 +239,21 @@ requirements and the plan only. Its findings:
 Layout runs for D9 to D11
 -------------------------
 
-The rows that need a layout were run on the frozen RTL (runs/007):
+The rows that need a layout were first run on the frozen RTL (runs/007), and
+again on the refitted outline (runs/009):
 
-- D9: the sign-off drop analysis passes on both rails (1.40% on VDD and
-  1.42% on VSS at 0.571 W), and the clock-cell drop script fails (1.2% is
-  the limit at that power), in the west third at mid-height. The row stays
-  open in signoff/pending.
-- D10: hold is met at slow (+0.176 ns) and fast (+0.044 ns) in both modes on
-  the timing ECO's layout, macro input pins included. The macros' clock pins
-  arrive 0.23 ns before the registers' at slow (0.15 at typical), short of
-  the planned 0.3 ns.
-- D11: at placement the strips' densities are 55.1% west, 51.4% middle and
-  55.4% east (the floorplan check passes); after the tree, the repairs and
-  the timing ECO they are 63.1%, 60.3% and 63.5%.
+- D9: on the frozen RTL the sign-off drop analysis passed on both rails
+  (1.40% on VDD and 1.42% on VSS at 0.571 W), and the clock-cell drop script
+  failed (1.2% is the limit at that power), in the west third at
+  mid-height. With 16 um straps on the refitted outline the sign-off drop
+  fell to 0.968% at 0.577 W (runs/009, first layout of the outline). The
+  final figures are in the README's table and runs/ir-report.rst.
+- D10: on the timing ECO's layout of run 009e, hold is met at every corner
+  in both modes (+0.063 ns at worst), macro input pins included. The macros'
+  clock pins arrive 0.238 ns before the registers' mean at slow, 0.154 ns at
+  typical and 0.107 ns at fast, short of the planned 0.3 ns at the faster
+  corners; the macros' read paths need the lead at slow.
+- D11: at placement the strips' densities are 56.4% west, 55.8% middle and
+  59.8% east and the utilization 62.3% (the floorplan check's density and
+  utilization items pass). After the tree, the repairs and the timing ECO
+  they are 65.1%, 63.5% and 67.3%, and the utilization 67.7%.

@@ -39,26 +39,20 @@ at the top can balance against it.
 Clock arrival at the port registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-.. note::
-
-   These figures were measured on the base layout, not the signed-off one.
-   They come from ``make views VIEWS_ODB=...`` and its Liberty sessions on
-   the base layout of commit 860602e (the routed and finished database
-   before the timing ECO, die 3,656.16 x 2,933.28 um, built on 22 December
-   2026), extracted at each corner. The table must be measured again on the
-   timing ECO's layout.
+These figures come from ``make views`` and its Liberty sessions on the timing
+ECO's layout of run 009e (runs/009), extracted at each corner.
 
 =======  =========  =============  ==============  ================  ==============
 corner   clock      budgets' mean  port registers  window (ns),      tree path at
                     (ns)                           earliest to       the pin (ns)
                                                    latest
 =======  =========  =============  ==============  ================  ==============
-slow     clk        3.130          1,145           2.952 to 3.216    2.70 to 3.51
-typ      clk        1.958          1,145           1.838 to 2.017    1.72 to 2.26
-fast     clk        1.306          1,145           1.220 to 1.339    1.15 to 1.55
-slow     clk_reg    0.580          75              0.468 to 0.515
-typ      clk_reg    0.363          75              0.298 to 0.325
-fast     clk_reg    0.240          75              0.204 to 0.219
+slow     clk        2.652          1,277           2.416 to 2.669    2.02 to 2.95
+typ      clk        1.726          1,277           1.557 to 1.787    1.33 to 1.93
+fast     clk        1.213          1,277           1.084 to 1.314    0.93 to 1.38
+slow     clk_reg    0.605          75              0.495 to 0.581
+typ      clk_reg    0.385          75              0.315 to 0.387
+fast     clk_reg    0.261          75              0.213 to 0.278
 =======  =========  =============  ==============  ================  ==============
 
 - The budgets' mean is the one that the port budgets count from, with the
@@ -69,8 +63,8 @@ fast     clk_reg    0.240          75              0.204 to 0.219
 - The port registers are those behind every data port of the streams, the
   lookup port and the register port.
 - The reference registers that the standalone SDCs name for that mean are
-  ``g_emit_lane[1].u_emit_lane.s2_step[34]$_DFF_P_`` for ``clk`` and
-  ``u_reg_block.u_table_fifo.entries[0][15]$_DFFE_PP_`` for ``clk_reg``,
+  ``g_divider_lane[6].u_divider_lane.step_payload[46]$_DFF_P_`` for ``clk``
+  and ``u_reg_block.u_table_fifo.entries[7][30]$_DFFE_PP_`` for ``clk_reg``,
   chosen as nearest the mean at all three corners together. These names
   belong to that layout.
 
@@ -257,20 +251,24 @@ derates then apply to the block's arcs as to any cell's, which derates each
 of the block's port paths as one arc, not stage by stage. The models are
 timed only in ``func``, in which ``scan_en`` and ``test_mode`` are held at 0.
 
-On the base layout of 860602e, ``make views`` took 2.6 minutes and
-``make views-check`` 16 s, each on two threads:
+On the timing ECO's layout of run 009e, ``make views`` took 3.0 minutes and
+``make views-check`` 10 s:
 
-- The LEF check passed 1,242 pins (1,252 shapes). With ``VIEWS_FAULT=lef``
-  it failed on ``clk`` (Metal3 against Metal2), as it must.
+- The LEF check passed 1,242 pins (1,252 shapes).
 - The Liberty check passed 138 arcs (23 ports, setup and hold, three
-  corners). The largest difference was 6.7 ps (``voxel_ready`` setup at
-  slow). With ``VIEWS_FAULT=liberty``, which times the slow corner through
-  the fast model, 41 arcs failed, as they must.
-- The standalone SDCs, read without the helper in a slow-corner session,
-  gave the same worst setup slack as the committed ones in both modes
-  (-1.721 ns in ``func``, +16.346 ns in ``shift``), and port slack within
-  30 ps (``reg_ack``, whose reference register differs between a one-corner
-  and a three-corner choice). This comparison is not a make target.
+  corners). The largest difference was 5.5 ps (``voxel_ready`` setup at
+  slow).
 
-The SPEF files have no check of their own. Every view rests on the
-unsigned base layout until ``make views`` is run on the timing ECO's.
+The fault cases were run on the base layout of 860602e: with
+``VIEWS_FAULT=lef`` the LEF check failed on ``clk`` (Metal3 against Metal2),
+and with ``VIEWS_FAULT=liberty``, which times the slow corner through the
+fast model, 41 arcs failed, as they must. On that layout the standalone SDCs,
+read without the helper in a slow-corner session, gave the same worst setup
+slack as the committed ones in both modes (-1.721 ns in ``func``,
++16.346 ns in ``shift``), and port slack within 30 ps (``reg_ack``, whose
+reference register differs between a one-corner and a three-corner choice).
+This comparison is not a make target and was not repeated on the ECO's
+layout.
+
+The SPEF files have no check of their own. The views rest on a layout that
+is not signed off (README).

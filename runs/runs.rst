@@ -30,7 +30,19 @@ ci2    c052599, BIST stream fix   detailed route   -1.23     -376       +0.047  
        trunk                      (estimate)
 007e   as 007, timing ECO         ECO, sign-off    -1.525    -243.6     +0.044    n/a          0         4.64, n/a
                                   extraction
+009a   d4ed2b1, reply copies      detailed route   -0.636    -78.6      -0.009    n/a          0         n/a
+       and five-cycle fix         (estimate)
+009c   853da79, padding target    detailed route   -0.466    -37.9      +0.002    n/a          0         4.60, 235,544
+       measured every round       (estimate)
+009d   009c with repair settings  detailed route   -0.439    -32.5      +0.032    n/a          0         4.68, n/a
+       in the main flow           (estimate)
+009e   009c, timing ECO with      ECO, sign-off    -0.715    -43.2      +0.063    n/a          0         4.65, 240,283
+       clock step                 extraction
 =====  =========================  ===============  ========  =========  ========  ===========  ========  ===========================
+
+The 009 rows' cell counts are the finished DEF's instances without fill,
+7,200 macro-input diodes and the 24 macros included; their area is the
+cells' area without the macros.
 
 The ``ci`` rows are ``make ci`` itself. The run at 5c24b37 took 14.5 minutes
 on eight threads (placed WNS +0.095 ns, -0.181 ns after the tree). The run at
@@ -56,6 +68,10 @@ Records of the runs that decided something:
   hand-built clock trunk and the timing ECO, and the sign-off checks on it
   (setup -1.525 ns at slow, hold met, insertion 3.41 ns and skew 0.67 ns at
   slow); the machine's memory limit stopped the full run twice.
+- 009-closure-on-refitted-outline.rst: the layouts of the refitted outline,
+  the padding target measured in every round, the ECO's clock step and hold
+  margin, and what is left (setup -0.715 ns at slow on the ECO's layout, on
+  wires that detour round the case-table stack).
 - 008-parasitic-correlation.rst: the flow's wire values against sign-off's
   extraction of the base layout; the via resistance and corner scaling
   fixed (the router's extraction within 0.05 ns of sign-off on the worst
