@@ -369,10 +369,13 @@ views-check: $(VIEWS_DIR)/views.done
 	grep -v " pass$$" $(VIEWS_CHECK_DIR)/liberty.txt; \
 	exit $$failed
 
-# The per-rail IR report is written from the drop results of the last sign-off run.
+# The per-rail IR report is written from the drop results of the last sign-off run. The
+# solver holds the 16 um straps' nodes around each feed point beyond the 10 um pin, so a tap's
+# current is counted where it crosses a box of 40 um about the point (10 um left a third out).
 IR_RUN ?= build/signoff/capua_mc
 IR_CONFIG ?= signoff/capua_mc.toml
 IR_LAYOUT ?= the timing ECO's layout
 .PHONY: ir-report
 ir-report:
-	python3 scripts/ir_report.py --run $(IR_RUN) --config $(IR_CONFIG) --layout "$(IR_LAYOUT)" --output runs/ir-report.rst
+	python3 scripts/ir_report.py --run $(IR_RUN) --config $(IR_CONFIG) --layout "$(IR_LAYOUT)" \
+	  --tap-size 40 --history runs/ir-hot-spots.csv --output runs/ir-report.rst

@@ -154,49 +154,49 @@ Power
 -----
 
 The block has one supply pair, ``VDD`` and ``VSS``. TopMetal1 (vertical) and
-TopMetal2 (horizontal) carry power only, in 10 um straps at a 75.6 um pitch.
+TopMetal2 (horizontal) carry power only, in 16 um straps at a 75.6 um pitch.
 Each rail is fed at six 10 x 10 um taps on its outermost TopMetal2 straps,
 three on the north edge and three on the south edge at 1/6, 1/2 and 5/6 of
 the core's width. The chip grid must land on every tap. Signals use Metal1
 to Metal5.
 
-The figures below come from the sign-off power and drop analysis
-(``--only power,ir``) of the same base layout of 860602e, and the per-rail
-IR report gives them in full. Power is 569.8 mW at the typical corner
-(1.20 V): 130.8 mW in the clock network, 194.9 mW in the macros, 195.1 mW
-in the registers, 49.0 mW in the logic and 0.07 mW of leakage. The activity
-is that of the testbench's workload run on the final netlist, from the end
-of the case-table load to the end of streaming (226.0 us, about 36,200
-cycles of ``clk``). That run streams one voxel beat a cycle through a fold
-of 3.3 triangles and 1.6 crossings a beat, the densest surface that keeps
-the block rate. Glitches are not counted.
+The figures below come from the sign-off power and drop checks of the whole
+``make signoff`` run on the timing ECO's layout of 252ada2 (run 009e), and
+runs/ir-report.rst gives them in full. Power is 611.9 mW at the typical corner
+(1.20 V). Grouped by cell from the power check's table of instances, that is
+148.5 mW in the clock network (trunk, taps, tree, pads and clock gates),
+194.8 mW in the macros, 207.2 mW in the registers, 61.3 mW in the logic,
+and 0.07 mW of leakage. The activity is that of the testbench's workload run
+on the final netlist, from the end of the case-table load to the end of
+streaming (226.0 us, about 36,200 cycles of ``clk``). That run streams one
+voxel beat a cycle through a fold of 3.3 triangles and 1.6 crossings a beat,
+the densest surface that keeps the block rate. Glitches are not counted.
 
 =====  ==================  ==========================  ====================
-rail   taps, TopMetal2     current at 569.8 mW, mA      at 1.25 times, mA
+rail   taps, TopMetal2     current at 611.9 mW, mA      at 1.25 times, mA
        x, y (um)
 =====  ==================  ==========================  ====================
-VDD    615.76, 62.74       87.8                        109.8
-VDD    1828.08, 62.74      81.5                        101.9
-VDD    3040.40, 62.74      79.7                        99.7
-VDD    615.76, 2859.94     75.6                        94.5
-VDD    1828.08, 2859.94    76.2                        95.2
-VDD    3040.40, 2859.94    74.0                        92.5
-VSS    615.76, 24.94       87.3                        109.2
-VSS    1828.08, 24.94      81.0                        101.3
-VSS    3040.40, 24.94      80.0                        100.0
-VSS    615.76, 2897.74     75.8                        94.8
-VSS    1828.08, 2897.74    76.1                        95.2
-VSS    3040.40, 2897.74    74.5                        93.2
+VDD    606.40, 62.74       94.1                        117.6
+VDD    1800.00, 62.74      93.4                        116.7
+VDD    2993.60, 62.74      88.3                        110.4
+VDD    606.40, 2859.94     76.7                        95.8
+VDD    1800.00, 2859.94    83.0                        103.8
+VDD    2993.60, 2859.94    81.7                        102.1
+VSS    606.40, 24.94       94.4                        118.0
+VSS    1800.00, 24.94      86.5                        108.1
+VSS    2993.60, 24.94      84.9                        106.1
+VSS    606.40, 2822.14     81.7                        102.1
+VSS    1800.00, 2822.14    81.0                        101.3
+VSS    2993.60, 2822.14    83.4                        104.3
 =====  ==================  ==========================  ====================
 
-The worst static drop inside the block is 16.8 mV (1.40%) on VDD and
-17.1 mV (1.42%) on VSS at the workload's power, in the west third at
+The worst static drop inside the block is 11.6 mV (0.97%) on VDD and
+11.6 mV (0.96%) on VSS at the workload's power, in the west third at
 mid-height, which is the farthest from the taps. At 1.25 times the power
-that is 1.75% and 1.78% of the supply, or 87% and 89% of the
-specification's 2% per rail. The chip's grid, whose drop up to the taps
-adds to the block's, is therefore left 0.25% on VDD and 0.22% on VSS
-(3.0 mV and 2.6 mV at 1.25 times the power) when both are judged against
-one 2% budget. Each tap must be able to carry 110 mA.
+that is 1.21% of the supply on each rail, or 60% of the specification's 2%
+per rail. The chip's grid, whose drop up to the taps adds to the block's, is
+therefore left 0.79% (9.5 mV at 1.25 times the power) when both are judged
+against one 2% budget. Each tap must be able to carry 120 mA.
 
 Hand-off views
 --------------

@@ -189,6 +189,47 @@ fanout or antenna miss. The clock tree passes at every corner:
     fast   clk       41009     44    1.064    1.380  0.316     1.213   1.106  -0.107  pass
     fast   clk_reg     849      0    0.239    0.308  0.069     0.261       -       -  pass
 
+The whole sign-off run
+----------------------
+
+``make signoff SIGNOFF_ARGS=--record`` ran from a clean checkout of 252ada2,
+with build/ linked to an empty folder and nothing else on the machine once
+its layout was done. The flow, sign-off's extraction and the ECO gave the
+same layout as 009e (routed -0.466 ns, and an ECO report identical line for
+line). The whole sign-off then ran with four jobs in 103 minutes, own checks
+included; the machine's used memory peaked at 37.7 GB (sampled every 15 s),
+and its largest process at 20.2 GB. Its summary::
+
+    PASS  lvs          11 of 11 items passed, 2027 s
+    FAIL  drc          3 of 4 items passed, 3370 s
+            fail rule/NW.b: 95 of '5.1.NW.b : Min. NWell space or notch (same net). ...' at (538.56, 1844.02) ...
+    PASS  power        4 of 4 items passed, 3631 s
+    PASS  ir           2 of 2 items passed, 4254 s
+    FAIL  gatesim      22 of 24 items passed, 5364 s
+            fail synth/test=bist,macro_fault=22.200.37...: BIST_STATUS 0x00000103, expected a fail with first failing macro 22
+            fail final/test=bist,macro_fault=22.200.37...: (the same)
+    PASS  mutants      2 of 2 items passed, 5836 s
+    SIGNOFF FAIL capua_mc (not signed off): 25 passed; failed: gatesim, drc; open: slack, electrical;
+      not applicable: frozen, rebuilt, levels, faults, record
+
+The own checks: known outputs, scan shift (16 of 16 chains), memory BIST on
+the final netlist (24 macros), the clock tree (within limits at every corner)
+and the clock cells' drop (0.97% on VDD, 0.96% on VSS against 1.2%) passed;
+the final floorplan check failed on utilization, strip density and column
+A's west keep-outs.
+
+- Every one of the 95 NW.b markers lies at x 538.6 to 539.0 um, the west
+  edge of column A's macros. That stack stands on its column's west edge, so
+  the side strip that the floorplan blocks has no width there, and rows of
+  cells and fill reach the macros.
+- In gate-level simulation the stuck bits of the case tables C0 to C3 never
+  show, while those of the 20 other macros do; the same bench item passes on
+  the RTL, and the project's own netlist BIST catches a stuck bit in C0 under
+  the other simulator. The cause was not found in the time of this record.
+
+Power was 611.9 mW, the worst static drop 0.97% (VDD) and 0.96% (VSS), 1.21%
+at 1.25 times; runs/ir-report.rst is the per-rail report.
+
 What is left
 ------------
 
@@ -198,4 +239,6 @@ next layout should open vertical channels through the stack (for example
 the two pairs side by side rather than four high, or the stack moved to the
 north edge), which changes every layout after it. The macros of column A
 also stand on the column's west edge, so their west keep-out is not blocked
-(``make check-floorplan`` fails; signoff/pending).
+(``make check-floorplan`` fails, and the DRC markers sit there;
+signoff/pending). Centring each stack in its column clears both. The stuck-bit
+BIST run in gate-level simulation needs its cause found.

@@ -70,8 +70,10 @@ Records of the runs that decided something:
   slow); the machine's memory limit stopped the full run twice.
 - 009-closure-on-refitted-outline.rst: the layouts of the refitted outline,
   the padding target measured in every round, the ECO's clock step and hold
-  margin, and what is left (setup -0.715 ns at slow on the ECO's layout, on
-  wires that detour round the case-table stack).
+  margin, the whole sign-off run of 252ada2 (SIGNOFF FAIL: drc and gatesim
+  failed, slack and electrical open; 103 minutes, 37.7 GB at most), and what
+  is left (setup -0.715 ns at slow on the ECO's layout, on wires that detour
+  round the case-table stack).
 - 008-parasitic-correlation.rst: the flow's wire values against sign-off's
   extraction of the base layout; the via resistance and corner scaling
   fixed (the router's extraction within 0.05 ns of sign-off on the worst

@@ -1,0 +1,44 @@
+name,figure,value
+capua_mc,bench_bist_cycles,2650
+capua_mc,bench_block_crossings_peak,8
+capua_mc,bench_block_crossings_per_beat,1.64
+capua_mc,bench_block_cycles,4507
+capua_mc,bench_block_first_slice_lookups,107
+capua_mc,bench_block_lookups,558
+capua_mc,bench_block_triangles_peak,14
+capua_mc,bench_block_triangles_per_beat,3.28
+capua_mc,bench_cycles,46066
+capua_mc,bench_dense_block_crossings_peak,21
+capua_mc,bench_dense_block_crossings_per_beat,3.28
+capua_mc,bench_dense_block_cycles,8769
+capua_mc,bench_dense_block_first_slice_lookups,111
+capua_mc,bench_dense_block_lookups,1029
+capua_mc,bench_dense_block_triangles_peak,33
+capua_mc,bench_dense_block_triangles_per_beat,6.59
+capua_mc,bench_face_block_crossings_peak,16
+capua_mc,bench_face_block_crossings_per_beat,2.07
+capua_mc,bench_face_block_cycles,16240
+capua_mc,bench_face_block_first_slice_lookups,1120
+capua_mc,bench_face_block_lookups,1623
+capua_mc,bench_face_block_triangles_peak,40
+capua_mc,bench_face_block_triangles_per_beat,4.7
+capua_mc,bench_five_cycle_cubes,3434
+capua_mc,bench_five_cycle_reply_stalls,0
+capua_mc,bench_five_cycle_worst,3
+capua_mc,bench_lookups_outstanding_peak,12
+capua_mc,bench_stream_end_ns,287909
+capua_mc,bench_table_loaded_ns,61863
+capua_mc,cell_area_um2,4.64992e+06
+capua_mc,core_area_um2,1.02599e+07
+capua_mc,die_area_um2,1.03965e+07
+capua_mc,die_aspect,1.24657
+capua_mc,excepted_endpoints,860
+capua_mc,exceptions,14
+capua_mc,hold_slack_ns,0.063062
+capua_mc,max_delays_ns,80.25
+capua_mc,period_ns,6.25
+capua_mc,power_mw,611.895
+capua_mc,setup_slack_ns,-0.715096
+capua_mc,synth_cells,166432
+capua_mc,timed_endpoints,180394
+capua_mc,wire_length_um,2.22524e+07
