@@ -233,8 +233,9 @@ requirements and the plan only. Its findings:
    * - The reply pins now drive a register in each lane besides the port's,
        and the input budget must cover the wire to the farthest lane. The
        review could not measure this.
-     - sign-off ``slack`` on the input paths from ``lookup_rsp_*``, read on
-       the final layout (runs/)
+     - open: not measured on its own. None of these paths is among the
+       worst that sign-off reports on the ECO's layout, but the flow's
+       estimate before an ECO (runs/009, run 009d) read -0.26 ns on them
 
 Layout runs for D9 to D11
 -------------------------
