@@ -590,26 +590,44 @@ west logic        voxel input, slice-store control, voxel lanes, vertex
                   counter, crossing compaction
 column A          P0-P3 and lane banks 0 to 2, five facing pairs
 middle logic      cube assembly, cube compaction, emit lanes, lookup unit,
-                  C0-C3 as two facing pairs in the north half
+                  C0-C3 as two facing pairs against the north edge
 column B          lane banks 3 to 7, five facing pairs
 east logic        divider lanes' last stages, vertex output, triangle output
 ================  ==========================================================
 
-- Each macro column is 740 um wide for the 702.83 um macros, so that a macro
-  can move up to 37 um east to clear the TopMetal1 straps (below). The three
-  logic strips share the rest in the proportion 380 : 820 : 310.
+- Each macro column is 740 um wide for the 702.83 um macros, and its stack
+  is centred in it, which leaves a blocked strip of 18.6 um on each side.
+  The three logic strips share the rest in the proportion 380 : 820 : 310,
+  and each column then moves to the nearest place where its macros clear
+  the TopMetal1 straps (below): column A by 13.5 um and column B by 4.6 um,
+  both west. The middle strip is then 1,149.8 um wide.
 - All macro pins are on Metal2 along the bottom edge, so a facing pair puts
   the lower macro in MX and the upper in R0, with their pin edges toward a
   channel of 21 rows (79.4 um). 2P pairs repeat every 101 rows and the
-  column is centred. The case tables are level at the top with the columns.
+  column is centred north to south.
+- The case tables stand against the north edge of the middle strip, centred
+  east to west, with the emit lanes and the lookup unit south of them. Up to
+  run 009 the stack stood level with the columns' tops, and the band above
+  it held 18,722 cells, mostly of the emit lanes and the lookup unit (run
+  009c). The stack blocks Metal1 to Metal4 over 785 x 665 um, so every wire
+  between that band and the rest of the strip went round it: 198 nets had
+  pins both north and south of it, routed at 1.69 times their half
+  perimeter and 24 of them at over three times, and the worst setup paths
+  ran on such nets. Against the north edge no cell lies beyond the stack.
+  The side gaps, 182 um each with 172 um beyond the keep-out, then carry
+  the wires from the tables' channels to the emit lanes and the table
+  loader, on about 700 vertical tracks a gap on Metal2 and Metal4.
 - The first three rows at each pin edge hold that macro's capture
   registers. The rest of a channel takes cells up to 30% density (40% for
   the case tables), and its last 20 um at each end take buffers only. The
   gaps between backs and the strips beside a column are blocked.
 - A macro edge may not fall under a TopMetal1 strap, because the macro
-  grid's vias there would meet the rail stacks' vias. A column, and the
-  case-table pairs, move east a site at a time until both edges clear the
-  straps by 1 um.
+  grid's vias there would meet the rail stacks' vias. Both edges must clear
+  the straps by 1 um. VDD and VSS straps alternate every 37.8 um, and in
+  that period a window of west-edge positions 4.4 um wide remains for the
+  702.83 um macro and 10.5 um wide for the 784.48 um table. Each stack takes
+  the site in a window nearest its centred place, and its column's edges
+  follow it.
 - Every macro input gets an antenna diode beside its pin before global
   routing (flow/macro_diodes.tcl, 7,200 diodes). The SRAM abstracts carry no
   gate area, so the router's own antenna check cannot see these nets, while
@@ -629,8 +647,8 @@ Clock and power
 ---------------
 
 The clock enters at the southwest corner and must reach column B and the
-case tables in the north of the middle strip, about 4.3 mm of Manhattan wire
-away, within 3.0 ns of insertion delay and 0.6 ns of skew over every register
+case tables against the north edge of the middle strip, about 4.3 mm of
+Manhattan wire away, within 3.0 ns of insertion delay and 0.6 ns of skew over every register
 and macro.
 
 A hand-built trunk (flow/clock_trunk.tcl) runs ``sg13g2_inv_16`` stages from

@@ -14,16 +14,13 @@ set site_width 0.48
 set row_height 3.78
 
 # STRIPS
-# A macro column is 740 um wide, which leaves a 702.8 um macro 37 um to move east until
-# both its edges clear the TopMetal1 straps. The three logic strips share the rest in the
-# proportions of the 2.95 mm outline (380, 820 and 310 um).
+# A macro column is 740 um wide for the 702.8 um macros. The three logic strips share the
+# rest in the proportions of the 2.95 mm outline (380, 820 and 310 um), and each column then
+# moves to the nearest place where its centred macros clear the TopMetal1 straps (below).
 set column_width 740.0
 set logic_width [expr {$core_width - 2 * $column_width}]
 set west_width [expr {$logic_width * 380.0 / 1510.0}]
 set middle_width [expr {$logic_width * 820.0 / 1510.0}]
-set column_a [expr {$core_x + $west_width}]
-set middle_x [expr {$column_a + $column_width}]
-set column_b [expr {$middle_x + $middle_width}]
 
 # MACROS BY NAME
 proc find_macros {pattern} {
@@ -83,8 +80,9 @@ proc block_stack {x0 x1 macros channel_density} {
   global dbu column_halo row_height
   set boxes [lmap inst $macros { $inst getBBox }]
   set boxes [lsort -command {apply {{a b} { expr {[$a yMin] - [$b yMin]} }}} $boxes]
-  set bottom [expr {[[lindex $boxes 0] yMin] / double($dbu) - $column_halo}]
-  set top [expr {[[lindex $boxes end] yMax] / double($dbu) + $column_halo}]
+  set core [[ord::get_db_block] getCoreArea]
+  set bottom [expr {max([$core yMin] / double($dbu), [[lindex $boxes 0] yMin] / double($dbu) - $column_halo)}]
+  set top [expr {min([$core yMax] / double($dbu), [[lindex $boxes end] yMax] / double($dbu) + $column_halo)}]
   set left [expr {[[lindex $boxes 0] xMin] / double($dbu)}]
   set right [expr {[[lindex $boxes 0] xMax] / double($dbu)}]
   create_blockage -region [list $x0 $bottom $left $top]
@@ -112,43 +110,65 @@ proc block_stack {x0 x1 macros channel_density} {
   }
 }
 
-# COLUMNS A AND B
-# Five pairs of 2P macros in each column, centred north to south.
-set macro_width [expr {[[[dict get $slice_store P0] getMaster] getWidth] / double($dbu)}]
-set macro_height [expr {[[[dict get $slice_store P0] getMaster] getHeight] / double($dbu)}]
-set pair_rows 101
-set stack_height [expr {4 * $pair_rows * $row_height + 2 * $macro_height + $channel_rows * $row_height}]
-set first_pin_row [expr {int(round((($core_height - $stack_height) / 2.0 + $macro_height) / $row_height))}]
-
 # A macro edge under a TopMetal1 strap of the core grid (16 um wide, centred 13.6 um from the
 # core edge, VDD and VSS alternating every 37.8 um, as in flow/pdn.tcl) stacks the macro grid's
-# TopVia1 cuts onto those of the rail stacks beside it, which breaks cut spacing. Such a column
-# is moved east, site by site, until both edges are 1 um clear of every strap.
+# TopVia1 cuts onto those of the rail stacks beside it, which breaks cut spacing. Both edges
+# must stay 1 um clear of every strap. For a given width that leaves one window of west-edge
+# offsets in each strap period, so a stack goes to the site in a window nearest its centred place.
 set strap_width 16.0
 set strap_centre 13.6
 set strap_period 37.8
 proc clear_of_straps {x width} {
   global core_x site_width strap_width strap_centre strap_period
-  set strap_start [expr {$strap_centre - $strap_width / 2.0}]
-  while 1 {
-    set clear 1
-    foreach edge [list $x [expr {$x + $width}]] {
-      set offset [expr {fmod($edge - $core_x - $strap_start, $strap_period)}]
-      if {$offset < $strap_width + 1.0 || $offset > $strap_period - 1.0} { set clear 0 }
+  set strap_start [expr {$core_x + $strap_centre - $strap_width / 2.0}]
+  set low [expr {$strap_width + 1.0}]
+  set high [expr {$strap_period - 1.0}]
+  set rest [expr {fmod($width, $strap_period)}]
+  set period [expr {floor(($x - $strap_start) / $strap_period)}]
+  set best {}
+  foreach wrap {0 1} {
+    set window_low [expr {max($low, $low - $rest + $wrap * $strap_period)}]
+    set window_high [expr {min($high, $high - $rest + $wrap * $strap_period)}]
+    if {$window_low > $window_high} continue
+    foreach step {-1 0 1} {
+      set start [expr {$strap_start + ($period + $step) * $strap_period}]
+      set x_low [expr {$start + $window_low}]
+      set x_high [expr {$start + $window_high}]
+      set site [expr {$core_x + round((min(max($x, $x_low), $x_high) - $core_x) / $site_width) * $site_width}]
+      if {$site < $x_low} { set site [expr {$site + $site_width}] }
+      if {$site > $x_high} { set site [expr {$site - $site_width}] }
+      if {$site < $x_low || $site > $x_high} continue
+      if {$best eq "" || abs($site - $x) < abs($best - $x)} { set best $site }
     }
-    if {$clear} { return $x }
-    set x [expr {$x + $site_width}]
   }
+  if {$best eq ""} {
+    error "floorplan: no place for a $width um macro clear of the straps near $x"
+  }
+  return $best
 }
+
+# COLUMNS A AND B
+# Five pairs of 2P macros in each column, centred north to south and east to west, so that a
+# blocked strip of equal width stays on each side.
+set macro_width [expr {[[[dict get $slice_store P0] getMaster] getWidth] / double($dbu)}]
+set macro_height [expr {[[[dict get $slice_store P0] getMaster] getHeight] / double($dbu)}]
+set pair_rows 101
+set stack_height [expr {4 * $pair_rows * $row_height + 2 * $macro_height + $channel_rows * $row_height}]
+set first_pin_row [expr {int(round((($core_height - $stack_height) / 2.0 + $macro_height) / $row_height))}]
+set side_strip [expr {($column_width - $macro_width) / 2.0}]
+set macro_a [clear_of_straps [expr {$core_x + $west_width + $side_strip}] $macro_width]
+set column_a [expr {$macro_a - $side_strip}]
+set middle_x [expr {$column_a + $column_width}]
+set macro_b [clear_of_straps [expr {$core_x + $west_width + $column_width + $middle_width + $side_strip}] $macro_width]
+set column_b [expr {$macro_b - $side_strip}]
+set middle_width [expr {$column_b - $middle_x}]
+puts [format "floorplan: column A at %.2f um, column B at %.2f um, middle strip %.2f um wide" \
+  [expr {$column_a - $core_x}] [expr {$column_b - $core_x}] $middle_width]
 
 set column_a_pairs {{P0 P1} {P2 P3} {E0a E0b} {E1a E1b} {E2a E2b}}
 set column_b_pairs {{E3a E3b} {E4a E4b} {E5a E5b} {E6a E6b} {E7a E7b}}
 set all_2p [dict merge $slice_store $lane_banks]
-foreach {column pairs} [list $column_a $column_a_pairs $column_b $column_b_pairs] {
-  set x [clear_of_straps [expr {$core_x + ceil(($column - $core_x) / $site_width) * $site_width}] $macro_width]
-  if {$x + $macro_width > $column + $column_width} {
-    error "floorplan: no place clear of the straps inside the column at $column"
-  }
+foreach {column x pairs} [list $column_a $macro_a $column_a_pairs $column_b $macro_b $column_b_pairs] {
   set pin_row $first_pin_row
   set placed {}
   foreach pair $pairs {
@@ -161,16 +181,17 @@ foreach {column pairs} [list $column_a $column_a_pairs $column_b $column_b_pairs
 }
 
 # CASE TABLES
-# Two pairs of 1P macros in the north half of the middle strip, where the emit lanes sit,
-# level at the top with the columns. The band above stays open, so the emit lanes' wires
-# leave the pairs both ways. The pairs also clear the TopMetal1 straps.
+# Two pairs of 1P macros against the north edge of the middle strip. The emit lanes and the
+# lookup unit that read them then lie wholly south of the stack. With the stack level with
+# the columns' tops, a tenth of the cells were placed in the band above it and their nets
+# detoured round the stack's 785 x 665 um, over which no vertical track runs.
 set table_width [expr {[[[dict get $case_tables C0] getMaster] getWidth] / double($dbu)}]
 set table_height [expr {[[[dict get $case_tables C0] getMaster] getHeight] / double($dbu)}]
-set table_x [clear_of_straps [expr {$core_x + round(($middle_x - $core_x + ($middle_width - $table_width) / 2.0) / $site_width) * $site_width}] $table_width]
-set column_top [expr {($first_pin_row + 4 * $pair_rows + $channel_rows) * $row_height + $macro_height}]
-set table_top_row [expr {int(($column_top - $table_height) / $row_height) - $channel_rows}]
+set table_x [clear_of_straps [expr {$middle_x + ($middle_width - $table_width) / 2.0}] $table_width]
 set table_pair_rows 92
-set table_pin_row [expr {$table_top_row - $table_pair_rows}]
+set core_rows [expr {int(round($core_height / $row_height))}]
+set table_top_row [expr {$core_rows - int(ceil($table_height / $row_height))}]
+set table_pin_row [expr {$table_top_row - $channel_rows - $table_pair_rows}]
 set placed {}
 foreach {lower upper} {C0 C1 C2 C3} {
   place_pair [dict get $case_tables $lower] [dict get $case_tables $upper] $table_x $table_pin_row
