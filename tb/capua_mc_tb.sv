@@ -1520,6 +1520,27 @@ module capua_mc_tb;
       error($sformatf("workload took %0d core cycles, more than 50,000", last_output_edge));
   endtask
 
+  // The workload's fold at another period and block count, for activity against the
+  // workload. It has no throughput goal, because a denser fold holds the stream back
+  // behind the emit lanes.
+  task automatic run_fold();
+    int blocks;
+    blocks = 8;
+    void'($value$plusargs("fold_period=%d", fold_period));
+    void'($value$plusargs("blocks=%d", blocks));
+    if (fold_period % 2 == 0 || blocks < 1 || blocks > MAX_BLOCKS)
+      fatal($sformatf("fold test needs an odd period and 1 to %0d blocks", MAX_BLOCKS));
+    load_table();
+    $display("FIGURE table_loaded_ns %0d", longint'($realtime));
+    configure(32'h0110_0000, 1'b1);
+    set_quiet_ports();
+    for (int b = 0; b < blocks; b++)
+      submit_block(FIELD_FOLD, 28'h0F0_0000 + 28'(b), b == 0);
+    wait_drain(5000);
+    $display("FIGURE stream_end_ns %0d", longint'(last_output_time));
+    print_stream_figures(0, blocks, "fold_block");
+  endtask
+
   task automatic run_random();
     logic [31:0] base;
     load_table();
@@ -2212,6 +2233,7 @@ module capua_mc_tb;
     reset_all();
     case (test_name)
       "workload": run_workload();
+      "fold": run_fold();
       "random": run_random();
       "dense": run_dense();
       "face_heavy": run_face_heavy();
