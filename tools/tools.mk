@@ -26,6 +26,11 @@ BENCH_TOP := $(shell python3 -c "import json; print(json.load(open('design.json'
 BENCH_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
 BENCH_RUNS := $(shell python3 -c "import json; print(' '.join(a.replace(' ', ',') for a in json.load(open('design.json'))['bench']['plusargs']))")
 
+# A testbench run that writes the switching activity of every net below the design as SAIF,
+# from a time in ps to the end of the run: $(call ACTIVITY_SIM,FILE,FROM_PS)
+BENCH_SIM = poppy sim --top $(BENCH_TOP) -nospecify --threads 1 --build-threads 1
+ACTIVITY_SIM = $(BENCH_SIM) --activity $(1) --activity-scope $(BENCH_TOP).dut --activity-from $(2)
+
 bench: $(RTL_FILES) $(BENCH_FILES)
 	mkdir -p $(BUILD)/bench
 	failed=0; \
@@ -93,6 +98,38 @@ known-outputs: $(RTL_FILES) $(BENCH_FILES) scripts/known_outputs_tb.sv $(if $(KN
 	done; \
 	$(if $(KNOWN_OUTPUTS_PATCH),,$(call KNOWN_OUTPUTS,netlist_workload,$(SYNTH_NETLIST),workload);) \
 	exit $$failed
+
+# SWITCHING ACTIVITY
+# The workload against denser folds and the dense and face-heavy runs, each over the window
+# from the end of the case-table load to the end of the run (make -j 4 activity). Every run
+# loads the table first after the same reset, so the workload's table_loaded_ns starts each
+# window. The power estimate scales the workload's power of the sign-off output in
+# SIGNOFF_DIR, where there is one.
+ACTIVITY_DIR = $(BUILD)/activity
+ACTIVITY_RUNS = workload fold_85 fold_81 fold_73 dense face_heavy
+ACTIVITY_ARGS_workload = +test=workload
+ACTIVITY_ARGS_fold_85 = +test=fold +fold_period=85
+ACTIVITY_ARGS_fold_81 = +test=fold +fold_period=81
+ACTIVITY_ARGS_fold_73 = +test=fold +fold_period=73 +blocks=7
+ACTIVITY_ARGS_dense = +test=dense
+ACTIVITY_ARGS_face_heavy = +test=face_heavy
+.PHONY: activity
+activity: $(foreach run,$(ACTIVITY_RUNS),$(ACTIVITY_DIR)/$(run).saif) scripts/activity.py
+	python3 scripts/activity.py --dir $(ACTIVITY_DIR) \
+	  $(if $(wildcard $(SIGNOFF_DIR)/power/instances.tsv),--signoff $(SIGNOFF_DIR)) $(ACTIVITY_RUNS) \
+	  > $(ACTIVITY_DIR)/activity.txt
+	cat $(ACTIVITY_DIR)/activity.txt
+
+$(ACTIVITY_DIR)/window.ps: $(RTL_FILES) $(BENCH_FILES)
+	mkdir -p $(ACTIVITY_DIR)
+	$(BENCH_SIM) $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES) +test=workload +period_ns=6.25 \
+	  > $(ACTIVITY_DIR)/window.log 2>&1
+	sed -n 's/^FIGURE table_loaded_ns \([0-9]*\)$$/\1000/p' $(ACTIVITY_DIR)/window.log | grep . > $@.new
+	mv $@.new $@
+
+$(ACTIVITY_DIR)/%.saif: $(ACTIVITY_DIR)/window.ps
+	$(call ACTIVITY_SIM,$@,$$(cat $<)) $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES) $(ACTIVITY_ARGS_$*) \
+	  +period_ns=6.25 > $(ACTIVITY_DIR)/$*.log 2>&1 || (tail -3 $(ACTIVITY_DIR)/$*.log; exit 1)
 
 # FAULT CASES OF THE TESTBENCH
 # Each patch breaks a copy of the RTL, and the run named beside it must fail. A stuck bit in
