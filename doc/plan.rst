@@ -684,6 +684,58 @@ at 1.25 times (runs/009). The drop limit at the workload's power is 1.6% per
 rail (2% at 1.25 times) and 1.2% at any clock buffer or clock gate (1.5% at
 1.25 times).
 
+Power virus
+~~~~~~~~~~~
+
+The power virus is the ``workload`` run. After the case-table load it
+streams eight blocks of the tilted fold of period 89 with every port ready,
+and it ends at cycle 46,066, under the 50,000 that the requirements allow.
+Sign-off takes its power between the run's ``table_loaded_ns`` and
+``stream_end_ns`` figures, a window of 36,168 cycles, and the drop limits
+above are 1.25 times that power.
+
+The workload has the highest joint activity because the block is
+triangle-bound. At saturation the four emit lanes deliver about 3.5
+triangles a cycle, so a denser fold slows the stream. That moves activity
+from the units that work once a beat (slice store, voxel lanes, P0-P3 and
+E0a-E7b) to those that work once a cube or a triangle (emit lanes, C0-C3,
+triangle output). We measured the activity of each run at RTL over the same
+window, from the end of the table load (``make activity`` at baa1f53,
+runs/010-power-virus.rst). Fold N is the testbench's ``fold`` test at
+period N (``+test=fold +fold_period=N``, eight blocks, seven at period 73),
+which is not a sign-off run.
+
+==============================  ========  =======  =======  =======  ======  ==========
+figure                          workload  fold 85  fold 81  fold 73  dense   face_heavy
+==============================  ========  =======  =======  =======  ======  ==========
+run length, cycles              46,066    46,654   47,645   45,984   18,783  42,493
+net toggles a cycle             9,921     10,039   10,155   9,656    7,327   3,239
+P0-P3, E0a-E7b reads a cycle    0.994     0.978    0.952    0.872    0.506   0.276
+C0-C3 reads a cycle             0.407     0.420    0.428    0.435    0.383   0.137
+crossings a cycle               1.63      1.68     1.71     1.74     1.66    0.57
+triangles a cycle               3.26      3.36     3.42     3.48     3.33    1.30
+lookups a cycle                 0.123     0.127    0.129    0.132    0.116   0.100
+power estimate, mW              611.9     609.4    603.3    561.7    400.7   251.4
+==============================  ========  =======  =======  =======  ======  ==========
+
+- Every two-port macro writes as often as it reads. Net toggles rise by
+  2.4% at most (fold 81), while each two-port macro loses 4% of its
+  accesses there. Fold 73, with four triangles a beat, slows the stream to
+  0.87 beats a cycle and loses on both.
+- The dense run matches the workload's crossings and triangles a cycle, but
+  its fine folds hold the stream to about half a beat a cycle (8,769 cycles
+  a block). The face-heavy run is held back by its lookups and stalled
+  triangle port (16,240 cycles a block).
+- The estimate scales the workload's sign-off power (611.9 mW, the whole
+  sign-off run of 252ada2). Each macro goes with the square of its access
+  rate, because its Liberty energy is conditioned on two pins that both
+  follow the access, the clock network is held, and the other cells follow
+  the net toggles. Scaled linearly, the macros leave fold 85 level with the
+  workload (612.2 mW) and the other runs below it.
+
+No run that we tried gives more joint activity than the workload, so it
+stays the power virus and the sign-off power window is unchanged.
+
 Clocks, resets and modes
 ------------------------
 

@@ -78,3 +78,6 @@ Records of the runs that decided something:
   extraction of the base layout; the via resistance and corner scaling
   fixed (the router's extraction within 0.05 ns of sign-off on the worst
   100 paths), and the estimates' limits on detoured nets.
+- 010-power-virus.rst: switching activity of the workload against denser
+  folds and the dense and face-heavy runs; the workload has the highest
+  joint activity and stays the power virus.
