@@ -147,14 +147,30 @@ proc clear_of_straps {x width} {
   return $best
 }
 
+# CASE TABLES
+# Two pairs of 1P macros against the north edge of the middle strip. The emit lanes and the
+# lookup unit that read them then lie wholly south of the stack. With the stack level with
+# the columns' tops, a tenth of the cells were placed in the band above it and their nets
+# detoured round the stack's 785 x 665 um, over which no vertical track runs.
+set table_width [expr {[[[dict get $case_tables C0] getMaster] getWidth] / double($dbu)}]
+set table_height [expr {[[[dict get $case_tables C0] getMaster] getHeight] / double($dbu)}]
+set table_pair_rows 92
+set core_rows [expr {int(round($core_height / $row_height))}]
+set table_top_row [expr {$core_rows - int(ceil($table_height / $row_height))}]
+set table_pin_row [expr {$table_top_row - $channel_rows - $table_pair_rows}]
+
 # COLUMNS A AND B
-# Five pairs of 2P macros in each column, centred north to south and east to west, so that a
-# blocked strip of equal width stays on each side.
+# Five pairs of 2P macros in each column, centred east to west, so that a blocked strip of
+# equal width stays on each side.
 set macro_width [expr {[[[dict get $slice_store P0] getMaster] getWidth] / double($dbu)}]
 set macro_height [expr {[[[dict get $slice_store P0] getMaster] getHeight] / double($dbu)}]
 set pair_rows 101
 set stack_height [expr {4 * $pair_rows * $row_height + 2 * $macro_height + $channel_rows * $row_height}]
-set first_pin_row [expr {int(round((($core_height - $stack_height) / 2.0 + $macro_height) / $row_height))}]
+# The columns' tops stay 10 rows below the case tables. Level with the tables, the mouths of
+# the columns' top channels and of the tables' channels all emptied into the 172 um gaps beside
+# the tables, where global routing overflowed most (run 011a).
+set table_bottom [expr {$table_pin_row * $row_height - $table_height}]
+set first_pin_row [expr {int(floor(($table_bottom - 10 * $row_height - $stack_height + $macro_height) / $row_height))}]
 set side_strip [expr {($column_width - $macro_width) / 2.0}]
 set macro_a [clear_of_straps [expr {$core_x + $west_width + $side_strip}] $macro_width]
 set column_a [expr {$macro_a - $side_strip}]
@@ -180,18 +196,8 @@ foreach {column x pairs} [list $column_a $macro_a $column_a_pairs $column_b $mac
   block_stack $column [expr {$column + $column_width}] $placed 30
 }
 
-# CASE TABLES
-# Two pairs of 1P macros against the north edge of the middle strip. The emit lanes and the
-# lookup unit that read them then lie wholly south of the stack. With the stack level with
-# the columns' tops, a tenth of the cells were placed in the band above it and their nets
-# detoured round the stack's 785 x 665 um, over which no vertical track runs.
-set table_width [expr {[[[dict get $case_tables C0] getMaster] getWidth] / double($dbu)}]
-set table_height [expr {[[[dict get $case_tables C0] getMaster] getHeight] / double($dbu)}]
+# The tables are centred in the middle strip that the columns leave.
 set table_x [clear_of_straps [expr {$middle_x + ($middle_width - $table_width) / 2.0}] $table_width]
-set table_pair_rows 92
-set core_rows [expr {int(round($core_height / $row_height))}]
-set table_top_row [expr {$core_rows - int(ceil($table_height / $row_height))}]
-set table_pin_row [expr {$table_top_row - $channel_rows - $table_pair_rows}]
 set placed {}
 foreach {lower upper} {C0 C1 C2 C3} {
   place_pair [dict get $case_tables $lower] [dict get $case_tables $upper] $table_x $table_pin_row
