@@ -10,7 +10,10 @@ export SRAM_MACROS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm
 # SOURCES
 RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 CONSTRAINTS := $(wildcard constraints/*.sdc)
-FLOW_FILES := flow/config.mk $(wildcard flow/*.tcl)
+# The timing ECO's and the views' scripts run only after the layout, so they are left out of
+# the layout's inputs.
+ECO_FILES := flow/eco.tcl flow/eco_clock.tcl tools/repair_settings.tcl
+FLOW_FILES := flow/config.mk $(filter-out $(ECO_FILES) flow/views_%.tcl,$(wildcard flow/*.tcl))
 
 # SYNTHESIS
 SYNTH_DIR := $(abspath $(BUILD))/synth
@@ -106,9 +109,11 @@ SIGNOFF_JOBS ?= 4
 # A scripted stage on the finished database: repairs against sign-off's parasitics where the
 # last sign-off run left them, reroutes the changed nets, and finishes the eco variant to GDS.
 # It repairs hold at the typical corner too, which sign-off judges and the main flow does not.
-# Its hold margin is half the main flow's, since it times with sign-off's own parasitics: the
-# flow's 0.1 ns added 5,542 hold buffers where sign-off found two endpoints 6 ps short.
-ECO_HOLD_MARGIN ?= 0.05
+# Its hold margin is a fifth of the main flow's, since it times with sign-off's own parasitics
+# and sign-off's hold check already holds the 50 ps of hold uncertainty: a margin of 0.05 ns
+# added 2,910 hold buffers to a layout whose hold had passed (run 011b).
+ECO_HOLD_MARGIN ?= 0.02
+ECO_ROUNDS ?= 2
 ECO_ODB ?= $(RESULTS)/6_final.odb
 ECO_SPEF_DIR ?= $(BUILD)/eco_parasitics/parasitics
 ECO_REPORT = $(LAYOUT_DIR)/reports/ihp-sg13g2/capua_mc/eco/eco.rpt
@@ -121,9 +126,11 @@ $(BUILD)/eco_parasitics.done: $(BUILD)/final.done
 	sed -e 's|/eco/6_final|/base/6_final|' signoff/capua_mc.toml | sed '1a name = "capua_mc"' > $(ECO_SIGNOFF_CONFIG)
 	signoff run -j $(SIGNOFF_JOBS) $(ECO_SIGNOFF_CONFIG) --only parasitics --out $(BUILD)/eco_parasitics
 	touch $@
-$(BUILD)/eco.done: $(BUILD)/eco_parasitics.done flow/eco.tcl flow/eco_clock.tcl
+$(BUILD)/eco.inputs: FORCE
+	@$(call STAMP,$@,$(ECO_FILES))
+$(BUILD)/eco.done: $(BUILD)/eco_parasitics.done $(BUILD)/eco.inputs
 	$(LAYOUT) FLOW_VARIANT=eco ECO_ODB=$(abspath $(ECO_ODB)) ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR)) CORNERS="slow typ fast" \
-	  HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) \
+	  HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) ECO_ROUNDS=$(ECO_ROUNDS) \
 	  ECO_REPAIR_ARGS="$(ECO_REPAIR_ARGS)" RUN_SCRIPT=$(PROJECT_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 	$(LAYOUT) FLOW_VARIANT=eco do-finish do-gds
 	touch $@
@@ -183,6 +190,13 @@ LAST_TIMING = $(REPORTS)/$(LAST_STAGE)_timing.rpt
 timing-check: $(BUILD)/place.done
 	head -2 $(LAST_TIMING)
 	! grep -q "wns -" $(LAST_TIMING)
+
+# Setup and hold of the endpoints whose worst path starts or ends at the given ports, from a
+# sign-off run (SIGNOFF_DIR as above).
+PORTS ?= lookup_rsp
+.PHONY: port-paths
+port-paths:
+	python3 scripts/port_paths.py --timing $(SIGNOFF_DIR)/timing/func --ports '$(PORTS)'
 
 early: $(BUILD)/place.done
 	signoff run signoff/capua_mc.toml --early $(RESULTS)/3_place.def

@@ -1,8 +1,3 @@
-# Timing ECO on the routed database: setup then hold repair against the sign-off parasitics
-# where they are given, with unchanged cells locked, then incremental global routing,
-# detailed routing of the changed nets, antenna repair and fill. Writes 5_route.odb of the
-# eco variant and eco.rpt with the slack before and after and the route checks.
-
 # LIBRARIES
 define_corners {*}$::env(CORNERS)
 foreach corner $::env(CORNERS) {
@@ -85,7 +80,7 @@ if {[dict size $spef_files] > 0} {
 }
 
 # CELL STATE
-# Master, place and connections of every cell, to find what the repair changed.
+# Master, place and connections of every cell, to find what a repair round changed.
 proc cell_state {inst} {
   set pins {}
   foreach iterm [$inst getITerms] {
@@ -97,126 +92,147 @@ proc cell_state {inst} {
   list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $pins
 }
 
-remove_fillers
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [cell_state $inst]
-}
-
-# REPAIR
-# Slew, capacitance and fanout first, on the sign-off wires, then setup and hold.
-# ECO_REPAIR_ARGS keeps the repair from moving cells and copying registers, where the layout
-# tool would otherwise do so.
-global_route -start_incremental
-source $::env(PROJECT_DIR)/flow/eco_clock.tcl
-repair_design -verbose
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
-  {*}$::env(ECO_REPAIR_ARGS) -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$::env(ECO_REPAIR_ARGS) -verbose
-
-# LEGALIZATION
-# Cells of unchanged master are locked, so only new and resized cells take legal sites.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
-      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
 # CHANGED NETS
 # The nets on the pins of new, resized and removed cells, and on pins that were connected anew.
-set touched {}
-set added 0
-set resized 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set state [cell_state $inst]
-  if {![dict exists $before $name]} {
-    incr added
+proc changed_nets {before} {
+  set block [ord::get_db_block]
+  set touched {}
+  set added 0
+  set resized 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set state [cell_state $inst]
+    if {![dict exists $before $name]} {
+      incr added
+      foreach {pin net} [lindex $state 3] {
+        dict set touched $net 1
+      }
+      continue
+    }
+    set old [dict get $before $name]
+    dict unset before $name
+    if {[lrange $old 0 2] ne [lrange $state 0 2]} {
+      incr resized
+      foreach {pin net} [concat [lindex $old 3] [lindex $state 3]] {
+        dict set touched $net 1
+      }
+      continue
+    }
+    set old_pins [lindex $old 3]
+    set new_pins [lindex $state 3]
+    foreach pin [lsort -unique [concat [dict keys $old_pins] [dict keys $new_pins]]] {
+      set old_net [expr {[dict exists $old_pins $pin] ? [dict get $old_pins $pin] : ""}]
+      set new_net [expr {[dict exists $new_pins $pin] ? [dict get $new_pins $pin] : ""}]
+      if {$old_net ne $new_net} {
+        dict set touched $old_net 1
+        dict set touched $new_net 1
+      }
+    }
+  }
+  set removed [dict size $before]
+  dict for {name state} $before {
     foreach {pin net} [lindex $state 3] {
       dict set touched $net 1
     }
-    continue
   }
-  set old [dict get $before $name]
-  dict unset before $name
-  if {[lrange $old 0 2] ne [lrange $state 0 2]} {
-    incr resized
-    foreach {pin net} [concat [lindex $old 3] [lindex $state 3]] {
-      dict set touched $net 1
-    }
-    continue
-  }
-  set old_pins [lindex $old 3]
-  set new_pins [lindex $state 3]
-  foreach pin [lsort -unique [concat [dict keys $old_pins] [dict keys $new_pins]]] {
-    set old_net [expr {[dict exists $old_pins $pin] ? [dict get $old_pins $pin] : ""}]
-    set new_net [expr {[dict exists $new_pins $pin] ? [dict get $new_pins $pin] : ""}]
-    if {$old_net ne $new_net} {
-      dict set touched $old_net 1
-      dict set touched $new_net 1
-    }
-  }
-}
-set removed [dict size $before]
-dict for {name state} $before {
-  foreach {pin net} [lindex $state 3] {
-    dict set touched $net 1
-  }
-}
-dict unset touched ""
-
-# ROUTING
-# The incremental session takes the wires off the changed nets itself and keeps their global
-# routes. Wires that it leaves on them are destroyed after the session, not before, because
-# a net without wires at that point is routed globally anew and takes longer detours.
-global_route -end_incremental
-set stale 0
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr stale
-  }
+  dict unset touched ""
+  list [dict keys $touched] $added $resized $removed
 }
 
+# REPAIR ROUNDS
+# A round repairs on the parasitics in hand, routes what it changed and extracts the routed
+# wires again. The first round times with sign-off's files. Its new nets are routed only
+# after it, and in run 009e their detours took back most of the setup that it had gained,
+# so a second round repairs timing again on the router's extraction of the routed result,
+# which read within 0.05 ns of sign-off's (runs/008). In run 011b the first round's design
+# repair put single-strength buffers on macro outputs whose routed wires then missed setup.
+# Design repair runs in the first round only: in the second it buffered a reset net into a
+# -1.5 ns recovery path. Rounds stop once setup and hold are met.
+set rounds $::env(ECO_ROUNDS)
+set changes {}
 set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
 set route_args [list -output_drc $drc_report -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
-detailed_route {*}$route_args
+for {set round 1} {$round <= $rounds} {incr round} {
+  if {$round > 1 && [worst_slack -max] >= 0 && [worst_slack -min] >= 0} break
 
-# ANTENNAS
-set rounds 0
-while {[check_antennas] > 0 && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
-  repair_antennas
+  remove_fillers
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [cell_state $inst]
+  }
+
+  # Slew, capacitance and fanout first, then setup and hold. ECO_REPAIR_ARGS keeps the repair
+  # from moving cells and copying registers, where the layout tool would otherwise do so.
+  global_route -start_incremental
+  if {$round == 1} {
+    source $::env(PROJECT_DIR)/flow/eco_clock.tcl
+  }
+  if {$round == 1} {
+    repair_design -verbose
+  }
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
+    {*}$::env(ECO_REPAIR_ARGS) -verbose
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$::env(ECO_REPAIR_ARGS) -verbose
+
+  # Cells of unchanged master are locked, so only new and resized cells take legal sites.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+        && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  lassign [changed_nets $before] touched added resized removed
+
+  # The incremental session takes the wires off the changed nets itself and keeps their global
+  # routes. Wires that it leaves on them are destroyed after the session, not before, because
+  # a net without wires at that point is routed globally anew and takes longer detours.
+  global_route -end_incremental
+  set stale 0
+  foreach name $touched {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr stale
+    }
+  }
   detailed_route {*}$route_args
-  incr rounds
+
+  # Rerouted nets can break antenna rules again.
+  set antenna_rounds 0
+  while {[check_antennas] > 0 && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+    repair_antennas
+    detailed_route {*}$route_args
+    incr antenna_rounds
+  }
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+
+  extract_wires $::env(OBJECTS_DIR)/eco_round_$round.spef
+  report_slack $report "round $round" router
+  lappend changes "round $round: $added added, $resized resized, $removed removed, [llength $touched] nets\
+    changed, wires destroyed after the session: $stale"
 }
 
-# FILL AND SUPPLIES
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
 # CHECKS
+check_placement -verbose
 set routed [expr {[design_is_routed] ? "yes" : "no"}]
 set antennas [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]
 set drc [open $drc_report]
 set violations [llength [lsearch -all [split [read $drc] "\n"] "violation type*"]]
 close $drc
 
-extract_wires $::env(OBJECTS_DIR)/eco_after.spef
-report_slack $report after router
 puts $report ""
-puts $report "cells: $added added, $resized resized, $removed removed"
-puts $report "nets changed: [dict size $touched], wires destroyed after the session: $stale"
+foreach line $changes {
+  puts $report $line
+}
 puts $report "routed: $routed"
 puts $report "router violations: $violations"
 puts $report "antenna violations: $antennas"
