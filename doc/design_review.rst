@@ -237,6 +237,79 @@ requirements and the plan only. Its findings:
        worst that sign-off reports on the ECO's layout, but the flow's
        estimate before an ECO (runs/009, run 009d) read -0.26 ns on them
 
+Review of the north-edge floorplan
+----------------------------------
+
+Before the first layout with the case tables against the north edge
+(runs/011), the plan's floorplan and clock sections were reviewed
+independently against the requirements alone. Its findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - finding
+     - action, and the run that covers it
+   * - The clock's reach figures disagree (4.3 mm at 0.24 ns/mm is about
+       1 ns, not 1.4), and the farthest tap may be the east strip's
+       north end rather than the middle strip's.
+     - The latest sink and its stages are measured on every layout by
+       ``make trunk-stages``. On run 011b it is a case-table capture
+       register reached through the middle spine, and most of its delay
+       is pads that balance it to the latest branch. The plan's clock
+       section gives the measured figures.
+   * - The macros' 0.3 ns lead takes half of the 0.6 ns skew limit and
+       costs setup into the macros and hold at fast.
+     - The skew is measured over every register and macro clock pin
+       (``make clock-tree``), and the macro inputs have over 5 ns of
+       setup to spare. Hold at fast into the macros is in sign-off's hold
+       check. The read-path budget is stated in the plan: 6.25 - 0.19 -
+       5.55 leaves 0.51 ns, of which the 5% derate takes 0.28 ns.
+   * - No drop figure is given for the clock cells, and the pad chains sit
+       where the drop was worst.
+     - The review saw an excerpt that ended before the plan's limits. The
+       clock-cell drop is checked on every sign-off run by
+       ``make clock-cell-drop``, with the figure in the README.
+   * - The drop figure predates the new floorplan and names the workload,
+       not the power virus.
+     - The plan's power-virus section shows that the workload is the run
+       of highest joint activity (runs/010). The per-rail report is made
+       again from the counted run (runs/ir-report.rst).
+   * - The cell area and outline do not follow from the requirements'
+       estimates.
+     - none: the outline is the specification's die goal, refitted to the
+       placed area at RTL freeze (runs/005), and the cell count is within
+       the limits' size check.
+   * - The side gaps beside the tables are given as 172 um where the
+       centred stack leaves 182 um.
+     - Plan corrected: 182 um each, 172 um beyond the keep-out.
+   * - No Metal5 budget is given for the wide buses over the columns.
+     - Global routing's per-layer figures are recorded for each layout
+       (runs/011). Metal5 stays below 35% use on every layout of the
+       record.
+   * - The strap window and the column moves rest on unstated figures.
+     - Plan corrected: the 37.8 um alternation is stated, and a stack's
+       place is a site in the window.
+   * - The register clock, the scan-shift mode and the scan chains are
+       not covered.
+     - none in these sections: the plan's clocks, resets and modes and its
+       scan sections give them, and sign-off times both modes.
+   * - The lookup pins are 1.9 to 2.4 mm from the lookup unit.
+     - Measured on their own by ``make port-paths``: on the layout of run
+       009e the reply pins' paths had +0.334 ns of setup at slow and
+       +0.157 ns of hold at fast. The figure of the counted run is in the
+       row below the reply copies' review.
+   * - The antenna diodes are placed before global routing only, and the
+       count does not follow from the memories.
+     - The timing ECO checks and repairs antennas after its own routing,
+       and sign-off's antenna check runs on the final layout. Each 2P
+       macro has 308 input pins and each 1P macro 282 (their LEFs), and a
+       diode is placed on every signal net among them.
+   * - How taps behind an odd number of inversions keep the clock's
+       polarity is not stated.
+     - ``flow/clock_trunk.tcl`` makes such a tap an inverter, so that
+       every tap drives the true clock.
+
 Layout runs for D9 to D11
 -------------------------
 

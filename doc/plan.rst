@@ -603,8 +603,14 @@ east logic        divider lanes' last stages, vertex output, triangle output
   both west. The middle strip is then 1,149.8 um wide.
 - All macro pins are on Metal2 along the bottom edge, so a facing pair puts
   the lower macro in MX and the upper in R0, with their pin edges toward a
-  channel of 21 rows (79.4 um). 2P pairs repeat every 101 rows and the
-  column is centred north to south.
+  channel of 21 rows (79.4 um). 2P pairs repeat every 101 rows, and each
+  column's top stands 10 rows below the case tables, which leaves a band of
+  279 um under the columns and 706 um above them. Centred north to south,
+  the columns' tops stood level with the middle of the table stack, and the
+  wires of their top channels, of the tables' channels and of the cells
+  above the columns all met in the gaps beside the tables (run 011a:
+  12,445 tracks of global-route overflow, against 3,146 with the columns
+  lower, run 011b).
 - The case tables stand against the north edge of the middle strip, centred
   east to west, with the emit lanes and the lookup unit south of them. Up to
   run 009 the stack stood level with the columns' tops, and the band above
@@ -657,11 +663,14 @@ A hand-built trunk (flow/clock_trunk.tcl) runs ``sg13g2_inv_16`` stages from
 double width and spacing; the spines keep the default rule, because one spine
 net with the wide rule found no room beside the case tables and detoured
 4.8 mm. Measured on the routed layout at slow (``make trunk-stages``), one
-trunk stage of 700 to 1,100 um takes 0.15 to 0.27 ns, about 0.24 ns a mm,
-and it is the wire's load rather than the cell that sets it. The farthest
-tap, in the north of the middle strip, is eight trunk stages and about
-1.4 ns from the pin. Below a tap the tree builder builds the leaf tree at a
-fanout of 8 (the library's limit), which adds three or four levels.
+trunk stage of 700 to 1,100 um takes 0.15 to 0.27 ns, and it is the wire's
+load rather than the cell that sets it. On the north-edge floorplan (run
+011b) the middle spine's top node, beside the case tables, is seven trunk
+stages and 1.22 ns from the pin. Below a tap the tree builder builds the
+leaf tree at a fanout of 8 (the library's limit), which adds three or four
+levels. The latest sink is then set by the padding below, not by the trunk:
+on run 011b it is a case-table capture register at 2.99 ns, of which about
+1.5 ns are pads.
 
 Clock gates stand at their registers: each gate is copied for every group of
 its registers that shares a tap, and the copies hang on the register taps
@@ -671,10 +680,14 @@ every eight registers, were tried and made the tap trees wider and later
 each gate's and free subtree's branch is padded with a chain of buffers up to
 the latest, measured again in every round, and the macros' clock pins are put
 0.3 ns ahead of the registers (D10). That lead is needed by the macros' read
-paths, whose access time at slow is 5.55 ns of the 6.25 ns period. Routing
-makes a few branches later than the tree was balanced for, so the timing ECO
-takes pads out of the chains above any branch that ends past the insertion
-or skew goal on sign-off's wires (flow/eco_clock.tcl).
+paths: of the 6.25 ns period, the 0.19 ns uncertainty and 5.55 ns of access
+at slow leave 0.51 ns, of which the 5% derate takes 0.28 ns, before the
+capture register's setup time. Routing makes a few branches later than the
+tree was balanced for and shortens some macro leads (lane bank 0 kept
+0.13 ns on run 011b), so the timing ECO takes pads out of the chains above
+any branch that ends past the insertion or skew goal on sign-off's wires,
+and out of the chains above the clock pins of any macro with less than
+0.1 ns of read slack, within the skew goal (flow/eco_clock.tcl).
 
 The grid has Metal1 followpins in every row, 16 um TopMetal1 (vertical) and
 TopMetal2 (horizontal) straps at a 75.6 um pitch, via stacks from Metal1 to
