@@ -45,7 +45,9 @@ module macro_fault #(
 
   // MACRO NUMBER
   // The wrapper's instance name stands before u_macro, as C2 or E3b, in the RTL and in a
-  // flattened netlist alike.
+  // flattened netlist alike. The sign-off's gate-level netlist names each macro instance u_ and
+  // its flattened name, which puts u_ before the case tables' wrappers (u_C2.u_macro), so a
+  // leading u_ is dropped.
   function automatic int macro_number(string wrapper);
     int index;
     if (wrapper.len() < 2)
@@ -71,6 +73,8 @@ module macro_fault #(
     start = finish;
     while (start > 0 && text[start - 1] != "." && text[start - 1] != "\\" && text[start - 1] != " ")
       start--;
+    if (finish - start >= 2 && text.substr(start, start + 1) == "u_")
+      start += 2;
     return text.substr(start, finish);
   endfunction
 
