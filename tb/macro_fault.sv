@@ -125,8 +125,18 @@ module macro_fault #(
   end
 
   // BIST RUNS
+  // A random start can raise the enable before reset has acted (at power-on in the gate-level
+  // runs), which would arm that macro's stuck bits one run early. A rise only counts once a clock
+  // edge has seen the enable low.
+  bit enable_low_seen = 1'b0;
+
+  always @(posedge write_clk)
+    if (bist_en == 1'b0)
+      enable_low_seen <= 1'b1;
+
   always @(posedge bist_en)
-    runs = runs + 1;
+    if (enable_low_seen)
+      runs = runs + 1;
 
   always @(posedge write_clk)
     if (bist_en && write) begin
