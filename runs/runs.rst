@@ -38,6 +38,8 @@ ci2    c052599, BIST stream fix   detailed route   -1.23     -376       +0.047  
        in the main flow           (estimate)
 009e   009c, timing ECO with      ECO, sign-off    -0.715    -43.2      +0.063    n/a          0         4.65, 240,283
        clock step                 extraction
+010    252ada2 netlists,          gate-level       n/a       n/a        n/a       n/a          n/a       n/a
+       stuck-bit model fix        simulation
 =====  =========================  ===============  ========  =========  ========  ===========  ========  ===========================
 
 The 009 rows' cell counts are the finished DEF's instances without fill,
@@ -78,3 +80,8 @@ Records of the runs that decided something:
   extraction of the base layout; the via resistance and corner scaling
   fixed (the router's extraction within 0.05 ns of sign-off on the worst
   100 paths), and the estimates' limits on detoured nets.
+- 010-gate-level-bist.rst: the bench's stuck-bit BIST run in gate-level
+  simulation failed through two faults of the testbench's stuck-bit model
+  (the case tables' names in the sign-off's netlist, and a BIST enable
+  raised at power-on); with both fixed, every gate-level item passes on the
+  synthesized and final netlists of 252ada2.
