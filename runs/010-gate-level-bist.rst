@@ -86,7 +86,11 @@ The run with both fixes took 1,769 s::
     pass final/test=bist,macro_fault=22.200.37...: passes from seed1, seed2, seed3, ones
 
 Its two pending rows were then reported as having nothing under them, and
-were removed. A stuck bit in each case table in the first BIST run
+were removed. The same check run again without them (1,742 s)::
+
+    PASS  gatesim      24 of 24 items passed, 1742 s
+
+A stuck bit in each case table in the first BIST run
 (+macro_fault=20.37.1.1.1.1 to 23.37.1.1.1.1) now fails that run on both
 netlists with the right macro::
 
