@@ -233,9 +233,11 @@ requirements and the plan only. Its findings:
    * - The reply pins now drive a register in each lane besides the port's,
        and the input budget must cover the wire to the farthest lane. The
        review could not measure this.
-     - open: not measured on its own. None of these paths is among the
-       worst that sign-off reports on the ECO's layout, but the flow's
-       estimate before an ECO (runs/009, run 009d) read -0.26 ns on them
+     - measured on their own by ``make port-paths`` from sign-off's
+       endpoint tables: on the ECO's layout of run 009e the worst reply
+       path had +0.334 ns of setup at slow (emit lane 1's copy) and
+       +0.157 ns of hold at fast, and on that of run 011b +0.631 ns and
+       +0.119 ns; none of the 166 endpoints fails at any corner
 
 Review of the north-edge floorplan
 ----------------------------------
@@ -268,13 +270,16 @@ independently against the requirements alone. Its findings:
    * - No drop figure is given for the clock cells, and the pad chains sit
        where the drop was worst.
      - The review saw an excerpt that ended before the plan's limits. The
-       clock-cell drop is checked on every sign-off run by
-       ``make clock-cell-drop``, with the figure in the README.
+       clock-cell drop is checked by ``make clock-cell-drop`` on a whole
+       sign-off run, which was not made on the new floorplan; release 1.0's
+       figure (0.97%) is on the old one.
    * - The drop figure predates the new floorplan and names the workload,
        not the power virus.
      - The plan's power-virus section shows that the workload is the run
-       of highest joint activity (runs/010). The per-rail report is made
-       again from the counted run (runs/ir-report.rst).
+       of highest joint activity (runs/010). The drop was not analysed again
+       on the new floorplan: runs/ir-report.rst still gives release 1.0's
+       per-rail figures, and the row stays open until the whole sign-off
+       runs on it.
    * - The cell area and outline do not follow from the requirements'
        estimates.
      - none: the outline is the specification's die goal, refitted to the
@@ -297,8 +302,8 @@ independently against the requirements alone. Its findings:
    * - The lookup pins are 1.9 to 2.4 mm from the lookup unit.
      - Measured on their own by ``make port-paths``: on the layout of run
        009e the reply pins' paths had +0.334 ns of setup at slow and
-       +0.157 ns of hold at fast. The figure of the counted run is in the
-       row below the reply copies' review.
+       +0.157 ns of hold at fast, and on run 011b +0.631 ns and +0.119 ns
+       (runs/011).
    * - The antenna diodes are placed before global routing only, and the
        count does not follow from the memories.
      - The timing ECO checks and repairs antennas after its own routing,

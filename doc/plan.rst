@@ -626,6 +626,9 @@ east logic        divider lanes' last stages, vertex output, triangle output
 - The first three rows at each pin edge hold that macro's capture
   registers. The rest of a channel takes cells up to 30% density (40% for
   the case tables), and its last 20 um at each end take buffers only. The
+  placer gave the same placement with the tables' limit at 25% (run 011e),
+  so these limits do not act on it, and the channels hold mostly their own
+  registers and the repair buffers placed after it. The
   gaps between backs and the strips beside a column are blocked.
 - A macro edge may not fall under a TopMetal1 strap, because the macro
   grid's vias there would meet the rail stacks' vias. Both edges must clear

@@ -38,8 +38,17 @@ ci2    c052599, BIST stream fix   detailed route   -1.23     -376       +0.047  
        in the main flow           (estimate)
 009e   009c, timing ECO with      ECO, sign-off    -0.715    -43.2      +0.063    n/a          0         4.65, 240,283
        clock step                 extraction
-010    252ada2 netlists,          gate-level       n/a       n/a        n/a       n/a          n/a       n/a
+012    252ada2 netlists,          gate-level       n/a       n/a        n/a       n/a          n/a       n/a
        stuck-bit model fix        simulation
+011a   tables at the north edge,  global route     -0.430    -36.9      n/a       12,445       n/a       n/a
+       columns centred            (placement WNS)
+011b   columns below the tables   detailed route   -0.418    -13.8      +0.047    3,146        0         4.60, 235,441
+                                  (estimate)
+011b   011b, timing ECO with      ECO, sign-off    +0.008    0.0        +0.077    n/a          0         4.62, 237,579
+ECO    read-path clock step       extraction
+011c   table channels 29 rows     global route     -0.205    -2.7       n/a       10,843       n/a       n/a
+011d   table channels 25 rows,    global route     -0.377    -17.9      n/a       14,408       n/a       n/a
+       columns 100 um lower       (failed)
 =====  =========================  ===============  ========  =========  ========  ===========  ========  ===========================
 
 The 009 rows' cell counts are the finished DEF's instances without fill,
@@ -83,6 +92,12 @@ Records of the runs that decided something:
 - 010-power-virus.rst: switching activity of the workload against denser
   folds and the dense and face-heavy runs; the workload has the highest
   joint activity and stays the power virus.
+- 011-north-edge-floorplan.rst: the case tables against the north edge,
+  the columns centred in their width and placed below the tables (global
+  route overflow from 40,185 to 3,146 tracks), the timing ECO's clock step
+  for macro read paths and its second round, and sign-off's slack on the
+  ECO's layout (+0.008 ns at slow, hold +0.077 ns); the whole sign-off run
+  was not made on it.
 - 012-gate-level-bist.rst: the bench's stuck-bit BIST run in gate-level
   simulation failed through two faults of the testbench's stuck-bit model
   (the case tables' names in the sign-off's netlist, and a BIST enable
