@@ -248,8 +248,12 @@ neighbours) grew by 4,556 after placement for a reason not traced.
 Not run
 -------
 
-The whole sign-off on this layout (DRC, LVS, power and drop, gate-level
-simulation, equivalence, the release bars) was not run: a rebuild from a
+Sign-off's power and drop checks passed on the ECO's layout (``--only
+power,ir``, two jobs): 602.1 mW in the workload's window, 0.97% on VDD and
+0.95% on VSS, 1.21% and 1.19% at 1.25 times (runs/ir-report.rst), and the
+worst clock cells at 0.97% and 0.95% (``scripts/check_clock_drop.py``). The
+rest of the whole sign-off on this layout (DRC, LVS, gate-level simulation,
+equivalence, the release bars) was not run: a rebuild from a
 clean checkout of 3873731 with ``make signoff SIGNOFF_ARGS=--record`` was
 started and stopped unfinished for lack of time. The parasitic correlation
 of the worst 100 paths at placement and global route against sign-off
