@@ -221,13 +221,43 @@ for {set round 1} {$round <= $rounds} {incr round} {
     changed, wires destroyed after the session: $stale"
 }
 
+# REROUTED NETS
+# Nets whose routed wires sign-off's routing check flagged, rerouted by destroying their wires
+# and routing them again on their global routes. On the layout of commit b303784 (run 013)
+# the check found one Metal2 spacing miss on net407728, which joins a lane-bank-7 macro's
+# B_BIST_ADDR[4] pin to its buffer: the main flow's router had joined two parallel Metal2 stubs
+# 0.075 um apart with patches that left a 0.005 um slit. The router's own check passes it.
+# Routed again alone, the net takes one bend from its Via2 to the pin, and the checker that
+# sign-off uses finds nothing there (runs/013). The names belong to that layout; a name that
+# the design no longer holds stops the stage.
+set reroute_nets {net407728}
+set rerouted 0
+foreach name $reroute_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "reroute: the design holds no net $name"
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr rerouted
+}
+set reroute_report $::env(REPORTS_DIR)/5_reroute_drc.rpt
+if {$rerouted > 0} {
+  detailed_route -output_drc $reroute_report -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+}
+lappend changes "rerouted: $rerouted nets ([join $reroute_nets {, }])"
+
 # CHECKS
 check_placement -verbose
 set routed [expr {[design_is_routed] ? "yes" : "no"}]
 set antennas [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]
-set drc [open $drc_report]
-set violations [llength [lsearch -all [split [read $drc] "\n"] "violation type*"]]
-close $drc
+set violations 0
+foreach file [concat [list $drc_report] [expr {$rerouted > 0 ? [list $reroute_report] : {}}]] {
+  set drc [open $file]
+  incr violations [llength [lsearch -all [split [read $drc] "\n"] "violation type*"]]
+  close $drc
+}
 
 puts $report ""
 foreach line $changes {
