@@ -49,6 +49,10 @@ ECO    read-path clock step       extraction
 011c   table channels 29 rows     global route     -0.205    -2.7       n/a       10,843       n/a       n/a
 011d   table channels 25 rows,    global route     -0.377    -17.9      n/a       14,408       n/a       n/a
        columns 100 um lower       (failed)
+013a   b303784, 011b rebuilt      whole sign-off   +0.008    0.0        +0.077    n/a          1         4.62, 237,579
+       from a clean checkout      (FAIL: routing)
+013b   3c47f52, ECO reroutes      whole sign-off,  +0.008    0.0        +0.077    n/a          0         4.62, 237,579
+       net407728                  release (PASS)
 =====  =========================  ===============  ========  =========  ========  ===========  ========  ===========================
 
 The 009 rows' cell counts are the finished DEF's instances without fill,
@@ -103,3 +107,9 @@ Records of the runs that decided something:
   (the case tables' names in the sign-off's netlist, and a BIST enable
   raised at power-on); with both fixed, every gate-level item passes on the
   synthesized and final netlists of 252ada2.
+- 013-whole-signoff.rst: the whole sign-off runs from clean checkouts. 013a
+  rebuilt run 011b exactly from b303784 and failed only sign-off's routing
+  check, on one Metal2 slit at a macro pin (107 minutes, 41.6 GB at most);
+  the timing ECO now reroutes that net, and 013b is the release run of
+  3c47f52, SIGNOFF PASS under the release bars (116 minutes, 39.6 GB at
+  most): release 1.1.
