@@ -23,7 +23,7 @@ Clock pins
 ``clk`` enters on Metal2 at the southwest corner (x 19.53 to 19.83 um on the
 south edge), beside the clock generator. ``clk_reg`` enters on Metal2 on the
 south edge at x 915.26 to 915.46 um, under macro column A. Inside the block
-``clk`` runs through a hand-built trunk and leaf trees to 40,793 registers
+``clk`` runs through a hand-built trunk and leaf trees to 41,009 registers
 and 44 macro clock pins. The block's own tree adds its insertion delay to
 every port path, so the chip's tree must give the neighbours' registers on
 these interfaces their clock at the same time as the block's port registers
@@ -39,20 +39,21 @@ at the top can balance against it.
 Clock arrival at the port registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-These figures come from ``make views`` and its Liberty sessions on the timing
-ECO's layout of run 009e (runs/009), extracted at each corner.
+These figures come from ``make views`` and its Liberty sessions on the
+signed-off layout of release 1.1 (run 013b, runs/013), extracted at each
+corner, one corner a session.
 
 =======  =========  =============  ==============  ================  ==============
 corner   clock      budgets' mean  port registers  window (ns),      tree path at
                     (ns)                           earliest to       the pin (ns)
                                                    latest
 =======  =========  =============  ==============  ================  ==============
-slow     clk        2.652          1,277           2.416 to 2.669    2.02 to 2.95
-typ      clk        1.726          1,277           1.557 to 1.787    1.33 to 1.93
-fast     clk        1.213          1,277           1.084 to 1.314    0.93 to 1.38
-slow     clk_reg    0.605          75              0.495 to 0.581
-typ      clk_reg    0.385          75              0.315 to 0.387
-fast     clk_reg    0.261          75              0.213 to 0.278
+slow     clk        2.739          1,277           2.484 to 2.717    2.32 to 2.84
+typ      clk        1.780          1,277           1.590 to 1.780    1.51 to 1.89
+fast     clk        1.249          1,277           1.117 to 1.280    1.06 to 1.35
+slow     clk_reg    0.551          75              0.382 to 0.438
+typ      clk_reg    0.363          75              0.258 to 0.301
+fast     clk_reg    0.255          75              0.191 to 0.224
 =======  =========  =============  ==============  ================  ==============
 
 - The budgets' mean is the one that the port budgets count from, with the
@@ -63,8 +64,8 @@ fast     clk_reg    0.261          75              0.213 to 0.278
 - The port registers are those behind every data port of the streams, the
   lookup port and the register port.
 - The reference registers that the standalone SDCs name for that mean are
-  ``g_divider_lane[6].u_divider_lane.step_payload[46]$_DFF_P_`` for ``clk``
-  and ``u_reg_block.u_table_fifo.entries[7][30]$_DFFE_PP_`` for ``clk_reg``,
+  ``u_lookup_unit.row_entries[5].word[15]$_DFF_P_`` for ``clk``
+  and ``u_reg_block.u_table_fifo.entries[0][50]$_DFFE_PP_`` for ``clk_reg``,
   chosen as nearest the mean at all three corners together. These names
   belong to that layout.
 
@@ -160,40 +161,42 @@ three on the north edge and three on the south edge at 1/6, 1/2 and 5/6 of
 the core's width. The chip grid must land on every tap. Signals use Metal1
 to Metal5.
 
-The figures below come from the sign-off power and drop checks of the whole
-``make signoff`` run on the timing ECO's layout of 252ada2 (run 009e), and
-runs/ir-report.rst gives them in full. Power is 611.9 mW at the typical corner
-(1.20 V). Grouped by cell from the power check's table of instances, that is
-148.5 mW in the clock network (trunk, taps, tree, pads and clock gates),
-194.8 mW in the macros, 207.2 mW in the registers, 61.3 mW in the logic,
-and 0.07 mW of leakage. The activity is that of the testbench's workload run
-on the final netlist, from the end of the case-table load to the end of
-streaming (226.0 us, about 36,200 cycles of ``clk``). That run streams one
-voxel beat a cycle through a fold of 3.3 triangles and 1.6 crossings a beat,
-the densest surface that keeps the block rate. Glitches are not counted.
+The figures below come from sign-off's power and drop checks. Power and the
+worst drop are those of the whole release run 013b (runs/013); the drop per
+rail and the tap currents are from runs/ir-report.rst, made from the same
+checks on the layout of run 011b, which differs from 013b's only in one
+rerouted net and gave the same power and worst drop. Power is 602.1 mW at
+the typical corner (1.20 V): by the power check's own groups, 147.8 mW in
+the clock network, 194.9 mW in the macros, 206.6 mW in the registers,
+52.8 mW in the logic, and 0.07 mW of leakage. The activity is that of the
+testbench's workload run on the final netlist, from the end of the
+case-table load to the end of streaming (226.0 us, about 36,200 cycles of
+``clk``). That run streams one voxel beat a cycle through a fold of 3.3
+triangles and 1.6 crossings a beat, the densest surface that keeps the block
+rate, and it is the power virus (runs/010). Glitches are not counted.
 
 =====  ==================  ==========================  ====================
-rail   taps, TopMetal2     current at 611.9 mW, mA      at 1.25 times, mA
+rail   taps, TopMetal2     current at 602.1 mW, mA      at 1.25 times, mA
        x, y (um)
 =====  ==================  ==========================  ====================
-VDD    606.40, 62.74       94.1                        117.6
-VDD    1800.00, 62.74      93.4                        116.7
-VDD    2993.60, 62.74      88.3                        110.4
-VDD    606.40, 2859.94     76.7                        95.8
-VDD    1800.00, 2859.94    83.0                        103.8
-VDD    2993.60, 2859.94    81.7                        102.1
-VSS    606.40, 24.94       94.4                        118.0
-VSS    1800.00, 24.94      86.5                        108.1
-VSS    2993.60, 24.94      84.9                        106.1
-VSS    606.40, 2822.14     81.7                        102.1
-VSS    1800.00, 2822.14    81.0                        101.3
-VSS    2993.60, 2822.14    83.4                        104.3
+VDD    606.40, 62.74       89.3                        111.6
+VDD    1800.00, 62.74      93.9                        117.3
+VDD    2993.60, 62.74      89.7                        112.1
+VDD    606.40, 2859.94     74.5                        93.2
+VDD    1800.00, 2859.94    83.2                        104.0
+VDD    2993.60, 2859.94    78.4                        98.0
+VSS    606.40, 24.94       89.8                        112.3
+VSS    1800.00, 24.94      87.3                        109.1
+VSS    2993.60, 24.94      86.2                        107.8
+VSS    606.40, 2822.14     79.6                        99.5
+VSS    1800.00, 2822.14    80.0                        100.0
+VSS    2993.60, 2822.14    80.7                        100.8
 =====  ==================  ==========================  ====================
 
 The worst static drop inside the block is 11.6 mV (0.97%) on VDD and
-11.6 mV (0.96%) on VSS at the workload's power, in the west third at
+11.5 mV (0.95%) on VSS at the workload's power, in the west third at
 mid-height, which is the farthest from the taps. At 1.25 times the power
-that is 1.21% of the supply on each rail, or 60% of the specification's 2%
+that is 1.21% and 1.19% of the supply, or 60% of the specification's 2%
 per rail. The chip's grid, whose drop up to the taps adds to the block's, is
 therefore left 0.79% (9.5 mV at 1.25 times the power) when both are judged
 against one 2% budget. Each tap must be able to carry 120 mA.
@@ -251,13 +254,13 @@ derates then apply to the block's arcs as to any cell's, which derates each
 of the block's port paths as one arc, not stage by stage. The models are
 timed only in ``func``, in which ``scan_en`` and ``test_mode`` are held at 0.
 
-On the timing ECO's layout of run 009e, ``make views`` took 3.0 minutes and
-``make views-check`` 10 s:
+On the signed-off layout (run 013b), ``make views`` took about 3 minutes and
+``make views-check`` passed:
 
 - The LEF check passed 1,242 pins (1,252 shapes).
 - The Liberty check passed 138 arcs (23 ports, setup and hold, three
-  corners). The largest difference was 5.5 ps (``voxel_ready`` setup at
-  slow).
+  corners). The largest difference was 5.7 ps (``lookup_req_valid`` setup
+  at slow).
 
 The fault cases were run on the base layout of 860602e: with
 ``VIEWS_FAULT=lef`` the LEF check failed on ``clk`` (Metal3 against Metal2),
@@ -270,5 +273,5 @@ reference register differs between a one-corner and a three-corner choice).
 This comparison is not a make target and was not repeated on the ECO's
 layout.
 
-The SPEF files have no check of their own. The views rest on a layout that
-is not signed off (README).
+The SPEF files have no check of their own. The views rest on the layout of
+release 1.1, signed off by run 013b (README).
