@@ -186,3 +186,17 @@ none failing.
 
 The layout pictures (runs/layout.png and runs/layout-detail.png) are drawn
 from 013b's GDS.
+
+Not run
+-------
+
+- 013b did not start from an empty build folder: it reused 013a's, whose
+  synthesis and layout stages its content stamps kept, and reran only the
+  timing ECO. A release run from an empty folder on 3c47f52 was not made.
+- The drop report per rail and tile (runs/ir-report.rst) was not made again
+  from 013b; it stays that of the power and drop checks on run 011b.
+- The stricter antenna deck that counts a driver joined only by a higher
+  metal, and the parasitic correlation of the worst 100 paths at placement
+  and global route against sign-off, were not run on this layout.
+- The patches tried on net407728 were judged only in a window round the net
+  with the checker's own command, not by a sign-off run.
