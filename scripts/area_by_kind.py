@@ -6,7 +6,7 @@ import sys
 KINDS = [
     ("antenna diodes", re.compile(r"^macro_diode_|^ANTENNA")),
     ("clock trunk", re.compile(r"^clock_(trunk|tap|macro_tap)_")),
-    ("clock tree", re.compile(r"^clkbuf_|^clkload")),
+    ("clock tree", re.compile(r"^clkbuf_|^clkload|^clock_gate_feed_")),
     ("clock pads", re.compile(r"^clock_(pad|apart)_")),
     ("clock gate copies", re.compile(r"^clock_gate_copy_")),
     ("hold buffers", re.compile(r"^hold\d")),
@@ -49,6 +49,24 @@ def read_components(path):
     return components
 
 
+def core_area(path):
+    """The rows' bounding box in um2, with the row height of the kit's core site."""
+    x0 = y0 = float("inf")
+    x1 = y1 = float("-inf")
+    units = 1000.0
+    for line in open(path):
+        if line.startswith("UNITS DISTANCE MICRONS"):
+            units = float(line.split()[3])
+        if line.startswith("ROW "):
+            words = line.split()
+            x, y, count, step = float(words[3]), float(words[4]), int(words[7]), float(words[11])
+            x0, y0 = min(x0, x), min(y0, y)
+            x1, y1 = max(x1, x + count * step), max(y1, y + 3.78 * units)
+        if line.startswith("COMPONENTS"):
+            break
+    return (x1 - x0) * (y1 - y0) / units ** 2
+
+
 def kind_of(name, master, blocks):
     if master in blocks:
         return "macros"
@@ -71,17 +89,22 @@ def main():
     sizes, blocks = read_sizes(args.lef)
     order = ["logic"] + [kind for kind, _ in KINDS] + ["tie cells"]
     table = []
+    utilizations = []
     for stage in args.stages:
         label, path = stage.split("=", 1)
         counts = {kind: [0, 0.0] for kind in order}
+        macro_area = 0.0
         for name, master in read_components(path).items():
             if master not in sizes:
                 sys.exit(f"area_by_kind: no LEF size for {master} ({name})")
             kind = kind_of(name.replace("\\", ""), master, blocks)
+            if kind == "macros":
+                macro_area += sizes[master]
             if kind in ("macros", "fill"):
                 continue
             counts[kind][0] += 1
             counts[kind][1] += sizes[master]
+        utilizations.append((sum(c[1] for c in counts.values()) + macro_area) / core_area(path))
         table.append((label, counts))
 
     header = ["kind"] + [label for label, _ in table]
@@ -93,6 +116,8 @@ def main():
     print(rule)
     print("  ".join(cell.ljust(width) for cell, width in zip(header, widths)).rstrip())
     print(rule)
+    rows.append(["utilization"] + [f"{value:.1%}" for value in utilizations])
+    widths = [max(len(row[i]) for row in [header] + rows) for i in range(len(header))]
     for row in rows:
         print("  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip())
     print(rule)
