@@ -8,7 +8,7 @@ estimate_parasitics -placement
 # The tree builder balances each tap's tree and each clock gate's tree on its own, so the
 # branches end at different times. A chain of buffers ahead of each branch brings its
 # latest sink up to the latest of all, and the macro branches up to macro_lead before it.
-set pad_cell sg13g2_buf_4
+set pad_cell sg13g2_buf_2
 set macro_lead 0.300
 set pad_rounds 6
 
@@ -252,6 +252,108 @@ proc split_net {net cell} {
   }
   $net setDoNotTouch $kept
 }
+# GATES UP THE TREE
+# The tree builder hangs a tap's clock gates at the level of its registers, so each gated
+# register ends a gate delay and the gate's own tree later than the tap's free registers: 0.5
+# to 0.7 ns at slow before the pads in the layout of run 013, whose balance then put 2,627 of
+# its 4,533 pads ahead of free registers. Each gate moves up the builder's tree to the highest
+# net of the same polarity below its tap, behind a buffer that drives up to eight gates of that
+# net, and builder cells left without a load go.
+set gate_feed_cell sg13g2_buf_8
+set ::feed_count 0
+proc builder_cell {inst} {
+  expr {$inst ne "" && [regexp {^clkbuf_} [$inst getName]] && [repeater [$inst getMaster]]}
+}
+proc driver_inst {net} {
+  set driver [clock_driver $net]
+  expr {$driver eq "" ? "" : [$driver getInst]}
+}
+proc signal_input {inst} {
+  lindex [lmap pin [$inst getITerms] {
+    expr {[$pin getIoType] eq "INPUT" && [$pin getSigType] eq "SIGNAL" && [$pin getNet] ne "NULL" ? $pin : [continue]}
+  }] 0
+}
+set lifted {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![regexp {gcp} [[$inst getMaster] getName]]} continue
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+  set net [$clock_pin getNet]
+  set best $net
+  set inverted 0
+  set driver [driver_inst $net]
+  while {[builder_cell $driver]} {
+    if {[[lindex [get_lib_cells */[[$driver getMaster] getName]] 0] is_inverter]} {
+      set inverted [expr {!$inverted}]
+    }
+    set input [signal_input $driver]
+    if {$input eq ""} break
+    set net [$input getNet]
+    if {!$inverted} { set best $net }
+    set driver [driver_inst $net]
+  }
+  if {$best ne [$clock_pin getNet]} {
+    dict lappend lifted [$best getName] $clock_pin
+  }
+}
+set block [ord::get_db_block]
+set moved 0
+dict for {name pins} $lifted {
+  set net [$block findNet $name]
+  foreach group [load_groups $pins] {
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $gate_feed_cell] clock_gate_feed_[incr ::feed_count]]
+    set output [odb::dbNet_create $block clock_gate_feed_${::feed_count}_out]
+    $output setSigType CLOCK
+    set x 0
+    set y 0
+    foreach iterm $group {
+      lassign [pin_location $iterm] pin_x pin_y
+      incr x $pin_x
+      incr y $pin_y
+      set old [$iterm getNet]
+      set kept [$old isDoNotTouch]
+      $old setDoNotTouch 0
+      $iterm disconnect
+      $old setDoNotTouch $kept
+      $iterm connect $output
+      incr moved
+    }
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    foreach pin [$inst getITerms] {
+      if {[$pin getSigType] ne "SIGNAL"} continue
+      $pin connect [expr {[$pin getIoType] eq "INPUT" ? $net : $output}]
+    }
+    $net setDoNotTouch $kept
+    $inst setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+    $inst setPlacementStatus PLACED
+  }
+}
+# Builder cells whose output drives nothing now go, and then those above them.
+set removed 0
+set again 1
+while {$again} {
+  set again 0
+  foreach inst [$block getInsts] {
+    if {![builder_cell $inst]} continue
+    set output [clock_output $inst]
+    if {$output ne "" && [llength [net_loads [$output getNet]]] > 0} continue
+    if {$output ne ""} {
+      set net [$output getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+    } else {
+      odb::dbInst_destroy $inst
+    }
+    incr removed
+    set again 1
+  }
+}
+puts "clock balance: $moved clock gates moved up their trees behind $::feed_count buffers, $removed tree cells left without a load removed"
+detailed_placement
+estimate_parasitics -placement
+
+
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   while {[llength [net_loads $net]] > 8} {
@@ -299,6 +401,58 @@ foreach net [[ord::get_db_block] getNets] {
   $inst setPlacementStatus PLACED
 }
 puts "clock balance: $::apart_count buffers set registers apart from clock gates"
+detailed_placement
+estimate_parasitics -placement
+
+# LEAF SIZES
+# The builder drove most register clusters with 16-strength cells (2,079 inv_16 and 1,622
+# buf_16 of the 6,727 leaves of run 013's layout, for about six pins over 90 um each), which
+# made the tree 0.283 mm2. Each leaf cell takes the next smaller size of its kind while the
+# slowest edge at its registers stays within leaf_slew at slow on the placement's wires, two
+# steps at most; the pads below then balance the branches again. 0.16 ns at slow is about
+# 0.11 ns at typical, where the clock pins' edges are held to 150 ps.
+set leaf_slew 0.160
+set smaller {sg13g2_inv_16 sg13g2_inv_8 sg13g2_inv_8 sg13g2_inv_4 sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_4}
+proc load_slew {net} {
+  set slew 0.0
+  foreach iterm [net_loads $net] {
+    set slew [expr {max($slew, [get_property [sta::db_to_sta_pin $iterm] slew_max])}]
+  }
+  return $slew
+}
+proc leaf_cell {inst} {
+  if {![builder_cell $inst]} { return 0 }
+  set output [clock_output $inst]
+  if {$output eq ""} { return 0 }
+  foreach iterm [net_loads [$output getNet]] {
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [repeater $master] || [regexp {gcp} [$master getName]]} { return 0 }
+  }
+  return 1
+}
+set resized 0
+for {set step 0} {$step < 2} {incr step} {
+  set swapped {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $smaller $master] || ![leaf_cell $inst]} continue
+    $inst swapMaster [[ord::get_db] findMaster [dict get $smaller $master]]
+    lappend swapped [list $inst $master]
+  }
+  estimate_parasitics -placement
+  set back 0
+  foreach entry $swapped {
+    lassign $entry inst master
+    if {[load_slew [[clock_output $inst] getNet]] > $leaf_slew} {
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      incr back
+    }
+  }
+  estimate_parasitics -placement
+  incr resized [expr {[llength $swapped] - $back}]
+  puts "clock balance: leaf sizes step [expr {$step + 1}]: [llength $swapped] tried, $back put back"
+}
+puts "clock balance: $resized leaf cells made smaller"
 detailed_placement
 estimate_parasitics -placement
 
