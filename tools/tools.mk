@@ -16,6 +16,11 @@ export REPAIR_SETTINGS_TCL := $(PROJECT_DIR)/tools/repair_settings.tcl
 # The timing ECO's repair keeps cells in place and copies no register, so that only new and
 # resized cells move on the routed database (flow/eco.tcl).
 ECO_REPAIR_ARGS := -skip_cell_moves -skip_placing_again -copy_registers off
+# The timing ECO's hold repair mends only the ends that miss its margin. Without this, the layout
+# tool pads ends that meet hold narrowly for coupling and variation (RSZ-9495): in run 013 two
+# buffers and five resized cells brought every end to the margin of 0.02 ns at fast, and 1,975
+# more buffers took hold on to +0.080 ns. Sign-off's hold check holds its own uncertainty.
+ECO_HOLD_ARGS := -hold_missed_only
 
 # SIMULATION
 # Each run of the testbench's list passes when its last line is BENCH PASS and poppy exits 0,
