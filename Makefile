@@ -131,7 +131,7 @@ $(BUILD)/eco.inputs: FORCE
 $(BUILD)/eco.done: $(BUILD)/eco_parasitics.done $(BUILD)/eco.inputs
 	$(LAYOUT) FLOW_VARIANT=eco ECO_ODB=$(abspath $(ECO_ODB)) ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR)) CORNERS="slow typ fast" \
 	  HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) ECO_ROUNDS=$(ECO_ROUNDS) \
-	  ECO_REPAIR_ARGS="$(ECO_REPAIR_ARGS)" RUN_SCRIPT=$(PROJECT_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	  ECO_REPAIR_ARGS="$(ECO_REPAIR_ARGS)" ECO_HOLD_ARGS="$(ECO_HOLD_ARGS)" RUN_SCRIPT=$(PROJECT_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 	$(LAYOUT) FLOW_VARIANT=eco do-finish do-gds
 	touch $@
 

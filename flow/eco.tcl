@@ -172,7 +172,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
     {*}$::env(ECO_REPAIR_ARGS) -verbose
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$::env(ECO_REPAIR_ARGS) -verbose
+  # ECO_HOLD_ARGS holds the layout tool's settings for hold repair alone (tools/tools.mk).
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$::env(ECO_REPAIR_ARGS) \
+    {*}[expr {[info exists ::env(ECO_HOLD_ARGS)] ? $::env(ECO_HOLD_ARGS) : ""}] -verbose
 
   # Cells of unchanged master are locked, so only new and resized cells take legal sites.
   set locked {}
@@ -228,9 +230,11 @@ for {set round 1} {$round <= $rounds} {incr round} {
 # B_BIST_ADDR[4] pin to its buffer: the main flow's router had joined two parallel Metal2 stubs
 # 0.075 um apart with patches that left a 0.005 um slit. The router's own check passes it.
 # Routed again alone, the net takes one bend from its Via2 to the pin, and the checker that
-# sign-off uses finds nothing there (runs/013). The names belong to that layout; a name that
-# the design no longer holds stops the stage.
-set reroute_nets {net407728}
+# sign-off uses finds nothing there (runs/013). The names belong to one layout, and a name that
+# the design no longer holds stops the stage, so the list is emptied whenever the layout before
+# the ECO changes, and filled again only from sign-off's routing report on the new one. It is
+# empty for the layout of release 1.2 (runs/014).
+set reroute_nets {}
 set rerouted 0
 foreach name $reroute_nets {
   set net [$block findNet $name]
