@@ -637,18 +637,19 @@ east logic        divider lanes' last stages, vertex output, triangle output
   702.83 um macro and 10.5 um wide for the 784.48 um table. Each stack takes
   the site in a window nearest its centred place, and its column's edges
   follow it.
-- Macro inputs get no diode ahead of routing. The SRAM abstracts give
-  each input pin its gate area (ANTENNAGATEAREA), so the router's own
-  antenna check sees these nets as the sign-off check does, and its repair
-  puts a diode on a net only where a rule needs one. A diode next to the
-  protected input gives the charge a path to the substrate, as "Discussion
-  on Antenna Effect and Its Suppression Scheme in IC Design" describes under
-  "Insert diode". A layer jump (its "Jumper method") would need control over
-  each net's route, which the router does not give. Until release 1.1 every
-  macro input got a diode before global routing (7,275 in run 013, 4,556 of
-  them on tied pins); with all of them taken out of a routed layout, the
-  router's check and sign-off's both found the same two nets and no other
-  (runs/014).
+- Every macro input that a cell drives gets an antenna diode beside its pin
+  before global routing (flow/macro_diodes.tcl, 2,677 diodes); a tied input
+  gets none, since its tie cell's output diffusion drains it. A diode next
+  to the protected input gives the charge a path to the substrate, as
+  "Discussion on Antenna Effect and Its Suppression Scheme in IC Design"
+  describes under "Insert diode". A layer jump (its "Jumper method") would
+  need control over each net's route, which the router does not give. The
+  SRAM abstracts give each input its gate area (ANTENNAGATEAREA), so the
+  router's own antenna check sees these nets as the sign-off check does:
+  with every macro diode taken out of a routed layout, both found the same
+  two nets and no other (runs/014). The diodes stay because they hold the
+  sites beside the macro pins, without which global routing overflowed
+  twice as much.
 - The register side of the register block and the BIST registers sit in a
   region in the south band under column A, beside their pins.
 - Pins: voxels on the west edge, vertices on the southern half and
