@@ -8,8 +8,12 @@ estimate_parasitics -placement
 # The tree builder balances each tap's tree and each clock gate's tree on its own, so the
 # branches end at different times. A chain of buffers ahead of each branch brings its
 # latest sink up to the latest of all, and the macro branches up to macro_lead before it.
+# The lead is measured from the latest register, while the macros' read paths see the mean
+# register: with 0.30 ns, the macros led the registers' mean by 0.241 ns at slow on the routed
+# layout of run 014a, and by 0.203 ns once the gates moved up their trees (run 014c), whose
+# registers end closer to the latest. 0.36 ns gives back the lead of release 1.1.
 set pad_cell sg13g2_buf_2
-set macro_lead 0.300
+set macro_lead 0.360
 set pad_rounds 6
 
 proc clock_driver {net} {
