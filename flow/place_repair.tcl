@@ -21,11 +21,10 @@ estimate_parasitics -placement
 
 # MACRO TIE CELLS
 # The layout tool gives every tied macro input a tie cell of its own (4,556 on the 24 macros,
-# most of them the 2P macros' B-port and BIST write-data and mask pins), and the tie cells that
-# it shares among registers can be left with no load. A tie cell serves up to eight tied pins
-# of one macro, of the same value and within 40 um along its edge, and stands beside them; the
-# others go. The shared
-# tie nets are kept from the repairs, which would otherwise give each pin its own cell again.
+# most of them the 2P macros' B-port and BIST write-data and mask pins). A tie cell serves up
+# to eight tied pins of one macro, of the same value and within 40 um along its edge, and
+# stands beside them; the others go. The shared tie nets are kept from the repairs, which
+# would otherwise give each pin its own cell again.
 set tie_span 40.0
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -36,17 +35,6 @@ proc tie_driver {net} {
     }
   }
   return ""
-}
-set dangling 0
-set ties [lmap inst [$block getInsts] { expr {[regexp {^sg13g2_tie} [[$inst getMaster] getName]] ? $inst : [continue]} }]
-foreach inst $ties {
-  set output [lindex [lmap pin [$inst getITerms] { expr {[$pin getIoType] eq "OUTPUT" ? $pin : [continue]} }] 0]
-  set net [$output getNet]
-  if {$net eq "NULL" || [llength [$net getITerms]] == 1} {
-    odb::dbInst_destroy $inst
-    if {$net ne "NULL"} { odb::dbNet_destroy $net }
-    incr dangling
-  }
 }
 set tie_before 0
 set tie_after 0
@@ -98,6 +86,6 @@ foreach inst $macros {
   }
 }
 set_dont_touch [get_nets $shared_nets]
-puts "macro ties: $tie_before tie cells on macro inputs became $tie_after, $dangling tie cells without a load removed"
+puts "macro ties: $tie_before tie cells on macro inputs became $tie_after"
 detailed_placement
 check_placement -verbose
