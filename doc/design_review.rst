@@ -306,8 +306,11 @@ independently against the requirements alone. Its findings:
        count does not follow from the memories.
      - The timing ECO checks and repairs antennas after its own routing,
        and sign-off's antenna check runs on the final layout. Each 2P
-       macro has 308 input pins and each 1P macro 282 (their LEFs), and a
-       diode is placed on every signal net among them.
+       macro has 308 input pins and each 1P macro 282 (their LEFs), each
+       with its gate area. A diode is placed on every such net that a
+       cell drives (2,677); tied inputs get none. With every macro diode
+       taken out of a routed layout, the router's antenna check and
+       sign-off's found the same two nets (runs/014).
    * - How taps behind an odd number of inversions keep the clock's
        polarity is not stated.
      - ``flow/clock_trunk.tcl`` makes such a tap an inverter, so that
