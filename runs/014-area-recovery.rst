@@ -296,6 +296,31 @@ Strips (``make final-floorplan`` on 014j's ECO DEF): west 60.6%, middle
 65.3%); column A 47.0%, column B 49.0%. ``make check-floorplan`` on the
 placement passes.
 
+Parasitic correlation of 014j (``make parasitic-correlation`` on the ECO's
+database against the record run's sign-off parasitics and timing; "after"
+is the flow's own wire values, "before" the platform's). Setup at slow, and
+the mean difference from sign-off on sign-off's worst 100 endpoints:
+
+===================  ============  =====  ========  ===================
+source               worst (ns)    TNS    failing   worst 100, mean
+                                                    (absolute) diff.
+===================  ============  =====  ========  ===================
+sign-off             +0.152        0.0    0
+extraction after     +0.103        0.0    0         +0.014 (0.018)
+placement after      -0.360        -18.3  116       +0.195 (0.204)
+global route after   -0.355        -0.4   1         -0.052 (0.073)
+===================  ============  =====  ========  ===================
+
+Net totals against sign-off (capacitance / resistance, 217,360 signal
+nets): placement 1.071 / 1.357, global route 0.986 / 1.094, the router's
+extraction 1.023 / 0.995. On sign-off's worst 100 endpoints the placement
+estimate differs by +0.195 ns on average (difference as the script prints
+it, 0.204 ns absolute) and global routes by 0.073 ns absolute; the placement
+estimate's own worst endpoint, -0.360 ns, lies on paths that sign-off reads
+with slack, which is the route-slack row. Sign-off
+has no failing endpoint, so the script's columns for failing endpoints are
+empty (it prints nan there).
+
 Global routing of 014j: first routes 4,299 tracks over the adjusted capacity
 (014a 3,146), 3,789 left after the repairs (014a 2,407), in the same places:
 the gaps between the case tables and the columns, where the columns' tops

@@ -53,6 +53,17 @@ ECO    read-path clock step       extraction
        from a clean checkout      (FAIL: routing)
 013b   3c47f52, ECO reroutes      whole sign-off,  +0.008    0.0        +0.077    n/a          0         4.62, 237,579
        net407728                  release (PASS)
+014a   62618ff (1.1) rebuilt      detailed route   -0.418    -13.8      +0.047    3,146        0         4.60, 235,441
+                                  (estimate)
+014c   ties, tree, pads and ECO   detailed route   -0.160    -0.5       +0.047    4,362        0         4.36, 221,421
+       hold fixed                 (estimate)
+014g   014c without macro diodes  global route     -0.009    0.0        n/a       5,962        n/a       n/a
+       (554fa39)                  (rejected)
+014j   119fc38: 014c, macro lead  detailed route   -0.350    -17.5      +0.060    4,299        0         4.35, 221,012
+       0.36 ns, no last repair    (estimate)
+       step at global routing
+014j   014j, timing ECO           whole sign-off   +0.152    0.0        +0.022    n/a          0         4.35, 221,012
+ECO                               --record
 =====  =========================  ===============  ========  =========  ========  ===========  ========  ===========================
 
 The 009 rows' cell counts are the finished DEF's instances without fill,
@@ -113,3 +124,10 @@ Records of the runs that decided something:
   the timing ECO now reroutes that net, and 013b is the release run of
   3c47f52, SIGNOFF PASS under the release bars (116 minutes, 39.6 GB at
   most): release 1.1.
+- 014-area-recovery.rst: the area added after placement traced by kind on
+  release 1.1 rebuilt (014a), its causes fixed (tie cells of macro inputs,
+  diodes on tied inputs, clock gates low in their trees, 16-strength leaves,
+  buf_4 pads, the ECO's hold padding, the last step of global routing's
+  setup repair), and the layouts that judged each fix; 014j, built from a
+  clean checkout of 119fc38, ends at 64.8% utilization (67.4% in 1.1) and
+  is the layout of the whole ``--record`` sign-off run.
