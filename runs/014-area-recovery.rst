@@ -345,3 +345,65 @@ Rejected
   with a setup margin of 0.05 ns, on 014c): 8,495 cells resized, 0.027 mm2
   and 0.3 points of utilization recovered, setup after the ECO +0.003 ns on
   the router's extraction. Not kept: it spends the setup margin.
+
+The record run: 014j's whole sign-off
+-------------------------------------
+
+A fresh clone of 119fc38 with ``build/`` linked to an empty folder, ``make
+signoff SIGNOFF_ARGS=--record``, four jobs. Layout, sign-off's extraction
+and the ECO took 17 minutes; the sign-off command ran 02:20 to 03:48 (88
+minutes, routing's check the longest at 4,432 s and mutants last at
+5,002 s), and the used memory, sampled every 20 s, peaked at 34.0 GB of 47.
+(Two earlier starts on the same clone were stopped: the first on the build
+of 71f26f8, whose structure check failed as above; the second wrote its
+figures but its reports were emptied by a third start in the same folder, so
+its verdict was not read. Its runs/signoff.csv equals this run's.)
+
+Verdict: **SIGNOFF PASS** (not under the release bars), 29 checks passed,
+5 not applicable (frozen, rebuilt, levels, faults, and record, which was
+written: 43 figures in runs/signoff.csv). The project's own checks after it:
+5 passed (known outputs, scan shift, BIST netlist, clock tree, clock-cell
+drop), and the final floorplan failed on the strips as signoff/pending
+lists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 54
+
+   * - figure (014j)
+     - value (release 1.1, run 013b)
+   * - setup, ``func``, slow / typical / fast (ns)
+     - +0.152 / +1.519 / +2.038 (+0.008 / +1.522 / +2.014)
+   * - hold, ``func``, slow / typical / fast (ns)
+     - +0.173 / +0.082 / +0.022 (+0.252 / +0.131 / +0.077)
+   * - setup, ``shift``, slow (ns)
+     - +17.547 (+16.653)
+   * - placed instances, cell area, utilization
+     - 221,012, 4.352 mm2, 64.8% (237,579, 4.616 mm2, 67.4%)
+   * - wire length, vias
+     - 19.33 m, 1,906,937 (20.15 m, 1,969,588)
+   * - power in the workload window
+     - 550.8 mW: internal 440.5, switching 110.2, leakage 0.06; clock
+       98.6, registers 205.5, logic 52.0, macros 194.6 (602.1 mW, clock
+       147.8)
+   * - static drop, worst rail
+     - 0.871%, 10.5 mV (0.966%)
+   * - clock latency, skew, slew at typical (sign-off's clocks figures)
+     - 2.774 ns, 0.392 ns, 92.9 ps
+   * - DRC, LVS, routing, antenna
+     - 0 violations; LVS 11 of 11 items (SRAMs as black boxes); routing
+       6 of 6; antenna 1 of 1
+   * - gate-level simulation, equivalence, mutants
+     - 24 of 24; 6 of 6; 2 of 2
+
+The routing check flagged no net, so the ECO's list of rerouted nets stays
+empty for this layout. The counted release run (``--release`` on a fresh
+clone, alone) was not made in this run.
+
+Not run
+-------
+
+- The release run on 119fc38 or a later commit with the same layout inputs.
+- ``make views``, the integration notes' clock table and the per-rail drop
+  report (runs/ir-report.rst) from 014j: they follow the counted run.
+- The stricter antenna deck.

@@ -28,17 +28,17 @@ capua_mc,bench_five_cycle_worst,3
 capua_mc,bench_lookups_outstanding_peak,12
 capua_mc,bench_stream_end_ns,287909
 capua_mc,bench_table_loaded_ns,61863
-capua_mc,cell_area_um2,4.61629e+06
+capua_mc,cell_area_um2,4.35197e+06
 capua_mc,core_area_um2,1.02599e+07
 capua_mc,die_area_um2,1.03965e+07
 capua_mc,die_aspect,1.24657
 capua_mc,excepted_endpoints,860
 capua_mc,exceptions,14
-capua_mc,hold_slack_ns,0.077434
+capua_mc,hold_slack_ns,0.02233
 capua_mc,max_delays_ns,80.25
 capua_mc,period_ns,6.25
-capua_mc,power_mw,602.063
-capua_mc,setup_slack_ns,0.007968
+capua_mc,power_mw,550.795
+capua_mc,setup_slack_ns,0.152258
 capua_mc,synth_cells,166432
 capua_mc,timed_endpoints,180337
-capua_mc,wire_length_um,2.01533e+07
+capua_mc,wire_length_um,1.93302e+07
