@@ -403,7 +403,9 @@ clone, alone) was not made in this run.
 Not run
 -------
 
-- The release run on 119fc38 or a later commit with the same layout inputs.
+- The release run on 119fc38 or a later commit with the same layout inputs:
+  made afterwards as run 015 on 0e7405f (runs/015).
 - ``make views``, the integration notes' clock table and the per-rail drop
-  report (runs/ir-report.rst) from 014j: they follow the counted run.
+  report (runs/ir-report.rst) from 014j: made from run 015's rebuild of the
+  same layout.
 - The stricter antenna deck.

@@ -64,6 +64,8 @@ ECO    read-path clock step       extraction
        step at global routing
 014j   014j, timing ECO           whole sign-off   +0.152    0.0        +0.022    n/a          0         4.35, 221,012
 ECO                               --record
+015    0e7405f, 014j rebuilt      whole sign-off,  +0.152    0.0        +0.022    n/a          0         4.35, 221,012
+       from a clean checkout      release (PASS)
 =====  =========================  ===============  ========  =========  ========  ===========  ========  ===========================
 
 The 009 rows' cell counts are the finished DEF's instances without fill,
@@ -131,3 +133,8 @@ Records of the runs that decided something:
   setup repair), and the layouts that judged each fix; 014j, built from a
   clean checkout of 119fc38, ends at 64.8% utilization (67.4% in 1.1) and
   is the layout of the whole ``--record`` sign-off run.
+- 015-release-1.2.rst: the release run of 0e7405f from a clean checkout,
+  which rebuilt 014j's layout exactly: SIGNOFF PASS under the release bars,
+  30 checks, record 45 of 45 (85 minutes of sign-off after a 16-minute
+  build, 33.3 GB at most): release 1.2. The views, the integration notes'
+  clock table and power, and runs/ir-report.rst were made again from it.
