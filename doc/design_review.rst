@@ -236,8 +236,9 @@ requirements and the plan only. Its findings:
      - measured on their own by ``make port-paths`` from sign-off's
        endpoint tables: on the ECO's layout of run 009e the worst reply
        path had +0.334 ns of setup at slow (emit lane 1's copy) and
-       +0.157 ns of hold at fast, and on that of run 011b +0.631 ns and
-       +0.119 ns; none of the 166 endpoints fails at any corner
+       +0.157 ns of hold at fast, on that of run 011b +0.631 ns and
+       +0.119 ns, and on that of the release run 015 +0.434 ns and
+       +0.116 ns; none of the 166 endpoints fails at any corner
 
 Review of the north-edge floorplan
 ----------------------------------
@@ -270,14 +271,17 @@ independently against the requirements alone. Its findings:
    * - No drop figure is given for the clock cells, and the pad chains sit
        where the drop was worst.
      - The review saw an excerpt that ended before the plan's limits. The
-       clock-cell drop script on sign-off's drop of run 011b reads 0.97% on
-       VDD and 0.95% on VSS at the worst clock cells, against 1.2%.
+       clock-cell drop script on sign-off's drop of run 011b read 0.97% on
+       VDD and 0.95% on VSS at the worst clock cells, and on that of the
+       release run 015 0.87% on both rails, against 1.2%.
    * - The drop figure predates the new floorplan and names the workload,
        not the power virus.
      - The plan's power-virus section shows that the workload is the run
-       of highest joint activity (runs/010). On run 011b sign-off's drop is
-       0.97% on VDD and 0.95% on VSS at 602.1 mW, 1.21% and 1.19% at 1.25
-       times, with the hot spots in runs/ir-report.rst.
+       of highest joint activity (runs/010). On run 011b sign-off's drop
+       was 0.97% on VDD and 0.95% on VSS at 602.1 mW, 1.21% and 1.19% at
+       1.25 times; on the release run 015 it is 0.87% on both rails at
+       550.8 mW, 1.09% and 1.08% at 1.25 times, with the hot spots in
+       runs/ir-report.rst.
    * - The cell area and outline do not follow from the requirements'
        estimates.
      - none: the outline is the specification's die goal, refitted to the
@@ -300,8 +304,9 @@ independently against the requirements alone. Its findings:
    * - The lookup pins are 1.9 to 2.4 mm from the lookup unit.
      - Measured on their own by ``make port-paths``: on the layout of run
        009e the reply pins' paths had +0.334 ns of setup at slow and
-       +0.157 ns of hold at fast, and on run 011b +0.631 ns and +0.119 ns
-       (runs/011).
+       +0.157 ns of hold at fast, on run 011b +0.631 ns and +0.119 ns
+       (runs/011), and on the release run 015 +0.434 ns and +0.116 ns
+       (runs/015).
    * - The antenna diodes are placed before global routing only, and the
        count does not follow from the memories.
      - The timing ECO checks and repairs antennas after its own routing,

@@ -40,7 +40,7 @@ Clock arrival at the port registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 These figures come from ``make views`` and its Liberty sessions on the
-signed-off layout of release 1.1 (run 013b, runs/013), extracted at each
+signed-off layout of release 1.2 (run 015, runs/015), extracted at each
 corner, one corner a session.
 
 =======  =========  =============  ==============  ================  ==============
@@ -48,12 +48,12 @@ corner   clock      budgets' mean  port registers  window (ns),      tree path a
                     (ns)                           earliest to       the pin (ns)
                                                    latest
 =======  =========  =============  ==============  ================  ==============
-slow     clk        2.739          1,277           2.484 to 2.717    2.32 to 2.84
-typ      clk        1.780          1,277           1.590 to 1.780    1.51 to 1.89
-fast     clk        1.249          1,277           1.117 to 1.280    1.06 to 1.35
-slow     clk_reg    0.551          75              0.382 to 0.438
-typ      clk_reg    0.363          75              0.258 to 0.301
-fast     clk_reg    0.255          75              0.191 to 0.224
+slow     clk        2.783          1,277           2.559 to 2.787    2.29 to 2.85
+typ      clk        1.801          1,277           1.644 to 1.833    1.49 to 1.87
+fast     clk        1.256          1,277           1.126 to 1.301    1.06 to 1.31
+slow     clk_reg    0.548          75              0.381 to 0.443
+typ      clk_reg    0.362          75              0.256 to 0.305
+fast     clk_reg    0.253          75              0.187 to 0.227
 =======  =========  =============  ==============  ================  ==============
 
 - The budgets' mean is the one that the port budgets count from, with the
@@ -64,8 +64,9 @@ fast     clk_reg    0.255          75              0.191 to 0.224
 - The port registers are those behind every data port of the streams, the
   lookup port and the register port.
 - The reference registers that the standalone SDCs name for that mean are
-  ``u_lookup_unit.row_entries[5].word[15]$_DFF_P_`` for ``clk``
-  and ``u_reg_block.u_table_fifo.entries[0][50]$_DFFE_PP_`` for ``clk_reg``,
+  ``g_emit_lane[0].u_emit_lane.slot_gates[2].entry_word[61]$_DFF_P_`` for
+  ``clk`` and ``u_reg_block.u_table_fifo.entries[0][61]$_DFFE_PP_`` for
+  ``clk_reg``,
   chosen as nearest the mean at all three corners together. These names
   belong to that layout.
 
@@ -161,45 +162,45 @@ three on the north edge and three on the south edge at 1/6, 1/2 and 5/6 of
 the core's width. The chip grid must land on every tap. Signals use Metal1
 to Metal5.
 
-The figures below come from sign-off's power and drop checks. Power and the
-worst drop are those of the whole release run 013b (runs/013); the drop per
-rail and the tap currents are from runs/ir-report.rst, made from the same
-checks on the layout of run 011b, which differs from 013b's only in one
-rerouted net and gave the same power and worst drop. Power is 602.1 mW at
-the typical corner (1.20 V): by the power check's own groups, 147.8 mW in
-the clock network, 194.9 mW in the macros, 206.6 mW in the registers,
-52.8 mW in the logic, and 0.07 mW of leakage. The activity is that of the
-testbench's workload run on the final netlist, from the end of the
-case-table load to the end of streaming (226.0 us, about 36,200 cycles of
-``clk``). That run streams one voxel beat a cycle through a fold of 3.3
-triangles and 1.6 crossings a beat, the densest surface that keeps the block
-rate, and it is the power virus (runs/010). Glitches are not counted.
+The figures below come from sign-off's power and drop checks of the release
+run 015 (runs/015): power and the worst drop from its report, and the drop
+per rail and the tap currents from runs/ir-report.rst, which
+scripts/ir_report.py made from that run's results. Power is 550.8 mW at the
+typical corner (1.20 V): by the power check's own groups, 98.6 mW in the
+clock network, 194.6 mW in the macros, 205.5 mW in the registers, 52.0 mW in
+the logic, and 0.06 mW of leakage. The activity is that of the testbench's
+workload run on the final netlist, from the end of the case-table load to
+the end of streaming (226.0 us, about 36,200 cycles of ``clk``). That run
+streams one voxel beat a cycle through a fold of 3.3 triangles and 1.6
+crossings a beat, the densest surface that keeps the block rate, and it is
+the power virus (runs/010). Glitches are not counted.
 
 =====  ==================  ==========================  ====================
-rail   taps, TopMetal2     current at 602.1 mW, mA      at 1.25 times, mA
+rail   taps, TopMetal2     current at 550.8 mW, mA      at 1.25 times, mA
        x, y (um)
 =====  ==================  ==========================  ====================
-VDD    606.40, 62.74       89.3                        111.6
-VDD    1800.00, 62.74      93.9                        117.3
-VDD    2993.60, 62.74      89.7                        112.1
-VDD    606.40, 2859.94     74.5                        93.2
-VDD    1800.00, 2859.94    83.2                        104.0
-VDD    2993.60, 2859.94    78.4                        98.0
-VSS    606.40, 24.94       89.8                        112.3
-VSS    1800.00, 24.94      87.3                        109.1
-VSS    2993.60, 24.94      86.2                        107.8
-VSS    606.40, 2822.14     79.6                        99.5
-VSS    1800.00, 2822.14    80.0                        100.0
-VSS    2993.60, 2822.14    80.7                        100.8
+VDD    606.40, 62.74       82.4                        103.0
+VDD    1800.00, 62.74      86.3                        107.9
+VDD    2993.60, 62.74      82.4                        103.0
+VDD    606.40, 2859.94     68.0                        85.0
+VDD    1800.00, 2859.94    75.6                        94.6
+VDD    2993.60, 2859.94    70.8                        88.5
+VSS    606.40, 24.94       82.8                        103.5
+VSS    1800.00, 24.94      80.3                        100.4
+VSS    2993.60, 24.94      79.2                        99.0
+VSS    606.40, 2822.14     72.7                        90.8
+VSS    1800.00, 2822.14    72.8                        91.0
+VSS    2993.60, 2822.14    73.0                        91.2
 =====  ==================  ==========================  ====================
 
-The worst static drop inside the block is 11.6 mV (0.97%) on VDD and
-11.5 mV (0.95%) on VSS at the workload's power, in the west third at
-mid-height, which is the farthest from the taps. At 1.25 times the power
-that is 1.21% and 1.19% of the supply, or 60% of the specification's 2%
-per rail. The chip's grid, whose drop up to the taps adds to the block's, is
-therefore left 0.79% (9.5 mV at 1.25 times the power) when both are judged
-against one 2% budget. Each tap must be able to carry 120 mA.
+The worst static drop inside the block is 10.5 mV (0.87%) on VDD and
+10.4 mV (0.87%) on VSS at the workload's power, at the west edge at
+mid-height (about 100 to 130 um from the edge, 1,245 um up), which is the
+farthest from the taps. At 1.25 times the power that is 1.09% and 1.08% of
+the supply, or 54% of the specification's 2% per rail. The chip's grid,
+whose drop up to the taps adds to the block's, is therefore left 0.91%
+(10.9 mV at 1.25 times the power) when both are judged against one 2%
+budget. Each tap must be able to carry 110 mA.
 
 Hand-off views
 --------------
@@ -254,12 +255,12 @@ derates then apply to the block's arcs as to any cell's, which derates each
 of the block's port paths as one arc, not stage by stage. The models are
 timed only in ``func``, in which ``scan_en`` and ``test_mode`` are held at 0.
 
-On the signed-off layout (run 013b), ``make views`` took about 3 minutes and
+On the signed-off layout (run 015), ``make views`` took about 2 minutes and
 ``make views-check`` passed:
 
 - The LEF check passed 1,242 pins (1,252 shapes).
 - The Liberty check passed 138 arcs (23 ports, setup and hold, three
-  corners). The largest difference was 5.7 ps (``lookup_req_valid`` setup
+  corners). The largest difference was 5.5 ps (``triangle_valid`` setup
   at slow).
 
 The fault cases were run on the base layout of 860602e: with
@@ -274,4 +275,4 @@ This comparison is not a make target and was not repeated on the ECO's
 layout.
 
 The SPEF files have no check of their own. The views rest on the layout of
-release 1.1, signed off by run 013b (README).
+release 1.2, signed off by run 015 (README).

@@ -684,10 +684,18 @@ Clock gates stand at their registers: each gate is copied for every group of
 its registers that shares a tap, and the copies hang on the register taps
 like the registers beside them. Gates copied down to the leaf level, one for
 every eight registers, were tried and made the tap trees wider and later
-(runs/009). After the tree (flow/post_cts.tcl), each tap's branch and then
-each gate's and free subtree's branch is padded with a chain of buffers up to
-the latest, measured again in every round, and the macros' clock pins are put
-0.3 ns ahead of the registers (D10). That lead is needed by the macros' read
+(runs/009). After the tree (flow/post_cts.tcl), each gate moves up its tap's
+tree to the highest net of the same polarity, behind a buffer that feeds up
+to eight gates, since a gate left at its registers' level ended them 0.5 to
+0.7 ns after the tap's free registers, which the pads then had to make up
+(runs/014). The leaf cells, mostly 16-strength from the builder, step down
+at most two sizes while the slowest edge at their registers stays within
+0.16 ns at slow. Each tap's branch and then each gate's and free subtree's
+branch is then padded with a chain of buffers up to the latest, measured
+again in every round, and the macros' clock pins are put ahead of the
+registers by about 0.3 ns (D10): the flow sets them 0.36 ns before the latest
+register, which left them 0.269 ns ahead of the registers' mean at slow on
+the layout of release 1.2 (run 015). That lead is needed by the macros' read
 paths: of the 6.25 ns period, the 0.19 ns uncertainty and 5.55 ns of access
 at slow leave 0.51 ns, of which the 5% derate takes 0.28 ns, before the
 capture register's setup time. Routing makes a few branches later than the
