@@ -325,6 +325,29 @@ ci:
 clean:
 	rm -rf $(BUILD)
 
+# STRICTER ANTENNA CHECK
+# The kit's antenna deck credits a diode to a gate wherever the two are joined at any metal,
+# and so passes a gate whose diode only a higher metal joins. This copy of the deck, written
+# into the build folder at run time, counts a net's metal for its gates unless a diode of over
+# 0.16 um2 sits on that net, and gives no net the diode flag. It reads the signed-off GDS (about
+# an hour at eight threads, 10 GB). ANTENNA_FAULT=1 runs it on a copy without the antenna
+# diodes, which must fail.
+ANTENNA_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_DIR = $(abspath $(BUILD))/antenna_strict
+ANTENNA_GDS = $(if $(ANTENNA_FAULT),$(ANTENNA_DIR)/no_diodes.gds,$(abspath $(SIGNED))/6_final.gds)
+.PHONY: antenna-strict
+antenna-strict:
+	test -f $(SIGNED)/6_final.gds
+	rm -rf $(ANTENNA_DIR)
+	mkdir -p $(ANTENNA_DIR)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(ANTENNA_DIR)/strict.drc
+	$(if $(ANTENNA_FAULT),$(PYTHON_EXE) scripts/drop_cells.py $(abspath $(SIGNED))/6_final.gds capua_mc sg13g2_antennanp $(ANTENNA_GDS))
+	klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(ANTENNA_GDS) -rd topcell=capua_mc \
+	  -rd report=$(ANTENNA_DIR)/strict.lyrdb -rd threads=8 > $(ANTENNA_DIR)/strict.log 2>&1 \
+	  || { tail -5 $(ANTENNA_DIR)/strict.log; exit 2; }
+	python3 scripts/antenna_markers.py $(ANTENNA_DIR)/strict.lyrdb
+
 # HAND-OFF VIEWS
 # The views are made from the signed-off layout unless VIEWS_ODB names another final
 # database. Its GDS and DEF are taken from beside it.
