@@ -315,7 +315,9 @@ independently against the requirements alone. Its findings:
        with its gate area. A diode is placed on every such net that a
        cell drives (2,677); tied inputs get none. With every macro diode
        taken out of a routed layout, the router's antenna check and
-       sign-off's found the same two nets (runs/014).
+       sign-off's found the same two nets (runs/014). The kit's deck read
+       more strictly (``make antenna-strict``) finds no marker on the
+       signed-off GDS and 190 on a copy without the diodes (runs/015).
    * - How taps behind an odd number of inversions keep the clock's
        polarity is not stated.
      - ``flow/clock_trunk.tcl`` makes such a tap an inverter, so that

@@ -647,9 +647,13 @@ east logic        divider lanes' last stages, vertex output, triangle output
   SRAM abstracts give each input its gate area (ANTENNAGATEAREA), so the
   router's own antenna check sees these nets as the sign-off check does:
   with every macro diode taken out of a routed layout, both found the same
-  two nets and no other (runs/014). The diodes stay because they hold the
-  sites beside the macro pins, without which global routing overflowed
-  twice as much.
+  two nets and no other (runs/014). The kit's antenna deck read more
+  strictly (``make antenna-strict``: a net's metal counts for its gates
+  unless a diode sits on that net) finds no marker on the signed-off GDS,
+  and 190 markers on Metal3 to TopMetal2 (50 on each layer from Metal5 up)
+  on a copy without the diodes (runs/015). The diodes stay for that, and
+  because they hold the sites beside the macro pins, without which global
+  routing overflowed twice as much.
 - The register side of the register block and the BIST registers sit in a
   region in the south band under column A, beside their pins.
 - Pins: voxels on the west edge, vertices on the southern half and

@@ -173,8 +173,28 @@ The macro clock pins lead the registers' mean by 0.269 / 0.162 / 0.105 ns
 (slow / typical / fast), against about 0.3 ns: short at typical and fast, as
 in release 1.1 (0.241 / 0.149 / 0.103 ns), and not worse.
 
+Stricter antenna check
+----------------------
+
+Sign-off's antenna check and the kit's antenna deck credit a gate with a
+diode wherever the two are joined at any metal, so a gate whose diode only
+a higher metal reaches passes. ``make antenna-strict`` writes a copy of the
+kit's deck into the build folder at run time in which a net's metal counts
+for its gates unless a diode of over 0.16 um2 sits on that net, and runs it
+on the signed-off GDS; scripts/antenna_markers.py counts the report's
+markers and fails on any.
+
+- On run 015's final GDS: 0 markers in 31 rules, in 55 minutes at eight
+  threads and 10.6 GB.
+- The bad case, ``ANTENNA_FAULT=1``: the same GDS without its 2,675 antenna
+  diodes (scripts/drop_cells.py) gave 190 markers, all of rule Ant.b
+  (cumulative metal over gate area without a diode): 16 on Metal3, 24 on
+  Metal4 and 50 on each of Metal5, TopMetal1 and TopMetal2.
+
+Both were run by hand with the deck and the commands that the make target
+writes (the generated deck compared equal to the one run).
+
 Not run
 -------
 
-- The stricter antenna deck.
 - A second release run: this one passed.
