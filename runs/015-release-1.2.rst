@@ -191,8 +191,13 @@ markers and fails on any.
   (cumulative metal over gate area without a diode): 16 on Metal3, 24 on
   Metal4 and 50 on each of Metal5, TopMetal1 and TopMetal2.
 
-Both were run by hand with the deck and the commands that the make target
-writes (the generated deck compared equal to the one run).
+Both were first run by hand with the deck and the commands that the make
+target writes (the generated deck compared equal to the one run), then
+again as ``make antenna-strict`` and ``make antenna-strict ANTENNA_FAULT=1``
+on the same build, side by side at eight threads each (07:38 to 08:35,
+with a CI run beside them for 13 minutes): "antenna pass: 0 markers in 31
+rules", and "antenna FAIL: 190 markers in 31 rules" with the same counts by
+rule.
 
 Not run
 -------
