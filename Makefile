@@ -212,8 +212,10 @@ signoff: $(BUILD)/eco.done
 	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) signoff/capua_mc.toml; status=$$?; \
 	  $(MAKE) --no-print-directory own-checks && exit $$status
 
+# TEST_PYTHON names the Python that has pytest and NumPy where python3 on PATH has not.
+TEST_PYTHON ?= python3
 model-test:
-	python3 -m pytest -q model
+	$(TEST_PYTHON) -m pytest -q model
 
 # SIGN-OFF SCRIPTS
 # The project's own checks beside the sign-off command. Each reads the normal build tree.
@@ -297,29 +299,41 @@ own-checks:
 # CONTINUOUS INTEGRATION
 # A step that fails passes only while signoff/pending holds the row named beside it. A layout
 # stage that fails also stops the stages after it, which then need their own rows, and the
-# checks run on the last stage reached.
+# checks run on the last stage reached. Each step's output is kept in $(CI_LOGS) and printed
+# when the step ends; the last lines of every failed step's log are printed again above the
+# summary, so that a short excerpt of the end of the output shows why it failed.
 CI_STEPS := model-test signoff-bench synth floorplan place:placement check-floorplan:floorplan early \
 	cts:clock_tree global-route:global_route route:detailed_route route-check:detailed_route \
 	timing-check:route-slack equivalence check-cases bench-cases
 LAYOUT_STAGES := place cts global-route route
 PENDING ?= signoff/pending
+CI_LOGS = $(BUILD)/ci
 ci:
-	@passed=0; failed=0; pending=0; blocked=""; \
+	@rm -rf $(CI_LOGS); mkdir -p $(CI_LOGS); \
+	passed=0; failed=0; pending=0; blocked=""; failures=""; \
 	for entry in $(CI_STEPS); do \
 	  step=$${entry%%:*}; key=$${entry#*:}; [ "$$key" = "$$entry" ] && key=""; \
 	  if [ -n "$$blocked" ] && [ -n "$$key" ]; then \
 	    if grep -q "^$$key " $(PENDING); then pending=$$((pending + 1)); echo "NOT REACHED (pending $$key): $$step"; \
-	    else failed=$$((failed + 1)); echo "FAILED: $$step not reached and $$key not pending"; fi; \
+	    else failed=$$((failed + 1)); failures="$$failures $$step"; echo "FAILED: $$step not reached and $$key not pending"; fi; \
 	    continue; \
 	  fi; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  start=$$(date +%s); \
+	  $(MAKE) --no-print-directory $$step > $(CI_LOGS)/$$step.log 2>&1; status=$$?; \
+	  cat $(CI_LOGS)/$$step.log; \
+	  echo "CI STEP $$step: exit $$status, $$(( $$(date +%s) - start )) s" | tee -a $(CI_LOGS)/steps.txt; \
+	  if [ $$status = 0 ]; then passed=$$((passed + 1)); \
 	  elif [ -n "$$key" ] && grep -q "^$$key " $(PENDING); then \
 	    pending=$$((pending + 1)); echo "PENDING ($$key): $$step"; \
 	    case " $(LAYOUT_STAGES) " in *" $$step "*) blocked=$$step;; esac; \
-	  else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
+	  else failed=$$((failed + 1)); failures="$$failures $$step"; echo "FAILED: $$step"; fi; \
+	done; \
+	for step in $$failures; do \
+	  echo "== last lines of the failed step $$step ($(CI_LOGS)/$$step.log)"; \
+	  tail -n 15 $(CI_LOGS)/$$step.log 2> /dev/null | cut -c1-200; \
 	done; \
 	echo "$$pending failed or not reached, each listed in $(PENDING)"; \
-	echo "$$passed passed, $$failed failed"; \
+	echo "$$passed passed, $$failed failed$${failures:+:$$failures}"; \
 	test $$failed -eq 0
 
 clean:
