@@ -7,6 +7,15 @@ export KIT_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 export SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 export SRAM_MACROS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 
+# SPEED GRADES
+# The specification's grade runs the core clock at 160 MHz, the faster grade at 170 MHz, and
+# they differ in nothing else. One layout serves both: synthesis and the layout are made at the
+# faster grade's period, which the func mode's constraints read from CORE_PERIOD_NS, and each
+# grade has its own sign-off configuration. make signoff runs both, the faster first.
+export CORE_PERIOD_NS ?= 5.882
+GRADE_CONFIG ?= signoff/capua_mc_170.toml
+GRADES ?= capua_mc_170 capua_mc
+
 # SOURCES
 RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 CONSTRAINTS := $(wildcard constraints/*.sdc)
@@ -43,10 +52,13 @@ REPORT_TIMING = $(LAYOUT_TOOL) -exit -no_init -threads $(FLOW_THREADS) flow/repo
 STAMP = mkdir -p $(dir $(1)); sha256sum $(2) > $(1).new; \
 	if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 .PHONY: FORCE
-$(BUILD)/synth.inputs: FORCE
-	@$(call STAMP,$@,$(RTL_FILES) constraints/capua_mc_func.sdc tools/synth.tcl)
-$(BUILD)/layout.inputs: FORCE
-	@$(call STAMP,$@,$(CONSTRAINTS) $(FLOW_FILES) tools/tools.mk)
+# The period is a stage input too, kept in a file of its own.
+$(BUILD)/core_period: FORCE
+	@mkdir -p $(BUILD); echo $(CORE_PERIOD_NS) > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(BUILD)/synth.inputs: $(BUILD)/core_period FORCE
+	@$(call STAMP,$@,$(RTL_FILES) constraints/capua_mc_func.sdc tools/synth.tcl $(BUILD)/core_period)
+$(BUILD)/layout.inputs: $(BUILD)/core_period FORCE
+	@$(call STAMP,$@,$(CONSTRAINTS) $(FLOW_FILES) tools/tools.mk $(BUILD)/core_period)
 
 synth: $(SYNTH_NETLIST)
 $(SYNTH_NETLIST): $(BUILD)/synth.inputs
@@ -120,11 +132,9 @@ ECO_REPORT = $(LAYOUT_DIR)/reports/ihp-sg13g2/capua_mc/eco/eco.rpt
 .PHONY: eco eco-check
 eco: $(BUILD)/eco.done
 # Sign-off's own extraction of the finished database, at every corner, for the ECO to time
-# with. The configuration is sign-off's with the finished database in place of the ECO's.
-ECO_SIGNOFF_CONFIG = $(BUILD)/eco_parasitics.toml
+# with: the layout grade's configuration with the finished database in place of the ECO's.
 $(BUILD)/eco_parasitics.done: $(BUILD)/final.done
-	sed -e 's|/eco/6_final|/base/6_final|' signoff/capua_mc.toml | sed '1a name = "capua_mc"' > $(ECO_SIGNOFF_CONFIG)
-	signoff run -j $(SIGNOFF_JOBS) $(ECO_SIGNOFF_CONFIG) --only parasitics --out $(BUILD)/eco_parasitics
+	signoff run -j $(SIGNOFF_JOBS) $(GRADE_CONFIG) -D build=$(BUILD) -D layout=base --only parasitics --out $(BUILD)/eco_parasitics
 	touch $@
 $(BUILD)/eco.inputs: FORCE
 	@$(call STAMP,$@,$(ECO_FILES))
@@ -145,7 +155,7 @@ eco-check: $(BUILD)/eco.done
 # Slack at slow of the finished database with sign-off's parasitics and with each of the
 # flow's own, before (the platform's values) and after (flow/set_rc.tcl), and the tables of
 # the parasitic correlation record. SIGNOFF_DIR is a sign-off output of the same layout.
-SIGNOFF_DIR ?= build/signoff/capua_mc
+SIGNOFF_DIR ?= build/signoff/capua_mc_170
 CORRELATION_DIR ?= $(BUILD)/correlation
 CORRELATION_SLACKS = TIMING_ODB=$(RESULTS)/6_final.odb $(LAYOUT_TOOL) -exit -no_init -threads 4 scripts/parasitic_slacks.tcl
 .PHONY: parasitic-correlation
@@ -199,18 +209,25 @@ port-paths:
 	python3 scripts/port_paths.py --timing $(SIGNOFF_DIR)/timing/func --ports '$(PORTS)'
 
 early: $(BUILD)/place.done
-	signoff run signoff/capua_mc.toml --early $(RESULTS)/3_place.def
+	signoff run $(GRADE_CONFIG) -D build=$(BUILD) --early $(RESULTS)/3_place.def
 
+# The bench, coverage and mutants at the specification's grade, and the bench again at the
+# faster grade's clock.
 signoff-bench:
 	signoff run signoff/capua_mc.toml --only lock,design,bench,coverage,mutants
+	signoff run signoff/capua_mc_170.toml --only lock,design,bench
 
 # The sign-off reads the timing ECO's layout. The ECO repairs against the parasitics of the
 # last sign-off run where there is one, so a second make signoff is a second ECO round.
 # Four jobs: at eight the whole run took more than the 47 GB of the machine. SIGNOFF_ARGS
-# takes --record or --release.
+# takes --record or --release. Each grade of GRADES is signed off in turn on the same layout,
+# into build/signoff/GRADE; GRADES=capua_mc runs the specification's grade alone. The own
+# checks follow once.
 signoff: $(BUILD)/eco.done
-	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) signoff/capua_mc.toml; status=$$?; \
-	  $(MAKE) --no-print-directory own-checks && exit $$status
+	status=0; for grade in $(GRADES); do \
+	  signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) signoff/$$grade.toml -D build=$(BUILD) || status=1; \
+	done; \
+	$(MAKE) --no-print-directory own-checks && exit $$status
 
 # TEST_PYTHON names the Python that has pytest and NumPy where python3 on PATH has not.
 TEST_PYTHON ?= python3
@@ -272,10 +289,14 @@ trunk-stages: $(BUILD)/cts.done
 final-floorplan:
 	$(FLOORPLAN_CHECK) --def $(SIGNED)/6_final.def
 
-# The drop results are those of the last sign-off run, whose power corner is the typical one at 1.20 V.
+# The drop results are those of each grade's last sign-off run, whose power corner is the
+# typical one at 1.20 V.
 clock-cell-drop:
-	python3 scripts/check_clock_drop.py --ir build/signoff/capua_mc/ir --def $(SIGNED)/6_final.def \
-	  --lef $(KIT_DIR)/lef/sg13g2_stdcell.lef --supply 1.20
+	status=0; for grade in $(GRADES); do \
+	  echo "grade $$grade:"; \
+	  python3 scripts/check_clock_drop.py --ir build/signoff/$$grade/ir --def $(SIGNED)/6_final.def \
+	    --lef $(KIT_DIR)/lef/sg13g2_stdcell.lef --supply 1.20 || status=1; \
+	done; exit $$status
 
 # Each check must reject its committed bad case, for the reason that the case was made for.
 check-cases:
@@ -423,8 +444,8 @@ views-check: $(VIEWS_DIR)/views.done
 # The per-rail IR report is written from the drop results of the last sign-off run. The
 # solver holds the 16 um straps' nodes around each feed point beyond the 10 um pin, so a tap's
 # current is counted where it crosses a box of 40 um about the point (10 um left a third out).
-IR_RUN ?= build/signoff/capua_mc
-IR_CONFIG ?= signoff/capua_mc.toml
+IR_RUN ?= build/signoff/capua_mc_170
+IR_CONFIG ?= $(GRADE_CONFIG)
 IR_LAYOUT ?= the timing ECO's layout
 .PHONY: ir-report
 ir-report:

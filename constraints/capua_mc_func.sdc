@@ -1,5 +1,15 @@
+# SPEED GRADE
+# The core clock's period in ns is the speed grade's, and the only figure in which the grades
+# differ: 6.250 for the specification's 160 MHz, 5.882 for the 170 MHz grade. Each sign-off
+# configuration sets CORE_PERIOD_NS for its func mode, and the Makefile for synthesis and the
+# layout.
+if {![info exists ::env(CORE_PERIOD_NS)]} {
+  error "capua_mc_func.sdc: CORE_PERIOD_NS (the core clock's period in ns) is not set"
+}
+set core_period $::env(CORE_PERIOD_NS)
+
 # CLOCKS
-create_clock -name clk -period 6.250 [get_ports clk]
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name clk_reg -period 40.000 [get_ports clk_reg]
 set_clock_uncertainty -setup 0.190 [all_clocks]
 set_clock_uncertainty -hold 0.050 [all_clocks]
@@ -19,6 +29,11 @@ set_case_analysis 0 [get_ports test_mode]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 set_load 0.020 [get_ports {vertex_valid vertex_keep[*] vertex_data[*] triangle_valid triangle_keep[*] triangle_data[*]}]
+
+# OUTPUT TRANSITIONS
+# Every output reaches its neighbour with an edge of at most 0.4 ns at every corner into the
+# loads above, and the layout's repairs keep to it.
+set_max_transition 0.400 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
@@ -54,11 +69,13 @@ set_output_delay {*}$core_clock -max 2.800 $lookup_outputs
 set_output_delay {*}$core_clock -min 0.000 $lookup_outputs
 
 # RESETS AND TEST PORTS ON CLK
+# 40% of the core period, as the register port has of its own.
+set static_budget [format %.3f [expr {0.4 * $core_period}]]
 set core_static [get_ports {rst_n scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
-set_input_delay {*}$core_clock -max 2.500 $core_static
+set_input_delay {*}$core_clock -max $static_budget $core_static
 set_input_delay {*}$core_clock -min 0.000 $core_static
-set_output_delay {*}$core_clock -max 2.500 $core_scan_outputs
+set_output_delay {*}$core_clock -max $static_budget $core_scan_outputs
 set_output_delay {*}$core_clock -min 0.000 $core_scan_outputs
 
 # REGISTER PORT
@@ -72,8 +89,8 @@ set_output_delay {*}$register_clock -min 0.000 $register_outputs
 # CLOCK DOMAIN CROSSINGS
 # clk and clk_reg are asynchronous. Every crossing goes through a synchronizer, the Gray-coded table
 # FIFO or a payload held stable by a handshake, so its data path is only bounded to one core period.
-set_max_delay 6.250 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk]
-set_max_delay 6.250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks clk_reg]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks clk_reg]
 # Hold has no meaning between asynchronous clocks.
 set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks clk_reg]
@@ -81,5 +98,5 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks clk_reg]
 # releases it in that domain. The assertion is bounded to one core period after the port's
 # budget. A port's budget counts from its clock's mean arrival, so the bound from rst_n also
 # holds the core tree's insertion delay (at most 3.0 ns).
-set_max_delay 22.250 -ignore_clock_latency -from [get_ports rst_reg_n] -to [get_clocks clk]
-set_max_delay 11.750 -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks clk_reg]
+set_max_delay [expr {16.000 + $core_period}] -ignore_clock_latency -from [get_ports rst_reg_n] -to [get_clocks clk]
+set_max_delay [expr {$static_budget + 3.000 + $core_period}] -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks clk_reg]

@@ -21,6 +21,11 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 set_load 0.020 [get_ports {vertex_valid vertex_keep[*] vertex_data[*] triangle_valid triangle_keep[*] triangle_data[*]}]
 
+# OUTPUT TRANSITIONS
+# Every output reaches its neighbour with an edge of at most 0.4 ns at every corner into the
+# loads above, and the layout's repairs keep to it.
+set_max_transition 0.400 [all_outputs]
+
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
 set register_clock [at_mean_arrival clk_reg]

@@ -1,0 +1,14 @@
+# Sign-off of the 170 MHz speed grade: the locked limits of the grade and the
+# configuration that both grades share. The modes differ from the other grade's only in the
+# core clock's period, which the func mode's constraints take from CORE_PERIOD_NS.
+include = ["signoff/capua_mc_170.limits.toml", "signoff/capua_mc.common.toml"]
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/capua_mc_func.sdc"]
+vars = { CORE_PERIOD_NS = "5.882" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/capua_mc_shift.sdc"]
