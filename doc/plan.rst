@@ -8,6 +8,28 @@ plan is the specification of the block. Port-level behaviour, the register
 map and the protocols are in the Capua-MC interface notes, and the Capua-MC
 design review records the faults found in the plan and what covers them.
 
+Speed grades
+------------
+
+The block comes in two speed grades from one design, one testbench and one
+layout. The specification's grade runs ``clk`` at 160 MHz (6.250 ns); the
+faster grade runs it at 170 MHz (5.882 ns). Every other figure is the 160 MHz
+grade's: ``clk_reg`` and scan shift stay at 25 MHz, the uncertainties (50 ps
+hold, 190 ps setup) and the 5% derates stay, and so do the insertion limit
+of 3.0 ns and the skew limit of 0.6 ns over every register and macro clock
+pin. The port budgets stay in nanoseconds (2.5 ns for voxels, 3.1 ns for
+vertices and triangles, 2.8 ns for lookups, 16 ns for the register port),
+because the neighbours' delays at the slow corner do not shrink with the
+period; only the test and reset ports, held to 40% of the period, and the
+bounds on the crossings and resets, which are one core period, follow it.
+The grade's power and static drop are judged at 170 MHz activity, with the
+same limits.
+
+One set of constraints serves both grades: the func mode's file takes the
+core period from ``CORE_PERIOD_NS``, which each grade's sign-off
+configuration sets. Synthesis and the layout are made at the faster grade's
+period, and the same layout is signed off at both.
+
 Block format
 ------------
 
@@ -562,8 +584,11 @@ are registered at both ends.
   corner, so every port goes straight to or from a register.
 - An SRAM read takes 5.15 to 5.45 ns at the slow corner. Its data goes
   straight into a capture register in the first rows at the macro's pins,
-  with no logic and no load enable, which leaves about 0.1 ns. The macros'
-  clock pins are planned about 0.3 ns early for that reason.
+  with no logic and no load enable, which leaves about 0.1 ns at 6.25 ns
+  and nothing at 5.882 ns. The macros' clock pins are planned about 0.3 ns
+  ahead of their capture registers for that reason, on a clock path that
+  the two share down to the macro's tap (Macros and their capture
+  registers, below).
 - SRAM input hold is 0.85 ns on the address and 1.03 to 1.07 ns on write
   data at slow (0.34 and 0.40 ns at fast). With the early macro clock each
   address and data pin can need a delay cell, so hold is repaired with a
@@ -696,18 +721,54 @@ to eight gates, since a gate left at its registers' level ended them 0.5 to
 at most two sizes while the slowest edge at their registers stays within
 0.16 ns at slow. Each tap's branch and then each gate's and free subtree's
 branch is then padded with a chain of buffers up to the latest, measured
-again in every round, and the macros' clock pins are put ahead of the
-registers by about 0.3 ns (D10): the flow sets them 0.36 ns before the latest
-register, which left them 0.269 ns ahead of the registers' mean at slow on
-the layout of release 1.2 (run 015). That lead is needed by the macros' read
-paths: of the 6.25 ns period, the 0.19 ns uncertainty and 5.55 ns of access
-at slow leave 0.51 ns, of which the 5% derate takes 0.28 ns, before the
-capture register's setup time. Routing makes a few branches later than the
-tree was balanced for and shortens some macro leads (lane bank 0 kept
-0.13 ns on run 011b), so the timing ECO takes pads out of the chains above
-any branch that ends past the insertion or skew goal on sign-off's wires,
-and out of the chains above the clock pins of any macro with less than
-0.1 ns of read slack, within the skew goal (flow/eco_clock.tcl).
+again in every round.
+
+Macros and their capture registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A macro's read path runs from its clock pin through the access time into a
+capture register beside its pins, and it binds the period. At slow, with
+the 190 ps of uncertainty, the access of 5.451 ns (the 1P tables, derated,
+at their clock edge and load) and the capture register's setup of 0.317 ns
+(``sg13g2_sdfrbpq_1``), a period of 5.882 ns leaves -0.076 ns, so the
+capture register's clock must arrive after the macro's by more than that,
+net of the derates on the parts of the two clock paths that are not common.
+
+Up to release 1.2 the macros hung on taps of their own and their capture
+registers on the nearest register tap, and the macros' clock pins were padded
+to 0.36 ns before the latest register (D10). The two paths then parted near
+the clock pin: C2's at ``clock_trunk_south_3`` (0.567 ns), with eleven pads
+of 1.51 ns on the macro's side and a spine, a tap and eight pads on the
+register's, so that about 2.3 ns of each path was not common and the 5%
+derates on both sides took about 0.23 ns of the 0.27 ns lead (run 015,
++0.152 ns at 6.25 ns, -0.216 ns at 5.882 ns).
+
+From release 1.3 each macro's capture registers hang on its own macro tap.
+The tap drives the clock pins of its channel's macros directly and a capture
+tap, whose tree the builder makes over the channel's capture registers (the
+registers that take a macro output directly or through at most three
+gates, which the flow places in the channel's first rows). The two paths
+are then common down to the macro tap, and every pad that balances the
+branch stands above it. Only the wire to the macro pins (dm) and the
+capture tap and its tree (dr, about 0.3 ns at slow) are not common, so the
+read slack at slow is about
+
+    5.882 - 0.190 - 0.317 - 5.451 + 0.95 dr - 1.05 dm = -0.076 + 0.95 dr - 1.05 dm
+
+The flow holds dr - dm at 0.30 ns or more by pads between the macro tap and
+the capture tap where the capture tree alone is shorter, which gives about
++0.2 ns at 170 MHz. The branch is then padded like every other, so that its
+latest capture register ends with the latest register; the macros then lead
+the registers' latest by about 0.3 ns and stay inside the 0.6 ns skew limit.
+The macros' input paths (address, data and BIST pins, +1.236 ns at 6.25 ns
+on run 015) lose what the macros lead beyond release 1.2's lead.
+
+Routing makes a few branches later than the tree was balanced for, so the
+timing ECO takes pads out of the chains above any branch that ends past the
+insertion or skew goal on sign-off's wires (flow/eco_clock.tcl). It used to
+take pads out above the clock pins of a macro short of read slack; a macro
+that shares its tap with its capture registers has no pad of its own above
+its pins, and the step leaves it alone.
 
 The grid has Metal1 followpins in every row, 16 um TopMetal1 (vertical) and
 TopMetal2 (horizontal) straps at a 75.6 um pitch, via stacks from Metal1 to
@@ -793,7 +854,8 @@ Clocks, resets and modes
 =============  =============  ============  ==========================================
 clock          port           period        notes
 =============  =============  ============  ==========================================
-``clk``        ``clk``        6.25 ns       core, pin at the southwest corner
+``clk``        ``clk``        6.25 ns       core, pin at the southwest corner;
+                                            5.882 ns in the 170 MHz grade
 ``clk_reg``    ``clk_reg``    40 ns         register port, asynchronous to ``clk``
 =============  =============  ============  ==========================================
 
