@@ -102,7 +102,8 @@ route: $(BUILD)/route.done
 $(BUILD)/route.done: $(BUILD)/global_route.done
 	$(LAYOUT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	ODB_FILE=$(RESULTS)/5_route.odb DEF_FILE=$(RESULTS)/5_route.def $(WRITE_DEF)
-	TIMING_ODB=$(RESULTS)/5_route.odb TIMING_REPORT=$(REPORTS)/route_timing.rpt CLOCK_TREE_BUILT=1 $(REPORT_TIMING)
+	TIMING_ODB=$(RESULTS)/5_route.odb TIMING_REPORT=$(REPORTS)/route_timing.rpt CLOCK_TREE_BUILT=1 \
+	  TIMING_PARASITICS=extraction $(REPORT_TIMING)
 	touch $@
 
 final: $(BUILD)/final.done
@@ -193,12 +194,18 @@ route-check: $(BUILD)/route.done
 	violations=$$(grep -c "^violation type" $(LAYOUT_DIR)/reports/ihp-sg13g2/capua_mc/base/5_route_drc.rpt); \
 	echo "router violations: $$violations"; test "$$violations" = 0
 
-# Setup and hold at the last layout stage that was reached, with the flow's own extraction.
-# It fails on any negative slack, which passes make ci only while signoff/pending holds route-slack.
+# Setup and hold at the last layout stage that was reached, on the flow's extraction of the
+# routed database, or on placement-style estimates before routing. It fails on any negative
+# slack, which passes make ci only while signoff/pending holds route-slack, and on a report
+# without both summary lines.
 LAST_STAGE = $(if $(wildcard $(BUILD)/route.done),route,$(if $(wildcard $(BUILD)/cts.done),cts,place))
 LAST_TIMING = $(REPORTS)/$(LAST_STAGE)_timing.rpt
 timing-check: $(BUILD)/place.done
 	head -2 $(LAST_TIMING)
+	for side in setup hold; do \
+	  grep -Eq "^$$side wns -?[0-9]{1,2}\.[0-9]{3} ns, tns -?[0-9]+\.[0-9]{2} ns$$" $(LAST_TIMING) \
+	    || { echo "no readable $$side summary in $(LAST_TIMING)"; exit 1; }; \
+	done
 	! grep -q "wns -" $(LAST_TIMING)
 
 # Setup and hold of the endpoints whose worst path starts or ends at the given ports, from a

@@ -7,16 +7,63 @@ foreach macro $::env(SRAM_MACROS) {
   read_liberty -corner fast $::env(SRAM_DIR)/lib/${macro}_fast_1p32V_m55C.lib
 }
 
-# DESIGN IN FUNCTIONAL MODE
-# The layout constraints carry the planned macro clock offset; scan shift is held off.
+# DESIGN
 read_db $::env(TIMING_ODB)
 if {[info exists ::env(CLOCK_TREE_BUILT)]} {
   set ::clock_tree_built 1
 }
+source flow/set_rc.tcl
+
+# EXTRACTION OF A ROUTED DATABASE
+# TIMING_PARASITICS=extraction extracts the routed wires once with the kit's rules, and each
+# corner reads a copy with the capacitance unit scaled as flow/set_rc.tcl gives, which is how
+# sign-off and the timing ECO time slow on maximum and fast on minimum wires. A database with
+# unrouted nets stops here, because the timer would take those nets as having no wire.
+set parasitics [expr {[info exists ::env(TIMING_PARASITICS)] ? $::env(TIMING_PARASITICS) : "placement"}]
+if {$parasitics ni {placement extraction}} {
+  error "report_timing: TIMING_PARASITICS is placement or extraction, not $parasitics"
+}
+set spef_files {}
+if {$parasitics eq "extraction"} {
+  if {![design_is_routed]} {
+    error "report_timing: $::env(TIMING_ODB) is not fully routed"
+  }
+  set spef [file rootname $::env(TIMING_REPORT)]_nominal.spef
+  define_process_corner -ext_model_index 0 nominal
+  extract_parasitics -ext_model_file $::env(KIT_DIR)/rcx_patterns.rules
+  write_spef $spef
+  foreach corner {slow fast} {
+    set scaled [file rootname $::env(TIMING_REPORT)]_$corner.spef
+    set unit "*C_UNIT [dict get $::corner_scale $corner] PF"
+    exec sed "s/^\\*C_UNIT 1 PF\$/$unit/" $spef > $scaled
+    if {[exec grep -m1 {^\*C_UNIT} $scaled] ne $unit} {
+      error "report_timing: $scaled was not scaled to $corner, its unit line is not *C_UNIT 1 PF"
+    }
+    dict set spef_files $corner $scaled
+  }
+  file delete $spef
+  dict for {corner file} $spef_files {
+    read_spef -corner $corner $file
+  }
+}
+
+# CONSTRAINTS IN FUNCTIONAL MODE
+# The layout constraints carry the planned macro clock offset; scan shift is held off.
 read_sdc constraints/capua_mc_layout.sdc
 set_case_analysis 0 [get_ports scan_en]
-source flow/set_rc.tcl
-estimate_parasitics -placement
+
+# PARASITICS
+# The port delays count from the mean clock arrival that the constraints take as they are read,
+# so the extracted wires are read ahead of them, as sign-off reads its own. They are read again
+# after them, because a port load set after a SPEF is timed wrongly until the SPEF is read again.
+if {$parasitics eq "extraction"} {
+  dict for {corner file} $spef_files {
+    read_spef -corner $corner $file
+  }
+  file delete {*}[dict values $spef_files]
+} else {
+  estimate_parasitics -placement
+}
 
 # SUMMARY
 set report [open $::env(TIMING_REPORT) w]
