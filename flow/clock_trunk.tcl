@@ -1,13 +1,15 @@
 # The clock trunk of the plan, built ahead of the tree builder: inverters from clk at the
 # southwest corner east along the south band, a spine up each strip at about every 700 um,
 # and a tap every 380 um up each spine that drives the registers and clock gates of its rows.
-# Clock gates are copied to sit among their registers, and macro pairs get taps of their own.
+# Clock gates are copied to sit among their registers, and macro pairs get taps of their own,
+# which also clock the pairs' capture registers behind a capture tap.
 # South trunk wires take double width and spacing, all trunk cells and wires are kept from the
 # repairs, and the tree builder then builds only the trees below the taps.
 
 # SETTINGS
 set trunk_cell sg13g2_inv_16
 set tap_cells {sg13g2_buf_16 sg13g2_inv_16}
+set capture_tap_cell sg13g2_buf_8
 set trunk_pitch 1000.0
 set foot_merge 300.0
 set spine_spacing 700.0
@@ -381,20 +383,49 @@ foreach iterm [$clock_net getITerms] {
 global_connect
 puts "clock trunk: $gate_copies copies of clock gates at their registers"
 
+# CAPTURE REGISTERS
+# The registers that take a macro's outputs are clocked from the macro's own tap, so that
+# the read path's launch and capture clocks share every cell and pad above that tap, and
+# the derates act only on the short parts below it.
+source $::env(PROJECT_DIR)/flow/capture_registers.tcl
+set capture_tap_of {}
+dict for {tap data} $macro_taps {
+  foreach macro [lsort -unique [lmap pin [lindex $data 3] { $pin getInst }]] {
+    foreach iterm [$macro getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      foreach inst [capture_path [$iterm getNet] 3] {
+        if {[is_register $inst]} { dict set capture_tap_of [$inst getName] $tap }
+      }
+    }
+  }
+}
+
 # SINKS TO TAPS
-# Registers and clock gates go to the nearest tap of their own strip, and macro clock pins
-# to the tap of their channel. The tree builder balances the gated branches of a tap against
-# its free registers.
+# Registers and clock gates go to the nearest tap of their own strip, macro clock pins to the
+# tap of their channel, and capture registers to that channel's capture tap. The tree
+# builder balances the gated branches of a tap against its free registers.
 set loads {}
+set capture_loads {}
 foreach iterm [$clock_net getITerms] {
-  set master [[$iterm getInst] getMaster]
-  if {[$iterm getIoType] ne "INPUT" || [$master isBlock]} continue
+  set inst [$iterm getInst]
+  if {[$iterm getIoType] ne "INPUT" || [[$inst getMaster] isBlock]} continue
+  if {[dict exists $capture_tap_of [$inst getName]]} {
+    dict lappend capture_loads [dict get $capture_tap_of [$inst getName]] $iterm
+    continue
+  }
   lassign [pin_location $iterm] x y
   dict lappend loads [nearest_tap $x $y $taps $strips] $iterm
 }
 dict for {tap data} $macro_taps {
   dict set loads $tap [lindex $data 3]
 }
+# A capture register behind a clock gate would end a gate's delay after its macro, which the
+# skew limit cannot take, so every one must be clocked from the pin's net itself.
+set captured [llength [concat {*}[dict values $capture_loads]]]
+if {$captured != [dict size $capture_tap_of]} {
+  error "clock trunk: [expr {[dict size $capture_tap_of] - $captured}] capture registers are not clocked from the clock pin's net"
+}
+puts "clock trunk: $captured capture registers on [dict size $capture_loads] macro taps"
 
 # BUFFERS
 proc add_buffer {name cell x y input} {
@@ -452,7 +483,22 @@ foreach tap [dict keys $loads] {
     $iterm disconnect
     $iterm connect $net
   }
-  lappend tap_nets $net
+  if {![dict exists $capture_loads $tap]} {
+    lappend tap_nets $net
+    continue
+  }
+
+  # A macro tap with capture registers drives the macro pins itself, and the capture tap at
+  # the registers' centre takes the tree that the builder makes. The macro tap's own net gets
+  # no tree, or the builder would balance the pins against the registers.
+  set registers_here [dict get $capture_loads $tap]
+  lassign [centre [lmap iterm $registers_here { pin_location $iterm }]] x y
+  set capture_net [add_buffer [string map {clock_macro_tap_ clock_capture_tap_} $tap] $capture_tap_cell $x $y $net]
+  foreach iterm $registers_here {
+    $iterm disconnect
+    $iterm connect $capture_net
+  }
+  lappend tap_nets $capture_net
 }
 
 # Keep the clock pin on the root alone.

@@ -33,14 +33,19 @@ proc sdc_derates {} {
   return $lines
 }
 
-# The nearest pad above a clock pin, through buffers, inverters and clock gates.
+# The nearest pad above a clock pin, through buffers, inverters and clock gates. The pads
+# between a macro tap and its capture tap hold the macros' lead over their capture registers,
+# so below a capture tap the search goes on up to the macro tap.
 proc pad_above {iterm} {
   set net [$iterm getNet]
+  set capture 0
   while {$net ne "NULL"} {
     set driver [clock_driver_of $net]
     if {$driver eq ""} { return "" }
     set inst [$driver getInst]
-    if {[string match clock_pad_* [$inst getName]]} { return $inst }
+    if {[string match clock_capture_tap_* [$inst getName]]} { set capture 1 }
+    if {[string match clock_macro_tap_* [$inst getName]]} { set capture 0 }
+    if {!$capture && [string match clock_pad_* [$inst getName]]} { return $inst }
     set input [signal_input_of $inst]
     if {$input eq "" || [string match *gcp* [[$inst getMaster] getName]]} {
       set input [$inst findITerm CLK]
@@ -141,6 +146,12 @@ foreach sink $sinks {
   lassign $sink arrival iterm
   set inst [$iterm getInst]
   if {![[$inst getMaster] isBlock]} continue
+  # A macro whose tap also drives its capture registers has no pad of its own above its pins,
+  # and taking out the pads above that tap moves the registers with it.
+  set shared [lmap load [[$iterm getNet] getITerms] {
+    expr {[$load getIoType] eq "INPUT" && ![[[$load getInst] getMaster] isBlock] ? $load : [continue]}
+  }]
+  if {[llength $shared]} continue
   set worst {}
   foreach output [get_pins -of_objects [sta::db_inst_to_sta $inst] -filter "direction == output"] {
     set slack [get_property $output slack_max]

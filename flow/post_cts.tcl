@@ -7,13 +7,10 @@ estimate_parasitics -placement
 # CLOCK BALANCE
 # The tree builder balances each tap's tree and each clock gate's tree on its own, so the
 # branches end at different times. A chain of buffers ahead of each branch brings its
-# latest sink up to the latest of all, and the macro branches up to macro_lead before it.
-# The lead is measured from the latest register, while the macros' read paths see the mean
-# register: with 0.30 ns, the macros led the registers' mean by 0.241 ns at slow on the routed
-# layout of run 014a, and by 0.203 ns once the gates moved up their trees (run 014c), whose
-# registers end closer to the latest. 0.36 ns gives back the lead of release 1.1.
+# latest sink up to the latest of all. A macro tap's branch holds its capture registers, so
+# its chain is common to the macros and the registers, and the macros' lead over them is set
+# below the tap (CAPTURE LEAD).
 set pad_cell sg13g2_buf_2
-set macro_lead 0.360
 set pad_rounds 6
 
 proc clock_driver {net} {
@@ -460,17 +457,67 @@ puts "clock balance: $resized leaf cells made smaller"
 detailed_placement
 estimate_parasitics -placement
 
-set macro_branches {}
-foreach pin [all_registers -clock clk -clock_pins -edge_triggered] {
-  set iterm [sta::sta_to_db_pin $pin]
-  if {[[[$iterm getInst] getMaster] isBlock]} {
-    dict set macro_branches [branch_of [$iterm getNet] top] 1
+# CAPTURE LEAD
+# Below its macro tap, a macro's clock pins must lead the capture registers by capture_lead
+# at slow, which the read path needs at 5.882 ns: access, setup and uncertainty leave
+# -0.076 ns for the case tables and -0.180 ns for the two-port macros, whose access is 0.1 ns
+# longer, and the 5% derates act on both parts below the tap. Where the capture tree alone
+# is shorter, pads go ahead of the capture tap.
+set capture_lead 0.400
+proc clock_pins_below {net} {
+  set pins {}
+  foreach iterm [net_loads $net] {
+    set inst [$iterm getInst]
+    if {[repeater [$inst getMaster]]} {
+      set output [clock_output $inst]
+      if {$output ne ""} { lappend pins {*}[clock_pins_below [$output getNet]] }
+    } else {
+      lappend pins $iterm
+    }
   }
+  return $pins
 }
+proc capture_leads {} {
+  set leads {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clock_capture_tap_* [$inst getName]]} continue
+    set input [signal_input $inst]
+    set net [$input getNet]
+    while {[string match clock_pad_* [[driver_inst $net] getName]]} {
+      set net [[signal_input [driver_inst $net]] getNet]
+    }
+    set macro_arrival {}
+    foreach iterm [net_loads $net] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        lappend macro_arrival [get_property [sta::db_to_sta_pin $iterm] arrival_max_rise]
+      }
+    }
+    set register_arrival [lmap iterm [clock_pins_below [[clock_output $inst] getNet]] {
+      get_property [sta::db_to_sta_pin $iterm] arrival_max_rise
+    }]
+    if {![llength $macro_arrival] || ![llength $register_arrival]} continue
+    dict set leads $input [expr {[tcl::mathfunc::min {*}$register_arrival] - [tcl::mathfunc::max {*}$macro_arrival]}]
+  }
+  return $leads
+}
+set ::pad_count 0
+set lead_pads 0
+dict for {input lead} [capture_leads] {
+  set count [expr {int(ceil(($capture_lead - $lead) / 0.120))}]
+  for {set pad 0} {$pad < $count} {incr pad} {
+    add_pad $input $pad_cell
+    incr lead_pads
+  }
+  if {$count > 0} { line_up $input }
+}
+detailed_placement
+estimate_parasitics -placement
+set leads [dict values [capture_leads]]
+puts "clock balance: $lead_pads pads ahead of capture taps, leads [format %.3f [tcl::mathfunc::min {*}$leads]]\
+  to [format %.3f [tcl::mathfunc::max {*}$leads]] ns over [llength $leads] macro taps"
+
 set latest [latest_by_branch]
-set target [tcl::mathfunc::max {*}[dict values [dict filter $latest script {branch arrival} {
-  expr {![dict exists $macro_branches $branch]}
-}]]]
+set target [tcl::mathfunc::max {*}[dict values $latest]]
 puts "clock balance: [dict size $latest] branches, latest sink at [format %.3f $target] ns"
 
 # Each round measures every branch again, since pads also change the loads of the trunk,
@@ -481,7 +528,6 @@ puts "clock balance: [dict size $latest] branches, latest sink at [format %.3f $
 # round as the latest arrival less the pads ahead of its tap: in the first layout of the
 # refitted outline, a target kept from before the pads left every sink behind at least one
 # pad and the whole tree 0.2 ns later than its latest branch needed.
-set ::pad_count 0
 set pad_delay 0.120
 foreach level {top gate} {
   for {set round 0} {$round < $pad_rounds} {incr round} {
@@ -489,9 +535,7 @@ foreach level {top gate} {
     if {$level eq "top"} {
       set natural {}
       dict for {branch arrival} $latest {
-        if {![dict exists $macro_branches $branch]} {
-          lappend natural [expr {$arrival - [pads_ahead $branch] * $pad_delay}]
-        }
+        lappend natural [expr {$arrival - [pads_ahead $branch] * $pad_delay}]
       }
       set target [tcl::mathfunc::max {*}$natural]
       puts "clock balance: top round [expr {$round + 1}] target [format %.3f $target] ns"
@@ -499,8 +543,7 @@ foreach level {top gate} {
     set changed 0
     dict for {branch arrival} $latest {
       if {$level eq "gate" && [regexp {^clock_(macro_)?tap_} [[$branch getInst] getName]]} continue
-      set goal [expr {[dict exists $macro_branches $branch] ? $target - $macro_lead : $target}]
-      set count [expr {int(round(($goal - $arrival) / $pad_delay - 0.25))}]
+      set count [expr {int(round(($target - $arrival) / $pad_delay - 0.25))}]
       for {set pad 0} {$pad < $count} {incr pad} {
         add_pad $branch $pad_cell
         incr changed
@@ -529,6 +572,9 @@ detailed_placement
 set arrivals [dict values [latest_by_branch]]
 puts "clock balance: $::pad_count pads made, [llength $clock_cells] clock cells kept,\
   branches end [format %.3f [tcl::mathfunc::min {*}$arrivals]] to [format %.3f [tcl::mathfunc::max {*}$arrivals]] ns"
+set leads [dict values [capture_leads]]
+puts "clock balance: macros lead their capture registers by [format %.3f [tcl::mathfunc::min {*}$leads]]\
+  to [format %.3f [tcl::mathfunc::max {*}$leads]] ns"
 
 # REPAIR
 estimate_parasitics -placement
