@@ -3,7 +3,9 @@ Capua-MC design review
 
 The plan was reviewed against the requirements before design work began, by
 working concrete cases through it. A second reading of the plan added R1 to
-R5, and an independent review of the frozen RTL added R6. Each row gives
+R5, and an independent review of the frozen RTL added R6. The 170 MHz
+grade changed the clock plan (the macros' capture registers on their macro
+taps), and an independent review of that change added G1 to G7. Each row gives
 the failing case, its severity, what changed and the test or run that
 covers it. Whether a covering run has passed is recorded under
 runs/.
@@ -198,6 +200,68 @@ runs/.
        eight triangles, so the port, skid and offered beats and two more
        leave by R+5. The workload keeps its rate (4,507 cycles a block).
      - testbench 5-cycle check, which needs ``triangle_ready`` high on R+1
+   * - G1
+     - At slow the two-port macros' read port takes 5.294 ns (5.559 ns
+       derated, at 0.06 ns clock edge and 5 fF), 0.11 ns more than the case
+       tables' 5.190 ns. With a 0.30 ns lead below the macro tap their read
+       slack at 5.882 ns is about +0.10 ns on 640 endpoints, not the +0.2 ns
+       that the plan gave from the case tables.
+     - moderate
+     - The plan budgets both macro kinds. The flow holds the lead below the
+       macro tap at 0.40 ns (about +0.20 ns for the two-port macros).
+     - sign-off setup at slow in the 170 MHz configuration, worst read path
+       of each macro kind (runs/016)
+   * - G2
+     - The plan quoted release 1.2's lead as 0.27 ns and its derate cost as
+       0.23 ns, which predicts +0.332 ns for C2 at 6.25 ns where run 015
+       read +0.152 ns.
+     - serious
+     - The 0.27 ns was the lead over the registers' mean. C2 led its own
+       capture register by 0.08 ns without derates, and the derates on the
+       2.2 ns below the split took 0.22 ns, which gives +0.152 ns. The plan
+       now states the terms of that path.
+     - sign-off setup at slow, run 015 and runs/016
+   * - G3
+     - A capture register behind a clock gate gets a buffer and the gate
+       below its capture tap (0.43 to 0.47 ns at slow), so its macro leads
+       the latest register by about 0.72 ns, over the 0.6 ns skew limit.
+     - moderate
+     - No capture register may stand behind a gate, and the clock trunk
+       script stops if one does. None does (896 registers, every one on the
+       clock pin's net).
+     - the clock trunk script's count, the clock-tree check at every corner
+   * - G4
+     - The clock ECO takes pads out above branches that end late. Above a
+       capture register the nearest pads are those that set the lead below
+       the macro tap, and taking one out (0.137 ns) takes the two-port read
+       slack from +0.10 to -0.03 ns.
+     - moderate
+     - Below a capture tap the ECO looks for pads only above the macro tap,
+       which moves the macros with their registers.
+     - sign-off setup at slow after the timing ECO (runs/016)
+   * - G5
+     - The macros' reads during BIST launch from the BIST clock pins, which
+       have no timing arc to the data outputs, so a BIST clock fed from
+       another branch would be untimed.
+     - moderate
+     - Every clock pin of a macro, the BIST clocks included, is driven by its
+       macro tap.
+     - clock-tree check, which lists every macro clock pin at every corner
+   * - G6
+     - A capture register was defined as taking a macro output through at
+       most three gates, and one buffer (0.126 ns at slow) takes the
+       two-port read slack below zero.
+     - minor
+     - A capture register takes the output on its D pin with no cell
+       between, as the flow places it.
+     - sign-off setup at slow in the 170 MHz configuration
+   * - G7
+     - The timing plan gave the acceptance gate and the port figures at
+       6.25 ns although the layout is made at 5.882 ns.
+     - minor
+     - The plan gives the 5.882 ns figures: a WNS of -0.294 ns at
+       placement, 3.382, 2.782 and 3.082 ns inside the block.
+     - sign-off port budgets in the 170 MHz configuration
        to R+5 only, in ``random`` seed 1 and in ``face_heavy``, whose
        triangle port stalls end on a reply's edge (both fail on the old
        deadline). RTL assertion ``reply_within_two_beats`` in the waiting

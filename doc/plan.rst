@@ -578,14 +578,15 @@ derate. A flop costs about 0.5 ns with its setup and a full-adder bit about
 3 mm of die costs about another nanosecond of wire and buffers, so such buses
 are registered at both ends.
 
-- Port budgets leave 3.75 ns inside the block for the voxel stream, 3.15 ns
+- At 6.25 ns the port budgets leave 3.75 ns inside the block for the voxel stream, 3.15 ns
   for vertices and triangles, 3.45 ns for lookups and 24 ns for the register
   port. They count from the mean clock arrival at the port registers at each
   corner, so every port goes straight to or from a register.
-- An SRAM read takes 5.15 to 5.45 ns at the slow corner. Its data goes
-  straight into a capture register in the first rows at the macro's pins,
-  with no logic and no load enable, which leaves about 0.1 ns at 6.25 ns
-  and nothing at 5.882 ns. The macros' clock pins are planned about 0.3 ns
+- An SRAM read takes 5.15 to 5.57 ns at the slow corner, the two-port
+  macros' read port being the slowest. Its data goes straight into a
+  capture register in the first rows at the macro's pins, with no logic and
+  no load enable. With ideal clocks that leaves +0.18 to +0.29 ns at 6.25 ns
+  and -0.18 to -0.08 ns at 5.882 ns. The macros' clock pins are planned about 0.4 ns
   ahead of their capture registers for that reason, on a clock path that
   the two share down to the macro's tap (Macros and their capture
   registers, below).
@@ -593,9 +594,13 @@ are registered at both ends.
   data at slow (0.34 and 0.40 ns at fast). With the early macro clock each
   address and data pin can need a delay cell, so hold is repaired with a
   0.1 ns margin and the channels keep room for those cells.
-- The placed netlist must be within 5% of the period (WNS of -0.31 ns) with
-  scan, clock gates, derates and uncertainty in before it is accepted. Long
-  paths are fixed in the RTL.
+- The placed netlist must be within 5% of the period (WNS of -0.294 ns at
+  the 5.882 ns that the layout is made at) with scan, clock gates, derates
+  and uncertainty in before it is accepted. Long paths are fixed in the RTL.
+- At 5.882 ns the port budgets leave 3.382 ns inside the block for the
+  voxel stream, 2.782 ns for vertices and triangles and 3.082 ns for
+  lookups. The lookup reply's wire to the farthest lane copy has 0.368 ns
+  less than at 6.25 ns.
 
 Floorplan
 ---------
@@ -728,47 +733,68 @@ Macros and their capture registers
 
 A macro's read path runs from its clock pin through the access time into a
 capture register beside its pins, and it binds the period. At slow, with
-the 190 ps of uncertainty, the access of 5.451 ns (the 1P tables, derated,
-at their clock edge and load) and the capture register's setup of 0.317 ns
-(``sg13g2_sdfrbpq_1``), a period of 5.882 ns leaves -0.076 ns, so the
-capture register's clock must arrive after the macro's by more than that,
-net of the derates on the parts of the two clock paths that are not common.
+the 190 ps of uncertainty and the capture register's setup of 0.317 ns
+(``sg13g2_sdfrbpq_1``), the access at a clock edge of about 0.06 ns and a
+load of 5 to 6 fF leaves this much of a 5.882 ns period before the clock
+paths' difference:
+
+==========================  ==================  ==========  ==========
+macro                       access, derated     6.250 ns    5.882 ns
+==========================  ==================  ==========  ==========
+C0-C3 (1P 256x64)           5.451 ns            +0.292 ns   -0.076 ns
+P0-P3, E0a-E7b (2P 256x32)  5.559 ns            +0.184 ns   -0.184 ns
+==========================  ==================  ==========  ==========
+
+So the capture register's clock must arrive after the macro's by more than
+that, net of the 5% derates on the parts of the two clock paths that are not
+common. The two-port macros' read port is 0.11 ns slower than the case
+tables' at slow (it is the faster one at typical), so the 20 two-port macros
+set the lead.
 
 Up to release 1.2 the macros hung on taps of their own and their capture
 registers on the nearest register tap, and the macros' clock pins were padded
-to 0.36 ns before the latest register (D10). The two paths then parted near
-the clock pin: C2's at ``clock_trunk_south_3`` (0.567 ns), with eleven pads
-of 1.51 ns on the macro's side and a spine, a tap and eight pads on the
-register's, so that about 2.3 ns of each path was not common and the 5%
-derates on both sides took about 0.23 ns of the 0.27 ns lead (run 015,
-+0.152 ns at 6.25 ns, -0.216 ns at 5.882 ns).
+to 0.36 ns before the latest register (D10), 0.269 ns before the registers'
+mean. The two paths then parted near the clock pin: C2's at
+``clock_trunk_south_3`` (0.567 ns), with eleven pads of 1.51 ns on the
+macro's side and a spine, a tap and eight pads on the register's. C2 led its
+own capture register by only 0.08 ns (2.707 against 2.789 ns without
+derates), and the derates on the 2.2 ns of each path below the split took
+0.22 ns, so the clock paths cost 0.140 ns (run 015: +0.152 ns at 6.25 ns,
+-0.216 ns at 5.882 ns).
 
 From release 1.3 each macro's capture registers hang on its own macro tap.
-The tap drives the clock pins of its channel's macros directly and a capture
-tap, whose tree the builder makes over the channel's capture registers (the
-registers that take a macro output directly or through at most three
-gates, which the flow places in the channel's first rows). The two paths
-are then common down to the macro tap, and every pad that balances the
-branch stands above it. Only the wire to the macro pins (dm) and the
-capture tap and its tree (dr, about 0.3 ns at slow) are not common, so the
-read slack at slow is about
+The tap drives every clock pin of its channel's macros directly (``A_CLK``,
+``B_CLK`` and the BIST clocks, whose reads launch from the BIST clock pins)
+and a capture tap, whose tree the builder makes over the channel's capture
+registers. A capture register takes a macro output on its D pin with no cell
+between (896 registers, 64 for each case table and 32 for each two-port
+macro), and the flow places them in the channel's first rows. No capture
+register may stand behind a clock gate, since a gate's delay below the
+capture tap would put the macros past the skew limit, and the flow stops if
+one does. The two paths are then common down to the macro tap, and every pad
+that balances the branch stands above it. Only the wire to the macro pins
+(dm) and the capture tap and its tree (dr) are not common, so the read
+slack at slow is about
 
-    5.882 - 0.190 - 0.317 - 5.451 + 0.95 dr - 1.05 dm = -0.076 + 0.95 dr - 1.05 dm
+    (left above) + 0.95 dr - 1.05 dm
 
-The flow holds dr - dm at 0.30 ns or more by pads between the macro tap and
-the capture tap where the capture tree alone is shorter, which gives about
-+0.2 ns at 170 MHz. The branch is then padded like every other, so that its
-latest capture register ends with the latest register; the macros then lead
-the registers' latest by about 0.3 ns and stay inside the 0.6 ns skew limit.
-The macros' input paths (address, data and BIST pins, +1.236 ns at 6.25 ns
-on run 015) lose what the macros lead beyond release 1.2's lead.
+The flow holds dr - dm at 0.40 ns or more at slow, by pads between the macro
+tap and the capture tap where the capture tree alone is shorter, which
+gives about +0.30 ns for the case tables and +0.20 ns for the two-port macros
+at 170 MHz. The branch is then padded like every other, so that its latest
+capture register ends with the latest register. The macros then lead the
+latest register by about 0.45 ns and stay inside the 0.6 ns skew limit. The
+macros' input paths (address, data and BIST pins, +1.236 ns at 6.25 ns on
+run 015) lose what the macros lead beyond release 1.2's lead.
 
 Routing makes a few branches later than the tree was balanced for, so the
 timing ECO takes pads out of the chains above any branch that ends past the
-insertion or skew goal on sign-off's wires (flow/eco_clock.tcl). It used to
-take pads out above the clock pins of a macro short of read slack; a macro
-that shares its tap with its capture registers has no pad of its own above
-its pins, and the step leaves it alone.
+insertion or skew goal on sign-off's wires (flow/eco_clock.tcl). Above a
+capture register it takes them only above the macro tap, which moves the
+macros and their registers together and keeps the lead. It used to take pads
+out above the clock pins of a macro short of read slack. A macro that shares
+its tap with its capture registers has no pad of its own above its pins, and
+the step leaves it alone.
 
 The grid has Metal1 followpins in every row, 16 um TopMetal1 (vertical) and
 TopMetal2 (horizontal) straps at a 75.6 um pitch, via stacks from Metal1 to
