@@ -125,7 +125,11 @@ SIGNOFF_JOBS ?= 4
 # Its hold margin is a fifth of the main flow's, since it times with sign-off's own parasitics
 # and sign-off's hold check already holds the 50 ps of hold uncertainty: a margin of 0.05 ns
 # added 2,910 hold buffers to a layout whose hold had passed (run 011b).
+# It repairs setup to 0.05 ns on the router's extraction: at 5.882 ns the crossing compactor's
+# read-pointer paths ended at +0.001 ns on sign-off's with no margin (run 016a), and at
+# +0.061 ns with this one (run 016b), for no measurable area.
 ECO_HOLD_MARGIN ?= 0.02
+ECO_SETUP_MARGIN ?= 0.05
 ECO_ROUNDS ?= 2
 ECO_ODB ?= $(RESULTS)/6_final.odb
 ECO_SPEF_DIR ?= $(BUILD)/eco_parasitics/parasitics
@@ -141,7 +145,7 @@ $(BUILD)/eco.inputs: FORCE
 	@$(call STAMP,$@,$(ECO_FILES))
 $(BUILD)/eco.done: $(BUILD)/eco_parasitics.done $(BUILD)/eco.inputs
 	$(LAYOUT) FLOW_VARIANT=eco ECO_ODB=$(abspath $(ECO_ODB)) ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR)) CORNERS="slow typ fast" \
-	  HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) ECO_ROUNDS=$(ECO_ROUNDS) \
+	  HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) ECO_ROUNDS=$(ECO_ROUNDS) \
 	  ECO_REPAIR_ARGS="$(ECO_REPAIR_ARGS)" ECO_HOLD_ARGS="$(ECO_HOLD_ARGS)" RUN_SCRIPT=$(PROJECT_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 	$(LAYOUT) FLOW_VARIANT=eco do-finish do-gds
 	touch $@

@@ -458,12 +458,16 @@ detailed_placement
 estimate_parasitics -placement
 
 # CAPTURE LEAD
-# Below its macro tap, a macro's clock pins must lead the capture registers by capture_lead
-# at slow, which the read path needs at 5.882 ns: access, setup and uncertainty leave
-# -0.076 ns for the case tables and -0.180 ns for the two-port macros, whose access is 0.1 ns
-# longer, and the 5% derates act on both parts below the tap. Where the capture tree alone
-# is shorter, pads go ahead of the capture tap.
-set capture_lead 0.400
+# Below its macro tap, a macro's clock pins must lead the capture registers at slow, which
+# the read path needs at 5.882 ns: access, setup and uncertainty leave -0.076 ns for the case
+# tables and -0.184 ns for the two-port macros, whose read port is 0.11 ns slower, and the 5%
+# derates act on both parts below the tap. Where the capture tree alone gives less, pads go
+# ahead of the capture tap. Where it gives over 0.12 ns more, as the case tables' trees of 128
+# registers do, pads go ahead of the macro pins, since every ns of lead beyond the need is
+# skew between the macros and the latest register.
+set capture_lead {1P 0.300 2P 0.400}
+set lead_window 0.120
+set pad_delay_estimate 0.120
 proc clock_pins_below {net} {
   set pins {}
   foreach iterm [net_loads $net] {
@@ -477,6 +481,10 @@ proc clock_pins_below {net} {
   }
   return $pins
 }
+proc arrivals {pins} {
+  lmap iterm $pins { get_property [sta::db_to_sta_pin $iterm] arrival_max_rise }
+}
+# For each capture tap: its input, the macro tap's net, the macro kind and the lead.
 proc capture_leads {} {
   set leads {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -486,35 +494,61 @@ proc capture_leads {} {
     while {[string match clock_pad_* [[driver_inst $net] getName]]} {
       set net [[signal_input [driver_inst $net]] getNet]
     }
-    set macro_arrival {}
-    foreach iterm [net_loads $net] {
-      if {[[[$iterm getInst] getMaster] isBlock]} {
-        lappend macro_arrival [get_property [sta::db_to_sta_pin $iterm] arrival_max_rise]
-      }
-    }
-    set register_arrival [lmap iterm [clock_pins_below [[clock_output $inst] getNet]] {
-      get_property [sta::db_to_sta_pin $iterm] arrival_max_rise
+    set macros [lmap iterm [clock_pins_below $net] {
+      expr {[[[$iterm getInst] getMaster] isBlock] ? $iterm : [continue]}
     }]
-    if {![llength $macro_arrival] || ![llength $register_arrival]} continue
-    dict set leads $input [expr {[tcl::mathfunc::min {*}$register_arrival] - [tcl::mathfunc::max {*}$macro_arrival]}]
+    set registers [clock_pins_below [[clock_output $inst] getNet]]
+    if {![llength $macros] || ![llength $registers]} continue
+    set kind [expr {[string match *_2P_* [[[[lindex $macros 0] getInst] getMaster] getName]] ? "2P" : "1P"}]
+    set lead [expr {[tcl::mathfunc::min {*}[arrivals $registers]] - [tcl::mathfunc::max {*}[arrivals $macros]]}]
+    lappend leads [list $input $net $kind $lead]
   }
   return $leads
 }
+# A pad beside the driver of a net, ahead of every macro clock pin on it.
+proc pad_macro_pins {net cell} {
+  set pins [lmap iterm [net_loads $net] { expr {[[[$iterm getInst] getMaster] isBlock] ? $iterm : [continue]} }]
+  set kept [lmap iterm $pins { [$iterm getInst] isDoNotTouch }]
+  foreach iterm $pins { [$iterm getInst] setDoNotTouch 0 }
+  set pad [add_pad [lindex $pins 0] $cell]
+  set output [[clock_output $pad] getNet]
+  foreach iterm [lrange $pins 1 end] {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  foreach iterm $pins flag $kept { [$iterm getInst] setDoNotTouch $flag }
+  lassign [[driver_inst $net] getLocation] x y
+  $pad setLocation $x $y
+  return $output
+}
 set ::pad_count 0
 set lead_pads 0
-dict for {input lead} [capture_leads] {
-  set count [expr {int(ceil(($capture_lead - $lead) / 0.120))}]
+set trim_pads 0
+foreach entry [capture_leads] {
+  lassign $entry input net kind lead
+  set need [dict get $capture_lead $kind]
+  set count [expr {int(ceil(($need - $lead) / $pad_delay_estimate))}]
   for {set pad 0} {$pad < $count} {incr pad} {
     add_pad $input $pad_cell
     incr lead_pads
   }
   if {$count > 0} { line_up $input }
+  if {$lead > $need + $lead_window} {
+    set trim [expr {int(($lead - $need) / $pad_delay_estimate)}]
+    for {set pad 0} {$pad < $trim} {incr pad} {
+      set net [pad_macro_pins $net $pad_cell]
+      incr trim_pads
+    }
+  }
 }
 detailed_placement
 estimate_parasitics -placement
-set leads [dict values [capture_leads]]
-puts "clock balance: $lead_pads pads ahead of capture taps, leads [format %.3f [tcl::mathfunc::min {*}$leads]]\
-  to [format %.3f [tcl::mathfunc::max {*}$leads]] ns over [llength $leads] macro taps"
+foreach kind {1P 2P} {
+  set leads [lmap entry [capture_leads] { expr {[lindex $entry 2] eq $kind ? [lindex $entry 3] : [continue]} }]
+  puts "clock balance: $kind macros lead their capture registers by [format %.3f [tcl::mathfunc::min {*}$leads]]\
+    to [format %.3f [tcl::mathfunc::max {*}$leads]] ns over [llength $leads] macro taps"
+}
+puts "clock balance: $lead_pads pads ahead of capture taps, $trim_pads ahead of macro pins"
 
 set latest [latest_by_branch]
 set target [tcl::mathfunc::max {*}[dict values $latest]]
@@ -572,7 +606,7 @@ detailed_placement
 set arrivals [dict values [latest_by_branch]]
 puts "clock balance: $::pad_count pads made, [llength $clock_cells] clock cells kept,\
   branches end [format %.3f [tcl::mathfunc::min {*}$arrivals]] to [format %.3f [tcl::mathfunc::max {*}$arrivals]] ns"
-set leads [dict values [capture_leads]]
+set leads [lmap entry [capture_leads] { lindex $entry 3 }]
 puts "clock balance: macros lead their capture registers by [format %.3f [tcl::mathfunc::min {*}$leads]]\
   to [format %.3f [tcl::mathfunc::max {*}$leads]] ns"
 
