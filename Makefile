@@ -219,6 +219,21 @@ PORTS ?= lookup_rsp
 port-paths:
 	python3 scripts/port_paths.py --timing $(SIGNOFF_DIR)/timing/func --ports '$(PORTS)'
 
+# The slowest output edge of each port group at every corner, on the signed-off layout with
+# the parasitics of a sign-off run (SIGNOFF_DIR as above), for the integration notes.
+PORT_TRANSITIONS = $(BUILD)/port_transitions
+.PHONY: port-transitions
+port-transitions:
+	rm -rf $(PORT_TRANSITIONS)
+	mkdir -p $(PORT_TRANSITIONS)
+	for corner in slow typ fast; do \
+	  PORT_CORNER=$$corner PORT_ODB=$(SIGNED)/6_final.odb PORT_SPEF=$$(ls $(SIGNOFF_DIR)/parasitics/$${corner}_*.spef) \
+	    PORT_TRANSITIONS=$(PORT_TRANSITIONS)/$$corner.csv $(LAYOUT_TOOL) -exit -no_init -threads 4 scripts/port_transitions.tcl \
+	    > $(PORT_TRANSITIONS)/$$corner.log 2>&1 || { tail -5 $(PORT_TRANSITIONS)/$$corner.log; exit 1; }; \
+	done
+	cat $(PORT_TRANSITIONS)/slow.csv $(PORT_TRANSITIONS)/typ.csv $(PORT_TRANSITIONS)/fast.csv | grep -v "^corner" \
+	  | sort -t, -k2,2 -k1,1 | column -s, -t
+
 early: $(BUILD)/place.done
 	signoff run $(GRADE_CONFIG) -D build=$(BUILD) --early $(RESULTS)/3_place.def
 

@@ -245,8 +245,11 @@ runs/.
        another branch would be untimed.
      - moderate
      - Every clock pin of a macro, the BIST clocks included, is driven by its
-       macro tap.
-     - clock-tree check, which lists every macro clock pin at every corner
+       macro tap. The SRAM wrappers connect the BIST clocks to ``clk``, and the
+       clock trunk script puts every macro pin on that net onto the channel's
+       macro tap, so a BIST clock pin shares its functional pin's net.
+     - the clock trunk script; the clock-tree check lists the 44 functional
+       clock pins only, since the timer sees no sink at a BIST clock pin
    * - G6
      - A capture register was defined as taking a macro output through at
        most three gates, and one buffer (0.126 ns at slow) takes the
