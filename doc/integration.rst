@@ -3,9 +3,21 @@ Capua-MC integration notes
 
 Capua-MC is delivered as one flat hard block, ``capua_mc``, with no
 hierarchy of its own, so its flat timing is its sign-off timing. It has two
-clocks, ``clk`` for the core (6.25 ns) and ``clk_reg`` for the register port
-(40 ns), asynchronous to each other, and one supply pair. These notes give
-what the chip around it must provide and what the hand-off views are.
+clocks, ``clk`` for the core and ``clk_reg`` for the register port (40 ns),
+asynchronous to each other, and one supply pair. These notes give what the
+chip around it must provide and what the hand-off views are.
+
+One layout serves two speed grades, which differ only in the core clock:
+
+=========  ===============  ==================================================
+grade      ``clk`` period   sign-off configuration
+=========  ===============  ==================================================
+160 MHz    6.250 ns         signoff/capua_mc.toml (the specification's grade)
+170 MHz    5.882 ns         signoff/capua_mc_170.toml
+=========  ===============  ==================================================
+
+The func constraints take the period from ``CORE_PERIOD_NS``, so the
+standalone SDC of the views serves both grades once that variable is set.
 
 Neighbours
 ----------
@@ -85,23 +97,27 @@ ports                                              clock        input         ou
                                                                 arrives       by
 =================================================  ===========  ============  ===============
 ``voxel_valid``, ``voxel_first``, ``voxel_data``   ``clk``      0 to 2.5 ns
-``voxel_ready``                                    ``clk``                    3.75 ns
+``voxel_ready``                                    ``clk``                    3.75 ns (3.382)
 ``vertex_ready``, ``triangle_ready``               ``clk``      0 to 3.1 ns
-``vertex_*`` and ``triangle_*`` outputs            ``clk``                    3.15 ns
+``vertex_*`` and ``triangle_*`` outputs            ``clk``                    3.15 ns (2.782)
 ``lookup_req_ready``, ``lookup_rsp_valid``,        ``clk``      0 to 2.8 ns
 ``lookup_rsp_data``
-``lookup_req_valid``, ``lookup_req_data``,         ``clk``                    3.45 ns
+``lookup_req_valid``, ``lookup_req_data``,         ``clk``                    3.45 ns (3.082)
 ``lookup_rsp_ready``
 ``rst_n``, ``scan_en``, ``test_mode``,             ``clk``      0 to 2.5 ns
+                                                                (2.353)
 ``scan_in[14:0]``
-``scan_out[14:0]``                                 ``clk``                    3.75 ns
+``scan_out[14:0]``                                 ``clk``                    3.75 ns (3.529)
 ``reg_req``, ``reg_write``, ``reg_addr``,          ``clk_reg``  0 to 16 ns
 ``reg_wdata``, ``rst_reg_n``, ``scan_in[15]``
 ``reg_ack``, ``reg_rdata``, ``scan_out[15]``       ``clk_reg``                24 ns
 =================================================  ===========  ============  ===============
 
-In scan shift both clocks run at 40 ns, and every input arrives 0 to 16 ns
-after the edge and every output is valid by 24 ns. The drivers are taken as
+Figures in parentheses are the 170 MHz grade's where they differ: the
+outputs' times are the period less the neighbour's budget, which stays in
+nanoseconds, and the test and reset ports' budget is 40% of the period. In
+scan shift both clocks run at 40 ns in both grades, and every input arrives
+0 to 16 ns after the edge and every output is valid by 24 ns. The drivers are taken as
 ``sg13g2_buf_4`` and the loads as 10 fF a pin (20 fF on the vertex and
 triangle outputs).
 
@@ -111,9 +127,10 @@ Clock ratio
 The register side marks a posted case-table write as in flight for four
 ``clk_reg`` cycles after its acknowledge, which covers the table FIFO's drain
 and the flush synchronizer only while ``clk`` runs at least five times faster
-than ``clk_reg``. At the planned 160 MHz and 25 MHz the ratio is 6.4, so
-``clk_reg`` may rise to 32 MHz, or ``clk`` fall to 125 MHz, before the
-``DROPPED`` flag can miss a lost write. In scan shift both clocks run at
+than ``clk_reg``. At 160 MHz and 25 MHz the ratio is 6.4 (6.8 at
+170 MHz), so ``clk_reg`` may rise to 32 MHz (34 MHz in the faster grade),
+or ``clk`` fall to 125 MHz, before the ``DROPPED`` flag can miss a lost
+write. In scan shift both clocks run at
 25 MHz, and no table write is made there.
 
 Resets
