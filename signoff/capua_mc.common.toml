@@ -31,10 +31,11 @@ model = ["tb/sram_1p_model.sv",
 
 # POWER
 # The window leaves out the case-table load, so that the drop is judged at streaming power.
+# The workload runs at the grade's period, which each grade's configuration sets.
 # Each rail is fed at six taps on its outermost TopMetal2 straps, at 1/6, 1/2 and 5/6 of the
 # core width on the north and south edges.
 [power]
-workload = "test=workload"
+workload = "test=workload +period_ns=$period"
 from_ns = "table_loaded_ns"
 to_ns = "stream_end_ns"
 sources.VDD = [

@@ -3,6 +3,10 @@
 # core clock's period, which the func mode's constraints take from CORE_PERIOD_NS.
 include = ["signoff/capua_mc.limits.toml", "signoff/capua_mc.common.toml"]
 
+# The period for the power run's workload (the common part's [power]).
+[vars]
+period = "6.250"
+
 # MODES
 [[mode]]
 name = "func"
