@@ -52,20 +52,20 @@ Clock arrival at the port registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 These figures come from ``make views`` and its Liberty sessions on the
-signed-off layout of release 1.2 (run 015, runs/015), extracted at each
-corner, one corner a session.
+recorded layout of release 1.3 (run 016c, runs/016), extracted at each
+corner, one corner a session. The clock tree is the same in both grades.
 
 =======  =========  =============  ==============  ================  ==============
 corner   clock      budgets' mean  port registers  window (ns),      tree path at
                     (ns)                           earliest to       the pin (ns)
                                                    latest
 =======  =========  =============  ==============  ================  ==============
-slow     clk        2.783          1,277           2.559 to 2.787    2.29 to 2.85
-typ      clk        1.801          1,277           1.644 to 1.833    1.49 to 1.87
-fast     clk        1.256          1,277           1.126 to 1.301    1.06 to 1.31
-slow     clk_reg    0.548          75              0.381 to 0.443
-typ      clk_reg    0.362          75              0.256 to 0.305
-fast     clk_reg    0.253          75              0.187 to 0.227
+slow     clk        2.788          1,277           2.549 to 2.777    2.26 to 2.83
+typ      clk        1.794          1,277           1.629 to 1.799    1.45 to 1.84
+fast     clk        1.243          1,277           1.134 to 1.271    1.02 to 1.30
+slow     clk_reg    0.590          75              0.478 to 0.538
+typ      clk_reg    0.383          75              0.317 to 0.364
+fast     clk_reg    0.265          75              0.227 to 0.267
 =======  =========  =============  ==============  ================  ==============
 
 - The budgets' mean is the one that the port budgets count from, with the
@@ -76,9 +76,8 @@ fast     clk_reg    0.253          75              0.187 to 0.227
 - The port registers are those behind every data port of the streams, the
   lookup port and the register port.
 - The reference registers that the standalone SDCs name for that mean are
-  ``g_emit_lane[0].u_emit_lane.slot_gates[2].entry_word[61]$_DFF_P_`` for
-  ``clk`` and ``u_reg_block.u_table_fifo.entries[0][61]$_DFFE_PP_`` for
-  ``clk_reg``,
+  ``u_lookup_unit.row_entries[23].word[22]$_DFF_P_`` for ``clk`` and
+  ``u_reg_block.even_word[3]$_DFFE_PP0P_`` for ``clk_reg``,
   chosen as nearest the mean at all three corners together. These names
   belong to that layout.
 
@@ -120,6 +119,25 @@ scan shift both clocks run at 40 ns in both grades, and every input arrives
 0 to 16 ns after the edge and every output is valid by 24 ns. The drivers are taken as
 ``sg13g2_buf_4`` and the loads as 10 fF a pin (20 fF on the vertex and
 triangle outputs).
+
+Output transitions
+~~~~~~~~~~~~~~~~~~
+
+Both modes hold every output to a 0.4 ns transition into the loads above,
+and the layout's repairs keep to it. The slowest edges of each group on the
+recorded layout (run 016c, ``make port-transitions`` on sign-off's
+parasitics) are:
+
+===========================  =========  =========  =========
+outputs                      slow (ns)  typ (ns)   fast (ns)
+===========================  =========  =========  =========
+``lookup_*``                 0.218      0.130      0.088
+``vertex_*``                 0.207      0.129      0.080
+``reg_*``                    0.206      0.124      0.074
+``triangle_*``               0.192      0.120      0.076
+``scan_out``                 0.143      0.086      0.053
+``voxel_ready``              0.105      0.066      0.042
+===========================  =========  =========  =========
 
 Clock ratio
 -----------
@@ -179,45 +197,48 @@ three on the north edge and three on the south edge at 1/6, 1/2 and 5/6 of
 the core's width. The chip grid must land on every tap. Signals use Metal1
 to Metal5.
 
-The figures below come from sign-off's power and drop checks of the release
-run 015 (runs/015): power and the worst drop from its report, and the drop
-per rail and the tap currents from runs/ir-report.rst, which
-scripts/ir_report.py made from that run's results. Power is 550.8 mW at the
-typical corner (1.20 V): by the power check's own groups, 98.6 mW in the
-clock network, 194.6 mW in the macros, 205.5 mW in the registers, 52.0 mW in
-the logic, and 0.06 mW of leakage. The activity is that of the testbench's
-workload run on the final netlist, from the end of the case-table load to
-the end of streaming (226.0 us, about 36,200 cycles of ``clk``). That run
-streams one voxel beat a cycle through a fold of 3.3 triangles and 1.6
-crossings a beat, the densest surface that keeps the block rate, and it is
-the power virus (runs/010). Glitches are not counted.
+The figures below are the 170 MHz grade's, the higher power of the two, from
+sign-off's power and drop checks on the recorded layout of release 1.3 (run
+016c and its power and ir run, runs/016): power and the worst drop from that
+run's report, and the drop per rail and the tap currents from
+runs/ir-report.rst, which scripts/ir_report.py made from that run's
+results. Power is 581.1 mW at the typical corner (1.20 V): by the power
+check's own groups, 100.2 mW in the clock network, 206.7 mW in the macros,
+218.7 mW in the registers, 55.4 mW in the logic, and 0.06 mW of leakage. The
+activity is that of the testbench's workload run on the final netlist at
+5.882 ns, from the end of the case-table load to the end of streaming
+(212.8 us, about 36,200 cycles of ``clk``). That run streams one voxel beat
+a cycle through a fold of 3.3 triangles and 1.6 crossings a beat, the
+densest surface that keeps the block rate, and it is the power virus
+(runs/010). Glitches are not counted. The 160 MHz grade's figures are in
+runs/016.
 
 =====  ==================  ==========================  ====================
-rail   taps, TopMetal2     current at 550.8 mW, mA      at 1.25 times, mA
+rail   taps, TopMetal2     current at 581.1 mW, mA      at 1.25 times, mA
        x, y (um)
 =====  ==================  ==========================  ====================
-VDD    606.40, 62.74       82.4                        103.0
-VDD    1800.00, 62.74      86.3                        107.9
-VDD    2993.60, 62.74      82.4                        103.0
-VDD    606.40, 2859.94     68.0                        85.0
-VDD    1800.00, 2859.94    75.6                        94.6
-VDD    2993.60, 2859.94    70.8                        88.5
-VSS    606.40, 24.94       82.8                        103.5
-VSS    1800.00, 24.94      80.3                        100.4
-VSS    2993.60, 24.94      79.2                        99.0
-VSS    606.40, 2822.14     72.7                        90.8
-VSS    1800.00, 2822.14    72.8                        91.0
-VSS    2993.60, 2822.14    73.0                        91.2
+VDD    606.40, 62.74       90.7                        113.3
+VDD    1800.00, 62.74      86.6                        108.3
+VDD    2993.60, 62.74      86.6                        108.3
+VDD    606.40, 2859.94     72.5                        90.7
+VDD    1800.00, 2859.94    80.0                        100.0
+VDD    2993.60, 2859.94    74.7                        93.4
+VSS    606.40, 24.94       90.9                        113.6
+VSS    1800.00, 24.94      80.9                        101.1
+VSS    2993.60, 24.94      83.1                        103.8
+VSS    606.40, 2822.14     77.5                        96.9
+VSS    1800.00, 2822.14    77.0                        96.2
+VSS    2993.60, 2822.14    76.9                        96.1
 =====  ==================  ==========================  ====================
 
-The worst static drop inside the block is 10.5 mV (0.87%) on VDD and
-10.4 mV (0.87%) on VSS at the workload's power, at the west edge at
-mid-height (about 100 to 130 um from the edge, 1,245 um up), which is the
-farthest from the taps. At 1.25 times the power that is 1.09% and 1.08% of
-the supply, or 54% of the specification's 2% per rail. The chip's grid,
-whose drop up to the taps adds to the block's, is therefore left 0.91%
-(10.9 mV at 1.25 times the power) when both are judged against one 2%
-budget. Each tap must be able to carry 110 mA.
+The worst static drop inside the block is 10.8 mV (0.90%) on VDD and
+10.9 mV (0.91%) on VSS at the workload's power, in the west third at
+mid-height (about 180 to 300 um from the west edge, 1,350 to 1,560 um up),
+the farthest from the taps. At 1.25 times the power that is 1.12% and 1.13%
+of the supply, or 57% of the specification's 2% per rail. The chip's grid,
+whose drop up to the taps adds to the block's, is therefore left 0.87%
+(10.4 mV at 1.25 times the power) when both are judged against one 2%
+budget. Each tap must be able to carry 115 mA.
 
 Hand-off views
 --------------
@@ -272,13 +293,13 @@ derates then apply to the block's arcs as to any cell's, which derates each
 of the block's port paths as one arc, not stage by stage. The models are
 timed only in ``func``, in which ``scan_en`` and ``test_mode`` are held at 0.
 
-On the signed-off layout (run 015), ``make views`` took about 2 minutes and
-``make views-check`` passed:
+On the recorded layout of release 1.3 (run 016c), ``make views`` took about
+2 minutes and ``make views-check`` passed:
 
 - The LEF check passed 1,242 pins (1,252 shapes).
 - The Liberty check passed 138 arcs (23 ports, setup and hold, three
-  corners). The largest difference was 5.5 ps (``triangle_valid`` setup
-  at slow).
+  corners). The largest difference was 5.6 ps (``lookup_req_data[47]``
+  setup at slow).
 
 The fault cases were run on the base layout of 860602e: with
 ``VIEWS_FAULT=lef`` the LEF check failed on ``clk`` (Metal3 against Metal2),
@@ -291,5 +312,7 @@ reference register differs between a one-corner and a three-corner choice).
 This comparison is not a make target and was not repeated on the ECO's
 layout.
 
-The SPEF files have no check of their own. The views rest on the layout of
-release 1.2, signed off by run 015 (README).
+The SPEF files have no check of their own. The views rest on the recorded
+layout of release 1.3, whose counted release runs have not been made
+(README). The Liberty models are written from the func SDC at 5.882 ns, and
+their arcs do not depend on the period.

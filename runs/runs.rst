@@ -2,10 +2,13 @@ Capua-MC runs
 =============
 
 Slack is at the slow corner in ``func`` mode, with scan, clock gates, 5%
-derates and 190 ps of uncertainty. At placement the clocks are ideal. After
+derates and 190 ps of uncertainty, at 6.25 ns up to run 015 and at 5.882 ns
+in the 016 rows but 016e (6.25 ns). At placement the clocks are ideal. After
 routing the figures are the layout tool's estimates on the routed database,
-not extracted. Overflow counts gcell edges over the adjusted capacity, and
-DRC counts the router's own markers. Area is the standard-cell area.
+not extracted, up to run 015, and the flow's extraction in row 016d.
+Overflow counts gcell edges over the adjusted capacity, in the 016 rows the
+tracks left before detailed routing, and DRC counts the router's own
+markers. Area is the standard-cell area.
 
 =====  =========================  ===============  ========  =========  ========  ===========  ========  ===========================
 run    RTL                        stage reached    WNS (ns)  TNS (ns)   hold      overflow     DRC       cell area (mm2), cells
@@ -66,6 +69,16 @@ ECO    read-path clock step       extraction
 ECO                               --record
 015    0e7405f, 014j rebuilt      whole sign-off,  +0.152    0.0        +0.022    n/a          0         4.35, 221,012
        from a clean checkout      release (PASS)
+016a   capture registers on the   ECO, sign-off    +0.001    0.0        +0.034    2,917        0         4.37, 225,667
+       macro taps, 5.882 ns       extraction
+016b   lead by macro kind and     ECO, sign-off    +0.061    0.0        +0.023    5,109        0         4.38, 225,712
+       trimmed, ECO margin        extraction
+016c   76ab6eb, 016b rebuilt,     whole sign-off   +0.061    0.0        +0.023    5,109        0         4.38, 225,712
+       170 MHz grade              --record
+016d   016b, main-flow hold       detailed route   -0.432    -1.92      +0.057    n/a          0         4.39, 227,458
+       margin 0.05 (dropped)      (extraction)
+016e   016c's layout, 160 MHz     whole sign-off   +0.429    0.0        +0.023    5,109        0         4.38, 225,712
+       grade                      --record
 =====  =========================  ===============  ========  =========  ========  ===========  ========  ===========================
 
 The 009 rows' cell counts are the finished DEF's instances without fill,
@@ -138,3 +151,8 @@ Records of the runs that decided something:
   30 checks, record 45 of 45 (85 minutes of sign-off after a 16-minute
   build, 33.3 GB at most): release 1.2. The views, the integration notes'
   clock table and power, and runs/ir-report.rst were made again from it.
+- 016-speed-grade-170.rst: the 170 MHz grade. The read-path and clock
+  budgets at 5.882 ns, the capture registers moved onto their macros' taps
+  so that the read path's clocks are common down to the tap, the lead held
+  by macro kind, the ECO's setup margin, and the whole ``--record`` runs of
+  one layout at both grades (016c at 170 MHz, 016e at 160 MHz).
