@@ -194,7 +194,7 @@ setup, shift                        +17.021    +19.652    +21.110
 hold, shift                         +0.238     +0.143     +0.023
 insertion at the latest sink        2.911      1.894      1.340
 skew over every sink                0.527      0.350      0.273
-macros ahead of the registers' mean 0.353      0.217      0.140
+macros ahead of registers' mean     0.353      0.217      0.140
 ==================================  =========  =========  =========
 
 Margins: setup 0.061 ns (1.0% of the period), hold 0.023 ns, insertion
@@ -271,3 +271,41 @@ Findings from release 1.2
 
 Not done in this run: the counted ``--release`` runs of both grades, which
 must be the first runs of a session on a fresh clone.
+
+Recorded run of the 160 MHz grade
+---------------------------------
+
+Run 016e is ``make signoff SIGNOFF_ARGS=--record GRADES=capua_mc`` on the
+same build as 016c, started while 016c's power and ir run was still going
+(the machine's used memory peaked at 40.8 GB with both). Its configuration
+had the workload's period in a form that the power check does not read, so
+power and ir stopped with an error; the sign-off command passed the other 27
+checks in 78 minutes. ``--record --only power,ir`` with the corrected
+configuration then passed both:
+
+::
+
+    PASS  power        4 of 4 items passed, 825 s
+            note: activity is counted from 61863 to 287909 ns of the run's 287916
+    PASS  ir           2 of 2 items passed, 1289 s
+    figures: power_mw=547.05
+
+==================================  =========  =========  =========
+figure, 6.250 ns (run 016e)         slow       typ        fast
+==================================  =========  =========  =========
+setup, func                         +0.429     +1.562     +2.043
+hold, func                          +0.238     +0.143     +0.023
+setup, shift                        +17.021    +19.652    +21.110
+==================================  =========  =========  =========
+
+The reply pins read +0.900 ns of setup at slow and +0.097 ns of hold at
+fast. Power is 547.0 mW (release 1.2: 550.8 mW), the worst drop 0.85%
+(1.07% at 1.25 times), and the worst clock cell 0.84% on VDD and 0.85% on
+VSS. The own checks gave the same results as 016c's: final floorplan failed
+as listed, and the clock-cell drop check had no drop results in the run's
+own folder (on the power and ir run's results it passed as above). The
+recorded figures of both grades are in runs/signoff.csv.
+
+The counted runs are ``make signoff SIGNOFF_ARGS=--release`` on a fresh
+clone, first in a session and alone, which runs both grades; the own checks'
+clock-cell drop then reads each grade's drop results from its own folder.
