@@ -142,14 +142,14 @@ outputs                      slow (ns)  typ (ns)   fast (ns)
 Clock ratio
 -----------
 
-The register side marks a posted case-table write as in flight for four
-``clk_reg`` cycles after its acknowledge, which covers the table FIFO's drain
-and the flush synchronizer only while ``clk`` runs at least five times faster
-than ``clk_reg``. At 160 MHz and 25 MHz the ratio is 6.4 (6.8 at
-170 MHz), so ``clk_reg`` may rise to 32 MHz (34 MHz in the faster grade),
-or ``clk`` fall to 125 MHz, before the ``DROPPED`` flag can miss a lost
-write. In scan shift both clocks run at
-25 MHz, and no table write is made there.
+A core reset sets ``DROPPED`` when it is asserted from the acknowledge of a
+posted case-table write to the end of the ``clk_reg`` cycle after the
+acknowledge. That window covers the table FIFO's drain only while ``clk``
+runs at least five times faster than ``clk_reg``. At 160 MHz and 25 MHz the
+ratio is 6.4 (6.8 at 170 MHz), so ``clk_reg`` may rise to 32 MHz (34 MHz in
+the faster grade), or ``clk`` fall to 125 MHz, before the ``DROPPED`` flag
+can miss a lost write. In scan shift both clocks run at 25 MHz, and no table
+write is made there.
 
 Resets
 ------
@@ -167,7 +167,10 @@ takes both straight from the pins.
 - ``rst_reg_n`` alone resets the register side. The core keeps its
   configuration and goes on streaming, and the register master must write
   ``CONTROL`` and ``VERTEX_BASE`` again before it changes either.
-- Either reset flushes both halves of the table FIFO.
+- Either reset flushes both halves of the table FIFO. ``rst_reg_n`` clears
+  ``DROPPED``, so after it the register master writes again every case-table
+  entry whose odd word was acknowledged in the two ``clk_reg`` cycles before
+  the reset.
 - The stream partners and the lookup responder must be reset with
   ``rst_n``. Lookup replies carry no tag, so a responder that kept answering
   requests from before a core reset would match its replies to the wrong

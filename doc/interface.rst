@@ -136,8 +136,9 @@ the core has taken them, and also while the core lacks a configuration that
 the register side holds. The register side sends its configuration again
 each time the core leaves reset.
 
-``DROPPED`` is set when either reset flushes the table FIFO within four
-``clk_reg`` cycles of a posted odd-word write. It can therefore flag a write
+``DROPPED`` is set when ``rst_n`` is asserted from the acknowledge of a
+posted odd-word write to the end of the ``clk_reg`` cycle after the
+acknowledge, and not when it is asserted later. It can therefore flag a write
 that had already been applied, but never misses one that was lost. The rule
 assumes that ``clk`` runs at least five times faster than ``clk_reg``.
 
@@ -174,7 +175,10 @@ event                          outcome at the ports and registers
                                goes on streaming. The host must write ``CONTROL`` and
                                ``VERTEX_BASE`` again before it changes either.
 either reset                   Both sides of the table FIFO are flushed. A posted write that
-                               the flush drops sets ``DROPPED``.
+                               ``rst_n`` drops sets ``DROPPED``. ``rst_reg_n`` clears
+                               ``DROPPED``, so after ``rst_reg_n`` the host writes again every
+                               entry whose odd word was acknowledged in the two ``clk_reg``
+                               cycles before its assertion.
 access in the first cycle      After ``rst_reg_n``, a request is held until the port's
 after a reset                  synchronizers have settled (two ``clk_reg`` cycles) and then
                                served. After ``rst_n``, ``ID`` and ``STATUS`` answer at once,
@@ -242,7 +246,7 @@ Configuration
   next header waits.
 - A configuration write while the handshake is busy is sent after it, so the
   core ends with the last values written.
-- Writing 1 to ``STATUS`` bit 1 in the cycle where a flush sets
+- Writing 1 to ``STATUS`` bit 1 in the cycle where ``rst_n`` sets
   ``DROPPED`` leaves it set.
 
 Block boundaries

@@ -899,7 +899,8 @@ each asserted asynchronously and released through its own ``reset_sync``.
   the configuration handshake and the write side of the table FIFO. The core
   keeps its configuration copy and goes on streaming.
 - Either reset flushes both sides of the table-write FIFO. A posted table
-  write that a reset drops sets the sticky status bit ``DROPPED``.
+  write that ``rst_n`` drops sets the sticky status bit ``DROPPED``, and
+  ``rst_reg_n`` clears that bit.
 - ``reg_ack`` is withheld while the core is in reset, as seen through a
   synchronized flag, for every access except reads of ``ID`` and ``STATUS``.
 
@@ -916,8 +917,8 @@ own chain, and no chain ends on a synchronizer's first stage.
 
 Memory BIST runs March C- on all 24 macros through their BIST pins. It is
 started and read through the register port, and the macros are taken from
-the data path while it runs. Streaming during BIST is not allowed, and the
-block holds ``voxel_ready`` low until BIST is done.
+the data path while it runs. The block takes no block header from a BIST
+start until BIST is done.
 
 RTL freeze
 ----------
