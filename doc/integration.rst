@@ -162,7 +162,9 @@ takes both straight from the pins.
 - ``rst_n`` alone empties the core and drops its configuration. The stream
   ports, ``lookup_req_valid`` and ``lookup_rsp_ready`` are low from its
   assertion until the core has left reset. The register side then sends its
-  configuration again by itself, and the first block must carry the
+  configuration again by itself if ``CONTROL`` or ``VERTEX_BASE`` has been
+  written since ``rst_reg_n``. Otherwise the core has no configuration, and
+  takes no voxel beat, until one is written. The first block must carry the
   new-frame flag.
 - ``rst_reg_n`` alone resets the register side. The core keeps its
   configuration and goes on streaming, and the register master must write

@@ -82,7 +82,7 @@ The master raises ``reg_req`` with ``reg_write``, ``reg_addr`` and
 the next access. ``reg_rdata`` is valid in the cycle where ``reg_ack`` is
 high. A write to a read-only register and a read of a write-only one are
 acknowledged and do nothing (a read returns 0). An address with no register
-reads 0.
+reads 0, and a write to it is acknowledged and does nothing.
 
 A read of ``ID`` or ``STATUS`` is acknowledged in the second ``clk_reg``
 cycle after ``reg_req`` rises. Every other access is acknowledged there too
@@ -112,11 +112,12 @@ addr    name              type  reset           contents
                                                 after rst_reg_n), bit 2 configuration
                                                 pending, bit 3 BIST done, bit 4 BIST fail
 0x04    ``TABLE_ADDR``    RW    0, rst_reg_n    word address of the next table write, 0 to
-                                                511, wraps from 511 to 0
+                                                511, wraps from 511 to 0. A write keeps
+                                                bits 8:0 of the data.
 0x05    ``TABLE_DATA``    WO                    posted table write at ``TABLE_ADDR``, which
                                                 then adds 1
 0x06    ``BIST_CONTROL``  RW    0               bit 0 start (write 1; reads back as 0)
-0x07    ``BIST_STATUS``   RO    0, either       bit 0 done, bit 1 fail, bits 12:8 first
+0x07    ``BIST_STATUS``   RO    0, rst_n        bit 0 done, bit 1 fail, bits 12:8 first
                                                 failing macro
 0x08    ``BLOCKS``        RO    0, rst_n        blocks finished since the core's reset
 0x09    ``VERTICES``      RO    0, rst_n        vertices numbered since the core's reset
@@ -132,9 +133,14 @@ word.
 
 A write to ``CONTROL`` or ``VERTEX_BASE`` starts the configuration handshake,
 which copies both into the core together. Bit 2 of ``STATUS`` is high until
-the core has taken them, and also while the core lacks a configuration that
-the register side holds. The register side sends its configuration again
-each time the core leaves reset.
+the core has taken them. The reset values do not count as a configuration.
+Until ``CONTROL`` or ``VERTEX_BASE`` has been written since ``rst_reg_n``,
+bit 2 is 0 and nothing is sent to the core. From such a write on, bit 2 is
+also high while the core lacks that configuration, and the register side
+sends it again each time the core leaves reset. After ``rst_reg_n`` alone,
+bit 2 therefore reads 0 although the core keeps an older configuration, and
+after ``rst_n`` with no write since ``rst_reg_n`` the core has no
+configuration until one is written.
 
 ``DROPPED`` is set when ``rst_n`` is asserted from the acknowledge of a
 posted odd-word write to the end of the ``clk_reg`` cycle after the
@@ -168,20 +174,27 @@ event                          outcome at the ports and registers
                                ``lookup_rsp_ready`` are low from the assertion until the core
                                has left reset. The counters and ``BIST_STATUS`` read 0 after
                                it, and a running BIST is aborted. The register side keeps its
-                               registers and sends them again once the core is up.
+                               registers and, if ``CONTROL`` or ``VERTEX_BASE`` has been
+                               written since ``rst_reg_n``, sends them again once the core is
+                               up.
 ``rst_reg_n`` alone            The register side's registers, its half of the configuration
                                handshake and the write side of the table FIFO are reset, and
                                ``reg_ack`` stays low. The core keeps its configuration copy and
                                goes on streaming. The host must write ``CONTROL`` and
-                               ``VERTEX_BASE`` again before it changes either.
+                               ``VERTEX_BASE`` again before it changes either. A running BIST
+                               goes on, and ``BIST_STATUS`` shows its result once it is
+                               done.
 either reset                   Both sides of the table FIFO are flushed. A posted write that
                                ``rst_n`` drops sets ``DROPPED``. ``rst_reg_n`` clears
                                ``DROPPED``, so after ``rst_reg_n`` the host writes again every
                                entry whose odd word was acknowledged in the two ``clk_reg``
                                cycles before its assertion.
-access in the first cycle      After ``rst_reg_n``, a request is held until the port's
-after a reset                  synchronizers have settled (two ``clk_reg`` cycles) and then
-                               served. After ``rst_n``, ``ID`` and ``STATUS`` answer at once,
+access in the first cycle      After ``rst_reg_n``, a read of ``ID`` or ``STATUS`` whose
+after a reset                  ``reg_req`` rises after the third ``clk_reg`` edge after the
+                               release, and any other access whose ``reg_req`` rises after
+                               the fourth, is acknowledged in the second cycle. An earlier
+                               request is held and then served. After ``rst_n``, ``ID`` and
+                               ``STATUS`` answer at once,
                                and every other access waits for the core. The first voxel beat
                                waits for ``voxel_ready``, which rises once the core holds its
                                configuration again.

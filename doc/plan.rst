@@ -103,6 +103,8 @@ edge    between corners           owner voxel, axis
 A cube edge is a face edge when its owner has a coordinate of 0. Only cubes
 with x, y or z equal to 1 have face edges (2,977 cubes a block).
 
+Cube order is the order of (x, y, z) with x fastest, then y, then z.
+
 Case table
 ~~~~~~~~~~
 
@@ -133,9 +135,11 @@ x, y, z. The local index runs from 0 within each block and fits in 17 bits
 (at most 98,304 local vertices). The global index of a local vertex is the
 block base plus its local index. The block base is the vertex base from the
 configuration at a block whose header has the new-frame flag, and otherwise
-the previous block's base plus the previous block's vertex count. The first
-block after a core reset must carry the new-frame flag. A block without it
-then starts at the configured vertex base. Global indices wrap modulo 2^32.
+the previous block's base plus the previous block's vertex count. A block
+without the flag that follows an abandoned block starts after the vertices
+that the abandoned block numbered. The first block after a core reset must
+carry the new-frame flag. A block without it then starts at the configured
+vertex base. Global indices wrap modulo 2^32.
 
 Vertices leave in global index order, up to eight a beat, in slots 0 to k-1
 of ``vertex_data`` with ``vertex_keep`` = 2^k - 1. A vertex word is 64 bits:
@@ -893,7 +897,8 @@ each asserted asynchronously and released through its own ``reset_sync``.
   The stream ports, ``lookup_req_valid`` and ``lookup_rsp_ready`` are low
   while it is asserted and until the core's reset has been released. The core
   then waits for its configuration, which the register side sends again on
-  seeing the core leave reset. Lookup replies carry no tag, so the lookup
+  seeing the core leave reset if ``CONTROL`` or ``VERTEX_BASE`` has been
+  written since ``rst_reg_n``. Lookup replies carry no tag, so the lookup
   responder must be reset with ``rst_n``.
 - ``rst_reg_n`` alone resets the register side: its registers, its half of
   the configuration handshake and the write side of the table FIFO. The core
