@@ -244,6 +244,8 @@ BIST against streaming
 - A BIST start is taken by the core through a handshake. From then on no
   header is accepted, and the macros are taken from the data path once the
   block in progress has ended and every cube has left.
+- A header that the port has already taken when the BIST start reaches the
+  core waits in the skid register until BIST is done.
 - A second start while BIST runs is acknowledged and ignored.
 - Streaming resumes by itself when BIST is done, but BIST leaves the case
   tables at zero, so they must be loaded again first.

@@ -263,10 +263,11 @@ The first block after a core reset has parity 0, and each header toggles
 the parity. ``voxel_ready`` is low in reset, until the core holds a
 configuration, and while ``ENABLE`` is 0 or BIST is requested and the next
 beat at the port may be a header. A block in progress therefore always
-ends, and the BIST controller waits for that end. A header already taken into the skid
-register waits there for ``ENABLE`` and for the parity rule of the emit
-lanes. ``BLOCKS`` counts a block when its last distance beat enters the
-pipeline, and ``VERTICES`` counts crossings as they are numbered.
+ends, and the BIST controller waits for that end. A header already taken
+into the skid register waits there for ``ENABLE``, for BIST to be done and
+for the parity rule of the emit lanes. ``BLOCKS`` counts a block when its
+last distance beat enters the pipeline, and ``VERTICES`` counts crossings as
+they are numbered.
 
 The compactor FIFOs hold three beats each. They signal room while they can
 take two more, because a frozen beat pipeline can still push only the beats
