@@ -17,7 +17,7 @@ module voxel_input (
   input  logic               crossing_room,
   input  logic               cube_room,
   output logic               advance,
-  output logic               input_idle,      // no block open, no beat buffered or reading P0-P3
+  output logic               input_idle,      // no block open and no beat reading P0-P3
   output logic [31:0]        blocks_finished,
 
   // BEAT
@@ -250,6 +250,9 @@ module voxel_input (
 
   // IDLE
   // P0-P3 are read for a beat until two advances after it leaves this stage.
+  // A header held in the skid or port register, and the beats behind it, have
+  // not entered the pipeline and read no macro. The BIST drain must not wait
+  // for them, because that header waits for BIST.
   logic reading_1;
   logic reading_2;
 
@@ -263,7 +266,7 @@ module voxel_input (
     end
   end
 
-  assign input_idle = ~in_block & ~head_valid & ~port_valid & ~beat_valid & ~reading_1 & ~reading_2;
+  assign input_idle = ~in_block & ~beat_valid & ~reading_1 & ~reading_2;
 
   // CHECKS
   skid_bounded: assert property (@(posedge clk) disable iff (!rst_n) skid_after <= 3'(SKID_DEPTH));
