@@ -164,6 +164,7 @@ module capua_mc #(
     .table_wr_entry  (table_wr_entry),
     .table_wr_data   (table_wr_data),
     .bist_start      (bist_start),
+    .bist_active     (bist_active),
     .bist_done       (bist_done),
     .bist_fail       (bist_fail),
     .bist_first_fail (bist_first_fail),

@@ -28,6 +28,7 @@ module reg_block (
 
   // Memory BIST
   output logic        bist_start,
+  input  logic        bist_active,
   input  logic        bist_done,
   input  logic        bist_fail,
   input  logic [4:0]  bist_first_fail,
@@ -120,6 +121,7 @@ module reg_block (
   logic        cfg_ack_seen;
   logic        snapshot_ack_seen;
   logic        bist_ack_seen;
+  logic        bist_active_seen;
   logic        bist_done_seen;
   logic        write_side_up;
 
@@ -186,6 +188,13 @@ module reg_block (
     .q     (bist_ack_seen)
   );
 
+  sync_cell u_bist_active_sync (
+    .clk   (clk_reg),
+    .rst_n (rst_reg_n),
+    .d     (bist_active),
+    .q     (bist_active_seen)
+  );
+
   sync_cell u_bist_done_sync (
     .clk   (clk_reg),
     .rst_n (rst_reg_n),
@@ -225,7 +234,7 @@ module reg_block (
   assign counter_read = ~write_q & (addr_q[7:2] == ADDR_COUNTERS);
   assign table_write  = write_q & (addr_q == ADDR_TABLE_DATA);
   assign table_push   = table_write & table_addr[0];
-  assign table_clear  = ~bist_wait & (~table_addr[0] | fifo_wr_ready);
+  assign table_clear  = ~bist_wait & ~bist_active_seen & (~table_addr[0] | fifo_wr_ready);
   assign linked       = core_up & write_side_up;
   assign finish       = access & (read_exempt | (linked & (counter_read ? snapshot_ready
                                                          : table_write  ? table_clear
@@ -398,6 +407,9 @@ module reg_block (
   end
 
   // BIST START AND RESULT
+  // TABLE_DATA writes wait while bist_wait or the core's own bist_active is
+  // seen. bist_wait covers the start handshake, and bist_active a BIST that
+  // runs on through rst_reg_n, which clears bist_wait.
   logic bist_write;
 
   assign bist_write = finish & write_q & (addr_q == ADDR_BIST_CONTROL) & wdata_q[0];

@@ -54,16 +54,17 @@ names = ["vertex_data[60]", "vertex_data[61]", "vertex_data[62]", "vertex_data[6
 reason = "bits 63:60 of each vertex word are zero by the vertex word format"
 
 # CROSSINGS
-# clk and clk_reg meet only in the register block. The handshake flags, live flags and the
-# table FIFO's Gray pointers cross through two flops; the payloads beside them are held
-# until the synchronized flag that announces them arrives.
+# clk and clk_reg meet only in the register block. The handshake and BIST flags, live flags
+# and the table FIFO's Gray pointers cross through two flops; the payloads beside them are
+# held until the synchronized flag that announces them arrives.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_mbist_controller.bist_done", "u_reg_block.bist_ack", "u_reg_block.bist_req",
+from = ["u_mbist_controller.bist_active", "u_mbist_controller.bist_done",
+        "u_reg_block.bist_ack", "u_reg_block.bist_req",
         "u_reg_block.cfg_ack", "u_reg_block.cfg_req", "u_reg_block.cfg_valid",
         "u_reg_block.snapshot_ack", "u_reg_block.snapshot_req", "u_reg_block.core_live",
         "u_reg_block.u_table_fifo.rd_gray", "u_reg_block.u_table_fifo.wr_gray"]
-reason = "four-phase handshake and live flags, and the table FIFO's Gray pointers"
+reason = "four-phase handshakes, BIST and live flags, and the table FIFO's Gray pointers"
 
 [[crossing]]
 scheme = "reset"
