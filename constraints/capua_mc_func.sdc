@@ -94,9 +94,6 @@ set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get
 # Hold has no meaning between asynchronous clocks.
 set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks clk_reg]
-# Each reset also clears the other side of the table FIFO, whose own reset synchronizer
-# releases it in that domain. The assertion is bounded to one core period after the port's
-# budget. A port's budget counts from its clock's mean arrival, so the bound from rst_n also
-# holds the core tree's insertion delay (at most 3.0 ns).
-set_max_delay [expr {16.000 + $core_period}] -ignore_clock_latency -from [get_ports rst_reg_n] -to [get_clocks clk]
-set_max_delay [expr {$static_budget + 3.000 + $core_period}] -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks clk_reg]
+# Neither reset pin reaches a register of the other clock. Each reset clears the other clock's
+# half of the table FIFO through a two-flop synchronizer in that clock, whose input the bounds
+# above cover.

@@ -52,30 +52,93 @@ module reg_block (
   localparam logic [31:0] ID_VALUE          = 32'h434D_0001;
 
   // Writes are taken as in flight for this many clk_reg cycles after their
-  // acknowledge. It covers the FIFO drain (under 32 ns at 160 MHz) plus the
-  // flush synchronizer.
+  // acknowledge. rst_n reaches the write side through a two-flop synchronizer,
+  // which takes two of the four cycles, so rst_n sets DROPPED only when it is
+  // asserted by the end of the clk_reg cycle after the acknowledge. The FIFO
+  // drains within that time (under 32 ns at 160 MHz).
   localparam int DRAIN_CYCLES = 4;
 
   // TABLE FIFO RESETS
-  logic flush_async_n;
+  // Each reset clears its own half of the table FIFO at once and reaches the
+  // other half only through two flops in that half's clock. rst_n asks the
+  // write side to flush, and holds the read side cleared, until the write side
+  // is seen flushed, so that a short rst_n still empties both halves. rst_reg_n
+  // holds the read side cleared until the register side has left reset.
   logic table_wr_rst_n;
   logic table_rd_rst_n;
+  logic write_flush_done;       // clk: write side flushed since rst_n
+  logic write_flush_n;          // write_flush_done in clk_reg
+  logic write_flushed;          // clk_reg: from a flush of the write side to the cycle after its release
+  logic write_flushed_seen;     // write_flushed in clk
+  logic register_live;          // clk_reg: low from rst_reg_n to the cycle after its release
+  logic register_live_seen;     // register_live in clk
+  logic read_release;
+  logic read_side_rst_n;
 
-  assign flush_async_n = rst_async_n & rst_reg_async_n;
-
-  reset_sync u_table_wr_reset (
-    .clk         (clk_reg),
-    .rst_async_n (flush_async_n),
-    .test_mode   (test_mode),
-    .rst_n       (table_wr_rst_n)
+  // Write side
+  sync_cell u_write_flush_sync (
+    .clk   (clk_reg),
+    .rst_n (rst_reg_async_n),
+    .d     (write_flush_done),
+    .q     (write_flush_n)
   );
 
-  reset_sync u_table_rd_reset (
-    .clk         (clk),
-    .rst_async_n (flush_async_n),
-    .test_mode   (test_mode),
-    .rst_n       (table_rd_rst_n)
+  // Scan must control every flop reset directly from the pin.
+  assign table_wr_rst_n = test_mode ? rst_reg_async_n : write_flush_n;
+
+  always_ff @(posedge clk_reg or negedge table_wr_rst_n) begin
+    if (!table_wr_rst_n) begin
+      write_flushed <= 1'b1;
+    end else begin
+      write_flushed <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk_reg or negedge rst_reg_n) begin
+    if (!rst_reg_n) begin
+      register_live <= 1'b0;
+    end else begin
+      register_live <= 1'b1;
+    end
+  end
+
+  // Read side
+  sync_cell u_write_flushed_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (write_flushed),
+    .q     (write_flushed_seen)
   );
+
+  sync_cell u_register_live_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (register_live),
+    .q     (register_live_seen)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_flush_done <= 1'b0;
+    end else begin
+      write_flush_done <= write_flush_done | write_flushed_seen;
+    end
+  end
+
+  // The read side leaves reset through two flops cleared from the rst_n pin,
+  // as in a reset synchronizer, once the write side has been seen flushed and
+  // the register side is out of reset.
+  always_ff @(posedge clk or negedge rst_async_n) begin
+    if (!rst_async_n) begin
+      read_release    <= 1'b0;
+      read_side_rst_n <= 1'b0;
+    end else begin
+      read_release    <= write_flush_done & register_live_seen;
+      read_side_rst_n <= read_release;
+    end
+  end
+
+  assign table_rd_rst_n = test_mode ? rst_async_n : read_side_rst_n;
 
   // ======================================================================
   // REGISTER SIDE
@@ -113,8 +176,6 @@ module reg_block (
   logic        bist_fail_held;
   logic [4:0]  bist_first_held;
 
-  logic        write_side_live;
-
   // Seen through synchronizers
   logic        core_up;
   logic        cfg_valid_seen;
@@ -123,7 +184,6 @@ module reg_block (
   logic        bist_ack_seen;
   logic        bist_active_seen;
   logic        bist_done_seen;
-  logic        write_side_up;
 
   // Core side, read across through synchronized enables
   logic        core_live;
@@ -202,22 +262,6 @@ module reg_block (
     .q     (bist_done_seen)
   );
 
-  sync_cell u_write_side_sync (
-    .clk   (clk_reg),
-    .rst_n (rst_reg_n),
-    .d     (write_side_live),
-    .q     (write_side_up)
-  );
-
-  // Low for at least one clk_reg cycle after either reset flushes the FIFO.
-  always_ff @(posedge clk_reg or negedge table_wr_rst_n) begin
-    if (!table_wr_rst_n) begin
-      write_side_live <= 1'b0;
-    end else begin
-      write_side_live <= 1'b1;
-    end
-  end
-
   // ACCESS DECODE
   logic access;
   logic linked;                  // core and both FIFO sides out of reset
@@ -235,7 +279,7 @@ module reg_block (
   assign table_write  = write_q & (addr_q == ADDR_TABLE_DATA);
   assign table_push   = table_write & table_addr[0];
   assign table_clear  = ~bist_wait & ~bist_active_seen & (~table_addr[0] | fifo_wr_ready);
-  assign linked       = core_up & write_side_up;
+  assign linked       = core_up & ~write_flushed;
   assign finish       = access & (read_exempt | (linked & (counter_read ? snapshot_ready
                                                          : table_write  ? table_clear
                                                          : 1'b1)));
@@ -328,7 +372,7 @@ module reg_block (
         drain_count <= drain_count - 3'd1;
       end
 
-      if (!write_side_up && drain_count != 0) begin
+      if (write_flushed && drain_count != 0) begin
         dropped <= 1'b1;
       end else if (finish && write_q && addr_q == ADDR_STATUS && wdata_q[1]) begin
         dropped <= 1'b0;
@@ -560,11 +604,15 @@ module reg_block (
   end
 
   // TABLE WRITE OUT
+  // rst_reg_n clears the write pointer at once, and through its synchronizer
+  // the read side can take false entries until read_side_rst_n clears it.
+  // register_live_seen falls before the first of them can reach the tables
+  // and stays low until then, so it keeps them out.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       table_wr_valid <= 1'b0;
     end else begin
-      table_wr_valid <= fifo_rd_valid;
+      table_wr_valid <= fifo_rd_valid & register_live_seen;
     end
   end
 

@@ -54,7 +54,7 @@ names = ["vertex_data[60]", "vertex_data[61]", "vertex_data[62]", "vertex_data[6
 reason = "bits 63:60 of each vertex word are zero by the vertex word format"
 
 # CROSSINGS
-# clk and clk_reg meet only in the register block. The handshake and BIST flags, live flags
+# clk and clk_reg meet only in the register block. The handshake, BIST, live and flush flags
 # and the table FIFO's Gray pointers cross through two flops; the payloads beside them are
 # held until the synchronized flag that announces them arrives.
 [[crossing]]
@@ -63,13 +63,14 @@ from = ["u_mbist_controller.bist_active", "u_mbist_controller.bist_done",
         "u_reg_block.bist_ack", "u_reg_block.bist_req",
         "u_reg_block.cfg_ack", "u_reg_block.cfg_req", "u_reg_block.cfg_valid",
         "u_reg_block.snapshot_ack", "u_reg_block.snapshot_req", "u_reg_block.core_live",
+        "u_reg_block.register_live", "u_reg_block.write_flush_done", "u_reg_block.write_flushed",
         "u_reg_block.u_table_fifo.rd_gray", "u_reg_block.u_table_fifo.wr_gray"]
-reason = "four-phase handshakes, BIST and live flags, and the table FIFO's Gray pointers"
+reason = "four-phase handshakes, BIST, live and table FIFO flush flags, and the table FIFO's Gray pointers"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "rst_reg_n"]
-reason = "asynchronous assertion, release through a synchronizer in each clock; either reset flushes both sides of the table FIFO"
+reason = "each asserted asynchronously in its own clock only and released through a synchronizer there; each flushes the other clock's half of the table FIFO through a two-flop synchronizer in that clock"
 
 [[crossing]]
 scheme = "qualified"
