@@ -144,8 +144,10 @@ configuration until one is written.
 
 ``DROPPED`` is set when ``rst_n`` is asserted from the acknowledge of a
 posted odd-word write to the end of the ``clk_reg`` cycle after the
-acknowledge, and not when it is asserted later. It can therefore flag a write
-that had already been applied, but never misses one that was lost. The rule
+acknowledge, and not when it is asserted later. A write acknowledged in the
+first two ``clk_reg`` cycles of ``rst_n`` is dropped and sets it too. It can
+therefore flag a write that had already been applied, but never misses one
+that was lost. The rule
 assumes that ``clk`` runs at least five times faster than ``clk_reg``.
 
 Memory BIST runs March C- (w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0,
@@ -182,8 +184,8 @@ event                          outcome at the ports and registers
                                ``reg_ack`` stays low. The core keeps its configuration copy and
                                goes on streaming. The host must write ``CONTROL`` and
                                ``VERTEX_BASE`` again before it changes either. A running BIST
-                               goes on, and ``BIST_STATUS`` shows its result once it is
-                               done.
+                               goes on, ``TABLE_DATA`` writes stay held until it is done, and
+                               ``BIST_STATUS`` shows its result once it is done.
 either reset                   Both sides of the table FIFO are flushed. A posted write that
                                ``rst_n`` drops sets ``DROPPED``. ``rst_reg_n`` clears
                                ``DROPPED``, so after ``rst_reg_n`` the host writes again every

@@ -21,7 +21,7 @@ pin. The port budgets stay in nanoseconds (2.5 ns for voxels, 3.1 ns for
 vertices and triangles, 2.8 ns for lookups, 16 ns for the register port),
 because the neighbours' delays at the slow corner do not shrink with the
 period; only the test and reset ports, held to 40% of the period, and the
-bounds on the crossings and resets, which are one core period, follow it.
+bounds on the crossings, which are one core period, follow it.
 The grade's power and static drop are judged at 170 MHz activity, with the
 same limits.
 
@@ -904,9 +904,11 @@ each asserted asynchronously and released through its own ``reset_sync``.
 - ``rst_reg_n`` alone resets the register side: its registers, its half of
   the configuration handshake and the write side of the table FIFO. The core
   keeps its configuration copy and goes on streaming.
-- Either reset flushes both sides of the table-write FIFO. A posted table
-  write that ``rst_n`` drops sets the sticky status bit ``DROPPED``, and
-  ``rst_reg_n`` clears that bit.
+- Either reset flushes both sides of the table-write FIFO, its own side at
+  once and the other clock's side through a two-flop synchronizer in that
+  clock, so no reset pin reaches a register of the other clock. A posted
+  table write that ``rst_n`` drops sets the sticky status bit ``DROPPED``,
+  and ``rst_reg_n`` clears that bit.
 - ``reg_ack`` is withheld while the core is in reset, as seen through a
   synchronized flag, for every access except reads of ``ID`` and ``STATUS``.
 
