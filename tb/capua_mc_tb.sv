@@ -56,6 +56,8 @@ module capua_mc_tb;
   localparam int FIELD_EMPTY = 5;
   localparam int FIELD_SPARSE = 6;
   localparam int FIELD_TAIL = 7;
+  localparam int FIELD_SPHERE = 8;
+  localparam int FIELD_LEVEL = 9;
 
   // PORT PATTERNS
   localparam int PORT_VOXEL = 0;
@@ -154,6 +156,12 @@ module capua_mc_tb;
   int fold_c;
   int fold_period;
   int noise_seed;
+  real sphere_x;
+  real sphere_y;
+  real sphere_z;
+  real sphere_radius;
+  int level_distance;
+  int table_codes [$];
 
   logic [27:0] block_tag [MAX_BLOCKS];
   bit block_new_frame [MAX_BLOCKS];
@@ -495,6 +503,19 @@ module capua_mc_tb;
     return value[15:0];
   endfunction
 
+  // Sphere in block coordinates, the same in every block, 64 a voxel and never zero
+  function automatic int sphere_distance(int x, int y, int z);
+    real dx;
+    real dy;
+    real dz;
+    int value;
+    dx = real'(x) - sphere_x;
+    dy = real'(y) - sphere_y;
+    dz = real'(z) - sphere_z;
+    value = $rtoi(64.0 * ($sqrt(dx * dx + dy * dy + dz * dz) - sphere_radius));
+    return value == 0 ? 1 : value;
+  endfunction
+
   // Blocks of a run sit side by side along x, so that a surface runs on from
   // one block into the next.
   task automatic make_field(int slot, int kind);
@@ -553,6 +574,10 @@ module capua_mc_tb;
           if (z >= 31)
             value = (((gx + y + z) & 1) != 0 ? -64 : 64) + dither(gx, y, z);
         end
+        FIELD_SPHERE:
+          value = sphere_distance(x, y, z);
+        FIELD_LEVEL:
+          value = level_distance;
         default: ;
       endcase
       block_dist[slot][n] = clamp(value);
@@ -2111,6 +2136,227 @@ module capua_mc_tb;
     end
   endtask
 
+  // SPHERE CODES AND PARTIAL TABLE LOADS
+  // Lists the case codes of the sphere's surface cubes in table_codes, in ascending order.
+  task automatic list_sphere_codes();
+    bit seen [256];
+    int code;
+    int x;
+    int y;
+    int z;
+    for (int c = 0; c < 256; c++)
+      seen[c] = 1'b0;
+    for (int n = SLICE + SIDE + 1; n < VOXELS; n++) begin
+      x = n % SIDE;
+      y = (n / SIDE) % SIDE;
+      z = n / SLICE;
+      if (x == 0 || y == 0)
+        continue;
+      code = 0;
+      for (int k = 0; k < 8; k++)
+        code[k] = sphere_distance(x - 1 + (k & 1), y - 1 + ((k >> 1) & 1), z - 1 + (k >> 2)) < 0;
+      seen[code] = 1'b1;
+    end
+    table_codes.delete();
+    for (int c = 1; c < 255; c++)
+      if (seen[c])
+        table_codes.push_back(c);
+  endtask
+
+  task automatic load_entries();
+    foreach (table_codes[i]) begin
+      reg_write_word(REG_TABLE_ADDR, 32'(2 * table_codes[i]));
+      reg_write_word(REG_TABLE_DATA, table_words[2 * table_codes[i]]);
+      reg_write_word(REG_TABLE_DATA, table_words[2 * table_codes[i] + 1]);
+    end
+  endtask
+
+  // RESET HELPERS
+  task automatic wait_core_up(string label);
+    logic [31:0] status;
+    int polls;
+    polls = 0;
+    do begin
+      reg_read_word(REG_STATUS, status);
+      polls = polls + 1;
+    end while ((status[0] || status[2]) && polls < 100);
+    if (status[0] || status[2])
+      fatal($sformatf("%s: STATUS 0x%08h, core not up and configured after its reset", label, status));
+  endtask
+
+  task automatic reset_core_alone(string label);
+    #1.1;
+    rst_n = 1'b0;
+    repeat (3) @(posedge clk_reg);
+    #7.0;
+    rst_n = 1'b1;
+    wait_core_up(label);
+    epoch_first_block = block_count;
+  endtask
+
+  // HEADERS HELD AT THE VOXEL INPUT AGAINST BIST
+  // A started BIST always ends, so one that shows no done within the limit has hung. The hang
+  // is reported and cleared by a core reset, the only way out of it, and the next case runs.
+  task automatic wait_bist_bounded(int from_edge, int limit, string label, output bit done);
+    logic [31:0] data;
+    int reads;
+    reads = 0;
+    do begin
+      reg_read_word(REG_BIST_STATUS, data);
+      reads = reads + 1;
+    end while (!data[0] && edge_now - from_edge < limit);
+    done = data[0];
+    if (!done) begin
+      error($sformatf("%s: BIST not done after %0d BIST_STATUS reads over %0d core cycles, voxel_ready %b, %s, %s %0d",
+                      label, reads, edge_now - from_edge, voxel_ready, source_state(), "triangles missing",
+                      triangles_expected));
+      reset_core_alone(label);
+    end
+  endtask
+
+  // Time from the request of a register write to the fall of voxel_ready on an idle core
+  task automatic voxel_hold_latency(logic [7:0] address, logic [31:0] data, output real latency);
+    real request_time;
+    int waited;
+    bit acked;
+    logic [31:0] ignored;
+    reg_start(1'b1, address, data);
+    @(posedge reg_req);
+    request_time = $realtime;
+    waited = 0;
+    do begin
+      @(negedge clk);
+      waited = waited + 1;
+    end while (voxel_ready === 1'b1 && waited < 1000);
+    if (voxel_ready !== 1'b0)
+      fatal($sformatf("voxel_ready still high 1,000 cycles after a write of 0x%08h to register 0x%02h", data, address));
+    latency = $realtime - period_ns / 2.0 - request_time;
+    reg_finish(REG_TIMEOUT, acked, ignored);
+    if (!acked)
+      fatal($sformatf("no reg_ack for the write to register 0x%02h", address));
+  endtask
+
+  // Block A ends in a small sphere whose cubes wait behind a stalled triangle port, and blocks
+  // without surface follow. BIST then meets a header taken at the port. In the parity case it
+  // is block C's, which reuses A's parity. In the other two the bench holds B's header after
+  // A's end and offers it for the last edge before the BIST start or ENABLE 0, sent at once,
+  // lowers voxel_ready. The latency from the write's request to that fall is measured on the
+  // idle core first.
+  localparam int HELD_PARITY = 0;
+  localparam int HELD_BLOCK_END = 1;
+  localparam int HELD_DISABLED = 2;
+
+  task automatic held_header_case(int kind, int release_delay);
+    int first;
+    int last;
+    int start_edge;
+    int release_edge;
+    bit done;
+    bit acked;
+    logic [31:0] ignored;
+    real latency;
+    real request_time;
+    logic [31:0] base;
+    string label;
+    if (kind == HELD_PARITY)
+      label = "header held by parity";
+    else if (kind == HELD_BLOCK_END)
+      label = "BIST start at the block end";
+    else
+      label = "BIST start after ENABLE 0";
+    label = $sformatf("%s, triangle port released %0d cycles after the BIST start", label, release_delay);
+    base = 32'h00B0_0000 + 32'(block_count) * 32'h1000;
+    configure(base, 1'b1);
+    set_quiet_ports();
+    latency_max = 4;
+    if (kind == HELD_BLOCK_END) begin
+      voxel_hold_latency(REG_BIST_CONTROL, 32'h1, latency);
+      start_edge = edge_now;
+      wait_bist(start_edge);
+    end else if (kind == HELD_DISABLED) begin
+      voxel_hold_latency(REG_CONTROL, 32'h0, latency);
+      reg_write_word(REG_CONTROL, 32'h1);
+      wait_configured();
+    end
+    sphere_x = 16.0;
+    sphere_y = 16.0;
+    sphere_z = 30.0;
+    sphere_radius = 1.3;
+    list_sphere_codes();
+    load_entries();
+
+    // Block A, its cubes held from its last slices on
+    first = block_count;
+    submit_block(FIELD_SPHERE, 28'h0B4_0000 + 28'(first), 1'b1);
+    if (kind == HELD_PARITY) begin
+      level_distance = 700;
+      submit_block(FIELD_LEVEL, 28'h0B4_0000 + 28'(first + 1), 1'b0);
+      level_distance = -700;
+      submit_block(FIELD_LEVEL, 28'h0B4_0000 + 28'(first + 2), 1'b0);
+    end
+    wait_header(first, 20000);
+    while (edge_now < block_header_edge[first] + 3800)
+      @(posedge clk);
+    set_pattern(PORT_TRIANGLE, 0, 0, 0, 0, 0);
+
+    // The header that BIST meets
+    if (kind == HELD_PARITY) begin
+      last = block_count - 1;
+      wait_header(last, 20000);
+      wait_core(1500);
+      $display("NOTE %s: BIST start with %s", label, source_state());
+      reg_write_word(REG_BIST_CONTROL, 32'h1);
+    end else begin
+      wait_sent(first, 20000);
+      if (kind == HELD_BLOCK_END)
+        reg_start(1'b1, REG_BIST_CONTROL, 32'h1);
+      else
+        reg_start(1'b1, REG_CONTROL, 32'h0);
+      @(posedge reg_req);
+      request_time = $realtime;
+      while ($realtime < request_time + latency - 2.5 * period_ns)
+        @(posedge clk);
+      level_distance = 700;
+      submit_block(FIELD_LEVEL, 28'h0B4_0000 + 28'(first + 1), 1'b0);
+      last = block_count - 1;
+      reg_finish(REG_TIMEOUT, acked, ignored);
+      if (!acked)
+        fatal({label, ": no reg_ack for the write against the header"});
+      wait_core(30);
+      $display("NOTE %s: %s, voxel_ready %b", label, source_state(), voxel_ready);
+      if (kind == HELD_DISABLED) begin
+        wait_core(300);
+        reg_write_word(REG_BIST_CONTROL, 32'h1);
+      end
+    end
+    start_edge = edge_now;
+    wait_core(release_delay);
+    set_pattern(PORT_TRIANGLE, 100, 0, 0, 0, 0);
+    release_edge = edge_now;
+
+    // BIST ends, and the held block streams by itself
+    wait_bist_bounded(release_edge, 8000, label, done);
+    if (!done)
+      return;
+    $display("NOTE %s: BIST done %0d cycles after the release", label, edge_now - release_edge);
+    wait_bist(start_edge);
+    if (kind == HELD_DISABLED) begin
+      reg_write_word(REG_CONTROL, 32'h1);
+      wait_configured();
+    end
+    wait_sent(last, 20000);
+    wait_drain(5000);
+    expect_counters(label);
+  endtask
+
+  localparam int HELD_KINDS [4] = '{HELD_PARITY, HELD_BLOCK_END, HELD_DISABLED, HELD_PARITY};
+  localparam int HELD_RELEASES [4] = '{100, 500, 2000, 2000};
+
+  task automatic run_bist_held_header();
+    foreach (HELD_KINDS[i])
+      held_header_case(HELD_KINDS[i], HELD_RELEASES[i]);
+  endtask
+
   // END OF RUN
   task automatic finish_run();
     int missing;
@@ -2243,6 +2489,7 @@ module capua_mc_tb;
       "registers": run_registers();
       "bist": run_bist();
       "parity_hold": run_parity_hold();
+      "bist_held_header": run_bist_held_header();
       default: fatal($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
