@@ -252,6 +252,11 @@ module capua_mc_tb;
   int last_reply_stall;
   bit bist_watch;
   int bist_ready_edge;
+  bit bist_port_watch = 1'b0;
+  bit bist_low_seen = 1'b0;
+  int bist_end_edge = -1;
+  bit table_ack_watch = 1'b0;
+  int table_ack_edge = -1;
 
   // Outputs as seen for the coming edge
   logic s_voxel_ready;
@@ -2171,6 +2176,19 @@ module capua_mc_tb;
     end
   endtask
 
+  // PORT WATCH
+  // voxel_ready of an idle core with ENABLE 1 is low exactly while BIST is requested or runs.
+  always @(negedge clk) if (bist_port_watch) begin
+    if (voxel_ready === 1'b0)
+      bist_low_seen = 1'b1;
+    else if (voxel_ready === 1'b1 && bist_low_seen && bist_end_edge < 0)
+      bist_end_edge = edge_now;
+  end
+
+  always @(posedge reg_ack)
+    if (table_ack_watch && table_ack_edge < 0 && reg_write === 1'b1 && reg_addr == REG_TABLE_DATA)
+      table_ack_edge = edge_now;
+
   // RESET HELPERS
   task automatic wait_core_up(string label);
     logic [31:0] status;
@@ -2192,6 +2210,33 @@ module capua_mc_tb;
     rst_n = 1'b1;
     wait_core_up(label);
     epoch_first_block = block_count;
+  endtask
+
+  task automatic pulse_register_reset_cycles(int cycles);
+    #1.1;
+    rst_reg_n = 1'b0;
+    repeat (cycles) @(posedge clk_reg);
+    #7.0;
+    rst_reg_n = 1'b1;
+  endtask
+
+  // Waits for every expected output, and reports and drops what has not come after a quiet
+  // spell, so that a sweep goes on past a miss. The counts for the counters stand.
+  task automatic wait_outputs(int quiet_limit, string label, output int missing);
+    last_progress_edge = edge_now;
+    while (!drained() && edge_now - last_progress_edge <= quiet_limit)
+      @(posedge clk);
+    missing = triangles_expected;
+    if (!drained()) begin
+      error($sformatf("%s: %0d vertices and %0d triangles missing, %0d lookups outstanding, %s", label,
+                      expected_vertex.size(), triangles_expected, outstanding, source_state()));
+      close_cubes();
+      expected_vertex.delete();
+      expected_vertex_block.delete();
+      expected_vertex_index.delete();
+      triangle_owner.delete();
+      triangles_expected = 0;
+    end
   endtask
 
   // HEADERS HELD AT THE VOXEL INPUT AGAINST BIST
@@ -2357,6 +2402,69 @@ module capua_mc_tb;
       held_header_case(HELD_KINDS[i], HELD_RELEASES[i]);
   endtask
 
+  // TABLE LOAD AFTER A REGISTER RESET IN BIST
+  // rst_reg_n alone leaves the core's BIST running, so the table writes made after it must
+  // still wait for BIST to end. The first TABLE_DATA acknowledge is held against the rise of
+  // voxel_ready at BIST's end, which leads done on the register side by a few register cycles.
+  localparam int BIST_RESET_DELAYS [4] = '{10, 300, 700, 1200};
+  localparam int BIST_RESET_WIDTHS [4] = '{2, 4, 3, 2};
+
+  task automatic bist_reset_load(int step);
+    logic [31:0] status;
+    logic [31:0] base;
+    int start_edge;
+    int missing;
+    string label;
+    label = $sformatf("rst_reg_n for %0d register cycles %0d core cycles after the BIST start", BIST_RESET_WIDTHS[step],
+                      BIST_RESET_DELAYS[step]);
+    base = 32'h00C0_0000 + 32'(step) * 32'h0001_0000;
+    bist_low_seen = 1'b0;
+    bist_end_edge = -1;
+    bist_port_watch = 1'b1;
+    reg_write_word(REG_BIST_CONTROL, 32'h1);
+    start_edge = edge_now;
+    wait_core(BIST_RESET_DELAYS[step]);
+    pulse_register_reset_cycles(BIST_RESET_WIDTHS[step]);
+
+    // The host sets up the register side again and loads the table at once
+    configure(base, 1'b1);
+    table_ack_edge = -1;
+    table_ack_watch = 1'b1;
+    load_table();
+    table_ack_watch = 1'b0;
+    bist_port_watch = 1'b0;
+    if (!bist_low_seen)
+      error({label, ": voxel_ready never fell after the BIST start"});
+    else if (bist_end_edge < 0)
+      error({label, ": voxel_ready still low after the table load"});
+    else if (table_ack_edge + 40 < bist_end_edge)
+      error($sformatf("%s: first TABLE_DATA write acknowledged at core cycle %0d, BIST ended at core cycle %0d",
+                      label, table_ack_edge, bist_end_edge));
+    wait_bist(start_edge);
+
+    // A sphere block shows every entry that BIST cleared after its write
+    reg_read_word(REG_STATUS, status);
+    submit_block(FIELD_SPHERE, 28'h0C5_0000 + 28'(step), 1'b1);
+    wait_outputs(2000, label, missing);
+    $display("NOTE %s: table writes from core cycle %0d, BIST end at %0d, %0d triangles missing, DROPPED %b", label,
+             table_ack_edge, bist_end_edge, missing, status[1]);
+    if (missing > 0 && !status[1])
+      error($sformatf("%s: %0d triangles lost with DROPPED clear", label, missing));
+  endtask
+
+  task automatic run_bist_reg_reset();
+    sphere_x = 16.0;
+    sphere_y = 16.0;
+    sphere_z = 16.0;
+    sphere_radius = 6.3;
+    configure(32'h00C0_0000, 1'b1);
+    set_quiet_ports();
+    latency_max = 4;
+    foreach (BIST_RESET_DELAYS[i])
+      bist_reset_load(i);
+    expect_counters("after the register resets in BIST");
+  endtask
+
   // END OF RUN
   task automatic finish_run();
     int missing;
@@ -2490,6 +2598,7 @@ module capua_mc_tb;
       "bist": run_bist();
       "parity_hold": run_parity_hold();
       "bist_held_header": run_bist_held_header();
+      "bist_reg_reset": run_bist_reg_reset();
       default: fatal($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
