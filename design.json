@@ -75,7 +75,8 @@
       "+test=parity_hold",
       "+test=random +seed=3 +period_ns=50",
       "+test=bist_held_header",
-      "+test=bist_reg_reset"
+      "+test=bist_reg_reset",
+      "+test=table_reset_sweep"
     ]
   },
   "spec": "doc/plan.rst",

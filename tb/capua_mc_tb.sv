@@ -162,6 +162,7 @@ module capua_mc_tb;
   real sphere_radius;
   int level_distance;
   int table_codes [$];
+  int sweep_entries [$];
 
   logic [27:0] block_tag [MAX_BLOCKS];
   bit block_new_frame [MAX_BLOCKS];
@@ -2176,6 +2177,18 @@ module capua_mc_tb;
     end
   endtask
 
+  // Triangle 0 of every entry with its last two edges swapped, so that it comes out reversed
+  task automatic load_reversed_table();
+    logic [31:0] word;
+    reg_write_word(REG_TABLE_ADDR, 32'h0);
+    for (int w = 0; w < 512; w++) begin
+      word = table_words[w];
+      if (w % 2 == 0)
+        word = {word[31:16], word[11:8], word[15:12], word[7:0]};
+      reg_write_word(REG_TABLE_DATA, word);
+    end
+  endtask
+
   // PORT WATCH
   // voxel_ready of an idle core with ENABLE 1 is low exactly while BIST is requested or runs.
   always @(negedge clk) if (bist_port_watch) begin
@@ -2465,6 +2478,127 @@ module capua_mc_tb;
     expect_counters("after the register resets in BIST");
   endtask
 
+  // TABLE WRITES AGAINST EACH RESET
+  // Each reset alone is swept in steps of a third of a core cycle across the way of an odd
+  // TABLE_DATA word into the case tables, from one cycle before the register edge that
+  // acknowledges it to eleven cycles after. The table is first loaded with triangle 0 of
+  // every entry reversed, and then loaded right in one pass that meets a reset at each swept
+  // entry. The host recovers as the interface notes say and goes on without writing
+  // TABLE_ADDR, so a sphere block shows any entry of the load lost, mixed or moved.
+  localparam int SWEEP_CORE_RESET = 0;
+  localparam int SWEEP_REGISTER_RESET = 1;
+
+  task automatic write_entries(int first, int last);
+    for (int entry = first; entry <= last; entry++) begin
+      reg_write_word(REG_TABLE_DATA, table_words[2 * entry]);
+      reg_write_word(REG_TABLE_DATA, table_words[2 * entry + 1]);
+    end
+  endtask
+
+  task automatic table_reset_step(int kind, int entry, real offset, inout int dropped_count);
+    real request_time;
+    real ack_delay;
+    bit acked;
+    logic [31:0] data;
+    logic [31:0] status;
+    string label;
+    label = $sformatf("%s %0.2f ns after the acknowledge edge of entry %0d", kind == SWEEP_CORE_RESET ? "rst_n" :
+                      "rst_reg_n", offset, entry);
+
+    // Even word, whose acknowledge times the odd one's
+    reg_start(1'b1, REG_TABLE_DATA, table_words[2 * entry]);
+    @(posedge reg_req);
+    request_time = $realtime;
+    @(posedge reg_ack);
+    ack_delay = $realtime - request_time;
+    reg_finish(REG_TIMEOUT, acked, data);
+
+    // Odd word against the reset
+    reg_start(1'b1, REG_TABLE_DATA, table_words[2 * entry + 1]);
+    @(posedge reg_req);
+    #(ack_delay + offset);
+    if (kind == SWEEP_CORE_RESET)
+      rst_n = 1'b0;
+    else
+      rst_reg_n = 1'b0;
+    repeat (2) @(posedge clk_reg);
+    #7.0;
+    rst_n = 1'b1;
+    rst_reg_n = 1'b1;
+
+    // A core reset keeps the register side. DROPPED covers the writes of the last four register
+    // cycles, which can include the entry before, so both are written again.
+    if (kind == SWEEP_CORE_RESET) begin
+      reg_finish(REG_TIMEOUT, acked, data);
+      if (!acked)
+        fatal({label, ": no reg_ack for the odd table word"});
+      wait_core_up(label);
+      epoch_first_block = block_count;
+      reg_read_word(REG_STATUS, status);
+      if (status[1]) begin
+        dropped_count = dropped_count + 1;
+        reg_write_word(REG_STATUS, 32'h2);
+        reg_write_word(REG_TABLE_ADDR, 32'(2 * entry - 2));
+        write_entries(entry - 1, entry);
+      end
+      reg_expect(REG_TABLE_ADDR, 32'(2 * entry + 2), 32'hFFFF_FFFF, {label, ", TABLE_ADDR"});
+    end
+
+    // A register reset drops the access and the register side, so the entry is written again
+    else begin
+      configure(core_vertex_base, 1'b1);
+      reg_expect(REG_STATUS, 32'h0, 32'h0000_0002, {label, ", DROPPED"});
+      reg_expect(REG_TABLE_ADDR, 32'h0, 32'hFFFF_FFFF, {label, ", TABLE_ADDR"});
+      reg_write_word(REG_TABLE_ADDR, 32'(2 * entry));
+      reg_write_word(REG_TABLE_DATA, table_words[2 * entry]);
+      reg_write_word(REG_TABLE_DATA, table_words[2 * entry + 1]);
+    end
+  endtask
+
+  task automatic table_reset_sweep(int kind);
+    int last;
+    int dropped_count;
+    int missing;
+    string label;
+    label = kind == SWEEP_CORE_RESET ? "rst_n sweep" : "rst_reg_n sweep";
+    dropped_count = 0;
+    load_reversed_table();
+    reg_write_word(REG_TABLE_ADDR, 32'h0);
+    write_entries(0, sweep_entries[0] - 1);
+    foreach (sweep_entries[p]) begin
+      last = p + 1 < sweep_entries.size() ? sweep_entries[p + 1] - 1 : 255;
+      table_reset_step(kind, sweep_entries[p], period_ns * real'(p - 3) / 3.0, dropped_count);
+      write_entries(sweep_entries[p] + 1, last);
+    end
+    $display("NOTE %s: %0d resets, DROPPED set by %0d", label, sweep_entries.size(), dropped_count);
+
+    // Every entry that the sphere uses
+    submit_block(FIELD_SPHERE, 28'h0C7_0000 + 28'(kind), 1'b1);
+    wait_outputs(2000, label, missing);
+    expect_counters(label);
+  endtask
+
+  task automatic run_table_reset_sweep();
+    sphere_x = 16.0;
+    sphere_y = 16.0;
+    sphere_z = 16.0;
+    sphere_radius = 6.3;
+    list_sphere_codes();
+
+    // Every other used entry whose predecessor is used too, so that a write mixed with the
+    // entry before it shows
+    sweep_entries.delete();
+    foreach (table_codes[i])
+      if (i > 0 && table_codes[i - 1] == table_codes[i] - 1 && (sweep_entries.size() == 0 ||
+          sweep_entries[$] < table_codes[i - 1]))
+        sweep_entries.push_back(table_codes[i]);
+    configure(32'h00D0_0000, 1'b1);
+    set_quiet_ports();
+    latency_max = 4;
+    table_reset_sweep(SWEEP_CORE_RESET);
+    table_reset_sweep(SWEEP_REGISTER_RESET);
+  endtask
+
   // END OF RUN
   task automatic finish_run();
     int missing;
@@ -2599,6 +2733,7 @@ module capua_mc_tb;
       "parity_hold": run_parity_hold();
       "bist_held_header": run_bist_held_header();
       "bist_reg_reset": run_bist_reg_reset();
+      "table_reset_sweep": run_table_reset_sweep();
       default: fatal($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
