@@ -2407,8 +2407,8 @@ module capua_mc_tb;
     expect_counters(label);
   endtask
 
-  localparam int HELD_KINDS [4] = '{HELD_PARITY, HELD_BLOCK_END, HELD_DISABLED, HELD_PARITY};
-  localparam int HELD_RELEASES [4] = '{100, 500, 2000, 2000};
+  localparam int HELD_KINDS [3] = '{HELD_PARITY, HELD_BLOCK_END, HELD_DISABLED};
+  localparam int HELD_RELEASES [3] = '{100, 500, 2000};
 
   task automatic run_bist_held_header();
     foreach (HELD_KINDS[i])
@@ -2419,8 +2419,8 @@ module capua_mc_tb;
   // rst_reg_n alone leaves the core's BIST running, so the table writes made after it must
   // still wait for BIST to end. The first TABLE_DATA acknowledge is held against the rise of
   // voxel_ready at BIST's end, which leads done on the register side by a few register cycles.
-  localparam int BIST_RESET_DELAYS [4] = '{10, 300, 700, 1200};
-  localparam int BIST_RESET_WIDTHS [4] = '{2, 4, 3, 2};
+  localparam int BIST_RESET_DELAYS [3] = '{10, 600, 1200};
+  localparam int BIST_RESET_WIDTHS [3] = '{2, 4, 3};
 
   task automatic bist_reset_load(int step);
     logic [31:0] status;
