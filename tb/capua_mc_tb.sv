@@ -2202,7 +2202,7 @@ module capua_mc_tb;
     if (table_ack_watch && table_ack_edge < 0 && reg_write === 1'b1 && reg_addr == REG_TABLE_DATA)
       table_ack_edge = edge_now;
 
-  // RESET HELPERS
+  // CORE AND REGISTER RESETS
   task automatic wait_core_up(string label);
     logic [31:0] status;
     int polls;
