@@ -4,9 +4,11 @@ source constraints/capua_mc_func.sdc
 # Layout leaves the scan enable free, so that hold repair covers the shift paths as well.
 unset_case_analysis [get_ports scan_en]
 # The scan enable changes only between shift and capture, and shift runs at 40 ns, so its
-# paths in layout are bounded to the shift period less one core period, also where they
-# reach the clk_reg registers.
-set_max_delay 37.500 -from [get_ports scan_en]
+# paths in layout are bounded to the shift period less the longer core period of the two
+# grades (6.25 ns), also where they reach the clk_reg registers. The bound counts from the
+# shift mode's input delay, as the shift mode times the same paths at sign-off.
+set_input_delay {*}$core_clock -max 16.000 [get_ports scan_en]
+set_max_delay 33.750 -from [get_ports scan_en]
 
 # MACRO CLOCK
 # The macros are clocked about 0.3 ns ahead of their capture registers, because their read
