@@ -90,7 +90,6 @@ module lookup_unit (
   logic [31:0]       column_value;     // edge 10 of the x = 1 column
   logic [1:0]        last_held;        // edge 5, edge 9
   logic [1:0][3:0]   last_seq;
-  logic [5:0]        walk_z;           // slice of the last cube walked
 
   function automatic logic crosses(input logic [7:0] corners, input int edge_number);
     int corner;
@@ -132,15 +131,14 @@ module lookup_unit (
   end
 
   // WALK
-  // The second head sees the cache as the first leaves it. A new slice
-  // drops the three registers, whose readers are always in the same slice.
+  // The second head sees the cache as the first leaves it.
   logic [1:0][11:0]      asked;        // face edges this cube asks for
   logic [1:0][11:0]      shared;       // face edges found in the cache
   logic [1:0][4:0]       asked_count;
   logic [1:0][3:0]       cached;       // edges 1, 5, 9 and 10 kept for a later cube
   logic [1:0][11:0][3:0] edge_seq;
   logic [1:0][1:0]       cache_read;   // edge 0 or 8 waits on a row or column reply
-  logic [1:0]            new_slice;
+  logic [1:0][1:0]       held_read;    // edge 4 or 8 read from a held number
   logic [1:0][8:0][3:0]  found_seq;
   logic [1:0][1:0]       found_known;
   logic [1:0][1:0][31:0] found_value;
@@ -152,17 +150,13 @@ module lookup_unit (
     logic [31:0][31:0] row_view;
     logic              column_view_pending;
     logic [31:0]       column_view;
-    logic [1:0]        held_view;
     logic [1:0][3:0]   seq_view;
-    logic [5:0]        z_view;
     row_view_pending    = row_pending;
     row_view            = row_value;
     column_view_pending = column_pending;
     column_view         = column_value;
-    held_view           = last_held;
-    seq_view         = last_seq;
-    z_view           = walk_z;
-    next             = next_seq;
+    seq_view            = last_seq;
+    next                = next_seq;
     for (int h = 0; h < 2; h++) begin
       logic        x1;
       logic        y1;
@@ -197,14 +191,6 @@ module lookup_unit (
       shared[h]   = face_edges & geometry;
       row         = 5'(walk_x[h] - 6'd1);
 
-      new_slice[h] = walk_face[h] & (walk_cube_z[h] != z_view);
-      if (walk_face[h]) begin
-        if (new_slice[h]) begin
-          held_view = '0;
-        end
-        z_view = walk_cube_z[h];
-      end
-
       // Each edge counts the asked edges below it on its own, rather than
       // along a chain, because the number feeds the second head's walk.
       for (int e = 0; e < 12; e++) begin
@@ -218,15 +204,11 @@ module lookup_unit (
       found_value[h][1] = column_view;
       cache_read[h][0] = shared[h][0] & row_view_pending[row];
       cache_read[h][1] = shared[h][8] & x1 & column_view_pending;
+      held_read[h][0] = shared[h][4];
+      held_read[h][1] = shared[h][8] & y1;
       if (shared[h][0]) edge_seq[h][0] = row_view[row][3:0];
-      if (shared[h][4]) begin
-        edge_seq[h][4] = seq_view[0];
-        held_view[0]   = 1'b0;
-      end
-      if (shared[h][8]) begin
-        edge_seq[h][8] = y1 ? seq_view[1] : column_view[3:0];
-        if (y1) held_view[1] = 1'b0;
-      end
+      if (shared[h][4]) edge_seq[h][4] = seq_view[0];
+      if (shared[h][8]) edge_seq[h][8] = y1 ? seq_view[1] : column_view[3:0];
 
       // Only an edge that a later cube of this block will reach is cached.
       cached[h][0] = asked[h][1] & (walk_y[h] != 6'd32);
@@ -237,14 +219,8 @@ module lookup_unit (
         row_view_pending[row] = 1'b1;
         row_view[row]         = 32'(edge_seq[h][1]);
       end
-      if (cached[h][1]) begin
-        held_view[0] = 1'b1;
-        seq_view[0]  = edge_seq[h][5];
-      end
-      if (cached[h][2]) begin
-        held_view[1] = 1'b1;
-        seq_view[1]  = edge_seq[h][9];
-      end
+      if (cached[h][1]) seq_view[0] = edge_seq[h][5];
+      if (cached[h][2]) seq_view[1] = edge_seq[h][9];
       if (cached[h][3]) begin
         column_view_pending = 1'b1;
         column_view         = 32'(edge_seq[h][10]);
@@ -278,32 +254,12 @@ module lookup_unit (
     end
   end
 
-  // HELD NUMBERS AFTER EACH HEAD
-  logic [1:0][1:0] held_after;
-  logic [1:0][1:0] released;        // held numbers dropped at a new slice
-
-  always_comb begin
-    logic [1:0] held;
-    held = last_held;
-    for (int h = 0; h < 2; h++) begin
-      released[h] = '0;
-      if (new_slice[h]) begin
-        released[h] = held;
-        held = '0;
-      end
-      if (shared[h][4]) held[0] = 1'b0;
-      if (shared[h][8] && walk_y[h] == 6'd1) held[1] = 1'b0;
-      if (cached[h][1]) held[0] = 1'b1;
-      if (cached[h][2]) held[1] = 1'b1;
-      held_after[h] = held;
-    end
-  end
-
   // WALK COMMIT
   logic [1:0] walked;
   logic [4:0] seqs_taken;
 
   assign walked     = walk_valid & walk_face;
+
   // The compactor's count of new face edges comes registered with the head,
   // so the numbering and the budget do not wait on the walk's own count.
   assign seqs_taken = (walked[0] ? 5'(walk_fresh[0]) : 5'd0) + (walked[1] ? 5'(walk_fresh[1]) : 5'd0);
@@ -312,20 +268,35 @@ module lookup_unit (
     if (!rst_n) begin
       next_seq   <= '0;
       next_order <= '0;
-      walk_z     <= '0;
       last_held  <= '0;
     end else begin
       next_seq   <= next_seq + 4'(seqs_taken);
       next_order <= next_order + 6'(walked[0]) + 6'(walked[1]);
-      for (int h = 0; h < 2; h++) begin
-        if (walked[h]) begin
-          walk_z <= walk_cube_z[h];
-        end
-      end
       if (walked[1]) begin
-        last_held <= held_after[1];
+        last_held <= cached[1][2:1];
       end else if (walked[0]) begin
-        last_held <= held_after[0];
+        last_held <= cached[0][2:1];
+      end
+    end
+  end
+
+  // HELD NUMBERS AFTER EACH HEAD
+  // Within a block the cube that reads a held number is always the next face
+  // cube walked, so a face cube that does not read it releases it. That
+  // covers the end of a row or slice and a block cut short by a header, after
+  // which the next block's cubes may stand in the same slice and row.
+  logic [1:0][1:0] held_before;
+  logic [1:0][1:0] released;        // held numbers that the cube does not read
+
+  always_comb begin
+    logic [1:0] held;
+    held = last_held;
+    for (int h = 0; h < 2; h++) begin
+      held_before[h] = held;
+      released[h]    = '0;
+      if (walked[h]) begin
+        released[h] = held & ~held_read[h];
+        held        = cached[h][2:1];
       end
     end
   end
@@ -634,6 +605,7 @@ module lookup_unit (
   logic [1:0][2:1]        late_cached;
   logic [1:0][1:0]        late_released;
   logic [1:0][3:0]        late_last_seq;
+  logic [1:0][1:0][3:0]   released_seq;     // the held numbers as each head found them
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -664,6 +636,13 @@ module lookup_unit (
   logic [3:0]       lane_done;      // the lane parks the cube's last triangle
 
   always_comb begin
+    released_seq[0] = late_last_seq;
+    released_seq[1] = late_last_seq;
+    if (late_walked[0] && late_cached[0][1]) released_seq[1][0] = late_seq[0][5];
+    if (late_walked[0] && late_cached[0][2]) released_seq[1][1] = late_seq[0][9];
+  end
+
+  always_comb begin
     fresh_now = '0;
     for (int h = 0; h < 2; h++) begin
       for (int e = 0; e < 12; e++) begin
@@ -688,7 +667,7 @@ module lookup_unit (
         gain_bits[n][4*h + 2] = late_walked[h] & late_cached[h][1] & (late_seq[h][5] == 4'(n));
         gain_bits[n][4*h + 3] = late_walked[h] & late_cached[h][2] & (late_seq[h][9] == 4'(n));
         for (int k = 0; k < 2; k++) begin
-          drop_bits[n][2*h + k] = late_walked[h] & late_released[h][k] & (late_last_seq[k] == 4'(n));
+          drop_bits[n][2*h + k] = late_walked[h] & late_released[h][k] & (released_seq[h][k] == 4'(n));
         end
       end
       for (int l = 0; l < 4; l++) begin
@@ -832,6 +811,8 @@ module lookup_unit (
   for (genvar h = 0; h < 2; h++) begin : walk_check
     fresh_matches_walk : assert property (@(posedge clk) disable iff (!rst_n)
       !walked[h] || asked_count[h] == 5'(walk_fresh[h]));
+    read_while_held : assert property (@(posedge clk) disable iff (!rst_n)
+      !walked[h] || (held_read[h] & ~held_before[h]) == '0);
   end
   budget_kept : assert property (@(posedge clk) disable iff (!rst_n)
     seqs_taken <= seq_budget);
