@@ -143,6 +143,7 @@ module lookup_unit (
   logic [1:0][1:0]       found_known;
   logic [1:0][1:0][31:0] found_value;
   logic [1:0][5:0]       found_order;
+  logic [1:0][3:0]       asked_before; // last number asked before the head
 
   always_comb begin
     logic [3:0]        next;
@@ -196,7 +197,8 @@ module lookup_unit (
       for (int e = 0; e < 12; e++) begin
         edge_seq[h][e] = next + 4'($countones(asked[h] & ((12'd1 << e) - 12'd1)));
       end
-      asked_count[h] = 5'($countones(asked[h]));
+      asked_count[h]  = 5'($countones(asked[h]));
+      asked_before[h] = next - 4'd1;
 
       found_known[h][0] = ~row_view_pending[row];
       found_value[h][0] = row_view[row];
@@ -605,6 +607,7 @@ module lookup_unit (
   logic [1:0][2:1]        late_cached;
   logic [1:0][1:0]        late_released;
   logic [1:0][3:0]        late_last_seq;
+  logic [1:0][3:0]        late_asked_before;
   logic [1:0][1:0][3:0]   released_seq;     // the held numbers as each head found them
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -616,11 +619,12 @@ module lookup_unit (
   end
 
   always_ff @(posedge clk) begin
-    late_asked      <= asked;
-    late_seq        <= edge_seq;
-    late_cache_read <= cache_read;
-    late_released   <= released;
-    late_last_seq   <= last_seq;
+    late_asked        <= asked;
+    late_seq          <= edge_seq;
+    late_cache_read   <= cache_read;
+    late_released     <= released;
+    late_last_seq     <= last_seq;
+    late_asked_before <= asked_before;
     for (int h = 0; h < 2; h++) begin
       late_cached[h] <= cached[h][2:1];
     end
@@ -733,7 +737,16 @@ module lookup_unit (
   end
 
   // PARKED TRIANGLES
-  logic [15:0] reply_ok;
+  logic [15:0]     reply_ok;
+  logic [1:0]      walk_reader;       // the late walk's cube asks for no number
+  logic [1:0][3:0] walk_reader_seq;
+
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      walk_reader[h]     = late_walked[h] & (late_asked[h] == '0);
+      walk_reader_seq[h] = late_asked_before[h];
+    end
+  end
 
   waiting_buffer waiting (
     .clk             (clk),
@@ -749,6 +762,8 @@ module lookup_unit (
     .park_asked      (park_asked),
     .park_grant      (park_grant),
     .park_grant_base (park_grant_base),
+    .walk_reader     (walk_reader),
+    .walk_reader_seq (walk_reader_seq),
     .reply_valid     (reply_valid),
     .reply_seq       (reply_seq),
     .reply_data      (reply_data),
@@ -762,10 +777,12 @@ module lookup_unit (
 
   // REPLY READY
   // A reply is taken only when the cube that asked for it has parked its
-  // triangles and they will leave within the deadline, and never without a
-  // request counted for it. The verdict per number is registered for timing.
-  // It falls only when the number is asked again, so that case is masked as
-  // it is registered.
+  // triangles and those of every cube that it completes will leave within
+  // the deadline, and never without a request counted for it. The verdict
+  // per number is registered for timing. It falls when the number is asked
+  // again, which is masked as it is registered, and when a cube that the
+  // reply completes is walked, which reaches the waiting buffer only after a
+  // reply taken on the verdict before.
   logic [15:0] answer_ok;
   logic [3:0]  next_reply;      // number of the next reply at the port
   logic [3:0]  second_reply;

@@ -18,11 +18,15 @@ module waiting_buffer #(
   output logic [3:0]            park_grant,
   output logic [3:0][3:0]       park_grant_base,
 
+  // CUBES THAT ASK FOR NO NUMBER, AS WALKED
+  input  logic [1:0]            walk_reader,
+  input  logic [1:0][3:0]       walk_reader_seq,    // the last number asked before the cube
+
   // REPLIES
   input  logic                  reply_valid,
   input  logic [3:0]            reply_seq,
   input  logic [31:0]           reply_data,
-  output logic [15:0]           reply_ok,           // the asker's triangles can meet the deadline
+  output logic [15:0]           reply_ok,           // the triangles it completes can meet the deadline
 
   // PARKED TRIANGLES TO THE TRIANGLE PORT
   output logic                  wait_valid,
@@ -106,6 +110,141 @@ module waiting_buffer #(
             asker_end[s] <= tail + {1'b0, start} + (SW+1)'(park_count[l]);
           end
         end
+      end
+    end
+  end
+
+  // CUBES THAT ASK FOR NO NUMBER
+  // Triangles leave in cube order, so a cube that asks for no number is
+  // complete only with the last number of the asking cube admitted before
+  // it, whichever numbers it reads. Each number notes where the last such
+  // cube ends, and the deadline covers that end as it covers the asker's.
+  // Admissions are registered and noted a cycle later, to keep loads off
+  // the grant.
+  logic [15:0][SW:0] reader_end;
+  logic [15:0]       reader_noted;      // reader_end belongs to the number's present ask
+  logic [3:0]        last_asked;        // last number of the last asking cube admitted
+  logic [3:0]        lane_asks;
+  logic [3:0][3:0]   lane_last;         // the lane's last number, when it asks
+  logic [1:0]        turn_asks;         // by turn, the first cube and the second
+  logic [1:0][3:0]   turn_last;
+  logic [1:0]        admitted_seen;     // registered from here on
+  logic [1:0]        asks_seen;
+  logic [1:0][3:0]   last_seen;
+  logic [SW:0]       tail_seen;
+  logic [1:0][2:0]   count_seen;
+  logic [1:0][SW:0]  end_seen;
+  logic [1:0]        noting;            // admitted cubes that ask for no number
+  logic [1:0][3:0]   noting_seq;        // the last number asked before each
+  logic [3:0]        asked_through;     // last number asked by the cubes seen
+
+  // The numbers of one cube run on, so its last one ends the run.
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      lane_asks[l] = park_asked[l] != '0;
+      lane_last[l] = '0;
+      for (int s = 0; s < 16; s++) begin
+        if (park_asked[l][s] && !park_asked[l][(s + 1) % 16]) lane_last[l] = lane_last[l] | 4'(s);
+      end
+    end
+    turn_asks = '0;
+    turn_last = '0;
+    for (int l = 0; l < 4; l++) begin
+      if (first_turn[l]) begin
+        turn_asks[0] = lane_asks[l];
+        turn_last[0] = lane_last[l];
+      end
+      if (second_turn[l]) begin
+        turn_asks[1] = lane_asks[l];
+        turn_last[1] = lane_last[l];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      admitted_seen <= '0;
+    end else begin
+      admitted_seen <= {admit_second, admit_first};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    asks_seen  <= turn_asks;
+    last_seen  <= turn_last;
+    tail_seen  <= tail;
+    count_seen <= {second_count, first_count};
+  end
+
+  always_comb begin
+    end_seen[0]   = tail_seen + (SW+1)'(count_seen[0]);
+    end_seen[1]   = tail_seen + (SW+1)'(count_seen[0]) + (SW+1)'(count_seen[1]);
+    noting        = admitted_seen & ~asks_seen;
+    noting_seq[0] = last_asked;
+    noting_seq[1] = (admitted_seen[0] && asks_seen[0]) ? last_seen[0] : last_asked;
+    asked_through = (admitted_seen[1] && asks_seen[1]) ? last_seen[1] : noting_seq[1];
+  end
+
+  always_ff @(posedge clk) begin
+    for (int turn = 0; turn < 2; turn++) begin
+      if (noting[turn]) begin
+        reader_end[noting_seq[turn]] <= end_seen[turn];
+      end
+    end
+  end
+
+  // The numbers asked by the cubes seen run on from the last one before
+  // them, and a new ask drops the note of an earlier one. A reader seen with
+  // them comes after its asker, so its note stays.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_asked   <= 4'd15;            // the number before the first
+      reader_noted <= '0;
+    end else begin
+      logic [15:0] noted;
+      noted = reader_noted;
+      for (int s = 0; s < 16; s++) begin
+        if (4'(4'(s) - last_asked - 4'd1) < 4'(asked_through - last_asked)) noted[s] = 1'b0;
+      end
+      for (int turn = 0; turn < 2; turn++) begin
+        if (noting[turn]) noted[noting_seq[turn]] = 1'b1;
+      end
+      reader_noted <= noted;
+      last_asked   <= asked_through;
+    end
+  end
+
+  // CUBES STILL TO BE ADMITTED
+  // A reply waits until every cube that it completes and that asks for no
+  // number, walked so far, is admitted and noted. A cube walked after the
+  // verdict reaches the buffer only after the reply, because the walk takes
+  // four cycles to the buffer and the verdict two to the port.
+  logic [15:0][3:0] readers_due;
+  logic [15:0]      readers_waiting;
+
+  always_comb begin
+    for (int s = 0; s < 16; s++) begin
+      readers_waiting[s] = readers_due[s] != '0;
+      for (int h = 0; h < 2; h++) begin
+        if (walk_reader[h] && walk_reader_seq[h] == 4'(s)) readers_waiting[s] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      readers_due <= '0;
+    end else begin
+      for (int s = 0; s < 16; s++) begin
+        logic [3:0] due;
+        due = readers_due[s];
+        for (int h = 0; h < 2; h++) begin
+          if (walk_reader[h] && walk_reader_seq[h] == 4'(s)) due = due + 4'd1;
+        end
+        for (int turn = 0; turn < 2; turn++) begin
+          if (noting[turn] && noting_seq[turn] == 4'(s)) due = due - 4'd1;
+        end
+        readers_due[s] <= due;
       end
     end
   end
@@ -298,10 +437,12 @@ module waiting_buffer #(
 
   // WRITTEN FRONT
   // Slots from the head up to the first one not yet written. A reply whose
-  // asker ends inside it and within the deadline can be taken, because every
-  // triangle ahead of that end then waits only for earlier replies. The end
-  // of the front is registered for timing. It only moves on, and the head
-  // never passes it, so the registered end is a safe bound.
+  // asker ends inside it can be taken, because every triangle ahead of that
+  // end then waits only for earlier replies. A cube that asks for no number
+  // is admitted at least four cycles before the reply and writes one slot
+  // a cycle, so its slots are written in time without it. The end of the
+  // front is registered for timing. It only moves on, and the head never
+  // passes it, so the registered end is a safe bound.
   //
   // The deadline counts from behind the beat on offer. The triangle port's
   // skid register can fill on the reply's own edge, and the port and skid
@@ -342,13 +483,47 @@ module waiting_buffer #(
     end
   end
 
+  // STUCK HEAD
+  // When the first triangle behind the beat on offer waits, it waits for the
+  // next reply, and nothing behind it moves until that reply is taken. A
+  // cube still beyond the deadline then never comes closer, so the reply is
+  // taken as it stands. If no beat is on offer and the next cube in turn does
+  // not fit either, the cubes still to be admitted wait for the reply, so it
+  // does not wait for them. Both hold until the reply, so they are registered.
+  logic       stuck;
+  logic       crowded;
+  logic [3:0] stuck_seq;            // the reply that the head waits for
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stuck   <= 1'b0;
+      crowded <= 1'b0;
+    end else begin
+      logic waiting;
+      waiting = written[start[SW-1:0]] & ~complete[start[SW-1:0]];
+      stuck   <= waiting;
+      crowded <= waiting & ~wait_valid & first_here & ~admit_first;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stuck_seq <= reply_seq + 4'(reply_valid);
+  end
+
   always_comb begin
     for (int s = 0; s < 16; s++) begin
       logic [SW:0] distance;
       logic [SW:0] behind_offer;
-      distance     = asker_end[s] - head;
-      behind_offer = asker_end[s] - start;
-      reply_ok[s]  = (distance <= front_end_seen - head) & (behind_offer <= (SW+1)'(DEADLINE));
+      logic        at_head;
+      logic [SW:0] reader_behind;
+      distance      = asker_end[s] - head;
+      behind_offer  = asker_end[s] - start;
+      reader_behind = reader_end[s] - start;
+      at_head       = stuck_seq == 4'(s);
+      reply_ok[s]   = (distance <= front_end_seen - head)
+                    & (((behind_offer <= (SW+1)'(DEADLINE)) & (~reader_noted[s] | (reader_behind <= (SW+1)'(DEADLINE))))
+                       | (stuck & at_head))
+                    & (~readers_waiting[s] | (crowded & at_head));
     end
   end
 
@@ -417,5 +592,22 @@ module waiting_buffer #(
     front_end_seen - head <= front_end - head);
   reply_within_two_beats : assert property (@(posedge clk) disable iff (!rst_n)
     !reply_valid || asker_end[reply_seq] - start <= (SW+1)'(DEADLINE));
+  reader_within_two_beats : assert property (@(posedge clk) disable iff (!rst_n)
+    !reply_valid || !reader_noted[reply_seq] || reader_end[reply_seq] - start <= (SW+1)'(DEADLINE) || stuck);
+  for (genvar turn = 0; turn < 2; turn++) begin : reader_check
+    reader_walked : assert property (@(posedge clk) disable iff (!rst_n)
+      !noting[turn] || readers_due[noting_seq[turn]] != '0);
+  end
+  // A cube's later steps follow its first one a cycle apart, which the
+  // deadline of a cube that asks for no number relies on.
+  for (genvar l = 0; l < 4; l++) begin : step_check
+    steps_follow : assert property (@(posedge clk) disable iff (!rst_n)
+      park_valid[l] && (!park_first[l] || park_grant[l]) && 4'(park_triangle[l]) + 4'd1 < 4'(park_count[l])
+      |=> park_valid[l] && !park_first[l]);
+  end
+  for (genvar h = 0; h < 2; h++) begin : due_check
+    readers_counted : assert property (@(posedge clk) disable iff (!rst_n)
+      !walk_reader[h] || readers_due[walk_reader_seq[h]] < 4'd14);
+  end
 
 endmodule
