@@ -56,6 +56,7 @@ module capua_mc_tb;
   localparam int FIELD_EMPTY = 5;
   localparam int FIELD_SPARSE = 6;
   localparam int FIELD_TAIL = 7;
+  localparam int FIELD_SIGNS = 8;
 
   // PORT PATTERNS
   localparam int PORT_VOXEL = 0;
@@ -244,6 +245,15 @@ module capua_mc_tb;
   int last_reply_stall;
   bit bist_watch;
   int bist_ready_edge;
+
+  // Blocks cut by a header
+  int block_beats [MAX_BLOCKS];
+  int plan_beats;
+  bit abandoned_tag [logic [27:0]];
+  int abandoned_slots [$];
+  int abandoned_vertices;
+  int abandoned_triangles;
+  int abandoned_requests;
 
   // Outputs as seen for the coming edge
   logic s_voxel_ready;
@@ -547,6 +557,12 @@ module capua_mc_tb;
           if (x == 32 && y == 32 && z >= 28 && z % 2 == 0)
             value = -64 + dither(gx, y, z);
         end
+        FIELD_SIGNS: begin
+          // Random signs in the z = 0 face and the z = 1 slice, where every
+          // cube asks for or reads face edges
+          if (z <= 1)
+            value = (hash32(32'(n) ^ (32'(noise_seed) << 20)) % 2 != 0 ? -64 : 64) + dither(gx, y, z);
+        end
         FIELD_TAIL: begin
           // Checkerboard over the last two slices, so that the block ends
           // with beats of up to 24 crossings and 32 triangles
@@ -767,9 +783,20 @@ module capua_mc_tb;
     block_new_frame[slot] = plan_new_frame;
     block_base[slot] = plan_new_frame ? core_vertex_base : chain_base;
     block_header_edge[slot] = -1;
+    block_beats[slot] = plan_beats;
     make_field(slot, plan_kind);
-    build_reference(slot);
-    chain_base = block_base[slot] + 32'(block_vertices[slot]);
+    if (plan_beats < BEATS) begin
+      // Nothing is promised about the outputs of a block that a header cuts.
+      block_vertices[slot] = 0;
+      block_triangles[slot] = 0;
+      abandoned_tag[plan_tag] = 1'b1;
+      abandoned_slots.push_back(slot);
+      $display("NOTE block %0d tag 0x%07h base 0x%08h cut after %0d distance beats", slot, block_tag[slot],
+               block_base[slot], plan_beats);
+    end else begin
+      build_reference(slot);
+      chain_base = block_base[slot] + 32'(block_vertices[slot]);
+    end
     source_queue.push_back(slot);
     block_count = slot + 1;
   end
@@ -806,6 +833,13 @@ module capua_mc_tb;
     plan_new_frame = new_frame;
     -> plan_event;
     wait (block_count > slot);
+  endtask
+
+  // The next block's header follows the given number of distance beats.
+  task automatic submit_cut_block(int kind, logic [27:0] tag, bit new_frame, int beats);
+    plan_beats = beats;
+    submit_block(kind, tag, new_frame);
+    plan_beats = BEATS;
   endtask
 
   task automatic beat_word(int slot, int beat, output logic [127:0] word);
@@ -867,6 +901,10 @@ module capua_mc_tb;
       error($sformatf("vertex beat with keep %08b", s_vertex_keep));
     for (int i = 0; i < k; i++) begin
       word = s_vertex_data[64 * i +: 64];
+      if (abandoned_tag.exists(word[59:32])) begin
+        abandoned_vertices = abandoned_vertices + 1;
+        continue;
+      end
       if (expected_vertex.size() == 0) begin
         error($sformatf("vertex slot %0d not expected: %s", i, vertex_name(word)));
         continue;
@@ -893,6 +931,10 @@ module capua_mc_tb;
     for (int s = 0; s < 4; s++) begin
       if (!s_triangle_keep[s])
         continue;
+      if (abandoned_triangle(s_triangle_data[96 * s +: 96])) begin
+        abandoned_triangles = abandoned_triangles + 1;
+        continue;
+      end
       if (base_open)
         decide_base(s_triangle_data[96 * s +: 96]);
       for (int j = 0; j < 3; j++) begin
@@ -936,6 +978,31 @@ module capua_mc_tb;
 
   function automatic bit is_reply(logic [31:0] value);
     return value >= REPLY_BASE && value - REPLY_BASE < 32'(request_word.size());
+  endfunction
+
+  // A triangle of an abandoned block has a vertex in its index range or a
+  // reply to one of its requests.
+  function automatic bit abandoned_triangle(logic [95:0] triangle);
+    logic [31:0] value;
+    edge_key_t key;
+    logic [27:0] tag;
+    int seq;
+    bit found;
+    found = 1'b0;
+    for (int j = 0; j < 3; j++) begin
+      value = triangle[32 * j +: 32];
+      if (is_reply(value)) begin
+        seq = int'(value - REPLY_BASE);
+        key = request_word[seq];
+        tag = key[47:20];
+        if (abandoned_tag.exists(tag))
+          found = 1'b1;
+      end else
+        foreach (abandoned_slots[i])
+          if (value - block_base[abandoned_slots[i]] < 32'(3 * VOXELS))
+            found = 1'b1;
+    end
+    return found;
   endfunction
 
   function automatic triangle_key_t triangle_key(logic [95:0] triangle, logic [31:0] shift);
@@ -1008,7 +1075,9 @@ module capua_mc_tb;
       outstanding_peak = outstanding;
     if (outstanding > MAX_OUTSTANDING)
       error($sformatf("%0d lookup requests outstanding", outstanding));
-    if (!face_slices.exists(key))
+    if (abandoned_tag.exists(key[47:20]))
+      abandoned_requests = abandoned_requests + 1;
+    else if (!face_slices.exists(key))
       error($sformatf("lookup request for %s, which no surface cube uses", edge_name(key)));
     else begin
       if (!face_requests.exists(key))
@@ -1205,9 +1274,13 @@ module capua_mc_tb;
         if (source_beat < 0) begin
           block_header_edge[source_queue[0]] = edge_now;
           source_beat = 0;
+          if (block_beats[source_queue[0]] == 0) begin
+            void'(source_queue.pop_front());
+            source_beat = -1;
+          end
         end else begin
           source_beat = source_beat + 1;
-          if (source_beat == BEATS) begin
+          if (source_beat == block_beats[source_queue[0]]) begin
             void'(source_queue.pop_front());
             source_beat = -1;
           end
@@ -2111,6 +2184,52 @@ module capua_mc_tb;
     end
   endtask
 
+  // CUT BLOCKS
+  // A header cuts block A after each of these distance beats, and block B
+  // follows at once. The z = 1 slice holds beats 136 to 272, where the cubes
+  // ask for z = 0 face edges, and both blocks have random signs in z = 0 and
+  // z = 1 there. The other cuts come right after the header and in the z = 0,
+  // z = 2 and z = 8 slices.
+  localparam int CUT_BEATS [8] = '{145, 181, 217, 253, 0, 70, 290, 1100};
+
+  task automatic run_cut_slice();
+    logic [31:0] base;
+    int kind;
+    int slot;
+    load_table();
+    set_quiet_ports();
+    latency_min = 1;
+    latency_max = 12;
+    foreach (CUT_BEATS[i]) begin
+      kind = CUT_BEATS[i] > 136 && CUT_BEATS[i] <= 272 ? FIELD_SIGNS : FIELD_RANDOM;
+      base = 32'h0200_0000 * 32'(i + 1);
+      configure(base, 1'b1);
+      slot = block_count;
+      noise_seed = 2 * i + 16 * seed;
+      submit_cut_block(kind, 28'h0C5_0000 + 28'(2 * i), 1'b1, CUT_BEATS[i]);
+
+      // B takes a base of its own, so that the triangles of A stand apart.
+      // A pauses after a few beats while the base goes in, by which time its
+      // header has passed the vertex counter.
+      wait_header(slot, 2000);
+      while (source_queue.size() > 0 && source_queue[0] == slot && source_beat < 24)
+        @(posedge clk);
+      set_pattern(PORT_VOXEL, 0, 0, 0, 0, 0);
+      wait_core(50);
+      configure(base + 32'h0100_0000, 1'b1);
+      noise_seed = 2 * i + 1 + 16 * seed;
+      submit_block(kind, 28'h0C5_0001 + 28'(2 * i), 1'b1);
+      if (CUT_BEATS[i] == 0)
+        $display("NOTE block %0d cut by the next header at once, block %0d follows", slot, slot + 1);
+      else
+        $display("NOTE block %0d cut after %0d distance beats, in its z = %0d slice, block %0d follows", slot,
+                 CUT_BEATS[i], (8 * CUT_BEATS[i] - 1) / SLICE, slot + 1);
+      set_pattern(PORT_VOXEL, 100, 0, 0, 0, 0);
+      wait_drain(2000);
+    end
+    reg_expect(REG_BLOCKS, 32'(block_count - abandoned_slots.size()), 32'hFFFF_FFFF, "BLOCKS after the cut blocks");
+  endtask
+
   // END OF RUN
   task automatic finish_run();
     int missing;
@@ -2133,6 +2252,9 @@ module capua_mc_tb;
     $display("FIGURE five_cycle_cubes %0d", five_cycle_cubes);
     $display("FIGURE five_cycle_worst %0d", five_cycle_worst);
     $display("FIGURE five_cycle_reply_stalls %0d", five_cycle_reply_stalls);
+    if (abandoned_slots.size() > 0)
+      $display("NOTE from abandoned blocks: %0d vertices, %0d triangles, %0d lookup requests", abandoned_vertices,
+               abandoned_triangles, abandoned_requests);
     if (error_count == 0)
       $display("BENCH PASS");
     else
@@ -2184,6 +2306,10 @@ module capua_mc_tb;
     stall_at_reply = 1'b0;
     reply_stall_edges = 0;
     last_reply_stall = -10;
+    plan_beats = BEATS;
+    abandoned_vertices = 0;
+    abandoned_triangles = 0;
+    abandoned_requests = 0;
     bist_watch = 1'b0;
     bist_ready_edge = -1;
     core_vertex_base = 32'h0;
@@ -2243,6 +2369,7 @@ module capua_mc_tb;
       "registers": run_registers();
       "bist": run_bist();
       "parity_hold": run_parity_hold();
+      "cut_slice": run_cut_slice();
       default: fatal($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
