@@ -246,6 +246,14 @@ module capua_mc_tb;
   bit bist_watch;
   int bist_ready_edge;
 
+  // Every cube that a reply completes
+  int request_edge [$];
+  int request_front [$];            // latest asking cube up to each request
+  int completed_cubes;
+  int completed_followers;          // checked cubes that did not ask for the reply
+  int completed_worst;
+  int completed_skipped;
+
   // Blocks cut by a header
   int block_beats [MAX_BLOCKS];
   int plan_beats;
@@ -1103,6 +1111,98 @@ module capua_mc_tb;
     last_due = due;
     pending_seq.push_back(request_word.size() - 1);
     pending_due.push_back(due);
+    request_edge.push_back(edge_now);
+    request_front.push_back(last_request_user);
+  endtask
+
+  // Asking cube of the last request taken before the edge, or -1. Cubes are
+  // walked in cube order and ask as they are walked, so every cube up to it
+  // had read the reply cache by then.
+  function automatic int walked_before(int edge_number);
+    int low;
+    int high;
+    int middle;
+    low = 0;
+    high = request_edge.size();
+    while (low < high) begin
+      middle = (low + high) / 2;
+      if (request_edge[middle] < edge_number)
+        low = middle + 1;
+      else
+        high = middle;
+    end
+    return low == 0 ? -1 : request_front[low - 1];
+  endfunction
+
+  // Triangles of a surface cube, from the case table
+  function automatic int cube_triangles(int number);
+    int slot;
+    int x;
+    int y;
+    int z;
+    int code;
+    slot = number / 32768;
+    x = number % 32 + 1;
+    y = (number / 32) % 32 + 1;
+    z = (number / 1024) % 32 + 1;
+    code = 0;
+    for (int k = 0; k < 8; k++)
+      code[k] = sign_at(slot, x - 1 + (k & 1), y - 1 + ((k >> 1) & 1), z - 1 + (k >> 2));
+    return int'(case_entry[code][3:0]);
+  endfunction
+
+  // Five-cycle rule for every cube that a reply completes, whether it asked
+  // for the edge or read the number from the reply cache. The last reply that
+  // a cube's triangles use completes it if the cube had been walked when the
+  // reply came. Left out are a cube that may have been walked after the
+  // reply, one behind a cube that waited for a later reply, and one whose
+  // triangles, with the asker's and those in between, exceed the eight that
+  // can follow the beat on offer when the port stalls at the reply.
+  task automatic check_completed_cubes();
+    int reply;
+    int seq;
+    int asker;
+    int latest;
+    int span;
+    bit behind;
+    bit ready_throughout;
+    latest = -1;
+    for (int c = 0; c < cube_position.size(); c++) begin
+      seq = cube_reply_seq[c];
+      if (cube_pending[c] != 0) begin
+        latest = 32'h7FFF_FFFF;
+        continue;
+      end
+      if (seq < 0)
+        continue;
+      reply = cube_reply_edge[c];
+      behind = latest > reply;
+      if (reply > latest)
+        latest = reply;
+      ready_throughout = 1'b1;
+      for (int e = reply + 1; e <= reply + 5; e++)
+        if (e >= triangle_ready_at.size() || !triangle_ready_at[e])
+          ready_throughout = 1'b0;
+      if (!ready_throughout)
+        continue;
+      asker = reply_first_user[seq];
+      span = 0;
+      if (asker >= 0 && asker <= c)
+        for (int k = asker; k <= c; k++)
+          span = span + cube_triangles(cube_position[k]);
+      if (behind || walked_before(reply) < cube_position[c] || asker < 0 || asker > c || span > 8) begin
+        completed_skipped = completed_skipped + 1;
+        continue;
+      end
+      completed_cubes = completed_cubes + 1;
+      if (asker != c)
+        completed_followers = completed_followers + 1;
+      if (cube_last_edge[c] - reply > completed_worst)
+        completed_worst = cube_last_edge[c] - reply;
+      if (cube_last_edge[c] > reply + 5)
+        error($sformatf("%s, completed by the reply to request %0d from %s at edge %0d: last triangle at edge %0d",
+                        cube_name(cube_position[c]), seq, cube_name(cube_position[asker]), reply, cube_last_edge[c]));
+    end
   endtask
 
   // Waiting-cube rule over the finished cubes
@@ -1110,6 +1210,7 @@ module capua_mc_tb;
     int reply;
     int seq;
     bit ready_throughout;
+    check_completed_cubes();
     for (int c = 0; c < cube_position.size(); c++) begin
       seq = cube_reply_seq[c];
       if (cube_pending[c] != 0 || seq < 0 || reply_first_user[seq] != c)
@@ -2252,6 +2353,8 @@ module capua_mc_tb;
     $display("FIGURE five_cycle_cubes %0d", five_cycle_cubes);
     $display("FIGURE five_cycle_worst %0d", five_cycle_worst);
     $display("FIGURE five_cycle_reply_stalls %0d", five_cycle_reply_stalls);
+    $display("NOTE completed cubes checked %0d (%0d by another cube's request), worst %0d cycles, %0d not checked",
+             completed_cubes, completed_followers, completed_worst, completed_skipped);
     if (abandoned_slots.size() > 0)
       $display("NOTE from abandoned blocks: %0d vertices, %0d triangles, %0d lookup requests", abandoned_vertices,
                abandoned_triangles, abandoned_requests);
@@ -2306,6 +2409,10 @@ module capua_mc_tb;
     stall_at_reply = 1'b0;
     reply_stall_edges = 0;
     last_reply_stall = -10;
+    completed_cubes = 0;
+    completed_followers = 0;
+    completed_worst = 0;
+    completed_skipped = 0;
     plan_beats = BEATS;
     abandoned_vertices = 0;
     abandoned_triangles = 0;
