@@ -74,7 +74,8 @@
       "+test=bist +macro_fault=22.200.37.1.6.6_1.2.9.0.6.6_7.77.3.1.7.7_12.77.3.1.7.7_4.255.0.0.7.7 +macro_sweep=9",
       "+test=parity_hold",
       "+test=random +seed=3 +period_ns=50",
-      "+test=cut_slice"
+      "+test=cut_slice",
+      "+test=reply_deadline"
     ]
   },
   "spec": "doc/plan.rst",

@@ -245,6 +245,12 @@ module capua_mc_tb;
   int last_reply_stall;
   bit bist_watch;
   int bist_ready_edge;
+  int reply_stall_least;            // low edges before a stall may end on a reply
+  int reply_stall_most;
+  int reply_stall_ahead;            // 0, or replies before the one that a stall ends on
+  int reply_stall_target;
+  int reply_refused;                // edges in a row with the reply on offer refused
+  bit followed [edge_key_t];
 
   // Every cube that a reply completes
   int request_edge [$];
@@ -1115,6 +1121,54 @@ module capua_mc_tb;
     request_front.push_back(last_request_user);
   endtask
 
+  // Face edges whose reply is the last one that a cube other than the asker
+  // needs, with one request an edge a slice in cube order
+  task automatic mark_followed(int slot);
+    int rank [edge_key_t];
+    int code;
+    int best;
+    int number;
+    int x;
+    int y;
+    int z;
+    edge_key_t key;
+    edge_key_t best_key;
+    for (int n = SLICE + SIDE + 1; n < VOXELS; n++) begin
+      x = n % SIDE;
+      y = (n / SIDE) % SIDE;
+      z = n / SLICE;
+      if (x == 0 || y == 0)
+        continue;
+      if (x == 1 && y == 1)
+        rank.delete();
+      code = 0;
+      for (int k = 0; k < 8; k++)
+        code[k] = sign_at(slot, x - 1 + (k & 1), y - 1 + ((k >> 1) & 1), z - 1 + (k >> 2));
+      if (code == 0 || code == 255)
+        continue;
+      number = cube_number(slot, x, y, z) % 32768;
+      best = -1;
+      for (int e = 0; e < 12; e++) begin
+        int dx;
+        int dy;
+        int dz;
+        int axis;
+        edge_geometry(e, dx, dy, dz, axis);
+        if (!edge_crosses(code, e) || (x - 1 + dx != 0 && y - 1 + dy != 0 && z - 1 + dz != 0))
+          continue;
+        key = face_key(block_tag[slot], x - 1 + dx, y - 1 + dy, z - 1 + dz, axis);
+        if (!rank.exists(key))
+          rank[key] = 16 * number + e;
+        if (rank[key] > best) begin
+          best = rank[key];
+          best_key = key;
+        end
+      end
+      if (best >= 0 && best / 16 != number)
+        followed[best_key] = 1'b1;
+    end
+  endtask
+
   // Asking cube of the last request taken before the edge, or -1. Cubes are
   // walked in cube order and ask as they are walked, so every cube up to it
   // had read the reply cache by then.
@@ -1341,14 +1395,35 @@ module capua_mc_tb;
     // with triangle_ready low on the next edge that takes a reply, or at 24
     // edges. Stalls are at least six edges apart, so the five edges after
     // each one stay high.
+    //
+    // With reply_stall_ahead set, a stall starts instead when that many
+    // replies stand before one to a followed face edge, and ends on the edge
+    // that takes it. The replies before it complete triangles, which wait
+    // behind the beat on offer. While the block refuses the reply on offer,
+    // every second edge is high, so that the beats move up one at a time
+    // until the asker is near enough.
     if (stall_at_reply && rst_n) begin
       if (reply_stall_edges > 0) begin
         triangle_ready = 1'b0;
         reply_stall_edges = reply_stall_edges + 1;
-        if ((reply_stall_edges > 12 && lookup_rsp_valid && lookup_rsp_ready === 1'b1)
-            || reply_stall_edges == 24) begin
+        if (reply_stall_target >= 0) begin
+          reply_refused = lookup_rsp_valid && lookup_rsp_ready !== 1'b1 ? reply_refused + 1 : 0;
+          if (reply_refused > 1) begin
+            triangle_ready = 1'b1;
+            reply_refused = 0;
+          end
+        end
+        if ((reply_stall_edges > reply_stall_least && lookup_rsp_valid && lookup_rsp_ready === 1'b1 &&
+             pending_seq[0] >= reply_stall_target) || reply_stall_edges == reply_stall_most) begin
           reply_stall_edges = 0;
           last_reply_stall = edge_now + 1;
+        end
+      end else if (reply_stall_ahead > 0) begin
+        if (edge_now + 1 > last_reply_stall + 5 && pending_seq.size() > reply_stall_ahead &&
+            followed.exists(request_word[pending_seq[reply_stall_ahead]])) begin
+          reply_stall_edges = 1;
+          reply_refused = 0;
+          reply_stall_target = pending_seq[reply_stall_ahead];
         end
       end else if (edge_now + 1 > last_reply_stall + 5 && port_chance(4))
         reply_stall_edges = 1;
@@ -2331,6 +2406,28 @@ module capua_mc_tb;
     reg_expect(REG_BLOCKS, 32'(block_count - abandoned_slots.size()), 32'hFFFF_FFFF, "BLOCKS after the cut blocks");
   endtask
 
+  // REPLY DEADLINE
+  // Random fields with triangle port stalls that end on the edge of a reply
+  // whose face edge another cube reads from the cache, with eight replies
+  // taken in the stall before it. The port is ready from the next edge on.
+  task automatic run_reply_deadline();
+    load_table();
+    configure(32'h0310_0000, 1'b1);
+    set_quiet_ports();
+    latency_min = 1;
+    latency_max = 12;
+    stall_at_reply = 1'b1;
+    reply_stall_least = 2;
+    reply_stall_most = 60;
+    reply_stall_ahead = 8;
+    for (int b = 0; b < 3; b++) begin
+      noise_seed = 8 * seed + b;
+      submit_block(FIELD_RANDOM, 28'h0D1_0001 + 28'(b), b == 0);
+      mark_followed(block_count - 1);
+    end
+    wait_drain(5000);
+  endtask
+
   // END OF RUN
   task automatic finish_run();
     int missing;
@@ -2409,6 +2506,11 @@ module capua_mc_tb;
     stall_at_reply = 1'b0;
     reply_stall_edges = 0;
     last_reply_stall = -10;
+    reply_stall_least = 12;
+    reply_stall_most = 24;
+    reply_stall_ahead = 0;
+    reply_stall_target = -1;
+    reply_refused = 0;
     completed_cubes = 0;
     completed_followers = 0;
     completed_worst = 0;
@@ -2477,6 +2579,7 @@ module capua_mc_tb;
       "bist": run_bist();
       "parity_hold": run_parity_hold();
       "cut_slice": run_cut_slice();
+      "reply_deadline": run_reply_deadline();
       default: fatal($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
