@@ -58,6 +58,7 @@ module capua_mc_tb;
   localparam int FIELD_TAIL = 7;
   localparam int FIELD_SPHERE = 8;
   localparam int FIELD_LEVEL = 9;
+  localparam int FIELD_SIGNS = 10;
 
   // PORT PATTERNS
   localparam int PORT_VOXEL = 0;
@@ -258,6 +259,29 @@ module capua_mc_tb;
   int bist_end_edge = -1;
   bit table_ack_watch = 1'b0;
   int table_ack_edge = -1;
+  int reply_stall_least;            // low edges before a stall may end on a reply
+  int reply_stall_most;
+  int reply_stall_ahead;            // 0, or replies before the one that a stall ends on
+  int reply_stall_target;
+  int reply_refused;                // edges in a row with the reply on offer refused
+  bit followed [edge_key_t];
+
+  // Every cube that a reply completes
+  int request_edge [$];
+  int request_front [$];            // latest asking cube up to each request
+  int completed_cubes;
+  int completed_followers;          // checked cubes that did not ask for the reply
+  int completed_worst;
+  int completed_skipped;
+
+  // Blocks cut by a header
+  int block_beats [MAX_BLOCKS];
+  int plan_beats;
+  bit abandoned_tag [logic [27:0]];
+  int abandoned_slots [$];
+  int abandoned_vertices;
+  int abandoned_triangles;
+  int abandoned_requests;
 
   // Outputs as seen for the coming edge
   logic s_voxel_ready;
@@ -574,6 +598,12 @@ module capua_mc_tb;
           if (x == 32 && y == 32 && z >= 28 && z % 2 == 0)
             value = -64 + dither(gx, y, z);
         end
+        FIELD_SIGNS: begin
+          // Random signs in the z = 0 face and the z = 1 slice, where every
+          // cube asks for or reads face edges
+          if (z <= 1)
+            value = (hash32(32'(n) ^ (32'(noise_seed) << 20)) % 2 != 0 ? -64 : 64) + dither(gx, y, z);
+        end
         FIELD_TAIL: begin
           // Checkerboard over the last two slices, so that the block ends
           // with beats of up to 24 crossings and 32 triangles
@@ -798,9 +828,20 @@ module capua_mc_tb;
     block_new_frame[slot] = plan_new_frame;
     block_base[slot] = plan_new_frame ? core_vertex_base : chain_base;
     block_header_edge[slot] = -1;
+    block_beats[slot] = plan_beats;
     make_field(slot, plan_kind);
-    build_reference(slot);
-    chain_base = block_base[slot] + 32'(block_vertices[slot]);
+    if (plan_beats < BEATS) begin
+      // Nothing is promised about the outputs of a block that a header cuts.
+      block_vertices[slot] = 0;
+      block_triangles[slot] = 0;
+      abandoned_tag[plan_tag] = 1'b1;
+      abandoned_slots.push_back(slot);
+      $display("NOTE block %0d tag 0x%07h base 0x%08h cut after %0d distance beats", slot, block_tag[slot],
+               block_base[slot], plan_beats);
+    end else begin
+      build_reference(slot);
+      chain_base = block_base[slot] + 32'(block_vertices[slot]);
+    end
     source_queue.push_back(slot);
     block_count = slot + 1;
   end
@@ -837,6 +878,13 @@ module capua_mc_tb;
     plan_new_frame = new_frame;
     -> plan_event;
     wait (block_count > slot);
+  endtask
+
+  // The next block's header follows the given number of distance beats.
+  task automatic submit_cut_block(int kind, logic [27:0] tag, bit new_frame, int beats);
+    plan_beats = beats;
+    submit_block(kind, tag, new_frame);
+    plan_beats = BEATS;
   endtask
 
   task automatic beat_word(int slot, int beat, output logic [127:0] word);
@@ -898,6 +946,10 @@ module capua_mc_tb;
       error($sformatf("vertex beat with keep %08b", s_vertex_keep));
     for (int i = 0; i < k; i++) begin
       word = s_vertex_data[64 * i +: 64];
+      if (abandoned_tag.exists(word[59:32])) begin
+        abandoned_vertices = abandoned_vertices + 1;
+        continue;
+      end
       if (expected_vertex.size() == 0) begin
         error($sformatf("vertex slot %0d not expected: %s", i, vertex_name(word)));
         continue;
@@ -924,6 +976,10 @@ module capua_mc_tb;
     for (int s = 0; s < 4; s++) begin
       if (!s_triangle_keep[s])
         continue;
+      if (abandoned_triangle(s_triangle_data[96 * s +: 96])) begin
+        abandoned_triangles = abandoned_triangles + 1;
+        continue;
+      end
       if (base_open)
         decide_base(s_triangle_data[96 * s +: 96]);
       for (int j = 0; j < 3; j++) begin
@@ -967,6 +1023,31 @@ module capua_mc_tb;
 
   function automatic bit is_reply(logic [31:0] value);
     return value >= REPLY_BASE && value - REPLY_BASE < 32'(request_word.size());
+  endfunction
+
+  // A triangle of an abandoned block has a vertex in its index range or a
+  // reply to one of its requests.
+  function automatic bit abandoned_triangle(logic [95:0] triangle);
+    logic [31:0] value;
+    edge_key_t key;
+    logic [27:0] tag;
+    int seq;
+    bit found;
+    found = 1'b0;
+    for (int j = 0; j < 3; j++) begin
+      value = triangle[32 * j +: 32];
+      if (is_reply(value)) begin
+        seq = int'(value - REPLY_BASE);
+        key = request_word[seq];
+        tag = key[47:20];
+        if (abandoned_tag.exists(tag))
+          found = 1'b1;
+      end else
+        foreach (abandoned_slots[i])
+          if (value - block_base[abandoned_slots[i]] < 32'(3 * VOXELS))
+            found = 1'b1;
+    end
+    return found;
   endfunction
 
   function automatic triangle_key_t triangle_key(logic [95:0] triangle, logic [31:0] shift);
@@ -1039,7 +1120,9 @@ module capua_mc_tb;
       outstanding_peak = outstanding;
     if (outstanding > MAX_OUTSTANDING)
       error($sformatf("%0d lookup requests outstanding", outstanding));
-    if (!face_slices.exists(key))
+    if (abandoned_tag.exists(key[47:20]))
+      abandoned_requests = abandoned_requests + 1;
+    else if (!face_slices.exists(key))
       error($sformatf("lookup request for %s, which no surface cube uses", edge_name(key)));
     else begin
       if (!face_requests.exists(key))
@@ -1065,6 +1148,146 @@ module capua_mc_tb;
     last_due = due;
     pending_seq.push_back(request_word.size() - 1);
     pending_due.push_back(due);
+    request_edge.push_back(edge_now);
+    request_front.push_back(last_request_user);
+  endtask
+
+  // Face edges whose reply is the last one that a cube other than the asker
+  // needs, with one request an edge a slice in cube order
+  task automatic mark_followed(int slot);
+    int rank [edge_key_t];
+    int code;
+    int best;
+    int number;
+    int x;
+    int y;
+    int z;
+    edge_key_t key;
+    edge_key_t best_key;
+    for (int n = SLICE + SIDE + 1; n < VOXELS; n++) begin
+      x = n % SIDE;
+      y = (n / SIDE) % SIDE;
+      z = n / SLICE;
+      if (x == 0 || y == 0)
+        continue;
+      if (x == 1 && y == 1)
+        rank.delete();
+      code = 0;
+      for (int k = 0; k < 8; k++)
+        code[k] = sign_at(slot, x - 1 + (k & 1), y - 1 + ((k >> 1) & 1), z - 1 + (k >> 2));
+      if (code == 0 || code == 255)
+        continue;
+      number = cube_number(slot, x, y, z) % 32768;
+      best = -1;
+      for (int e = 0; e < 12; e++) begin
+        int dx;
+        int dy;
+        int dz;
+        int axis;
+        edge_geometry(e, dx, dy, dz, axis);
+        if (!edge_crosses(code, e) || (x - 1 + dx != 0 && y - 1 + dy != 0 && z - 1 + dz != 0))
+          continue;
+        key = face_key(block_tag[slot], x - 1 + dx, y - 1 + dy, z - 1 + dz, axis);
+        if (!rank.exists(key))
+          rank[key] = 16 * number + e;
+        if (rank[key] > best) begin
+          best = rank[key];
+          best_key = key;
+        end
+      end
+      if (best >= 0 && best / 16 != number)
+        followed[best_key] = 1'b1;
+    end
+  endtask
+
+  // Asking cube of the last request taken before the edge, or -1. Cubes are
+  // walked in cube order and ask as they are walked, so every cube up to it
+  // had read the reply cache by then.
+  function automatic int walked_before(int edge_number);
+    int low;
+    int high;
+    int middle;
+    low = 0;
+    high = request_edge.size();
+    while (low < high) begin
+      middle = (low + high) / 2;
+      if (request_edge[middle] < edge_number)
+        low = middle + 1;
+      else
+        high = middle;
+    end
+    return low == 0 ? -1 : request_front[low - 1];
+  endfunction
+
+  // Triangles of a surface cube, from the case table
+  function automatic int cube_triangles(int number);
+    int slot;
+    int x;
+    int y;
+    int z;
+    int code;
+    slot = number / 32768;
+    x = number % 32 + 1;
+    y = (number / 32) % 32 + 1;
+    z = (number / 1024) % 32 + 1;
+    code = 0;
+    for (int k = 0; k < 8; k++)
+      code[k] = sign_at(slot, x - 1 + (k & 1), y - 1 + ((k >> 1) & 1), z - 1 + (k >> 2));
+    return int'(case_entry[code][3:0]);
+  endfunction
+
+  // Five-cycle rule for every cube that a reply completes, whether it asked
+  // for the edge or read the number from the reply cache. The last reply that
+  // a cube's triangles use completes it if the cube had been walked when the
+  // reply came. Left out are a cube that may have been walked after the
+  // reply, one behind a cube that waited for a later reply, and one whose
+  // triangles, with the asker's and those in between, exceed the eight that
+  // can follow the beat on offer when the port stalls at the reply.
+  task automatic check_completed_cubes();
+    int reply;
+    int seq;
+    int asker;
+    int latest;
+    int span;
+    bit behind;
+    bit ready_throughout;
+    latest = -1;
+    for (int c = 0; c < cube_position.size(); c++) begin
+      seq = cube_reply_seq[c];
+      if (cube_pending[c] != 0) begin
+        latest = 32'h7FFF_FFFF;
+        continue;
+      end
+      if (seq < 0)
+        continue;
+      reply = cube_reply_edge[c];
+      behind = latest > reply;
+      if (reply > latest)
+        latest = reply;
+      ready_throughout = 1'b1;
+      for (int e = reply + 1; e <= reply + 5; e++)
+        if (e >= triangle_ready_at.size() || !triangle_ready_at[e])
+          ready_throughout = 1'b0;
+      if (!ready_throughout)
+        continue;
+      asker = reply_first_user[seq];
+      span = 0;
+      if (asker >= 0 && asker <= c)
+        for (int k = asker; k <= c; k++)
+          span = span + cube_triangles(cube_position[k]);
+      if (behind || walked_before(reply) < cube_position[c] || asker < 0 || asker > c || span > 8) begin
+        completed_skipped = completed_skipped + 1;
+        continue;
+      end
+      completed_cubes = completed_cubes + 1;
+      if (asker != c)
+        completed_followers = completed_followers + 1;
+      if (cube_last_edge[c] - reply > completed_worst)
+        completed_worst = cube_last_edge[c] - reply;
+      if (cube_last_edge[c] > reply + 5)
+        error($sformatf("%s, completed by the reply to request %0d from %s at edge %0d: last triangle at edge %0d",
+                        cube_name(cube_position[c]), seq, cube_name(cube_position[asker]), reply, cube_last_edge[c]));
+    end
   endtask
 
   // Waiting-cube rule over the finished cubes
@@ -1072,6 +1295,7 @@ module capua_mc_tb;
     int reply;
     int seq;
     bit ready_throughout;
+    check_completed_cubes();
     for (int c = 0; c < cube_position.size(); c++) begin
       seq = cube_reply_seq[c];
       if (cube_pending[c] != 0 || seq < 0 || reply_first_user[seq] != c)
@@ -1202,14 +1426,35 @@ module capua_mc_tb;
     // with triangle_ready low on the next edge that takes a reply, or at 24
     // edges. Stalls are at least six edges apart, so the five edges after
     // each one stay high.
+    //
+    // With reply_stall_ahead set, a stall starts instead when that many
+    // replies stand before one to a followed face edge, and ends on the edge
+    // that takes it. The replies before it complete triangles, which wait
+    // behind the beat on offer. While the block refuses the reply on offer,
+    // every second edge is high, so that the beats move up one at a time
+    // until the asker is near enough.
     if (stall_at_reply && rst_n) begin
       if (reply_stall_edges > 0) begin
         triangle_ready = 1'b0;
         reply_stall_edges = reply_stall_edges + 1;
-        if ((reply_stall_edges > 12 && lookup_rsp_valid && lookup_rsp_ready === 1'b1)
-            || reply_stall_edges == 24) begin
+        if (reply_stall_target >= 0) begin
+          reply_refused = lookup_rsp_valid && lookup_rsp_ready !== 1'b1 ? reply_refused + 1 : 0;
+          if (reply_refused > 1) begin
+            triangle_ready = 1'b1;
+            reply_refused = 0;
+          end
+        end
+        if ((reply_stall_edges > reply_stall_least && lookup_rsp_valid && lookup_rsp_ready === 1'b1 &&
+             pending_seq[0] >= reply_stall_target) || reply_stall_edges == reply_stall_most) begin
           reply_stall_edges = 0;
           last_reply_stall = edge_now + 1;
+        end
+      end else if (reply_stall_ahead > 0) begin
+        if (edge_now + 1 > last_reply_stall + 5 && pending_seq.size() > reply_stall_ahead &&
+            followed.exists(request_word[pending_seq[reply_stall_ahead]])) begin
+          reply_stall_edges = 1;
+          reply_refused = 0;
+          reply_stall_target = pending_seq[reply_stall_ahead];
         end
       end else if (edge_now + 1 > last_reply_stall + 5 && port_chance(4))
         reply_stall_edges = 1;
@@ -1236,9 +1481,13 @@ module capua_mc_tb;
         if (source_beat < 0) begin
           block_header_edge[source_queue[0]] = edge_now;
           source_beat = 0;
+          if (block_beats[source_queue[0]] == 0) begin
+            void'(source_queue.pop_front());
+            source_beat = -1;
+          end
         end else begin
           source_beat = source_beat + 1;
-          if (source_beat == BEATS) begin
+          if (source_beat == block_beats[source_queue[0]]) begin
             void'(source_queue.pop_front());
             source_beat = -1;
           end
@@ -1534,6 +1783,21 @@ module capua_mc_tb;
   endtask
 
   // RUNS
+  // The sign-off bench takes twelve runs at most, so five scenarios follow a run of the same
+  // subject in one simulation. Each starts from quiet ports and the
+  // bench's default stalls, once the run before it has drained.
+  task automatic next_scenario();
+    wait_drain(5000);
+    set_quiet_ports();
+    stall_at_reply = 1'b0;
+    reply_stall_edges = 0;
+    reply_stall_least = 12;
+    reply_stall_most = 24;
+    reply_stall_ahead = 0;
+    reply_stall_target = -1;
+    $display("NOTE next scenario at edge %0d", edge_now);
+  endtask
+
   task automatic run_workload();
     load_table();
     $display("FIGURE table_loaded_ns %0d", longint'($realtime));
@@ -2599,6 +2863,74 @@ module capua_mc_tb;
     table_reset_sweep(SWEEP_REGISTER_RESET);
   endtask
 
+  // CUT BLOCKS
+  // A header cuts block A after each of these distance beats, and block B
+  // follows at once. The z = 1 slice holds beats 136 to 272, where the cubes
+  // ask for z = 0 face edges, and both blocks have random signs in z = 0 and
+  // z = 1 there. The other cuts come right after the header and in the z = 0,
+  // z = 2 and z = 8 slices.
+  localparam int CUT_BEATS [8] = '{145, 181, 217, 253, 0, 70, 290, 1100};
+
+  task automatic run_cut_slice();
+    logic [31:0] base;
+    int kind;
+    int slot;
+    load_table();
+    set_quiet_ports();
+    latency_min = 1;
+    latency_max = 12;
+    foreach (CUT_BEATS[i]) begin
+      kind = CUT_BEATS[i] > 136 && CUT_BEATS[i] <= 272 ? FIELD_SIGNS : FIELD_RANDOM;
+      base = 32'h0200_0000 * 32'(i + 1);
+      configure(base, 1'b1);
+      slot = block_count;
+      noise_seed = 2 * i + 16 * seed;
+      submit_cut_block(kind, 28'h0C5_0000 + 28'(2 * i), 1'b1, CUT_BEATS[i]);
+
+      // B takes a base of its own, so that the triangles of A stand apart.
+      // A pauses after a few beats while the base goes in, by which time its
+      // header has passed the vertex counter.
+      wait_header(slot, 2000);
+      while (source_queue.size() > 0 && source_queue[0] == slot && source_beat < 24)
+        @(posedge clk);
+      set_pattern(PORT_VOXEL, 0, 0, 0, 0, 0);
+      wait_core(50);
+      configure(base + 32'h0100_0000, 1'b1);
+      noise_seed = 2 * i + 1 + 16 * seed;
+      submit_block(kind, 28'h0C5_0001 + 28'(2 * i), 1'b1);
+      if (CUT_BEATS[i] == 0)
+        $display("NOTE block %0d cut by the next header at once, block %0d follows", slot, slot + 1);
+      else
+        $display("NOTE block %0d cut after %0d distance beats, in its z = %0d slice, block %0d follows", slot,
+                 CUT_BEATS[i], (8 * CUT_BEATS[i] - 1) / SLICE, slot + 1);
+      set_pattern(PORT_VOXEL, 100, 0, 0, 0, 0);
+      wait_drain(2000);
+    end
+    reg_expect(REG_BLOCKS, 32'(block_count - abandoned_slots.size()), 32'hFFFF_FFFF, "BLOCKS after the cut blocks");
+  endtask
+
+  // REPLY DEADLINE
+  // Random fields with triangle port stalls that end on the edge of a reply
+  // whose face edge another cube reads from the cache, with eight replies
+  // taken in the stall before it. The port is ready from the next edge on.
+  task automatic run_reply_deadline();
+    load_table();
+    configure(32'h0310_0000, 1'b1);
+    set_quiet_ports();
+    latency_min = 1;
+    latency_max = 12;
+    stall_at_reply = 1'b1;
+    reply_stall_least = 2;
+    reply_stall_most = 60;
+    reply_stall_ahead = 8;
+    for (int b = 0; b < 3; b++) begin
+      noise_seed = 8 * seed + b;
+      submit_block(FIELD_RANDOM, 28'h0D1_0001 + 28'(b), b == 0);
+      mark_followed(block_count - 1);
+    end
+    wait_drain(5000);
+  endtask
+
   // END OF RUN
   task automatic finish_run();
     int missing;
@@ -2621,6 +2953,11 @@ module capua_mc_tb;
     $display("FIGURE five_cycle_cubes %0d", five_cycle_cubes);
     $display("FIGURE five_cycle_worst %0d", five_cycle_worst);
     $display("FIGURE five_cycle_reply_stalls %0d", five_cycle_reply_stalls);
+    $display("NOTE completed cubes checked %0d (%0d by another cube's request), worst %0d cycles, %0d not checked",
+             completed_cubes, completed_followers, completed_worst, completed_skipped);
+    if (abandoned_slots.size() > 0)
+      $display("NOTE from abandoned blocks: %0d vertices, %0d triangles, %0d lookup requests", abandoned_vertices,
+               abandoned_triangles, abandoned_requests);
     if (error_count == 0)
       $display("BENCH PASS");
     else
@@ -2672,6 +3009,19 @@ module capua_mc_tb;
     stall_at_reply = 1'b0;
     reply_stall_edges = 0;
     last_reply_stall = -10;
+    reply_stall_least = 12;
+    reply_stall_most = 24;
+    reply_stall_ahead = 0;
+    reply_stall_target = -1;
+    reply_refused = 0;
+    completed_cubes = 0;
+    completed_followers = 0;
+    completed_worst = 0;
+    completed_skipped = 0;
+    plan_beats = BEATS;
+    abandoned_vertices = 0;
+    abandoned_triangles = 0;
+    abandoned_requests = 0;
     bist_watch = 1'b0;
     bist_ready_edge = -1;
     core_vertex_base = 32'h0;
@@ -2724,16 +3074,38 @@ module capua_mc_tb;
       "fold": run_fold();
       "random": run_random();
       "dense": run_dense();
-      "face_heavy": run_face_heavy();
-      "backpressure": run_backpressure();
+      "face_heavy": begin
+        run_face_heavy();
+        next_scenario();
+        run_cut_slice();
+      end
+      "backpressure": begin
+        run_backpressure();
+        next_scenario();
+        run_reply_deadline();
+      end
       "reset_core": run_reset_core();
-      "reset_reg": run_reset_reg();
-      "registers": run_registers();
+      "reset_reg": begin
+        run_reset_reg();
+        next_scenario();
+        run_bist_reg_reset();
+      end
+      "registers": begin
+        run_registers();
+        next_scenario();
+        run_table_reset_sweep();
+      end
       "bist": run_bist();
-      "parity_hold": run_parity_hold();
+      "parity_hold": begin
+        run_parity_hold();
+        next_scenario();
+        run_bist_held_header();
+      end
       "bist_held_header": run_bist_held_header();
       "bist_reg_reset": run_bist_reg_reset();
       "table_reset_sweep": run_table_reset_sweep();
+      "cut_slice": run_cut_slice();
+      "reply_deadline": run_reply_deadline();
       default: fatal($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
