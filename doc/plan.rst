@@ -485,7 +485,13 @@ enables the beat register.
 A reply is taken (``lookup_rsp_ready``) only when the cube that asked for it
 has parked its triangles and its last triangle stands within eight of the
 first triangle behind the beat on offer, so that its triangles fill at most
-two beats after that one. The buffer checks that the triangles are written
+two beats after that one. Triangles leave in cube order, so a cube that asks
+for no number is complete with the last number asked before it, whichever
+numbers it reads through the reply cache. The buffer keeps for each number
+where the last such cube ends, the reply waits until that end also stands
+within eight, and it waits until every such cube walked so far has been
+admitted. When the first triangle behind the beat on offer already waits for
+the reply, nothing comes closer, and the reply is taken as it stands. The buffer checks that the triangles are written
 against the end of the written run from the head, which is registered. That
 end only moves on and the head never passes it, so the registered end is a
 safe bound. The position behind the beat on offer also only moves on, so a
@@ -519,8 +525,12 @@ that cycle, and loads the first beat behind the beat on offer at edge R+2.
 With the skid register empty after edge R, or with no beat on offer, each of
 these beats leaves a cycle earlier. Every triangle of a cube that a reply
 completes therefore leaves no later than the fifth cycle after the reply's
-transfer, whatever the triangle port held at edge R. The lanes' copies add
-no cycle to this count.
+transfer, whatever the triangle port held at edge R, as long as the
+triangles from the first one that waits to the last one that the reply
+completes fit in eight slots. An asker of four or five triangles followed
+by a cube of five that it completes does not fit, and with the port low on
+edge R its last triangles leave at R+6. The lanes' copies add no cycle to
+this count.
 
 A waiting vertex that moves in the cycle after edge R still catches its
 reply, because the reply then stands in the port register and in every
