@@ -5,7 +5,9 @@ The plan was reviewed against the requirements before design work began, by
 working concrete cases through it. A second reading of the plan added R1 to
 R5, and an independent review of the frozen RTL added R6. The 170 MHz
 grade changed the clock plan (the macros' capture registers on their macro
-taps), and an independent review of that change added G1 to G7. Each row gives
+taps), and an independent review of that change added G1 to G7. Faults
+found later against the requirements and the interface notes are F1 to F8
+(Faults found after the 170 MHz layout). Each row gives
 the failing case, its severity, what changed and the test or run that
 covers it. Whether a covering run has passed is recorded under
 runs/.
@@ -74,7 +76,8 @@ runs/.
      - The core keeps its own configuration copy, taken through a handshake
        and reset only by ``rst_n``. Table writes cross an asynchronous FIFO,
        ``reg_ack`` is withheld while the core is in reset, and the sticky
-       ``DROPPED`` bit records a lost write.
+       ``DROPPED`` bit records a write that ``rst_n`` drops (``rst_reg_n``
+       clears it).
      - ``reset_reg`` and ``reset_core`` runs, each with an access in the
        first cycle after release
    * - D7
@@ -411,3 +414,87 @@ again on the refitted outline (runs/009):
   59.8% east and the utilization 62.3% (the floorplan check's density and
   utilization items pass). After the tree, the repairs and the timing ECO
   they are 65.1%, 63.5% and 67.3%, and the utilization 67.7%.
+
+Faults found after the 170 MHz layout
+-------------------------------------
+
+F1 to F6 were found against the requirements, the interface notes and the
+specification. The scenarios that cover F1 to F4 fail on the RTL before the
+repair and pass after it. F7 and F8 were found while repairing F3 and F4
+and are open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - F1
+     - A BIST start while a header waits in the voxel skid register (held
+       by the parity rule or by ENABLE) never finishes: the drain waits for
+       the input to be idle, and the header waits for BIST.
+     - serious
+     - The drain no longer counts a header held at the voxel input, nor
+       the beats behind it, which read no macro. The header waits until
+       BIST is done.
+     - scenario ``bist_held_header`` in the ``parity_hold`` run
+   * - F2
+     - ``rst_reg_n`` during BIST clears the register side's hold on
+       ``TABLE_DATA`` writes, and the writes then reach the case tables
+       under BIST and are cleared, with ``DROPPED`` clear.
+     - serious
+     - The core's BIST flag crosses to the register side through a
+       synchronizer, and the writes wait while it is seen.
+     - scenario ``bist_reg_reset`` in the ``reset_reg`` run
+   * - F3
+     - A header that cuts a block in its z = 1 slice leaves the held
+       request numbers of edges 5 and 9 taken, and the next block stops.
+     - serious
+     - Every walked face cube releases the held numbers that it does not
+       read, which covers a new row, slice and block alike.
+     - scenario ``cut_slice`` in the ``face_heavy`` run, with cuts in the
+       z = 0, 1, 2 and 8 slices
+   * - F4
+     - A cube completed by another cube's reply could leave at R+6: only
+       the asker's triangles were bounded when the reply was taken.
+     - serious
+     - The reply also waits for every cube walked so far that it
+       completes (F8 gives what is left).
+     - the five-cycle check of every completed cube in every run, and the
+       scenario ``reply_deadline`` in the ``backpressure`` run
+   * - F5
+     - Each reset cleared the other clock's half of the table FIFO
+       asynchronously, under registers that it does not reset.
+     - serious
+     - Each reset reaches the other clock's half only through a two-flop
+       synchronizer in that clock.
+     - the sign-off crossing check, and scenario ``table_reset_sweep`` in
+       the ``registers`` run, which cannot show the fault in zero-delay
+       simulation and passes before and after the repair
+   * - F6
+     - The scan enable's layout bound (37.5 ns) disagreed with its reason,
+       and no sign-off mode timed the scan-enable network.
+     - moderate
+     - One bound of 33.75 ns, which the shift mode times at sign-off.
+     - sign-off setup in ``shift``
+   * - F7
+     - A header with no data within about two cycles of a header that cut
+       a block can meet the cut block's last cubes still in the beat
+       pipeline, which then take the next block's tag and base (RTL
+       assertions ``tag_stable_while_used`` and ``base_stable_while_used``
+       fire). The next block itself completes correctly.
+     - moderate
+     - open
+     - none; seen in one of four seeds of a probe outside the bench
+   * - F8
+     - An asker of four or five triangles followed by a five-triangle cube
+       that the same reply completes spans nine or ten slots, and with the
+       triangle port low on the reply's edge the last triangles leave at
+       R+6, against the requirement of five cycles.
+     - moderate
+     - open; the check of completed cubes leaves such cubes out
+     - none
+
