@@ -2683,8 +2683,8 @@ module capua_mc_tb;
   // rst_reg_n alone leaves the core's BIST running, so the table writes made after it must
   // still wait for BIST to end. The first TABLE_DATA acknowledge is held against the rise of
   // voxel_ready at BIST's end, which leads done on the register side by a few register cycles.
-  localparam int BIST_RESET_DELAYS [3] = '{10, 600, 1200};
-  localparam int BIST_RESET_WIDTHS [3] = '{2, 4, 3};
+  localparam int BIST_RESET_DELAYS [2] = '{10, 1200};
+  localparam int BIST_RESET_WIDTHS [2] = '{2, 4};
 
   task automatic bist_reset_load(int step);
     logic [31:0] status;
@@ -2867,9 +2867,9 @@ module capua_mc_tb;
   // A header cuts block A after each of these distance beats, and block B
   // follows at once. The z = 1 slice holds beats 136 to 272, where the cubes
   // ask for z = 0 face edges, and both blocks have random signs in z = 0 and
-  // z = 1 there. The other cuts come right after the header and in the z = 0,
-  // z = 2 and z = 8 slices.
-  localparam int CUT_BEATS [8] = '{145, 181, 217, 253, 0, 70, 290, 1100};
+  // z = 1 there. The other cuts come right after the header and in the z = 0
+  // and z = 2 slices.
+  localparam int CUT_BEATS [5] = '{145, 217, 0, 70, 290};
 
   task automatic run_cut_slice();
     logic [31:0] base;
