@@ -128,9 +128,12 @@ SIGNOFF_JOBS ?= 4
 # It repairs setup to 0.05 ns on the router's extraction: at 5.882 ns the crossing compactor's
 # read-pointer paths ended at +0.001 ns on sign-off's with no margin (run 016a), and at
 # +0.061 ns with this one (run 016b), for no measurable area.
+# Up to four rounds: where the clock step takes many pads out, the first two rounds can leave
+# setup short (run 017a: 243 pads, -0.214 and -0.076 ns on the router's extraction, +0.048 ns
+# after the third).
 ECO_HOLD_MARGIN ?= 0.02
 ECO_SETUP_MARGIN ?= 0.05
-ECO_ROUNDS ?= 2
+ECO_ROUNDS ?= 4
 ECO_ODB ?= $(RESULTS)/6_final.odb
 ECO_SPEF_DIR ?= $(BUILD)/eco_parasitics/parasitics
 ECO_REPORT = $(LAYOUT_DIR)/reports/ihp-sg13g2/capua_mc/eco/eco.rpt
