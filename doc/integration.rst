@@ -52,7 +52,7 @@ Clock arrival at the port registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 These figures come from ``make views`` and its Liberty sessions on the
-recorded layout of release 1.3 (run 016c, runs/016), extracted at each
+recorded layout of release 1.3 (run 017b, runs/017), extracted at each
 corner, one corner a session. The clock tree is the same in both grades.
 
 =======  =========  =============  ==============  ================  ==============
@@ -60,12 +60,12 @@ corner   clock      budgets' mean  port registers  window (ns),      tree path a
                     (ns)                           earliest to       the pin (ns)
                                                    latest
 =======  =========  =============  ==============  ================  ==============
-slow     clk        2.788          1,277           2.549 to 2.777    2.26 to 2.83
-typ      clk        1.794          1,277           1.629 to 1.799    1.45 to 1.84
-fast     clk        1.243          1,277           1.134 to 1.271    1.02 to 1.30
-slow     clk_reg    0.590          75              0.478 to 0.538
-typ      clk_reg    0.383          75              0.317 to 0.364
-fast     clk_reg    0.265          75              0.227 to 0.267
+slow     clk        2.776          1,277           2.491 to 2.780    2.27 to 2.84
+typ      clk        1.788          1,277           1.642 to 1.816    1.46 to 1.85
+fast     clk        1.239          1,277           1.144 to 1.280    1.03 to 1.31
+slow     clk_reg    0.605          75              0.499 to 0.539
+typ      clk_reg    0.388          75              0.321 to 0.356
+fast     clk_reg    0.263          75              0.221 to 0.251
 =======  =========  =============  ==============  ================  ==============
 
 - The budgets' mean is the one that the port budgets count from, with the
@@ -76,8 +76,8 @@ fast     clk_reg    0.265          75              0.227 to 0.267
 - The port registers are those behind every data port of the streams, the
   lookup port and the register port.
 - The reference registers that the standalone SDCs name for that mean are
-  ``u_lookup_unit.row_entries[23].word[22]$_DFF_P_`` for ``clk`` and
-  ``u_reg_block.even_word[3]$_DFFE_PP0P_`` for ``clk_reg``,
+  ``g_emit_lane[0].u_emit_lane.s1_known_value[35]$_DFF_P_`` for ``clk``
+  and ``u_reg_block.u_table_fifo.entries[3][31]$_DFFE_PP_`` for ``clk_reg``,
   chosen as nearest the mean at all three corners together. These names
   belong to that layout.
 
@@ -298,12 +298,12 @@ derates then apply to the block's arcs as to any cell's, which derates each
 of the block's port paths as one arc, not stage by stage. The models are
 timed only in ``func``, in which ``scan_en`` and ``test_mode`` are held at 0.
 
-On the recorded layout of release 1.3 (run 016c), ``make views`` took about
-2 minutes and ``make views-check`` passed:
+On the recorded layout of release 1.3 (run 017b), ``make views`` took about
+3 minutes and ``make views-check`` passed:
 
 - The LEF check passed 1,242 pins (1,252 shapes).
 - The Liberty check passed 138 arcs (23 ports, setup and hold, three
-  corners). The largest difference was 5.6 ps (``lookup_req_data[47]``
+  corners). The largest difference was 6.4 ps (``lookup_req_valid``
   setup at slow).
 
 The fault cases were run on the base layout of 860602e: with
