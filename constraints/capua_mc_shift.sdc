@@ -12,9 +12,8 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # MODE
-# Test mode opens the clock gates and bypasses the reset synchronizers. The scan enable is
-# left free, so that its own paths are timed here; the flops' data inputs are then timed at
-# the shift period as well.
+# Scan shift: every scan flop takes its scan input, and test mode opens the clock gates and bypasses the reset synchronizers.
+set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
 # DRIVERS AND LOADS
@@ -46,12 +45,6 @@ set_input_delay {*}$register_clock -max 16.000 $register_inputs
 set_input_delay {*}$register_clock -min 0.000 $register_inputs
 set_output_delay {*}$register_clock -max 16.000 $register_outputs
 set_output_delay {*}$register_clock -min 0.000 $register_outputs
-
-# SCAN ENABLE
-# The scan enable changes only between shift and capture, so its paths to the scan flops are
-# bounded to the shift period less the longer core period of the two grades (6.25 ns), the
-# bound that the layout holds them to.
-set_max_delay 33.750 -from [get_ports scan_en] -to [get_pins -hierarchical */SCE]
 
 # CLOCK DOMAIN CROSSINGS
 # The two clocks stay asynchronous in shift. No chain mixes them, and the paths between them

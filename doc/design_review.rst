@@ -478,8 +478,13 @@ and are open.
      - The scan enable's layout bound (37.5 ns) disagreed with its reason,
        and no sign-off mode timed the scan-enable network.
      - moderate
-     - One bound of 33.75 ns, which the shift mode times at sign-off.
-     - sign-off setup in ``shift``
+     - One bound of 33.75 ns from the tester's 16 ns input delay, which the
+       layout holds. No sign-off mode times it: with ``scan_en`` free in
+       ``shift`` the crossing check fails on test mode's reset bypass, so
+       the miss is listed with its figure (signoff/pending,
+       scan-enable-timing).
+     - timing reports of a shift mode with ``scan_en`` free, run 017c:
+       +5.393 ns at slow
    * - F7
      - A header with no data within about two cycles of a header that cut
        a block can meet the cut block's last cubes still in the beat

@@ -922,11 +922,12 @@ each asserted asynchronously and released through its own ``reset_sync``.
 - ``reg_ack`` is withheld while the core is in reset, as seen through a
   synchronized flag, for every access except reads of ``ID`` and ``STATUS``.
 
-The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 40 ns
-and ``test_mode`` is 1. ``scan_en`` changes only between shift and capture,
-so ``shift`` times its paths to the scan flops within 33.75 ns of the
-tester's 16 ns input delay, the shift period less the 160 MHz core period,
-and the layout holds them to the same bound. In ``func`` both are 0.
+The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 40 ns,
+and ``scan_en`` and ``test_mode`` are 1. In ``func`` both are 0. ``scan_en``
+changes only between shift and capture, so the layout bounds its paths to
+the scan flops to 33.75 ns from the tester's 16 ns input delay, the shift
+period less the 160 MHz core period. Neither mode times them, because both
+hold ``scan_en`` constant.
 
 Scan, clock gating and BIST
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
