@@ -125,18 +125,18 @@ Output transitions
 
 Both modes hold every output to a 0.4 ns transition into the loads above,
 and the layout's repairs keep to it. The slowest edges of each group on the
-recorded layout (run 016c, ``make port-transitions`` on sign-off's
+recorded layout (run 017c, ``make port-transitions`` on sign-off's
 parasitics) are:
 
 ===========================  =========  =========  =========
 outputs                      slow (ns)  typ (ns)   fast (ns)
 ===========================  =========  =========  =========
-``lookup_*``                 0.218      0.130      0.088
-``vertex_*``                 0.207      0.129      0.080
-``reg_*``                    0.206      0.124      0.074
-``triangle_*``               0.192      0.120      0.076
-``scan_out``                 0.143      0.086      0.053
-``voxel_ready``              0.105      0.066      0.042
+``reg_*``                    0.218      0.131      0.078
+``vertex_*``                 0.176      0.111      0.070
+``triangle_*``               0.172      0.109      0.069
+``lookup_*``                 0.156      0.096      0.059
+``scan_out``                 0.125      0.076      0.047
+``voxel_ready``              0.123      0.076      0.048
 ===========================  =========  =========  =========
 
 Clock ratio
@@ -204,46 +204,45 @@ to Metal5.
 
 The figures below are the 170 MHz grade's, the higher power of the two, from
 sign-off's power and drop checks on the recorded layout of release 1.3 (run
-016c and its power and ir run, runs/016): power and the worst drop from that
+017c, runs/017): power and the worst drop from that
 run's report, and the drop per rail and the tap currents from
 runs/ir-report.rst, which scripts/ir_report.py made from that run's
-results. Power is 581.1 mW at the typical corner (1.20 V): by the power
-check's own groups, 100.2 mW in the clock network, 206.7 mW in the macros,
-218.7 mW in the registers, 55.4 mW in the logic, and 0.06 mW of leakage. The
+results. Power is 583.5 mW at the typical corner (1.20 V): by the power
+check's own groups, 100.4 mW in the clock network, 206.8 mW in the macros,
+220.8 mW in the registers, 55.5 mW in the logic, and 0.06 mW of leakage. The
 activity is that of the testbench's workload run on the final netlist at
 5.882 ns, from the end of the case-table load to the end of streaming
 (212.8 us, about 36,200 cycles of ``clk``). That run streams one voxel beat
 a cycle through a fold of 3.3 triangles and 1.6 crossings a beat, the
 densest surface that keeps the block rate, and it is the power virus
 (runs/010). Glitches are not counted. The 160 MHz grade's figures are in
-runs/016.
+runs/017.
 
 =====  ==================  ==========================  ====================
-rail   taps, TopMetal2     current at 581.1 mW, mA      at 1.25 times, mA
+rail   taps, TopMetal2     current at 583.5 mW, mA      at 1.25 times, mA
        x, y (um)
 =====  ==================  ==========================  ====================
-VDD    606.40, 62.74       90.7                        113.3
-VDD    1800.00, 62.74      86.6                        108.3
-VDD    2993.60, 62.74      86.6                        108.3
-VDD    606.40, 2859.94     72.5                        90.7
-VDD    1800.00, 2859.94    80.0                        100.0
-VDD    2993.60, 2859.94    74.7                        93.4
-VSS    606.40, 24.94       90.9                        113.6
-VSS    1800.00, 24.94      80.9                        101.1
-VSS    2993.60, 24.94      83.1                        103.8
-VSS    606.40, 2822.14     77.5                        96.9
-VSS    1800.00, 2822.14    77.0                        96.2
-VSS    2993.60, 2822.14    76.9                        96.1
+VDD    606.40, 62.74       90.0                        112.5
+VDD    1800.00, 62.74      88.5                        110.7
+VDD    2993.60, 62.74      85.7                        107.1
+VDD    606.40, 2859.94     74.8                        93.5
+VDD    1800.00, 2859.94    80.8                        101.0
+VDD    2993.60, 2859.94    73.3                        91.6
+VSS    606.40, 24.94       90.3                        112.8
+VSS    1800.00, 24.94      82.4                        103.0
+VSS    2993.60, 24.94      82.4                        103.0
+VSS    606.40, 2822.14     79.9                        99.8
+VSS    1800.00, 2822.14    77.8                        97.2
+VSS    2993.60, 2822.14    75.5                        94.4
 =====  ==================  ==========================  ====================
 
-The worst static drop inside the block is 10.8 mV (0.90%) on VDD and
-10.9 mV (0.91%) on VSS at the workload's power, in the west third at
-mid-height (about 180 to 300 um from the west edge, 1,350 to 1,560 um up),
-the farthest from the taps. At 1.25 times the power that is 1.12% and 1.13%
-of the supply, or 57% of the specification's 2% per rail. The chip's grid,
-whose drop up to the taps adds to the block's, is therefore left 0.87%
-(10.4 mV at 1.25 times the power) when both are judged against one 2%
-budget. Each tap must be able to carry 115 mA.
+The worst static drop inside the block is 11.1 mV (0.92%) on VDD and
+10.9 mV (0.91%) on VSS at the workload's power, at the west edge at
+mid-height (about 160 um from the west edge, 1,280 um up), the farthest
+from the taps. At 1.25 times the power that is 1.16% and 1.13% of the
+supply, or 58% of the specification's 2% per rail. The chip's grid, whose
+drop up to the taps adds to the block's, is therefore left 0.84% (10.1 mV
+at 1.25 times the power) when both are judged against one 2% budget. Each tap must be able to carry 115 mA.
 
 Hand-off views
 --------------
