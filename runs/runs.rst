@@ -79,6 +79,14 @@ ECO                               --record
        margin 0.05 (dropped)      (extraction)
 016e   016c's layout, 160 MHz     whole sign-off   +0.429    0.0        +0.023    5,109        0         4.38, 225,712
        grade                      --record
+017a   2bcff34, six faults        ECO, two rounds  -0.076    -0.50      +0.027    4,798        0         n/a
+       repaired                   (router)
+017b   017a, ECO up to four       ECO, router      +0.048    0.0        +0.027    4,798        0         4.37, 221,429
+       rounds                     extraction
+017c   c2144b0, 017b, 170 MHz     whole sign-off   +0.055    0.0        +0.024    4,798        0         4.37, 221,429
+       grade, shift scan_en free  --record
+017d   017b, 160 MHz grade,       whole sign-off   +0.423    0.0        +0.024    4,798        0         4.37, 221,429
+       shift scan_en held at 1    --record
 =====  =========================  ===============  ========  =========  ========  ===========  ========  ===========================
 
 The 009 rows' cell counts are the finished DEF's instances without fill,
@@ -156,3 +164,9 @@ Records of the runs that decided something:
   so that the read path's clocks are common down to the tap, the lead held
   by macro kind, the ECO's setup margin, and the whole ``--record`` runs of
   one layout at both grades (016c at 170 MHz, 016e at 160 MHz).
+- 017-repairs.rst: six faults repaired (BIST against a held header, table
+  writes after a register reset in BIST, a header cutting the z = 1 slice,
+  the five-cycle rule for completed cubes, the table FIFO's flushes, the
+  scan-enable bound), the scenarios that cover them, a new layout whose ECO
+  needed a third round, and the whole ``--record`` runs at both grades
+  (017c at 170 MHz, 017d at 160 MHz).
