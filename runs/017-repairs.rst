@@ -232,3 +232,36 @@ CI on a fresh clone of ec92979 with an empty home folder failed one step,
 bench-cases: the deliberate bug ``fifo_read_side`` patched the reset
 synchronizer that F5 replaced. The case was rewritten for the new register
 block (commit ca7635e).
+
+Recorded run of the 160 MHz grade
+---------------------------------
+
+Run 017d is ``signoff run -j 4 --record signoff/capua_mc.toml`` on the same
+build with the final constraints (commit ec92979 and later, whose changes
+after c2144b0 leave the layout's inputs as built), from 08:15 to 10:13 (118
+minutes, a CI run beside it for its first 20); the machine's used memory
+peaked at 41.7 GB with both. The project's own checks followed.
+
+::
+
+    PASS  crossings    7 of 7 items passed, 373 s
+    PASS  slack        42 of 42 items passed, 3523 s
+    PASS  drc          3 of 3 items passed, 3566 s
+    PASS  lvs          11 of 11 items passed, 4699 s
+    PASS  routing      6 of 6 items passed, 6042 s
+    PASS  gatesim      24 of 24 items passed, 6602 s
+    PASS  mutants      2 of 2 items passed, 7037 s
+    SIGNOFF PASS capua_mc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+==================================  =========  =========  =========
+figure, 6.250 ns (run 017d)         slow       typ        fast
+==================================  =========  =========  =========
+setup, func                         +0.423     +1.676     +2.102
+hold, func                          +0.099     +0.084     +0.024
+setup, shift                        +17.257    +19.766    +21.168
+hold, shift                         +0.099     +0.084     +0.024
+==================================  =========  =========  =========
+
+Power is 549.3 mW, the worst drop 0.87% on VDD and 0.85% on VSS (1.09% and
+1.07% at 1.25 times), the worst clock cell 0.87% and 0.85%, and the reply
+pins +0.705 ns of setup at slow and +0.129 ns of hold at fast.

@@ -2,12 +2,12 @@ name,figure,value
 capua_mc,bench_bist_cycles,2650
 capua_mc,bench_block_crossings_peak,8
 capua_mc,bench_block_crossings_per_beat,1.64
-capua_mc,bench_block_cycles,4507
+capua_mc,bench_block_cycles,4506
 capua_mc,bench_block_first_slice_lookups,107
 capua_mc,bench_block_lookups,558
 capua_mc,bench_block_triangles_peak,14
 capua_mc,bench_block_triangles_per_beat,3.28
-capua_mc,bench_cycles,46066
+capua_mc,bench_cycles,46062
 capua_mc,bench_dense_block_crossings_peak,21
 capua_mc,bench_dense_block_crossings_per_beat,3.28
 capua_mc,bench_dense_block_cycles,8769
@@ -17,7 +17,7 @@ capua_mc,bench_dense_block_triangles_peak,33
 capua_mc,bench_dense_block_triangles_per_beat,6.59
 capua_mc,bench_face_block_crossings_peak,16
 capua_mc,bench_face_block_crossings_per_beat,2.07
-capua_mc,bench_face_block_cycles,16240
+capua_mc,bench_face_block_cycles,16547
 capua_mc,bench_face_block_first_slice_lookups,1120
 capua_mc,bench_face_block_lookups,1623
 capua_mc,bench_face_block_triangles_peak,40
@@ -26,31 +26,31 @@ capua_mc,bench_five_cycle_cubes,3434
 capua_mc,bench_five_cycle_reply_stalls,0
 capua_mc,bench_five_cycle_worst,3
 capua_mc,bench_lookups_outstanding_peak,12
-capua_mc,bench_stream_end_ns,287909
+capua_mc,bench_stream_end_ns,287884
 capua_mc,bench_table_loaded_ns,61863
-capua_mc,cell_area_um2,4.37482e+06
+capua_mc,cell_area_um2,4.36492e+06
 capua_mc,core_area_um2,1.02599e+07
 capua_mc,die_area_um2,1.03965e+07
 capua_mc,die_aspect,1.24657
-capua_mc,excepted_endpoints,860
-capua_mc,exceptions,14
-capua_mc,hold_slack_ns,0.022777
-capua_mc,max_delays_ns,80.25
+capua_mc,excepted_endpoints,784
+capua_mc,exceptions,12
+capua_mc,hold_slack_ns,0.023721
+capua_mc,max_delays_ns,46.25
 capua_mc,period_ns,6.25
-capua_mc,power_mw,547.045
-capua_mc,setup_slack_ns,0.428623
-capua_mc,synth_cells,166514
-capua_mc,timed_endpoints,180118
-capua_mc,wire_length_um,1.90769e+07
+capua_mc,power_mw,549.31
+capua_mc,setup_slack_ns,0.423433
+capua_mc,synth_cells,167757
+capua_mc,timed_endpoints,181058
+capua_mc,wire_length_um,1.96892e+07
 capua_mc_170,bench_bist_cycles,2650
 capua_mc_170,bench_block_crossings_peak,8
 capua_mc_170,bench_block_crossings_per_beat,1.64
-capua_mc_170,bench_block_cycles,4507
+capua_mc_170,bench_block_cycles,4506
 capua_mc_170,bench_block_first_slice_lookups,107
 capua_mc_170,bench_block_lookups,558
 capua_mc_170,bench_block_triangles_peak,14
 capua_mc_170,bench_block_triangles_per_beat,3.28
-capua_mc_170,bench_cycles,46066
+capua_mc_170,bench_cycles,46062
 capua_mc_170,bench_dense_block_crossings_peak,21
 capua_mc_170,bench_dense_block_crossings_per_beat,3.28
 capua_mc_170,bench_dense_block_cycles,8769
@@ -60,7 +60,7 @@ capua_mc_170,bench_dense_block_triangles_peak,33
 capua_mc_170,bench_dense_block_triangles_per_beat,6.59
 capua_mc_170,bench_face_block_crossings_peak,16
 capua_mc_170,bench_face_block_crossings_per_beat,2.07
-capua_mc_170,bench_face_block_cycles,16240
+capua_mc_170,bench_face_block_cycles,16547
 capua_mc_170,bench_face_block_first_slice_lookups,1120
 capua_mc_170,bench_face_block_lookups,1623
 capua_mc_170,bench_face_block_triangles_peak,40
@@ -69,19 +69,19 @@ capua_mc_170,bench_five_cycle_cubes,3434
 capua_mc_170,bench_five_cycle_reply_stalls,0
 capua_mc_170,bench_five_cycle_worst,3
 capua_mc_170,bench_lookups_outstanding_peak,12
-capua_mc_170,bench_stream_end_ns,287909
+capua_mc_170,bench_stream_end_ns,287884
 capua_mc_170,bench_table_loaded_ns,61863
-capua_mc_170,cell_area_um2,4.37482e+06
+capua_mc_170,cell_area_um2,4.36492e+06
 capua_mc_170,core_area_um2,1.02599e+07
 capua_mc_170,die_area_um2,1.03965e+07
 capua_mc_170,die_aspect,1.24657
-capua_mc_170,excepted_endpoints,860
-capua_mc_170,exceptions,14
-capua_mc_170,hold_slack_ns,0.022777
-capua_mc_170,max_delays_ns,78.999
+capua_mc_170,excepted_endpoints,44499
+capua_mc_170,exceptions,12
+capua_mc_170,hold_slack_ns,0.023722
+capua_mc_170,max_delays_ns,79.632
 capua_mc_170,period_ns,5.882
-capua_mc_170,power_mw,581.085
-capua_mc_170,setup_slack_ns,0.060624
-capua_mc_170,synth_cells,166514
-capua_mc_170,timed_endpoints,180118
-capua_mc_170,wire_length_um,1.90769e+07
+capua_mc_170,power_mw,583.5
+capua_mc_170,setup_slack_ns,0.055433
+capua_mc_170,synth_cells,167757
+capua_mc_170,timed_endpoints,223073
+capua_mc_170,wire_length_um,1.96892e+07
