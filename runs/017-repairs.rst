@@ -35,9 +35,11 @@ Faults and repairs
   bounds from each reset pin into the other clock.
 - F6, the scan enable. The layout bounded it to 37.5 ns against a reason
   that gives the shift period less one core period, and no sign-off mode
-  timed it. One bound of 33.75 ns (less the 160 MHz period) is now used in
-  the layout and in the shift mode, which no longer holds ``scan_en`` by
-  case analysis and times it to every SCE pin from its 16 ns input delay.
+  timed it. The layout now holds one bound of 33.75 ns (less the 160 MHz
+  period) from the tester's 16 ns input delay. A shift mode with
+  ``scan_en`` free timed it in run 017c, but the crossing check then failed
+  in that mode (below), so the shift mode holds ``scan_en`` at 1 again and
+  the scan-enable timing is listed as a miss.
 
 Tests
 -----
@@ -196,10 +198,7 @@ the same layout at 170 MHz passed::
     PASS  crossings    7 of 7 items passed, 170 s
             note: mode shift only shifts scan chains, and was not searched
 
-The 170 MHz grade was not run whole again with them, so it is recorded but
-not signed off, and its rows in runs/signoff.csv (timed and excepted
-endpoints, maximum delays) are those of 017c's shift mode and must be
-recorded again before a release run.
+Run 017e below ran the grade whole again with them.
 
 ==================================  =========  =========  =========
 figure, 5.882 ns (run 017c)         slow       typ        fast
@@ -265,3 +264,48 @@ hold, shift                         +0.099     +0.084     +0.024
 Power is 549.3 mW, the worst drop 0.87% on VDD and 0.85% on VSS (1.09% and
 1.07% at 1.25 times), the worst clock cell 0.87% and 0.85%, and the reply
 pins +0.705 ns of setup at slow and +0.129 ns of hold at fast.
+
+Recorded run of the 170 MHz grade with the final constraints
+------------------------------------------------------------
+
+Run 017e is ``make signoff SIGNOFF_ARGS=--record GRADES=capua_mc_170`` on
+commit 51c2808, whose constraints and layout inputs are those of run 017d,
+on the same build (nothing was rebuilt), from 10:36 to 12:27 (111 minutes,
+alone on the machine); used memory peaked at 33.5 GB. The project's own
+checks followed.
+
+::
+
+    PASS  crossings    7 of 7 items passed, 731 s
+    PASS  slack        42 of 42 items passed, 1893 s
+    PASS  lvs          11 of 11 items passed, 2411 s
+    PASS  drc          3 of 3 items passed, 3689 s
+    PASS  ir           2 of 2 items passed, 4580 s
+    PASS  routing      6 of 6 items passed, 4978 s
+    PASS  gatesim      24 of 24 items passed, 6201 s
+    PASS  mutants      2 of 2 items passed, 6643 s
+    SIGNOFF PASS capua_mc_170: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+==================================  =========  =========  =========
+figure, 5.882 ns (run 017e)         slow       typ        fast
+==================================  =========  =========  =========
+setup, func                         +0.055     +1.308     +1.734
+hold, func                          +0.099     +0.084     +0.024
+setup, shift                        +17.257    +19.766    +21.168
+hold, shift                         +0.099     +0.084     +0.024
+==================================  =========  =========  =========
+
+The func figures, power (583.5 mW) and drop (0.92% on VDD, 0.91% on VSS)
+equal run 017c's. The record's rows for this grade in runs/signoff.csv now
+hold the final shift mode: 181,058 timed endpoints, 784 excepted, and
+45.882 ns as the largest maximum delay (017c: 223,073, 44,499 and
+79.632 ns). The bench's twelve runs took 43 s, coverage reached 99.9% of
+lines and 99.7% of branches, and the mutant draw caught 28 of 30 and 17 of
+20, with the same survivors as run 017d.
+
+The own checks on this layout: known outputs pass (three RTL runs and the
+netlist's workload), scan shift passes on all 16 chains, memory BIST on the
+final netlist passes on all 24 macros in 2,637 core cycles, the clock tree
+is within its limits at every corner (the figures of run 017c's table), the clock cells' drop
+is 0.92% and 0.91% against 1.2%, and the final floorplan check fails on the
+west and east strips' 62.5%, as listed.

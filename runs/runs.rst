@@ -87,6 +87,8 @@ ECO                               --record
        grade, shift scan_en free  --record
 017d   017b, 160 MHz grade,       whole sign-off   +0.423    0.0        +0.024    4,798        0         4.37, 221,429
        shift scan_en held at 1    --record
+017e   017b, 170 MHz grade,       whole sign-off   +0.055    0.0        +0.024    4,798        0         4.37, 221,429
+       shift scan_en held at 1    --record
 =====  =========================  ===============  ========  =========  ========  ===========  ========  ===========================
 
 The 009 rows' cell counts are the finished DEF's instances without fill,
@@ -169,4 +171,5 @@ Records of the runs that decided something:
   the five-cycle rule for completed cubes, the table FIFO's flushes, the
   scan-enable bound), the scenarios that cover them, a new layout whose ECO
   needed a third round, and the whole ``--record`` runs at both grades
-  (017c at 170 MHz, 017d at 160 MHz).
+  (017c at 170 MHz with ``scan_en`` free in shift, 017d at 160 MHz and 017e
+  at 170 MHz with the final constraints).

@@ -75,13 +75,13 @@ capua_mc_170,cell_area_um2,4.36492e+06
 capua_mc_170,core_area_um2,1.02599e+07
 capua_mc_170,die_area_um2,1.03965e+07
 capua_mc_170,die_aspect,1.24657
-capua_mc_170,excepted_endpoints,44499
+capua_mc_170,excepted_endpoints,784
 capua_mc_170,exceptions,12
-capua_mc_170,hold_slack_ns,0.023722
-capua_mc_170,max_delays_ns,79.632
+capua_mc_170,hold_slack_ns,0.023721
+capua_mc_170,max_delays_ns,45.882
 capua_mc_170,period_ns,5.882
 capua_mc_170,power_mw,583.5
 capua_mc_170,setup_slack_ns,0.055433
 capua_mc_170,synth_cells,167757
-capua_mc_170,timed_endpoints,223073
+capua_mc_170,timed_endpoints,181058
 capua_mc_170,wire_length_um,1.96892e+07
