@@ -491,7 +491,8 @@ numbers it reads through the reply cache. The buffer keeps for each number
 where the last such cube ends, the reply waits until that end also stands
 within eight, and it waits until every such cube walked so far has been
 admitted. When the first triangle behind the beat on offer already waits for
-the reply, nothing comes closer, and the reply is taken as it stands. The buffer checks that the triangles are written
+the reply, nothing comes closer, and the reply is taken as soon as no beat
+is on offer. The buffer checks that the triangles are written
 against the end of the written run from the head, which is registered. That
 end only moves on and the head never passes it, so the registered end is a
 safe bound. The position behind the beat on offer also only moves on, so a
@@ -507,8 +508,8 @@ that edge, so three beats can stand ahead of the asker's triangles: the
 port register's, the skid register's and the beat on offer. The reply is in
 the port register and in every lane's copy in the next cycle, and the beat
 register counts it as caught, so every triangle from behind the beat on
-offer to the asker's last one is complete from then on. One beat leaves at
-each edge:
+offer to the asker's last one is complete from then on. Within the
+deadline of eight, one beat leaves at each edge:
 
 =======  ==============================  ==============================
 edge     leaves the port                 enters the port register
@@ -523,14 +524,31 @@ R+5      second beat behind it
 The beat register is held at edge R+1, because the skid register is full in
 that cycle, and loads the first beat behind the beat on offer at edge R+2.
 With the skid register empty after edge R, or with no beat on offer, each of
-these beats leaves a cycle earlier. Every triangle of a cube that a reply
-completes therefore leaves no later than the fifth cycle after the reply's
-transfer, whatever the triangle port held at edge R, as long as the
-triangles from the first one that waits to the last one that the reply
-completes fit in eight slots. An asker of four or five triangles followed
-by a cube of five that it completes does not fit, and with the port low on
-edge R its last triangles leave at R+6. The lanes' copies add no cycle to
-this count.
+these beats leaves a cycle earlier.
+
+A reply taken because the first triangle behind the beat on offer waits for
+it can complete more than eight slots: an asker of four or five triangles
+and a cube of five after it that reads the asker's edge take nine or ten.
+Such a reply is taken only with no beat on offer, and none can form before
+the reply, because the first triangle waits for it. The beat register then
+loads at edge R+1 whatever the port held at edge R:
+
+=======  ==============================  ==============================
+edge     leaves the port                 enters the port register
+=======  ==============================  ==============================
+R+1      port register's                 skid register's
+R+2      skid register's                 first beat
+R+3      first beat                      second beat
+R+4      second beat                     third beat
+R+5      third beat
+=======  ==============================  ==============================
+
+Every triangle of a cube that a reply completes therefore leaves no later
+than the fifth cycle after the reply's transfer, whatever the triangle port
+held at edge R, for up to twelve slots from the first one that waits. An
+asker and one cube after it take at most ten. Two or more completed cubes
+after an asker can take more than twelve, and their last triangles would
+then leave later. The lanes' copies add no cycle to this count.
 
 A waiting vertex that moves in the cycle after edge R still catches its
 reply, because the reply then stands in the port register and in every

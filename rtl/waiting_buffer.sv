@@ -487,9 +487,12 @@ module waiting_buffer #(
   // When the first triangle behind the beat on offer waits, it waits for the
   // next reply, and nothing behind it moves until that reply is taken. A
   // cube still beyond the deadline then never comes closer, so the reply is
-  // taken as it stands. If no beat is on offer and the next cube in turn does
-  // not fit either, the cubes still to be admitted wait for the reply, so it
-  // does not wait for them. Both hold until the reply, so they are registered.
+  // taken once the beat on offer has gone. The beat register then loads at
+  // the edge after the reply whatever the port held, and its three beats
+  // cover twelve slots, as many as an asker and one cube after it take. If
+  // no beat is on offer and the next cube in turn does not fit either, the
+  // cubes still to be admitted wait for the reply, so it does not wait for
+  // them. Both hold until the reply, so they are registered.
   logic       stuck;
   logic       crowded;
   logic [3:0] stuck_seq;            // the reply that the head waits for
@@ -522,7 +525,7 @@ module waiting_buffer #(
       at_head       = stuck_seq == 4'(s);
       reply_ok[s]   = (distance <= front_end_seen - head)
                     & (((behind_offer <= (SW+1)'(DEADLINE)) & (~reader_noted[s] | (reader_behind <= (SW+1)'(DEADLINE))))
-                       | (stuck & at_head))
+                       | (stuck & at_head & ~wait_valid))
                     & (~readers_waiting[s] | (crowded & at_head));
     end
   end
