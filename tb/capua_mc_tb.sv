@@ -2931,6 +2931,152 @@ module capua_mc_tb;
     wait_drain(5000);
   endtask
 
+  // ACCESSES AFTER A REGISTER RESET
+  // rst_reg_n alone while blocks stream, after a passing BIST and a table load, at the run's
+  // core clock and at five times the register clock. After each release one access is
+  // raised 2 ns after the k-th clk_reg edge, and its acknowledge edge and data are checked.
+  localparam real ACCESS_PERIOD_SLOW = 8.0;
+  localparam int ACCESS_KINDS = 9;
+  localparam bit ACCESS_WRITE [ACCESS_KINDS] = '{0, 0, 0, 0, 0, 0, 1, 1, 1};
+  localparam logic [7:0] ACCESS_ADDRESS [ACCESS_KINDS] = '{REG_STATUS, REG_ID, REG_CONTROL, REG_TABLE_ADDR,
+                                                           REG_VERTEX_BASE, REG_BIST_STATUS, REG_CONTROL,
+                                                           REG_TABLE_ADDR, REG_STATUS};
+  localparam logic [31:0] ACCESS_DATA [ACCESS_KINDS] = '{32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h1, 32'h1A5,
+                                                         32'h2};
+  localparam logic [31:0] ACCESS_EXPECTED [ACCESS_KINDS] = '{32'h8, ID_VALUE, 32'h0, 32'h0, 32'h0, 32'h1, 32'h0, 32'h0,
+                                                             32'h0};
+  localparam string ACCESS_NAME [ACCESS_KINDS] = '{"STATUS read", "ID read", "CONTROL read", "TABLE_ADDR read",
+                                                   "VERTEX_BASE read", "BIST_STATUS read", "CONTROL write",
+                                                   "TABLE_ADDR write", "STATUS write"};
+
+  int access_resets;
+
+  // Returns the clk_reg edge after the release that the acknowledge follows, or -1.
+  task automatic access_after_reset(int kind, int k, string label, output int ack_edge);
+    logic [31:0] data;
+    int first_edge;
+    int latest;
+    int width;
+    bit acked;
+    width = 2 + access_resets % 3;
+    access_resets = access_resets + 1;
+    @(posedge clk_reg);
+    #1.1;
+    rst_reg_n = 1'b0;
+    repeat (width) @(posedge clk_reg);
+    #2.0;
+    rst_reg_n = 1'b1;
+    repeat (k) @(posedge clk_reg);
+    #2.0;
+    reg_done = 1'b0;
+    reg_write = ACCESS_WRITE[kind];
+    reg_addr = ACCESS_ADDRESS[kind];
+    reg_wdata = ACCESS_DATA[kind];
+    reg_req = 1'b1;
+
+    // Acknowledge edge
+    ack_edge = -1;
+    for (int e = k + 1; e <= k + 20 && ack_edge < 0; e++) begin
+      @(posedge clk_reg);
+      #1.0;
+      if (reg_ack === 1'b1) begin
+        ack_edge = e;
+        data = reg_rdata;
+      end
+    end
+    reg_finish(REG_TIMEOUT, acked, data);
+    if (ack_edge < 0) begin
+      error($sformatf("%s: %s raised after edge %0d after the release never acknowledged", label, ACCESS_NAME[kind],
+                      k));
+      return;
+    end
+
+    // An access the Resets table serves is acknowledged in the second cycle. One raised
+    // earlier is held, and is served no later than one raised at that table's edge.
+    first_edge = ACCESS_ADDRESS[kind] == REG_ID || (ACCESS_ADDRESS[kind] == REG_STATUS && !ACCESS_WRITE[kind]) ? 3 : 4;
+    latest = k >= first_edge ? k + 2 : first_edge + 2;
+    if (ack_edge < k + 2 || ack_edge > latest)
+      error($sformatf("%s: %s raised after edge %0d after the release acknowledged after edge %0d, expected %s",
+                      label, ACCESS_NAME[kind], k, ack_edge, k >= first_edge ? $sformatf("edge %0d", latest) :
+                      $sformatf("edges %0d to %0d", k + 2, latest)));
+    if (!ACCESS_WRITE[kind] && data !== ACCESS_EXPECTED[kind])
+      error($sformatf("%s: %s raised after edge %0d after the release reads 0x%08h, expected 0x%08h", label,
+                      ACCESS_NAME[kind], k, data, ACCESS_EXPECTED[kind]));
+
+    // Writes take effect
+    if (ACCESS_WRITE[kind] && ACCESS_ADDRESS[kind] != REG_STATUS) begin
+      reg_expect(ACCESS_ADDRESS[kind], ACCESS_DATA[kind], 32'hFFFF_FFFF, {label, " ", ACCESS_NAME[kind]});
+      if (ACCESS_ADDRESS[kind] == REG_CONTROL)
+        wait_configured();
+    end
+  endtask
+
+  task automatic access_sweep(real period, int blocks_most);
+    int ack_edge;
+    string label;
+    string edges;
+    period_ns = period;
+    wait_core(20);
+    label = $sformatf("clk %0.2f ns", period_ns);
+    for (int kind = 0; kind < ACCESS_KINDS; kind++) begin
+      edges = "";
+      for (int k = 1; k <= 7; k++) begin
+        if (source_queue.size() < 2 && block_count < blocks_most)
+          submit_block(FIELD_FOLD, 28'h0A5_0000 + 28'(block_count), 1'b0);
+        if (source_queue.size() == 0)
+          error($sformatf("%s: the core stopped streaming before the %s sweep", label, ACCESS_NAME[kind]));
+        access_after_reset(kind, k, label, ack_edge);
+        edges = {edges, $sformatf(" %0d", ack_edge)};
+      end
+      $display("NOTE %s, %s raised after edges 1 to 7 after rst_reg_n, acknowledged after edges%s", label,
+               ACCESS_NAME[kind], edges);
+    end
+  endtask
+
+  task automatic run_reg_reset_access();
+    real run_period;
+    int start_edge;
+    int blocks_most;
+    run_period = period_ns;
+    access_resets = 0;
+
+    // BIST, table and configuration
+    configure(32'h0, 1'b1);
+    set_quiet_ports();
+    latency_max = 4;
+    reg_write_word(REG_BIST_CONTROL, 32'h1);
+    start_edge = edge_now;
+    wait_bist(start_edge);
+    load_table();
+    restore_case_table();
+    reg_expect(REG_BIST_STATUS, 32'h1, 32'hFFFF_FFFF, "BIST_STATUS before the register resets");
+
+    // A served access outside any reset, for the count of cycles
+    @(posedge clk_reg);
+    #2.0;
+    reg_done = 1'b0;
+    reg_write = 1'b0;
+    reg_addr = REG_STATUS;
+    reg_req = 1'b1;
+    repeat (2) @(posedge clk_reg);
+    #1.0;
+    if (reg_ack !== 1'b1)
+      error("STATUS read not acknowledged in the second cycle");
+    wait (reg_done);
+
+    // Blocks stream through both sweeps
+    blocks_most = block_count + 8;
+    submit_block(FIELD_FOLD, 28'h0A5_0000 + 28'(block_count), 1'b1);
+    submit_block(FIELD_FOLD, 28'h0A5_0000 + 28'(block_count), 1'b0);
+    wait_header(block_count - 2, 2000);
+    access_sweep(run_period, blocks_most);
+    access_sweep(ACCESS_PERIOD_SLOW, blocks_most);
+    period_ns = run_period;
+    configure(32'h0, 1'b1);
+    wait_drain(5000);
+    expect_counters("after the register resets against streaming");
+  endtask
+
   // END OF RUN
   task automatic finish_run();
     int missing;
@@ -3089,6 +3235,8 @@ module capua_mc_tb;
         run_reset_reg();
         next_scenario();
         run_bist_reg_reset();
+        next_scenario();
+        run_reg_reset_access();
       end
       "registers": begin
         run_registers();
@@ -3106,6 +3254,7 @@ module capua_mc_tb;
       "table_reset_sweep": run_table_reset_sweep();
       "cut_slice": run_cut_slice();
       "reply_deadline": run_reply_deadline();
+      "reg_reset_access": run_reg_reset_access();
       default: fatal($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
