@@ -59,6 +59,7 @@ module capua_mc_tb;
   localparam int FIELD_SPHERE = 8;
   localparam int FIELD_LEVEL = 9;
   localparam int FIELD_SIGNS = 10;
+  localparam int FIELD_FOLLOWERS = 11;
 
   // PORT PATTERNS
   localparam int PORT_VOXEL = 0;
@@ -164,6 +165,7 @@ module capua_mc_tb;
   int level_distance;
   int table_codes [$];
   int sweep_entries [$];
+  bit follower_inside [SIDE][SIDE][2];
 
   logic [27:0] block_tag [MAX_BLOCKS];
   bit block_new_frame [MAX_BLOCKS];
@@ -265,6 +267,11 @@ module capua_mc_tb;
   int reply_stall_target;
   int reply_refused;                // edges in a row with the reply on offer refused
   bit followed [edge_key_t];
+  int stall_plan [$];               // reply edges that end a stall, in order
+  bit latency_by_order = 1'b0;      // latency drawn from the request's place in its block
+  int latency_order_base;
+  bit beat_watch = 1'b0;
+  string beat_cubes [int];
 
   // Every cube that a reply completes
   int request_edge [$];
@@ -604,6 +611,12 @@ module capua_mc_tb;
           if (z <= 1)
             value = (hash32(32'(n) ^ (32'(noise_seed) << 20)) % 2 != 0 ? -64 : 64) + dither(gx, y, z);
         end
+        FIELD_FOLLOWERS: begin
+          if (z >= 2)
+            value = 500;
+          else
+            value = (follower_inside[x][y][z] ? -64 : 64) + dither(gx, y, z);
+        end
         FIELD_TAIL: begin
           // Checkerboard over the last two slices, so that the block ends
           // with beats of up to 24 crossings and 32 triangles
@@ -659,6 +672,10 @@ module capua_mc_tb;
   function automatic string cube_name(int number);
     return $sformatf("cube (%0d,%0d,%0d) of block %0d", number % 32 + 1, (number / 32) % 32 + 1, (number / 1024) % 32 + 1,
                      number / 32768);
+  endfunction
+
+  function automatic string cube_place(int number);
+    return $sformatf(" (%0d,%0d,%0d)", number % 32 + 1, (number / 32) % 32 + 1, (number / 1024) % 32 + 1);
   endfunction
 
   function automatic bit sign_at(int slot, int x, int y, int z);
@@ -1005,6 +1022,9 @@ module capua_mc_tb;
         triangle_owner.delete(key);
       triangles_expected = triangles_expected - 1;
       triangles_epoch = triangles_epoch + 1;
+      if (beat_watch)
+        beat_cubes[edge_now] = {beat_cubes.exists(edge_now) ? beat_cubes[edge_now] : "",
+                                owner >= 0 ? cube_place(cube_position[owner]) : " -"};
       if (owner >= 0) begin
         cube_pending[owner] = cube_pending[owner] - 1;
         cube_last_edge[owner] = edge_now;
@@ -1141,6 +1161,9 @@ module capua_mc_tb;
     end
     if (latency_hold)
       due = 32'h7FFF_FFFF;
+    else if (latency_by_order)
+      due = edge_now + latency_min + int'(hash32(32'(request_word.size() - latency_order_base)) %
+                                          32'(latency_max - latency_min + 1));
     else
       due = edge_now + port_range(latency_min, latency_max);
     if (due < last_due)
@@ -1241,8 +1264,8 @@ module capua_mc_tb;
   // a cube's triangles use completes it if the cube had been walked when the
   // reply came. Left out are a cube that may have been walked after the
   // reply, one behind a cube that waited for a later reply, and one whose
-  // triangles, with the asker's and those in between, exceed the eight that
-  // can follow the beat on offer when the port stalls at the reply.
+  // triangles, with the asker's and those in between, exceed the ten of an
+  // asker and a follower of five triangles each.
   task automatic check_completed_cubes();
     int reply;
     int seq;
@@ -1275,7 +1298,7 @@ module capua_mc_tb;
       if (asker >= 0 && asker <= c)
         for (int k = asker; k <= c; k++)
           span = span + cube_triangles(cube_position[k]);
-      if (behind || walked_before(reply) < cube_position[c] || asker < 0 || asker > c || span > 8) begin
+      if (behind || walked_before(reply) < cube_position[c] || asker < 0 || asker > c || span > 10) begin
         completed_skipped = completed_skipped + 1;
         continue;
       end
@@ -1459,6 +1482,12 @@ module capua_mc_tb;
       end else if (edge_now + 1 > last_reply_stall + 5 && port_chance(4))
         reply_stall_edges = 1;
     end
+
+    // Planned stalls, each low on a reply's edge and the five edges before it
+    while (stall_plan.size() > 0 && stall_plan[0] < edge_now + 1)
+      void'(stall_plan.pop_front());
+    if (stall_plan.size() > 0 && edge_now + 1 >= stall_plan[0] - 5)
+      triangle_ready = 1'b0;
     lookup_req_ready = next_level(PORT_REQUEST);
   endtask
 
@@ -3077,6 +3106,239 @@ module capua_mc_tb;
     expect_counters("after the register resets against streaming");
   endtask
 
+  // CUBES THAT AN ASKER'S REPLY COMPLETES
+  // In the z = 0 and z = 1 layers, cube (3j+1, 2m, 1) asks last for its edge 5 and has four
+  // or five triangles, and cube (3j+2, 2m, 1) has five, reads that edge as its edge 4 and
+  // asks for nothing, so the asker's reply completes nine or ten triangles. The other signs
+  // of the layers are random, and every distance above them is positive.
+  localparam int PAIR_ROWS = 16;
+  localparam int PAIR_COLUMNS = 11;
+
+  int pair_asker [$];
+  int pair_follower [$];
+  edge_key_t pair_key [$];
+
+  // Code of cube (x, y, 1) of the pair layers
+  function automatic int layer_code(int x, int y);
+    int code;
+    code = 0;
+    for (int k = 0; k < 8; k++)
+      code[k] = follower_inside[x - 1 + (k & 1)][y - 1 + ((k >> 1) & 1)][k >> 2];
+    return code;
+  endfunction
+
+  // A cube of the z = 1 slice asks, in edge order, for the crossing face edges that no
+  // earlier cube of the slice shares. For the asker these are edges 1 and 5, and at x = 1
+  // also 4, 6 and 10 in the x = 0 face. The follower's edge 0 is asked for by the cube
+  // before it in y, and its edge 4 is the asker's edge 5.
+  function automatic bit pair_fits(int j, int m);
+    int asker_code;
+    int follower_code;
+    asker_code = layer_code(3 * j + 1, 2 * m);
+    follower_code = layer_code(3 * j + 2, 2 * m);
+    if (case_entry[asker_code][3:0] < 4 || case_entry[follower_code][3:0] != 5)
+      return 1'b0;
+    if (!edge_crosses(asker_code, 5) || edge_crosses(follower_code, 1) || edge_crosses(follower_code, 5))
+      return 1'b0;
+    if (j == 0 && (edge_crosses(asker_code, 6) || edge_crosses(asker_code, 10)))
+      return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic choose_pair_signs();
+    int tries;
+    for (int x = 0; x < SIDE; x++)
+      for (int y = 0; y < SIDE; y++)
+        for (int z = 0; z < 2; z++)
+          follower_inside[x][y][z] = field_random() % 2;
+    for (int m = 1; m <= PAIR_ROWS; m++)
+      for (int j = 0; j < PAIR_COLUMNS; j++) begin
+        tries = 0;
+        do begin
+          for (int n = 0; n < 12; n++)
+            follower_inside[3 * j + n % 3][2 * m - 1 + (n / 3) % 2][n / 6] = field_random() % 2;
+          tries = tries + 1;
+        end while (!pair_fits(j, m) && tries < 100000);
+        if (!pair_fits(j, m))
+          fatal($sformatf("no signs found for the asker (%0d,%0d,1)", 3 * j + 1, 2 * m));
+      end
+  endtask
+
+  // Submits a pair block and lists its pairs
+  task automatic submit_pair_block();
+    int slot;
+    slot = block_count;
+    latency_order_base = request_word.size();
+    submit_block(FIELD_FOLLOWERS, 28'h0F5_0000 + 28'(slot), 1'b1);
+    for (int m = 1; m <= PAIR_ROWS; m++)
+      for (int j = 0; j < PAIR_COLUMNS; j++) begin
+        pair_asker.push_back(cube_number(slot, 3 * j + 1, 2 * m, 1));
+        pair_follower.push_back(cube_number(slot, 3 * j + 2, 2 * m, 1));
+        pair_key.push_back(face_key(block_tag[slot], 3 * j + 1, 2 * m, 0, 1));
+      end
+  endtask
+
+  // Checks the pairs of a drained block and returns each asker's reply edge, or -1
+  task automatic check_pairs(int first_pair, int first_request, output int reply_at [$], output int checked,
+                             output int stalled);
+    int index [int];
+    int seq;
+    int reply;
+    int cube;
+    int last;
+    bit ready_after;
+    string beats;
+    foreach (cube_position[c])
+      index[cube_position[c]] = c;
+    reply_at.delete();
+    checked = 0;
+    stalled = 0;
+    for (int p = first_pair; p < first_pair + PAIR_ROWS * PAIR_COLUMNS; p++) begin
+      seq = -1;
+      for (int r = first_request; r < request_word.size() && seq < 0; r++)
+        if (request_word[r] == pair_key[p])
+          seq = r;
+      if (seq < 0 || !index.exists(pair_asker[p]) || !index.exists(pair_follower[p])) begin
+        error($sformatf("%s asked for %s in no request, or a cube of the pair never parked", cube_name(pair_asker[p]),
+                        edge_name(pair_key[p])));
+        reply_at.push_back(-1);
+        continue;
+      end
+      reply = reply_edge[seq];
+      reply_at.push_back(reply);
+      ready_after = 1'b1;
+      for (int e = reply + 1; e <= reply + 5; e++)
+        if (e >= triangle_ready_at.size() || !triangle_ready_at[e])
+          ready_after = 1'b0;
+      if (!ready_after)
+        continue;
+      checked = checked + 1;
+      if (!triangle_ready_at[reply])
+        stalled = stalled + 1;
+      for (int k = 0; k < 2; k++) begin
+        cube = k == 0 ? pair_asker[p] : pair_follower[p];
+        last = cube_last_edge[index[cube]];
+        if (last > reply + 5) begin
+          beats = "";
+          for (int e = reply + 1; e <= last; e++)
+            beats = {beats, $sformatf(", R+%0d%s", e - reply, beat_cubes.exists(e) ? beat_cubes[e] : " none")};
+          error($sformatf("%s, completed by the reply to request %0d of the asker %s at edge R = %0d, %s: %s%s",
+                          cube_name(cube), seq, cube_name(pair_asker[p]), reply, stall_text(reply),
+                          $sformatf("last triangle at R+%0d", last - reply), $sformatf(" (triangles%s)", beats)));
+        end
+      end
+    end
+  endtask
+
+  function automatic string stall_text(int edge_number);
+    int length;
+    length = 0;
+    while (edge_number - length > 0 && !triangle_ready_at[edge_number - length])
+      length = length + 1;
+    if (length == 0)
+      return "triangle_ready high on R";
+    return $sformatf("triangle_ready low on R-%0d to R", length - 1);
+  endfunction
+
+  task automatic run_reply_followers();
+    int reference;
+    int replay;
+    int first_request;
+    int first_pair;
+    int reference_replies [$];
+    int replay_replies [$];
+    int reference_request;
+    int reference_edge [$];
+    int pair_request [$];
+    int planned [$];
+    int planned_edge [$];
+    int next_pair;
+    int predicted;
+    int taken;
+    int shift;
+    int last;
+    int exact;
+    int checked;
+    int stalled;
+    load_table();
+    configure(32'h0320_0000, 1'b1);
+    set_quiet_ports();
+    latency_min = 1;
+    latency_max = 2;
+    latency_by_order = 1'b1;
+    beat_watch = 1'b1;
+    choose_pair_signs();
+    pair_asker.delete();
+    pair_follower.delete();
+    pair_key.delete();
+
+    // Reference block with the triangle port always ready
+    reference = block_count;
+    reference_request = request_word.size();
+    submit_pair_block();
+    wait_drain(5000);
+    check_pairs(0, reference_request, reference_replies, checked, stalled);
+    $display("NOTE pair block %0d, triangle port ready: %0d pairs checked", reference, checked);
+
+    // The same block again, with the port low from R - 5 to R around every asker's reply
+    // that leaves room for it. R is the reply's edge in the reference block, moved by
+    // as much as the last reply taken in this block came later than there.
+    replay = block_count;
+    first_request = request_word.size();
+    first_pair = pair_asker.size();
+    for (int r = reference_request; r < first_request; r++)
+      reference_edge.push_back(reply_edge[r] - block_header_edge[reference]);
+    for (int p = 0; p < first_pair; p++) begin
+      pair_request.push_back(-1);
+      for (int r = reference_request; r < first_request; r++)
+        if (request_word[r] == pair_key[p])
+          pair_request[p] = r - reference_request;
+    end
+    submit_pair_block();
+    wait_header(replay, 2000);
+    last = -100;
+    taken = 0;
+    shift = 0;
+    next_pair = 0;
+    while (next_pair < first_pair) begin
+      @(negedge clk);
+      while (first_request + taken < request_word.size() && reply_edge[first_request + taken] >= 0) begin
+        shift = reply_edge[first_request + taken] - block_header_edge[replay] - reference_edge[taken];
+        taken = taken + 1;
+      end
+      while (next_pair < first_pair) begin
+        predicted = pair_request[next_pair] < 0 ? -1 : block_header_edge[replay] +
+                    reference_edge[pair_request[next_pair]] + shift;
+        if (predicted < last + 12 || predicted - 5 < edge_now + 2)
+          next_pair = next_pair + 1;
+        else begin
+          if (predicted - 5 == edge_now + 2) begin
+            stall_plan.push_back(predicted);
+            planned.push_back(next_pair);
+            planned_edge.push_back(predicted);
+            last = predicted;
+            next_pair = next_pair + 1;
+          end
+          break;
+        end
+      end
+    end
+    wait_drain(5000);
+    check_pairs(first_pair, first_request, replay_replies, checked, stalled);
+    exact = 0;
+    foreach (planned[i])
+      if (replay_replies[planned[i]] == planned_edge[i])
+        exact = exact + 1;
+    $display("NOTE pair block %0d: %0d of %0d planned stalls ended on the asker's reply, %0d pairs checked, %0d %s",
+             replay, exact, planned.size(), checked, stalled, "of them with triangle_ready low on the reply's edge");
+    if (exact == 0)
+      error("no planned triangle port stall ended on an asker's reply");
+    latency_by_order = 1'b0;
+    beat_watch = 1'b0;
+    beat_cubes.delete();
+    stall_plan.delete();
+  endtask
+
   // END OF RUN
   task automatic finish_run();
     int missing;
@@ -3224,6 +3486,8 @@ module capua_mc_tb;
         run_face_heavy();
         next_scenario();
         run_cut_slice();
+        next_scenario();
+        run_reply_followers();
       end
       "backpressure": begin
         run_backpressure();
@@ -3255,6 +3519,7 @@ module capua_mc_tb;
       "cut_slice": run_cut_slice();
       "reply_deadline": run_reply_deadline();
       "reg_reset_access": run_reg_reset_access();
+      "reply_followers": run_reply_followers();
       default: fatal($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
