@@ -59,6 +59,7 @@ module capua_mc_tb;
   localparam int FIELD_SPHERE = 8;
   localparam int FIELD_LEVEL = 9;
   localparam int FIELD_SIGNS = 10;
+  localparam int FIELD_FOLLOWERS = 11;
 
   // PORT PATTERNS
   localparam int PORT_VOXEL = 0;
@@ -164,6 +165,7 @@ module capua_mc_tb;
   int level_distance;
   int table_codes [$];
   int sweep_entries [$];
+  bit follower_inside [SIDE][SIDE][2];
 
   logic [27:0] block_tag [MAX_BLOCKS];
   bit block_new_frame [MAX_BLOCKS];
@@ -265,6 +267,11 @@ module capua_mc_tb;
   int reply_stall_target;
   int reply_refused;                // edges in a row with the reply on offer refused
   bit followed [edge_key_t];
+  int stall_plan [$];               // reply edges that end a stall, in order
+  bit latency_by_order = 1'b0;      // latency drawn from the request's place in its block
+  int latency_order_base;
+  bit beat_watch = 1'b0;
+  string beat_cubes [int];
 
   // Every cube that a reply completes
   int request_edge [$];
@@ -604,6 +611,12 @@ module capua_mc_tb;
           if (z <= 1)
             value = (hash32(32'(n) ^ (32'(noise_seed) << 20)) % 2 != 0 ? -64 : 64) + dither(gx, y, z);
         end
+        FIELD_FOLLOWERS: begin
+          if (z >= 2)
+            value = 500;
+          else
+            value = (follower_inside[x][y][z] ? -64 : 64) + dither(gx, y, z);
+        end
         FIELD_TAIL: begin
           // Checkerboard over the last two slices, so that the block ends
           // with beats of up to 24 crossings and 32 triangles
@@ -659,6 +672,10 @@ module capua_mc_tb;
   function automatic string cube_name(int number);
     return $sformatf("cube (%0d,%0d,%0d) of block %0d", number % 32 + 1, (number / 32) % 32 + 1, (number / 1024) % 32 + 1,
                      number / 32768);
+  endfunction
+
+  function automatic string cube_place(int number);
+    return $sformatf(" (%0d,%0d,%0d)", number % 32 + 1, (number / 32) % 32 + 1, (number / 1024) % 32 + 1);
   endfunction
 
   function automatic bit sign_at(int slot, int x, int y, int z);
@@ -1005,6 +1022,9 @@ module capua_mc_tb;
         triangle_owner.delete(key);
       triangles_expected = triangles_expected - 1;
       triangles_epoch = triangles_epoch + 1;
+      if (beat_watch)
+        beat_cubes[edge_now] = {beat_cubes.exists(edge_now) ? beat_cubes[edge_now] : "",
+                                owner >= 0 ? cube_place(cube_position[owner]) : " -"};
       if (owner >= 0) begin
         cube_pending[owner] = cube_pending[owner] - 1;
         cube_last_edge[owner] = edge_now;
@@ -1141,6 +1161,9 @@ module capua_mc_tb;
     end
     if (latency_hold)
       due = 32'h7FFF_FFFF;
+    else if (latency_by_order)
+      due = edge_now + latency_min + int'(hash32(32'(request_word.size() - latency_order_base)) %
+                                          32'(latency_max - latency_min + 1));
     else
       due = edge_now + port_range(latency_min, latency_max);
     if (due < last_due)
@@ -1241,8 +1264,8 @@ module capua_mc_tb;
   // a cube's triangles use completes it if the cube had been walked when the
   // reply came. Left out are a cube that may have been walked after the
   // reply, one behind a cube that waited for a later reply, and one whose
-  // triangles, with the asker's and those in between, exceed the eight that
-  // can follow the beat on offer when the port stalls at the reply.
+  // triangles, with the asker's and those in between, exceed the ten of an
+  // asker and a follower of five triangles each.
   task automatic check_completed_cubes();
     int reply;
     int seq;
@@ -1275,7 +1298,7 @@ module capua_mc_tb;
       if (asker >= 0 && asker <= c)
         for (int k = asker; k <= c; k++)
           span = span + cube_triangles(cube_position[k]);
-      if (behind || walked_before(reply) < cube_position[c] || asker < 0 || asker > c || span > 8) begin
+      if (behind || walked_before(reply) < cube_position[c] || asker < 0 || asker > c || span > 10) begin
         completed_skipped = completed_skipped + 1;
         continue;
       end
@@ -1459,6 +1482,12 @@ module capua_mc_tb;
       end else if (edge_now + 1 > last_reply_stall + 5 && port_chance(4))
         reply_stall_edges = 1;
     end
+
+    // Planned stalls, each low on a reply's edge and the five edges before it
+    while (stall_plan.size() > 0 && stall_plan[0] < edge_now + 1)
+      void'(stall_plan.pop_front());
+    if (stall_plan.size() > 0 && edge_now + 1 >= stall_plan[0] - 5)
+      triangle_ready = 1'b0;
     lookup_req_ready = next_level(PORT_REQUEST);
   endtask
 
@@ -2931,6 +2960,386 @@ module capua_mc_tb;
     wait_drain(5000);
   endtask
 
+  // ACCESSES AFTER A REGISTER RESET
+  // rst_reg_n alone while blocks stream, after a passing BIST and a table load, at the run's
+  // core clock and at five times the register clock. After each release one access is
+  // raised 2 ns after the k-th clk_reg edge, and its acknowledge edge and data are checked.
+  localparam real ACCESS_PERIOD_SLOW = 8.0;
+  localparam int ACCESS_KINDS = 9;
+  localparam bit ACCESS_WRITE [ACCESS_KINDS] = '{0, 0, 0, 0, 0, 0, 1, 1, 1};
+  localparam logic [7:0] ACCESS_ADDRESS [ACCESS_KINDS] = '{REG_STATUS, REG_ID, REG_CONTROL, REG_TABLE_ADDR,
+                                                           REG_VERTEX_BASE, REG_BIST_STATUS, REG_CONTROL,
+                                                           REG_TABLE_ADDR, REG_STATUS};
+  localparam logic [31:0] ACCESS_DATA [ACCESS_KINDS] = '{32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h1, 32'h1A5,
+                                                         32'h2};
+  localparam logic [31:0] ACCESS_EXPECTED [ACCESS_KINDS] = '{32'h8, ID_VALUE, 32'h0, 32'h0, 32'h0, 32'h1, 32'h0, 32'h0,
+                                                             32'h0};
+  localparam string ACCESS_NAME [ACCESS_KINDS] = '{"STATUS read", "ID read", "CONTROL read", "TABLE_ADDR read",
+                                                   "VERTEX_BASE read", "BIST_STATUS read", "CONTROL write",
+                                                   "TABLE_ADDR write", "STATUS write"};
+
+  int access_resets;
+
+  // Returns the clk_reg edge after the release that the acknowledge follows, or -1.
+  task automatic access_after_reset(int kind, int k, string label, output int ack_edge);
+    logic [31:0] data;
+    int first_edge;
+    int latest;
+    int width;
+    bit acked;
+    width = 2 + access_resets % 3;
+    access_resets = access_resets + 1;
+    @(posedge clk_reg);
+    #1.1;
+    rst_reg_n = 1'b0;
+    repeat (width) @(posedge clk_reg);
+    #2.0;
+    rst_reg_n = 1'b1;
+    repeat (k) @(posedge clk_reg);
+    #2.0;
+    reg_done = 1'b0;
+    reg_write = ACCESS_WRITE[kind];
+    reg_addr = ACCESS_ADDRESS[kind];
+    reg_wdata = ACCESS_DATA[kind];
+    reg_req = 1'b1;
+
+    // Acknowledge edge
+    ack_edge = -1;
+    for (int e = k + 1; e <= k + 20 && ack_edge < 0; e++) begin
+      @(posedge clk_reg);
+      #1.0;
+      if (reg_ack === 1'b1) begin
+        ack_edge = e;
+        data = reg_rdata;
+      end
+    end
+    reg_finish(REG_TIMEOUT, acked, data);
+    if (ack_edge < 0) begin
+      error($sformatf("%s: %s raised after edge %0d after the release never acknowledged", label, ACCESS_NAME[kind],
+                      k));
+      return;
+    end
+
+    // An access the Resets table serves is acknowledged in the second cycle. One raised
+    // earlier is held, and is served no later than one raised at that table's edge.
+    first_edge = ACCESS_ADDRESS[kind] == REG_ID || (ACCESS_ADDRESS[kind] == REG_STATUS && !ACCESS_WRITE[kind]) ? 3 : 4;
+    latest = k >= first_edge ? k + 2 : first_edge + 2;
+    if (ack_edge < k + 2 || ack_edge > latest)
+      error($sformatf("%s: %s raised after edge %0d after the release acknowledged after edge %0d, expected %s",
+                      label, ACCESS_NAME[kind], k, ack_edge, k >= first_edge ? $sformatf("edge %0d", latest) :
+                      $sformatf("edges %0d to %0d", k + 2, latest)));
+    if (!ACCESS_WRITE[kind] && data !== ACCESS_EXPECTED[kind])
+      error($sformatf("%s: %s raised after edge %0d after the release reads 0x%08h, expected 0x%08h", label,
+                      ACCESS_NAME[kind], k, data, ACCESS_EXPECTED[kind]));
+
+    // Writes take effect
+    if (ACCESS_WRITE[kind] && ACCESS_ADDRESS[kind] != REG_STATUS) begin
+      reg_expect(ACCESS_ADDRESS[kind], ACCESS_DATA[kind], 32'hFFFF_FFFF, {label, " ", ACCESS_NAME[kind]});
+      if (ACCESS_ADDRESS[kind] == REG_CONTROL)
+        wait_configured();
+    end
+  endtask
+
+  task automatic access_sweep(real period, int blocks_most);
+    int ack_edge;
+    string label;
+    string edges;
+    period_ns = period;
+    wait_core(20);
+    label = $sformatf("clk %0.2f ns", period_ns);
+    for (int kind = 0; kind < ACCESS_KINDS; kind++) begin
+      edges = "";
+      for (int k = 1; k <= 7; k++) begin
+        if (source_queue.size() < 2 && block_count < blocks_most)
+          submit_block(FIELD_FOLD, 28'h0A5_0000 + 28'(block_count), 1'b0);
+        if (source_queue.size() == 0)
+          error($sformatf("%s: the core stopped streaming before the %s sweep", label, ACCESS_NAME[kind]));
+        access_after_reset(kind, k, label, ack_edge);
+        edges = {edges, $sformatf(" %0d", ack_edge)};
+      end
+      $display("NOTE %s, %s raised after edges 1 to 7 after rst_reg_n, acknowledged after edges%s", label,
+               ACCESS_NAME[kind], edges);
+    end
+  endtask
+
+  task automatic run_reg_reset_access();
+    real run_period;
+    int start_edge;
+    int blocks_most;
+    run_period = period_ns;
+    access_resets = 0;
+
+    // BIST, table and configuration
+    configure(32'h0, 1'b1);
+    set_quiet_ports();
+    latency_max = 4;
+    reg_write_word(REG_BIST_CONTROL, 32'h1);
+    start_edge = edge_now;
+    wait_bist(start_edge);
+    load_table();
+    restore_case_table();
+    reg_expect(REG_BIST_STATUS, 32'h1, 32'hFFFF_FFFF, "BIST_STATUS before the register resets");
+
+    // A served access outside any reset, for the count of cycles
+    @(posedge clk_reg);
+    #2.0;
+    reg_done = 1'b0;
+    reg_write = 1'b0;
+    reg_addr = REG_STATUS;
+    reg_req = 1'b1;
+    repeat (2) @(posedge clk_reg);
+    #1.0;
+    if (reg_ack !== 1'b1)
+      error("STATUS read not acknowledged in the second cycle");
+    wait (reg_done);
+
+    // Blocks stream through both sweeps
+    blocks_most = block_count + 8;
+    submit_block(FIELD_FOLD, 28'h0A5_0000 + 28'(block_count), 1'b1);
+    submit_block(FIELD_FOLD, 28'h0A5_0000 + 28'(block_count), 1'b0);
+    wait_header(block_count - 2, 2000);
+    access_sweep(run_period, blocks_most);
+    access_sweep(ACCESS_PERIOD_SLOW, blocks_most);
+    period_ns = run_period;
+    configure(32'h0, 1'b1);
+    wait_drain(5000);
+    expect_counters("after the register resets against streaming");
+  endtask
+
+  // CUBES THAT AN ASKER'S REPLY COMPLETES
+  // In the z = 0 and z = 1 layers, cube (3j+1, 2m, 1) asks last for its edge 5 and has four
+  // or five triangles, and cube (3j+2, 2m, 1) has five, reads that edge as its edge 4 and
+  // asks for nothing, so the asker's reply completes nine or ten triangles. The other signs
+  // of the layers are random, and every distance above them is positive.
+  localparam int PAIR_ROWS = 16;
+  localparam int PAIR_COLUMNS = 11;
+
+  int pair_asker [$];
+  int pair_follower [$];
+  edge_key_t pair_key [$];
+
+  // Code of cube (x, y, 1) of the pair layers
+  function automatic int layer_code(int x, int y);
+    int code;
+    code = 0;
+    for (int k = 0; k < 8; k++)
+      code[k] = follower_inside[x - 1 + (k & 1)][y - 1 + ((k >> 1) & 1)][k >> 2];
+    return code;
+  endfunction
+
+  // A cube of the z = 1 slice asks, in edge order, for the crossing face edges that no
+  // earlier cube of the slice shares. For the asker these are edges 1 and 5, and at x = 1
+  // also 4, 6 and 10 in the x = 0 face. The follower's edge 0 is asked for by the cube
+  // before it in y, and its edge 4 is the asker's edge 5.
+  function automatic bit pair_fits(int j, int m);
+    int asker_code;
+    int follower_code;
+    asker_code = layer_code(3 * j + 1, 2 * m);
+    follower_code = layer_code(3 * j + 2, 2 * m);
+    if (case_entry[asker_code][3:0] < 4 || case_entry[follower_code][3:0] != 5)
+      return 1'b0;
+    if (!edge_crosses(asker_code, 5) || edge_crosses(follower_code, 1) || edge_crosses(follower_code, 5))
+      return 1'b0;
+    if (j == 0 && (edge_crosses(asker_code, 6) || edge_crosses(asker_code, 10)))
+      return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic choose_pair_signs();
+    int tries;
+    for (int x = 0; x < SIDE; x++)
+      for (int y = 0; y < SIDE; y++)
+        for (int z = 0; z < 2; z++)
+          follower_inside[x][y][z] = field_random() % 2;
+    for (int m = 1; m <= PAIR_ROWS; m++)
+      for (int j = 0; j < PAIR_COLUMNS; j++) begin
+        tries = 0;
+        do begin
+          for (int n = 0; n < 12; n++)
+            follower_inside[3 * j + n % 3][2 * m - 1 + (n / 3) % 2][n / 6] = field_random() % 2;
+          tries = tries + 1;
+        end while (!pair_fits(j, m) && tries < 100000);
+        if (!pair_fits(j, m))
+          fatal($sformatf("no signs found for the asker (%0d,%0d,1)", 3 * j + 1, 2 * m));
+      end
+  endtask
+
+  // Submits a pair block and lists its pairs
+  task automatic submit_pair_block();
+    int slot;
+    slot = block_count;
+    latency_order_base = request_word.size();
+    submit_block(FIELD_FOLLOWERS, 28'h0F5_0000 + 28'(slot), 1'b1);
+    for (int m = 1; m <= PAIR_ROWS; m++)
+      for (int j = 0; j < PAIR_COLUMNS; j++) begin
+        pair_asker.push_back(cube_number(slot, 3 * j + 1, 2 * m, 1));
+        pair_follower.push_back(cube_number(slot, 3 * j + 2, 2 * m, 1));
+        pair_key.push_back(face_key(block_tag[slot], 3 * j + 1, 2 * m, 0, 1));
+      end
+  endtask
+
+  // Checks the pairs of a drained block and returns each asker's reply edge, or -1
+  task automatic check_pairs(int first_pair, int first_request, output int reply_at [$], output int checked,
+                             output int stalled);
+    int index [int];
+    int seq;
+    int reply;
+    int cube;
+    int last;
+    bit ready_after;
+    string beats;
+    foreach (cube_position[c])
+      index[cube_position[c]] = c;
+    reply_at.delete();
+    checked = 0;
+    stalled = 0;
+    for (int p = first_pair; p < first_pair + PAIR_ROWS * PAIR_COLUMNS; p++) begin
+      seq = -1;
+      for (int r = first_request; r < request_word.size() && seq < 0; r++)
+        if (request_word[r] == pair_key[p])
+          seq = r;
+      if (seq < 0 || !index.exists(pair_asker[p]) || !index.exists(pair_follower[p])) begin
+        error($sformatf("%s asked for %s in no request, or a cube of the pair never parked", cube_name(pair_asker[p]),
+                        edge_name(pair_key[p])));
+        reply_at.push_back(-1);
+        continue;
+      end
+      reply = reply_edge[seq];
+      reply_at.push_back(reply);
+      ready_after = 1'b1;
+      for (int e = reply + 1; e <= reply + 5; e++)
+        if (e >= triangle_ready_at.size() || !triangle_ready_at[e])
+          ready_after = 1'b0;
+      if (!ready_after)
+        continue;
+      checked = checked + 1;
+      if (!triangle_ready_at[reply])
+        stalled = stalled + 1;
+      for (int k = 0; k < 2; k++) begin
+        cube = k == 0 ? pair_asker[p] : pair_follower[p];
+        last = cube_last_edge[index[cube]];
+        if (last > reply + 5) begin
+          beats = "";
+          for (int e = reply + 1; e <= last; e++)
+            beats = {beats, $sformatf(", R+%0d%s", e - reply, beat_cubes.exists(e) ? beat_cubes[e] : " none")};
+          error($sformatf("%s, completed by the reply to request %0d of the asker %s at edge R = %0d, %s: %s%s",
+                          cube_name(cube), seq, cube_name(pair_asker[p]), reply, stall_text(reply),
+                          $sformatf("last triangle at R+%0d", last - reply), $sformatf(" (triangles%s)", beats)));
+        end
+      end
+    end
+  endtask
+
+  function automatic string stall_text(int edge_number);
+    int length;
+    length = 0;
+    while (edge_number - length > 0 && !triangle_ready_at[edge_number - length])
+      length = length + 1;
+    if (length == 0)
+      return "triangle_ready high on R";
+    return $sformatf("triangle_ready low on R-%0d to R", length - 1);
+  endfunction
+
+  task automatic run_reply_followers();
+    int reference;
+    int replay;
+    int first_request;
+    int first_pair;
+    int reference_replies [$];
+    int replay_replies [$];
+    int reference_request;
+    int reference_edge [$];
+    int pair_request [$];
+    int planned [$];
+    int planned_edge [$];
+    int next_pair;
+    int predicted;
+    int taken;
+    int shift;
+    int last;
+    int exact;
+    int checked;
+    int stalled;
+    load_table();
+    configure(32'h0320_0000, 1'b1);
+    set_quiet_ports();
+    latency_min = 1;
+    latency_max = 2;
+    latency_by_order = 1'b1;
+    beat_watch = 1'b1;
+    choose_pair_signs();
+    pair_asker.delete();
+    pair_follower.delete();
+    pair_key.delete();
+
+    // Reference block with the triangle port always ready
+    reference = block_count;
+    reference_request = request_word.size();
+    submit_pair_block();
+    wait_drain(5000);
+    check_pairs(0, reference_request, reference_replies, checked, stalled);
+    $display("NOTE pair block %0d, triangle port ready: %0d pairs checked", reference, checked);
+
+    // The same block again, with the port low from R - 5 to R around every asker's reply
+    // that leaves room for it. R is the reply's edge in the reference block, moved by
+    // as much as the last reply taken in this block came later than there.
+    replay = block_count;
+    first_request = request_word.size();
+    first_pair = pair_asker.size();
+    for (int r = reference_request; r < first_request; r++)
+      reference_edge.push_back(reply_edge[r] - block_header_edge[reference]);
+    for (int p = 0; p < first_pair; p++) begin
+      pair_request.push_back(-1);
+      for (int r = reference_request; r < first_request; r++)
+        if (request_word[r] == pair_key[p])
+          pair_request[p] = r - reference_request;
+    end
+    submit_pair_block();
+    wait_header(replay, 2000);
+    last = -100;
+    taken = 0;
+    shift = 0;
+    next_pair = 0;
+    while (next_pair < first_pair) begin
+      @(negedge clk);
+      while (first_request + taken < request_word.size() && reply_edge[first_request + taken] >= 0) begin
+        shift = reply_edge[first_request + taken] - block_header_edge[replay] - reference_edge[taken];
+        taken = taken + 1;
+      end
+      while (next_pair < first_pair) begin
+        predicted = pair_request[next_pair] < 0 ? -1 : block_header_edge[replay] +
+                    reference_edge[pair_request[next_pair]] + shift;
+        if (predicted < last + 12 || predicted - 5 < edge_now + 2)
+          next_pair = next_pair + 1;
+        else begin
+          if (predicted - 5 == edge_now + 2) begin
+            stall_plan.push_back(predicted);
+            planned.push_back(next_pair);
+            planned_edge.push_back(predicted);
+            last = predicted;
+            next_pair = next_pair + 1;
+          end
+          break;
+        end
+      end
+    end
+    wait_drain(5000);
+    check_pairs(first_pair, first_request, replay_replies, checked, stalled);
+    exact = 0;
+    foreach (planned[i])
+      if (replay_replies[planned[i]] == planned_edge[i])
+        exact = exact + 1;
+    // A block may refuse a reply while the port stalls, so a stall need not end on one.
+    $display("NOTE pair block %0d: %0d of %0d planned stalls ended on the asker's reply, %0d pairs checked, %0d %s",
+             replay, exact, planned.size(), checked, stalled, "of them with triangle_ready low on the reply's edge");
+    if (planned.size() == 0)
+      error("no triangle port stall planned around an asker's reply");
+    latency_by_order = 1'b0;
+    beat_watch = 1'b0;
+    beat_cubes.delete();
+    stall_plan.delete();
+  endtask
+
   // END OF RUN
   task automatic finish_run();
     int missing;
@@ -3078,6 +3487,8 @@ module capua_mc_tb;
         run_face_heavy();
         next_scenario();
         run_cut_slice();
+        next_scenario();
+        run_reply_followers();
       end
       "backpressure": begin
         run_backpressure();
@@ -3089,6 +3500,8 @@ module capua_mc_tb;
         run_reset_reg();
         next_scenario();
         run_bist_reg_reset();
+        next_scenario();
+        run_reg_reset_access();
       end
       "registers": begin
         run_registers();
@@ -3106,6 +3519,8 @@ module capua_mc_tb;
       "table_reset_sweep": run_table_reset_sweep();
       "cut_slice": run_cut_slice();
       "reply_deadline": run_reply_deadline();
+      "reg_reset_access": run_reg_reset_access();
+      "reply_followers": run_reply_followers();
       default: fatal($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
