@@ -86,7 +86,7 @@ reads 0, and a write to it is acknowledged and does nothing.
 
 A read of ``ID`` or ``STATUS`` is acknowledged in the second ``clk_reg``
 cycle after ``reg_req`` rises. Every other access is acknowledged there too
-while the core and both halves of the table FIFO are out of reset, and
+while the core and the write half of the table FIFO are out of reset, and
 waits for them otherwise. Three kinds take longer:
 
 - a counter read, which waits for a snapshot from the core

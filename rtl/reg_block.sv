@@ -255,16 +255,19 @@ module reg_block (
     .q     (bist_active_seen)
   );
 
+  // The BIST result's view has no reset. BIST_STATUS is reset by rst_n only, and the view
+  // must show it to the first STATUS read after rst_reg_n, before a synchronizer and an edge
+  // register released with rst_reg_n could settle.
   sync_cell u_bist_done_sync (
     .clk   (clk_reg),
-    .rst_n (rst_reg_n),
+    .rst_n (1'b1),
     .d     (bist_done),
     .q     (bist_done_seen)
   );
 
   // ACCESS DECODE
   logic access;
-  logic linked;                  // core and both FIFO sides out of reset
+  logic linked;                  // core and table FIFO write side out of reset
   logic read_exempt;
   logic counter_read;
   logic table_write;
@@ -460,11 +463,8 @@ module reg_block (
 
   always_ff @(posedge clk_reg or negedge rst_reg_n) begin
     if (!rst_reg_n) begin
-      bist_req        <= 1'b0;
-      bist_wait       <= 1'b0;
-      bist_done_prev  <= 1'b0;
-      bist_fail_held  <= 1'b0;
-      bist_first_held <= '0;
+      bist_req  <= 1'b0;
+      bist_wait <= 1'b0;
     end else begin
       if (bist_write && !bist_wait) begin
         bist_req <= 1'b1;
@@ -479,12 +479,14 @@ module reg_block (
       end else if (!bist_req && !bist_ack_seen && (bist_done_seen || !core_up)) begin
         bist_wait <= 1'b0;
       end
+    end
+  end
 
-      bist_done_prev <= bist_done_seen;
-      if (bist_done_seen && !bist_done_prev) begin
-        bist_fail_held  <= bist_fail;
-        bist_first_held <= bist_first_fail;
-      end
+  always_ff @(posedge clk_reg) begin
+    bist_done_prev <= bist_done_seen;
+    if (bist_done_seen && !bist_done_prev) begin
+      bist_fail_held  <= bist_fail;
+      bist_first_held <= bist_first_fail;
     end
   end
 
@@ -509,25 +511,20 @@ module reg_block (
   // CORE SIDE
   // ======================================================================
 
-  logic table_side_live;
   logic cfg_req_seen;
   logic snapshot_req_seen;
   logic bist_req_seen;
 
   // CORE STATE FLAG
-  always_ff @(posedge clk or negedge table_rd_rst_n) begin
-    if (!table_rd_rst_n) begin
-      table_side_live <= 1'b0;
-    end else begin
-      table_side_live <= 1'b1;
-    end
-  end
-
+  // The core counts as up once the flush that rst_n starts is done, so that
+  // the register side sees even a short rst_n. rst_reg_n leaves it alone:
+  // the read side then stays cleared for some clk cycles after the register
+  // side is out of reset, and a push in that time is still read.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       core_live <= 1'b0;
     end else begin
-      core_live <= table_side_live;
+      core_live <= write_flush_done;
     end
   end
 
