@@ -6,7 +6,7 @@ working concrete cases through it. A second reading of the plan added R1 to
 R5, and an independent review of the frozen RTL added R6. The 170 MHz
 grade changed the clock plan (the macros' capture registers on their macro
 taps), and an independent review of that change added G1 to G7. Faults
-found later against the requirements and the interface notes are F1 to F8
+found later against the requirements and the interface notes are F1 to F10
 (Faults found after the 170 MHz layout). Each row gives
 the failing case, its severity, what changed and the test or run that
 covers it. Whether a covering run has passed is recorded under
@@ -420,8 +420,10 @@ Faults found after the 170 MHz layout
 
 F1 to F6 were found against the requirements, the interface notes and the
 specification. The scenarios that cover F1 to F4 fail on the RTL before the
-repair and pass after it. F7 and F8 were found while repairing F3 and F4
-and are open.
+repair and pass after it. F7 and F8 were found while repairing F3 and F4,
+and F9 was made by the repair of F5. F8 and F9 are repaired in the same
+way as F1 to F4, each with a scenario that fails before the repair. F7 and
+F10 are open.
 
 .. list-table::
    :header-rows: 1
@@ -500,6 +502,30 @@ and are open.
        triangle port low on the reply's edge the last triangles leave at
        R+6, against the requirement of five cycles.
      - moderate
-     - open; the check of completed cubes leaves such cubes out
+     - A reply taken because the first triangle behind the beat on offer
+       waits for it is taken only with no beat on offer, so three full
+       beats, twelve slots, leave by R+5.
+     - scenario ``reply_followers`` in the ``face_heavy`` run, and the
+       check of completed cubes, which now takes runs of up to ten slots
+   * - F9
+     - After ``rst_reg_n`` alone, STATUS shows the core in reset and BIST
+       not done for reads that the Resets table serves, and at ``clk`` five
+       times ``clk_reg`` other accesses are acknowledged a cycle late.
+     - moderate
+     - The core's state flag follows the end of the flush that ``rst_n``
+       starts and is cleared by ``rst_n`` alone, and the register side's
+       copy of the BIST result has no reset, since ``BIST_STATUS`` is reset
+       by ``rst_n`` only. Accesses wait for the core and the table FIFO's
+       write half, no longer for its read half.
+     - scenario ``reg_reset_access`` in the ``reset_reg`` run, at 6.25 ns
+       and 8 ns
+   * - F10
+     - Two or more cubes that one reply completes after its asker can take
+       more than the twelve slots that leave by R+5, and their last
+       triangles would leave later.
+     - moderate
+     - open; found by reasoning. A probe of ten bench runs (face_heavy,
+       workload, dense, fold, backpressure, random seeds 1 to 5) found no
+       reply that completed more than ten slots behind the head.
      - none
 
