@@ -52,7 +52,7 @@ Clock arrival at the port registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 These figures come from ``make views`` and its Liberty sessions on the
-recorded layout of release 1.3 (run 017b, runs/017), extracted at each
+recorded layout of release 1.3 (run 018b, runs/018), extracted at each
 corner, one corner a session. The clock tree is the same in both grades.
 
 =======  =========  =============  ==============  ================  ==============
@@ -60,12 +60,12 @@ corner   clock      budgets' mean  port registers  window (ns),      tree path a
                     (ns)                           earliest to       the pin (ns)
                                                    latest
 =======  =========  =============  ==============  ================  ==============
-slow     clk        2.776          1,277           2.491 to 2.780    2.27 to 2.84
-typ      clk        1.788          1,277           1.642 to 1.816    1.46 to 1.85
-fast     clk        1.239          1,277           1.144 to 1.280    1.03 to 1.31
-slow     clk_reg    0.605          75              0.499 to 0.539
-typ      clk_reg    0.388          75              0.321 to 0.356
-fast     clk_reg    0.263          75              0.221 to 0.251
+slow     clk        2.767          1,277           2.562 to 2.748    2.22 to 2.81
+typ      clk        1.781          1,277           1.655 to 1.774    1.44 to 1.84
+fast     clk        1.235          1,277           1.151 to 1.262    1.01 to 1.30
+slow     clk_reg    0.616          75              0.493 to 0.560
+typ      clk_reg    0.396          75              0.327 to 0.372
+fast     clk_reg    0.269          75              0.229 to 0.266
 =======  =========  =============  ==============  ================  ==============
 
 - The budgets' mean is the one that the port budgets count from, with the
@@ -76,8 +76,8 @@ fast     clk_reg    0.263          75              0.221 to 0.251
 - The port registers are those behind every data port of the streams, the
   lookup port and the register port.
 - The reference registers that the standalone SDCs name for that mean are
-  ``g_emit_lane[0].u_emit_lane.s1_known_value[35]$_DFF_P_`` for ``clk``
-  and ``u_reg_block.u_table_fifo.entries[3][31]$_DFFE_PP_`` for ``clk_reg``,
+  ``g_emit_lane[1].u_emit_lane.s1_global[16]$_DFF_P_`` for ``clk``
+  and ``u_reg_block.u_table_fifo.entries[1][0]$_DFFE_PP_`` for ``clk_reg``,
   chosen as nearest the mean at all three corners together. These names
   belong to that layout.
 
@@ -297,12 +297,13 @@ derates then apply to the block's arcs as to any cell's, which derates each
 of the block's port paths as one arc, not stage by stage. The models are
 timed only in ``func``, in which ``scan_en`` and ``test_mode`` are held at 0.
 
-On the recorded layout of release 1.3 (run 017b), ``make views`` took about
-3 minutes and ``make views-check`` passed:
+On the recorded layout of release 1.3 (run 018b), ``make views`` and ``make
+views-check`` took about 4 minutes together, beside a sign-off run, and the
+check passed:
 
 - The LEF check passed 1,242 pins (1,252 shapes).
 - The Liberty check passed 138 arcs (23 ports, setup and hold, three
-  corners). The largest difference was 6.4 ps (``lookup_req_valid``
+  corners). The largest difference was 6.0 ps (``triangle_data[383]``
   setup at slow).
 
 The fault cases were run on the base layout of 860602e: with
