@@ -464,7 +464,7 @@ F10 are open.
        the asker's triangles were bounded when the reply was taken.
      - serious
      - The reply also waits for every cube walked so far that it
-       completes (F8 gives what is left).
+       completes (F8 and F10 give what is left).
      - the five-cycle check of every completed cube in every run, and the
        scenario ``reply_deadline`` in the ``backpressure`` run
    * - F5
@@ -524,8 +524,9 @@ F10 are open.
        more than the twelve slots that leave by R+5, and their last
        triangles would leave later.
      - moderate
-     - open; found by reasoning. A probe of ten bench runs (face_heavy,
-       workload, dense, fold, backpressure, random seeds 1 to 5) found no
-       reply that completed more than ten slots behind the head.
+     - open; found by reasoning. A probe of twelve bench runs found no
+       reply taken with its asker or a completed cube ending more than ten
+       slots behind the head, nor one taken while a completed cube was
+       still to be admitted (runs/018).
      - none
 

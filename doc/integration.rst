@@ -125,18 +125,18 @@ Output transitions
 
 Both modes hold every output to a 0.4 ns transition into the loads above,
 and the layout's repairs keep to it. The slowest edges of each group on the
-recorded layout (run 017c, ``make port-transitions`` on sign-off's
-parasitics) are:
+recorded layout (run 018b, ``make port-transitions`` on the parasitics of
+sign-off run 018c) are:
 
 ===========================  =========  =========  =========
 outputs                      slow (ns)  typ (ns)   fast (ns)
 ===========================  =========  =========  =========
-``reg_*``                    0.218      0.131      0.078
-``vertex_*``                 0.176      0.111      0.070
-``triangle_*``               0.172      0.109      0.069
-``lookup_*``                 0.156      0.096      0.059
-``scan_out``                 0.125      0.076      0.047
-``voxel_ready``              0.123      0.076      0.048
+``reg_*``                    0.210      0.126      0.076
+``vertex_*``                 0.204      0.127      0.079
+``triangle_*``               0.197      0.123      0.077
+``lookup_*``                 0.182      0.122      0.080
+``scan_out``                 0.160      0.096      0.059
+``voxel_ready``              0.116      0.072      0.045
 ===========================  =========  =========  =========
 
 Clock ratio
@@ -204,45 +204,46 @@ to Metal5.
 
 The figures below are the 170 MHz grade's, the higher power of the two, from
 sign-off's power and drop checks on the recorded layout of release 1.3 (run
-017c, runs/017): power and the worst drop from that
+018d, runs/018): power and the worst drop from that
 run's report, and the drop per rail and the tap currents from
 runs/ir-report.rst, which scripts/ir_report.py made from that run's
-results. Power is 583.5 mW at the typical corner (1.20 V): by the power
-check's own groups, 100.4 mW in the clock network, 206.8 mW in the macros,
-220.8 mW in the registers, 55.5 mW in the logic, and 0.06 mW of leakage. The
+results. Power is 585.3 mW at the typical corner (1.20 V): by the power
+check's own groups, 101.1 mW in the clock network, 206.8 mW in the macros,
+220.1 mW in the registers, 57.3 mW in the logic, and 0.06 mW of leakage. The
 activity is that of the testbench's workload run on the final netlist at
 5.882 ns, from the end of the case-table load to the end of streaming
 (212.8 us, about 36,200 cycles of ``clk``). That run streams one voxel beat
 a cycle through a fold of 3.3 triangles and 1.6 crossings a beat, the
 densest surface that keeps the block rate, and it is the power virus
 (runs/010). Glitches are not counted. The 160 MHz grade's figures are in
-runs/017.
+runs/018.
 
 =====  ==================  ==========================  ====================
-rail   taps, TopMetal2     current at 583.5 mW, mA      at 1.25 times, mA
+rail   taps, TopMetal2     current at 585.3 mW, mA      at 1.25 times, mA
        x, y (um)
 =====  ==================  ==========================  ====================
-VDD    606.40, 62.74       90.0                        112.5
-VDD    1800.00, 62.74      88.5                        110.7
-VDD    2993.60, 62.74      85.7                        107.1
-VDD    606.40, 2859.94     74.8                        93.5
-VDD    1800.00, 2859.94    80.8                        101.0
-VDD    2993.60, 2859.94    73.3                        91.6
-VSS    606.40, 24.94       90.3                        112.8
-VSS    1800.00, 24.94      82.4                        103.0
-VSS    2993.60, 24.94      82.4                        103.0
-VSS    606.40, 2822.14     79.9                        99.8
-VSS    1800.00, 2822.14    77.8                        97.2
-VSS    2993.60, 2822.14    75.5                        94.4
+VDD    606.40, 62.74       85.9                        107.3
+VDD    1800.00, 62.74      92.1                        115.1
+VDD    2993.60, 62.74      89.9                        112.4
+VDD    606.40, 2859.94     72.7                        90.8
+VDD    1800.00, 2859.94    80.7                        100.9
+VDD    2993.60, 2859.94    73.4                        91.8
+VSS    606.40, 24.94       86.4                        108.0
+VSS    1800.00, 24.94      85.7                        107.1
+VSS    2993.60, 24.94      86.4                        107.9
+VSS    606.40, 2822.14     77.7                        97.1
+VSS    1800.00, 2822.14    77.7                        97.2
+VSS    2993.60, 2822.14    75.7                        94.7
 =====  ==================  ==========================  ====================
 
 The worst static drop inside the block is 11.1 mV (0.92%) on VDD and
-10.9 mV (0.91%) on VSS at the workload's power, at the west edge at
-mid-height (about 160 um from the west edge, 1,280 um up), the farthest
-from the taps. At 1.25 times the power that is 1.16% and 1.13% of the
+10.9 mV (0.91%) on VSS at the workload's power, in the west third at
+mid-height (about 230 to 260 um from the west edge, 1,040 to 1,210 um up),
+far from the taps. At 1.25 times the power that is 1.15% and 1.14% of the
 supply, or 58% of the specification's 2% per rail. The chip's grid, whose
-drop up to the taps adds to the block's, is therefore left 0.84% (10.1 mV
-at 1.25 times the power) when both are judged against one 2% budget. Each tap must be able to carry 115 mA.
+drop up to the taps adds to the block's, is therefore left 0.85% (10.2 mV
+at 1.25 times the power) when both are judged against one 2% budget. Each
+tap must be able to carry 116 mA.
 
 Hand-off views
 --------------

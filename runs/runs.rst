@@ -89,6 +89,14 @@ ECO                               --record
        shift scan_en held at 1    --record
 017e   017b, 170 MHz grade,       whole sign-off   +0.055    0.0        +0.024    4,798        0         4.37, 221,429
        shift scan_en held at 1    --record
+018a   3c23790, F8 repaired       ECO, router      +0.052    0.0        +0.025    1,675        0         n/a
+       (trial)                    extraction
+018b   49f67ac, F8 and F9         ECO, router      +0.155    0.0        +0.074    1,215        0         4.37, 222,315
+       repaired                   extraction
+018c   aed5f3a, 018b, 160 MHz     whole sign-off   +0.521    0.0        +0.072    1,215        0         4.37, 222,315
+       grade                      --record
+018d   aed5f3a, 018b, 170 MHz     whole sign-off   +0.153    0.0        +0.072    1,215        0         4.37, 222,315
+       grade                      --record
 =====  =========================  ===============  ========  =========  ========  ===========  ========  ===========================
 
 The 009 rows' cell counts are the finished DEF's instances without fill,
@@ -173,3 +181,9 @@ Records of the runs that decided something:
   needed a third round, and the whole ``--record`` runs at both grades
   (017c at 170 MHz with ``scan_en`` free in shift, 017d at 160 MHz and 017e
   at 170 MHz with the final constraints).
+- 018-five-cycle-and-register-reset.rst: two more faults repaired (a cube
+  completed behind a stuck head at R+6, and the register side's view of
+  the core and of BIST after ``rst_reg_n``), their scenarios, the new
+  layout, which routed with +0.155 ns of setup and 1,215 tracks of
+  overflow, and the whole ``--record`` runs at both grades (018c at 160 MHz
+  and 018d at 170 MHz).
