@@ -422,8 +422,8 @@ F1 to F6 were found against the requirements, the interface notes and the
 specification. The scenarios that cover F1 to F4 fail on the RTL before the
 repair and pass after it. F7 and F8 were found while repairing F3 and F4,
 and F9 was made by the repair of F5. F8 and F9 are repaired in the same
-way as F1 to F4, each with a scenario that fails before the repair. F7 and
-F10 are open.
+way as F1 to F4, each with a scenario that fails before the repair. F7 is
+open. F10 cannot occur and needs no repair.
 
 .. list-table::
    :header-rows: 1
@@ -464,7 +464,7 @@ F10 are open.
        the asker's triangles were bounded when the reply was taken.
      - serious
      - The reply also waits for every cube walked so far that it
-       completes (F8 and F10 give what is left).
+       completes (F8 gives what is left).
      - the five-cycle check of every completed cube in every run, and the
        scenario ``reply_deadline`` in the ``backpressure`` run
    * - F5
@@ -520,13 +520,14 @@ F10 are open.
      - scenario ``reg_reset_access`` in the ``reset_reg`` run, at 6.25 ns
        and 8 ns
    * - F10
-     - Two or more cubes that one reply completes after its asker can take
-       more than the twelve slots that leave by R+5, and their last
-       triangles would leave later.
-     - moderate
-     - open; found by reasoning. A probe of twelve bench runs found no
-       reply taken with its asker or a completed cube ending more than ten
-       slots behind the head, nor one taken while a completed cube was
-       still to be admitted (runs/018).
+     - Two or more cubes that one reply completes after its asker, or a
+       completed cube still to be admitted when the reply is taken, would
+       take more than the twelve slots that leave by R+5.
      - none
+     - none needed: one reply completes at most its asker and the next cube
+       of its row, ten slots, and while that cube is not yet admitted the
+       buffer holds at most the asker's five triangles, so it is admitted
+       first
+     - the specification's count of the 5-cycle rule; the check of
+       completed cubes in every run
 

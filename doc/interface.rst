@@ -215,9 +215,7 @@ Lookup port
   taken when the cube that asked, and every cube walked so far that it
   completes, have parked their triangles near the head of the waiting
   buffer. The triangles it completes leave within five cycles of its
-  transfer as long as those from the first waiting triangle to the last
-  one it completes fit in twelve slots, which an asker and one cube after
-  it always do.
+  transfer.
 - Two replies that complete cubes in the same cycle both leave within that
   bound, and the order between them is free.
 - ``triangle_ready`` low on a reply's own edge: the reply's cube still

@@ -543,12 +543,11 @@ R+4      second beat                     third beat
 R+5      third beat
 =======  ==============================  ==============================
 
-Every triangle of a cube that a reply completes therefore leaves no later
-than the fifth cycle after the reply's transfer, whatever the triangle port
-held at edge R, for up to twelve slots from the first one that waits. An
-asker and one cube after it take at most ten. Two or more completed cubes
-after an asker can take more than twelve, and their last triangles would
-then leave later. The lanes' copies add no cycle to this count.
+A reply completes at most its asker and the next cube of the row, which
+reads the asker's y-edge, so at most ten slots, and every triangle that it
+completes therefore leaves no later than the fifth cycle after the reply's
+transfer, whatever the triangle port held at edge R. The lanes' copies add
+no cycle to this count.
 
 A waiting vertex that moves in the cycle after edge R still catches its
 reply, because the reply then stands in the port register and in every

@@ -47,6 +47,21 @@ fold, backpressure, parity_hold, reset_core and random seeds 1 to 5) it
 found 749 replies at nine or ten slots in face_heavy and one at nine in
 random seed 4, none beyond ten, and none of the second kind.
 
+Neither case can occur, and F10 was closed after this run with no change to
+the RTL, the bench or the layout. A cube that asks for no number crosses
+none of its own face edges; a face square crosses an even number of edges,
+so its z = 0 face crosses its row-array edge and its y-edge together or not
+at all, and in the x = 0 and y = 0 faces the edge from the z-edge register
+cannot be the only crossing. Such a cube therefore waits only on the last
+number of the cube just before it, and a second one would need an asker
+between. One reply completes at most its asker and the next cube of the
+row, ten slots, and while that cube is not admitted the buffer holds at
+most the asker's five triangles. A count outside the tree over 800 random
+sign fields of whole blocks, with the case table of model/case_table.py and
+the walk's sharing rule of the specification, found at most one completed
+cube besides the asker per request, always the next cube, and at most ten
+slots.
+
 Tests
 -----
 
